@@ -1,0 +1,480 @@
+.. ===========================================================================
+.. spec.rst : Sooke-FGD specification
+.. ===========================================================================
+
+=====================================
+Sooke-FGD demodulator and null engine
+=====================================
+
+1 Design
+========
+
+Sooke-FGD is the digital back end of a four-head fluxgate gradiometer front
+end. It is built in sky130hd (sky130_fd_sc_hd) and runs at 83.33 MHz. Each
+head has three axes, and the sigma-delta modulator of each axis delivers one
+bit every 4 core cycles. For each axis the design aligns the bitstream,
+demodulates it against in-phase and quadrature references at twice the
+excitation frequency, decimates it by 64 in a CIC filter and closes a nulling
+loop that updates a 16-bit feedback DAC code every 256 cycles. The results of
+all twelve axes pass through one shared 128-tap FIR filter that decimates by
+16. The filtered fields, the gain trims that equalize the four heads, and the
+adjacent-head gradients leave on a 32-bit valid/ready stream, one frame every
+4,096 cycles. A 32-bit AHB-Lite slave on the fabric clock gives access to
+every register.
+
+The rates follow from the bit period, as the table below shows.
+
+=========================== =============== ==================
+Quantity                    Core cycles     Rate
+=========================== =============== ==================
+Core clock                  1               83.33 MHz
+Bit period                  4               20.83 MHz
+Decimation window (CIC)     256             325.5 kHz
+Frame (FIR output)          4,096           20.35 kHz
+Excitation period (reset)   1,024           81.38 kHz
+=========================== =============== ==================
+
+The excitation period of 1,024 cycles places the fourth harmonic of the
+excitation on the first zero of the CIC response, so the 2f demodulator
+rejects it.
+
+2 Levels and units
+==================
+
+The design has two levels. The partition ``channel_group`` serves one head,
+is hardened once and is placed four times as ``u_group0`` to ``u_group3``,
+west to east. ``u_group0`` serves head 0. The top level is ``sooke_fgd``.
+Each unit is one module in one file. SRAMs, clock gates and synchronizers are
+reached only through the wrappers ``fir_sram``, ``clock_gate``, ``sync_2ff``
+and ``reset_sync``.
+
+The channel group contains the units below. Each holds one datapath per axis
+unless the table says otherwise.
+
+====================== ===================== ===========================================
+Unit                   Module                Function
+====================== ===================== ===========================================
+Bitstream alignment    ``bitstream_align``   delay of 0 to 255 cycles, as a bit delay and a sub-bit phase
+Demodulator            ``demodulator``       bit times the in-phase and quadrature reference
+CIC decimator          ``cic_decimator``     order ``CIC_ORDER``, decimation 64, six rails
+Nulling loop           ``nulling_loop``      PI filter, trim product and saturation; one pipeline shared by the three axes
+Group registers        ``group_registers``   configuration and status behind the ``cfg_`` bus
+Rail sender            ``rail_sender``       six rail samples per window on the ``rail_`` bus
+====================== ===================== ===========================================
+
+The top level contains the units below.
+
+====================== ===================== ===========================================
+Unit                   Module                Function
+====================== ===================== ===========================================
+Phase generator        ``phase_generator``   cycle count, bit and window strobes, excitation and reference phase, tone
+Phase broadcast        ``phase_broadcast``   one register stage per partition, placed beside it
+AFE input              ``afe_input``         the 12 bitstream input registers
+AHB slave              ``ahb_slave``         AHB-Lite in the fabric domain, request half of the handshake
+Register bridge        ``register_bridge``   acknowledge half of the handshake, access decode in the core domain
+Top registers          ``top_registers``     core-domain registers, the 12 trims, master of the ``cfg_`` bus
+FIR engine             ``fir_engine``        rail collection, SRAM banks, schedule, MAC lane, 24 accumulators, rounding
+Gain adapter           ``gain_adapter``      tone correlation and trim steps
+Gradient former        ``gradient_former``   adjacent-head differences with saturation
+Stream output          ``stream_output``     frame buffer, valid/ready stream, drop counter
+====================== ===================== ===========================================
+
+``CIC_ORDER`` is the sizing parameter of the partition. It may be 3, 4 or 5,
+and its default is the value that trial synthesis brought nearest 17,000
+cells per partition. The top instantiates the partition without a parameter
+override.
+
+3 Timing reference
+==================
+
+All timing is counted from the top's cycle count *c*, a 12-bit counter that
+is 0 in the first cycle after the top's core reset is released and advances
+every core cycle. The port ``afe_modulator_strobe`` is high in every cycle
+with *c* mod 4 = 3. The pulses after a core reset number the bit periods
+*k* = 0, 1, 2 and so on, so bit period *k* ends at the rising edge that
+closes the cycle *c* = 4\ *k* + 3. This edge is the sample edge of period
+*k*.
+
+At zero alignment delay, the bit of period *k* for an axis is the value of
+its ``afe_bitstream`` pin captured by the top's input register at the sample
+edge of period *k*. With an alignment delay of *D* cycles the bit is the
+value captured *D* rising edges earlier. A modulator that changes its output
+just after each sample edge therefore delivers at delay 0 the bit that it
+produced after the previous sample edge.
+
+Decimation window *n* holds the bit periods 64\ *n* to 64\ *n* + 63, and
+frame *f* holds the windows 16\ *f* to 16\ *f* + 15. Window *n* ends at the
+sample edge of bit period 64\ *n* + 63 (*c* mod 256 = 255), and frame *f* ends
+with window 16\ *f* + 15 (*c* = 4,095).
+
+4 Phase generation
+==================
+
+4.1 Excitation and reference
+----------------------------
+
+The excitation phase is a 16-bit accumulator that starts at 0 after reset and
+adds ``EXC_STEP`` in every cycle. Its reset step of 64 gives the period of
+1,024 cycles. Each bit of ``afe_excitation`` is the accumulator's top bit,
+registered, while its head's bit of ``EXC_ENABLE`` is set, and 0 otherwise.
+
+The 2f reference phase is (2 x excitation phase + ``REF_OFFSET``) mod 2^16.
+Its top 8 bits, *p*, are broadcast. The in-phase reference of a bit period is
+SIN[*p*] and the quadrature reference SIN[(*p* + 64) mod 256], where *p* is
+the broadcast phase taken in the cycle of the period's sample edge and
+
+    SIN[*p*] = round(127 sin(2 pi *p* / 256)), with halves rounded away from zero.
+
+4.2 Broadcast
+-------------
+
+The phase generator registers the reference phase, the bit strobe (*c* mod 4
+= 3) and the window strobe (*c* mod 256 = 255) at edge *n*. One broadcast
+register beside each partition holds them at edge *n* + 1, and the
+partition's own input register at edge *n* + 2. The broadcast latency is
+exactly 2 cycles. The bitstream takes the same 2 cycles (top input register,
+partition input register), so phase and bit stay aligned.
+
+4.3 Reference-coil tone
+-----------------------
+
+A tone counter counts frames modulo ``TONE_PERIOD`` (*P*, 2 to 64). It is 0
+in the first frame after reset and after every write of ``TONE_PERIOD``.
+``afe_refcoil_drive`` is high in the frames whose count is below floor(*P*/2)
+while ``CONTROL.TONE_EN`` is set, and low otherwise. It changes only at the
+first cycle of a frame. The delayed tone of frame *f* is +1 when the count
+of frame *f* - ``TONE_DELAY`` would be below floor(*P*/2) and -1 otherwise;
+it is computed from the counter and is defined for every frame.
+
+5 Channel group datapath
+========================
+
+5.1 Alignment and demodulator
+-----------------------------
+
+``ALIGN_DELAY`` (0 to 255) is split as *D* = 4\ *B* + *S*. A cycle delay line
+gives the sub-bit phase *S* and a 64-bit shift register, advanced at each bit
+strobe, gives the bit delay *B*. The demodulator maps the aligned bit to
+*b* = +1 for 1 and -1 for 0 and forms the in-phase and quadrature inputs
+*x*\ :sub:`I` = *b* SIN[*p*] and *x*\ :sub:`Q` = *b* SIN[(*p* + 64) mod 256],
+each an 8-bit signed value.
+
+5.2 CIC decimator
+-----------------
+
+Each of the six rails (I and Q of three axes) runs a CIC filter of order *N* =
+``CIC_ORDER``, decimation 64 and differential delay 1. Integrators and combs
+are *W* = 8 + 6\ *N* bits wide and wrap in two's complement. All state is 0
+after reset. Integrator stage *i* updates one cycle after stage *i* - 1
+within the bit period, so each adder has a whole cycle. At the end of each
+window the last integrator is sampled and passes the *N* comb stages, one per
+cycle. The CIC output *y* of window *n* is the exact decimated response
+
+    *y*\ [*n*] = sum over *j* of *h*\ :sub:`CIC`\ [*j*] *x*\ [64\ *n* + 63 - *j*], *h*\ :sub:`CIC` the coefficients of (1 - z^-64)^N / (1 - z^-1)^N,
+
+with *x*\ [*k*] = 0 for bit periods before reset. The rail value is *y* scaled
+to 32 bits: *y* shifted left by 6 for order 3, *y* itself for order 4, and *y*
+shifted right arithmetically by 6 for order 5. Full scale is then about
++/-2^31 at every order.
+
+5.3 Nulling loop
+----------------
+
+The loop of each axis updates once per window from its in-phase rail value
+*e*. The registers ``KP``, ``KI``, ``ICLAMP`` and ``TRIM`` are unsigned, and
+the arithmetic is exact two's complement with the widths given.
+
+1. Proportional term: *p* = (``KP`` x *e*) >> 12 (arithmetic shift, 36 bits).
+2. Increment: *d* = (``KI`` x *e*) >> 16 (32 bits).
+3. Integrator *v* (32 bits, 0 after reset). The increment is skipped when the
+   previous update saturated positive and *d* > 0, or saturated negative and
+   *d* < 0. Otherwise *v* becomes *v* + *d*, clamped to [-*L*, *L*] with *L* =
+   ``ICLAMP`` x 2^16 + 65,535.
+4. PI output *u* = sat32(*p* + *v*), using the new *v*. This is the axis's
+   field rail.
+5. Code: *t* = (``TRIM`` x *u*) >> 30. The DAC code is *t* saturated to
+   [-32,768, 32,767]. The update is saturated positive when *t* > 32,767 and
+   negative when *t* < -32,768.
+
+While the axis's bit of ``GROUP_CONTROL.LOOP_EN`` is clear, *v* is held at 0
+and the code is 0; the CIC, *p* and *u* still run. Clearing ``LOOP_EN`` clears
+*v* and the saturation state. The three axes share one pipeline and enter it
+in axis order in consecutive cycles.
+
+A positive code drives the feedback coil against a positive field, so the
+loop nulls when the code tracks the field. The saturation of an update is
+held in ``STATUS.SAT`` until the next update, and latched in the sticky
+``STATUS.SAT_STICKY`` until it is written with 1. Conditional integration and
+the clamp together keep the integrator from winding up or wrapping behind a
+saturated code, so the code recovers as soon as the error changes sign.
+
+5.4 Rail sender
+---------------
+
+After each window's loop update the rail sender sends six 32-bit words on the
+``rail_`` bus in consecutive cycles, in the order field of axis 0, 1, 2, then
+quadrature of axis 0, 1, 2. The quadrature rail is the CIC Q output. The
+first word leaves at most 16 cycles after the window strobe reaches the
+partition.
+
+6 FIR engine
+============
+
+6.1 Storage
+-----------
+
+The 24 rails are field and quadrature of axes 0 to 11. Rail *r* of axis *a*
+(*r* = 0 field, 1 quadrature) lives in SRAM *m* = floor(*a*/2) at address
+{2(*a* mod 2) + *r*, *i*}, where *i* = *n* mod 128 is the sample index of
+window *n*. Each SRAM (sky130_sram_2kbyte_1rw1r_32x512_8, port 0 only) holds
+four rails of 128 samples.
+
+6.2 Schedule
+------------
+
+A pass computes one frame. It starts 32 cycles after the frame's last window
+strobe (*c* = 31 of the next frame) and issues 3,072 reads, one per cycle.
+Read *t* takes tap *j* = floor(*t*/24), the *j*-th oldest of the 128 samples,
+and slot *s* = *t* mod 24, which selects SRAM *s* mod 6 and rail
+floor(*s*/6) of it. Each SRAM is therefore read once in every six cycles, and
+the rail writes (24 in each window, all done within 31 cycles of the top's
+window strobe) use its idle cycles, so the lane never stalls. Sample *j* of a
+rail is read at most 56 + 24\ *j* cycles after the pass starts and is
+overwritten no earlier than 225 + 256\ *j* cycles after the pass starts.
+
+Read data is valid after the falling edge. It is captured in 32 registers
+beside each SRAM, then passes a registered 2:1 stage at each SRAM column and
+a registered 3:1 stage at the lane.
+
+6.3 Arithmetic
+--------------
+
+The FIR output of rail *q* for frame *f* is
+
+    *Y*\ :sub:`q`\ [*f*] = sat32((sum over *j* = 0..127 of *h*\ [*j*] *x*\ :sub:`q`\ [16\ *f* + *j* - 112] + 2^14) >> 15),
+
+where *x*\ :sub:`q`\ [*n*] is the rail value of window *n*, taken as 0 for
+windows before the last reset, and *h* is the symmetric coefficient table
+``fir_coefficients_pkg`` (16-bit signed, sum 32,768). The sum is exact. The
+engine counts the windows written since reset, up to 128, and feeds 0 for
+older taps. An output whose rounded value lies outside the 32-bit range sets
+that rail's rounding flag for the frame.
+
+7 Gain adapter
+==============
+
+The adapter equalizes the heads' response to the common reference-coil tone.
+For each axis *a* it sums *C* = sum of *Y*\ :sub:`a`\ [*f*] times the delayed
+tone of frame *f* over a window of ``ADAPT_PERIODS`` x ``TONE_PERIOD``
+frames, exact in 40 bits and then saturated to 32 bits. At the end of the
+window the axis is frozen when any frame of the window carried its
+saturation flag or when \|\ *C*\ \| < ``ADAPT_FLOOR``. Otherwise, with *E* =
+*C* - ``ADAPT_TARGET``, the adapter requests a trim step up when *E* >
+``ADAPT_DEADBAND`` and a step down when *E* < -``ADAPT_DEADBAND``.
+
+The field rail is taken before the trim, so a larger trim lowers the
+response. The trim therefore rises when the response is above target. The
+trim register applies a step of ``ADAPT_STEP`` and the clamp to
+[``TRIM_MIN``, ``TRIM_MAX``] in the cycle that it takes the request, and sets
+the axis's clamp flag when the clamp acts.
+
+After any change of its trim, by the adapter or by AHB, an axis discards
+``ADAPT_SETTLE`` frames and then starts a new window at the next frame. The
+same wait of ``ADAPT_SETTLE`` + 8 frames follows a core reset, so the first
+window sees only samples taken after reset. The adapter never holds a copy of
+a trim. An AHB write and a step request in the same cycle leave the AHB value,
+and the step is dropped.
+
+8 Gradients and stream
+======================
+
+The gradient of axis *a* between heads *h* and *h* + 1 is
+*G* = sat32(*Y*\ [3(*h* + 1) + *a*] - *Y*\ [3\ *h* + *a*]), formed in 33 bits,
+for *h* = 0..2 and *a* = 0..2. A gradient that saturates sets its flag.
+
+Each frame leaves as 22 words, and the last carries ``pkt_last``. The table
+below gives the order.
+
+======== ==========================================================
+Word     Content
+======== ==========================================================
+0        status: [31:24] frame number mod 256, [20:12] gradient flags, [11:0] axis flags
+1 to 12  field *Y* of axis 0 to 11
+13 to 21 gradients, *h* = 0..2 outer, *a* = 0..2 inner
+======== ==========================================================
+
+An axis flag is set when the loop of that axis saturated in any window of the
+frame or its field output set its rounding flag. The frame number counts
+every frame the FIR completes, sent or dropped. A word transfers in a cycle
+with ``pkt_valid`` and ``pkt_ready`` high, and once ``pkt_valid`` is high the
+word holds until it transfers.
+
+The stream holds one frame. A frame that completes while the previous one is
+still being sent is dropped whole and counted in ``DROP_COUNT``; the frame in
+progress continues. While ``CONTROL.STREAM_EN`` is clear, completed frames
+are neither sent nor counted. A core reset abandons a frame in progress
+without ``pkt_last``.
+
+9 Register access
+=================
+
+9.1 AHB slave
+-------------
+
+The slave takes transfers with ``hsel``, ``hready`` and ``htrans`` NONSEQ or
+SEQ. IDLE and BUSY transfers get a zero-wait OKAY. Every register lies in the
+core domain, so a transfer raises a request across the clocks, holds
+``hreadyout`` low and completes when the core acknowledges. The two-cycle
+ERROR response is given for: ``hsize`` other than word, ``haddr[1:0]`` not
+zero, an unmapped address, a write to a read-only register or to a group's
+trim copy, and any transfer while the core domain is seen in reset.
+
+9.2 Handshake between the clocks
+--------------------------------
+
+The fabric half raises a request level with address, write flag and write
+data in registers that have no reset and load only while the handshake is
+idle. The core half synchronizes the request in two stages, performs the
+access, loads its read-data register (which has no reset) and raises the
+acknowledge. The fabric half synchronizes the acknowledge, completes the
+transfer and lowers the request; the core half then lowers the acknowledge.
+The fabric half raises no request until it sees the acknowledge low. Each
+reset clears only its own half. The core's reset state is synchronized into
+the fabric domain from the core's internal reset, so the fabric sees the core
+out of reset only after its logic is.
+
+The longest core access is a partition register over the ``cfg_`` bus, at
+most 12 core cycles from the synchronized request to the acknowledge.
+
+9.3 Resets
+----------
+
+``core_rst_n`` is asserted asynchronously and released through a two-stage
+synchronizer, and each partition synchronizes the top's internal reset again
+in two stages. Partition timing comes only from the broadcast strobes, so a
+partition leaving reset later still decimates in step. ``hresetn`` is
+released synchronously to ``hclk``, as AHB-Lite specifies, and the fabric
+domain uses it directly.
+
+The table below gives each reset's minimum length and its effect alone.
+
+=============== ============================== ==========================================================
+Reset           Minimum length                 Effect when asserted alone
+=============== ============================== ==========================================================
+``core_rst_n``  16 core cycles (192 ns)         core domain and partitions to reset state, histories emptied, ``pkt_valid`` low; AHB transfers end in ERROR
+``hresetn``     16 ``hclk`` cycles (384 ns)     AHB slave idle, request low; the core completes an access it has already seen
+=============== ============================== ==========================================================
+
+The fabric reset must outlast the longest core access, 3 cycles of request
+synchronization, the fall of the acknowledge and its synchronization back:
+about 12 core cycles plus 6 ``hclk`` cycles, or 240 ns, so that the
+acknowledge is low and final when the fabric leaves reset. The core reset
+must last until the fabric has seen it (3 ``hclk`` cycles) and has withdrawn
+its request. A transfer that starts within 4 ``hclk`` cycles after
+``core_rst_n`` rises may end in ERROR or complete, and one that starts later
+completes. A transfer in the first cycle after ``hresetn`` rises completes.
+
+9.4 Partition register bus
+--------------------------
+
+The top's ``cfg_`` master sends one access at a time: a one-cycle
+``cfg_valid`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``. The
+partition answers with a one-cycle ``cfg_ack`` and ``cfg_rdata``, 3 cycles
+after ``cfg_valid`` at its port. The master starts an access only while the
+partition's ``cfg_ready`` is high, which it is from its first cycle out of
+reset. The master sends every trim change to its partition, lowest axis
+first, ahead of a waiting AHB access.
+
+10 Latencies
+============
+
+The phase broadcast reaches every partition's input register exactly 2
+cycles after the generator register (section 4.2).
+
+The nulling loop latency runs from the sample edge of the last bit period of
+a window to the edge at which ``afe_dac_code`` changes with that window's
+update. At zero alignment delay it is at most 28 cycles, for each axis. The
+budget below is the plan's.
+
+==================================================== =========
+Stage                                                Cycles
+==================================================== =========
+Top input register, partition input register         2
+Alignment at zero delay, demodulator                 1
+Integrators (skewed)                                 4
+Window sample and combs                              5
+PI products and sum                                  4
+Trim product, saturation, output register            4
+Axis sharing of the loop pipeline                    2
+Total (limit 28)                                     22
+==================================================== =========
+
+11 Modes and scan
+=================
+
+Two modes are signed off: ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and
+``shift`` (``scan_en`` = 1, ``test_mode`` = 1). Both levels have full scan.
+Each partition has two chains. The top has three core chains and one fabric
+chain, and joins each partition chain to its own pin pair, as the table
+below gives. No chain mixes clocks or ends on a synchronizer's first stage.
+
+============== ==========================================
+Pin bit        Chain
+============== ==========================================
+0 to 7         partition *g* chain *k* at bit 2\ *g* + *k*
+8 to 10        top core chains
+11             fabric chain
+============== ==========================================
+
+Clock gates are sky130_fd_sc_hd__sdlclkp with the test enable on ``scan_en``.
+In shift mode every internal reset is held inactive through ``test_mode``.
+
+12 Floorplan
+============
+
+The four partitions stand in a row along the south edge with 25 um plain
+channels between them. Above them lies a partition band, then the south row
+of three SRAMs (MX), the FIR band, and the north row of three SRAMs (R0), so
+that every SRAM's port 0 faces the FIR band. A 10 um strip north of the north
+row is kept free of cells for port 1's tie-offs. The AHB slave sits at the
+FIR band's west end and the stream output at its east end. The AFE pins lie
+on the south edge below their partition, with the bitstream, excitation and
+strobe pins at the channel mouths. The outline, halos and track counts are
+derived in the floorplan document.
+
+13 Clock distribution
+=====================
+
+The core clock enters at the northeast corner. A placed trunk runs down the
+east column to a point at the centre of the partition band, and an H-tree
+drives the four partition clock pins at the centres of their north edges. A
+separate branch drives the SRAM taps and the top's leaf trees. Partition taps
+arrive earlier than the top's leaves by the partition's own insertion, so that
+every flop and SRAM clock pin of both levels is balanced.
+
+The output budget of 6.0 ns sets the insertion. An ``afe_dac_code`` bit must
+be valid 12.0 - 6.0 - 0.36 = 5.64 ns after the clock pin's edge, and the
+register, output buffer and wire take about 1 ns at the slow corner, so the
+insertion at the slow corner, with its 5% derate, must stay below about 4.4
+ns. The table below gives the budget.
+
+================================================ =========== ============
+Segment                                          Insertion   Skew share
+================================================ =========== ============
+Trunk to partition clock pins                    2.2 ns      0.10 ns
+Partition tree                                   1.5 ns      0.30 ns
+Top leaves and SRAM taps against partition flops             0.15 ns
+Total (limits 6.0 ns and 0.7 ns)                 3.7 ns      0.55 ns
+================================================ =========== ============
+
+The DAC output registers are placed at the partition's south edge.
+
+14 Power
+========
+
+The partition has met1 rails and met4 straps, with its supply pins on met4.
+The top has met4 straps in its bands and met5 straps over the whole die,
+which join the partitions' met4 pins and the SRAMs' met4 rings. The block is
+fed at the ends of its met5 straps on the west and east edges. The static
+drop limit of 3% per rail is shared as 2.0% at the top and 1.0% in each
+partition, with 3 mW per SRAM.

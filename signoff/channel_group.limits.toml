@@ -1,0 +1,28 @@
+# Channel group partition: the specification's limits
+
+kind = "block"
+kit  = "sky130hd"
+
+# Estimate 17,000 cells, held to twice that
+cells = 34000
+
+[limits]
+# 3% per rail shared as 2.0% at the top and 1.0% in each channel group
+ir_drop_pct = 1.0
+
+[routing]
+top_layer        = "met4"
+top_supply_layer = "met4"
+
+# Clocks by mode
+[[timing.clock]]
+name           = "core_clk"
+modes          = ["func"]
+period_ns      = 12.0
+uncertainty_ns = [0.05, 0.36]
+
+[[timing.clock]]
+name           = "core_clk"
+modes          = ["shift"]
+period_ns      = 50.0
+uncertainty_ns = [0.05, 0.36]
