@@ -107,7 +107,7 @@ Address    Name              Access Reset        Fields
 0x020      ``ADAPT_TARGET``  RW     0x0000_0000  [31:0] target correlation, signed
 0x024      ``ADAPT_DEADBAND`` RW    0x0000_0000  [31:0] dead band, unsigned
 0x028      ``ADAPT_FLOOR``   RW     0x0000_0000  [31:0] least correlation magnitude, unsigned
-0x02C      ``ADAPT_STEP``    RW     0x0000_0004  [7:0] trim step
+0x02C      ``ADAPT_STEP``    RW     0x0000_0004  [11:0] trim step
 0x030      ``ADAPT_SETTLE``  RW     0x0000_000A  [7:0] frames discarded after a trim change
 0x034      ``TRIM_MIN``      RW     0x0000_3000  [15:0] lowest trim the adapter sets
 0x038      ``TRIM_MAX``      RW     0x0000_5000  [15:0] highest trim the adapter sets

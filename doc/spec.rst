@@ -102,6 +102,11 @@ value captured *D* rising edges earlier. A modulator that changes its output
 just after each sample edge therefore delivers at delay 0 the bit that it
 produced after the previous sample edge.
 
+Registered strobes carry in cycle *c* the value that belongs to *c*. The
+phase generator's register therefore holds the bit strobe in the cycles with
+*c* mod 4 = 3, the window strobe in those with *c* mod 256 = 255, the frame
+strobe at *c* = 4,095 and the reference phase of cycle *c* during *c* itself.
+
 Decimation window *n* holds the bit periods 64\ *n* to 64\ *n* + 63, and
 frame *f* holds the windows 16\ *f* to 16\ *f* + 15. Window *n* ends at the
 sample edge of bit period 64\ *n* + 63 (*c* mod 256 = 255), and frame *f* ends
@@ -159,6 +164,9 @@ strobe, gives the bit delay *B*. The demodulator maps the aligned bit to
 *x*\ :sub:`I` = *b* SIN[*p*] and *x*\ :sub:`Q` = *b* SIN[(*p* + 64) mod 256],
 each an 8-bit signed value.
 
+``ALIGN_DELAY`` is copied into the active delay at each window end, so a new
+value applies from the next window. Bits from before reset read as 0.
+
 5.2 CIC decimator
 -----------------
 
@@ -195,6 +203,10 @@ the arithmetic is exact two's complement with the widths given.
 5. Code: *t* = (``TRIM`` x *u*) >> 30. The DAC code is *t* saturated to
    [-32,768, 32,767]. The update is saturated positive when *t* > 32,767 and
    negative when *t* < -32,768.
+
+``KP``, ``KI``, ``ICLAMP``, ``LOOP_EN`` and ``TRIM_COPY`` are read when a
+window's update enters the loop pipeline, so a write that lands earlier in
+the window applies to that window's update.
 
 While the axis's bit of ``GROUP_CONTROL.LOOP_EN`` is clear, *v* is held at 0
 and the code is 0; the CIC, *p* and *u* still run. Clearing ``LOOP_EN`` clears

@@ -1,0 +1,156 @@
+.. ===========================================================================
+.. design_review.rst : review findings against the plan and their cover
+.. ===========================================================================
+
+==========================
+Sooke-FGD design review
+==========================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before design work, in passes
+on ordinary operation, on limits, errors and mode changes, and on budgets.
+Each finding below was shown with a concrete failing case. A second review of
+the plan added findings R2-1 to R2-5. The table gives each case, its severity,
+the fix now in the specification, and the testbench run or flow run that
+covers it. The run names are those of the top-level testbench (tb/README.rst)
+and of the run records in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Six SRAMs in one row gave a 4.6 x 0.95 mm die with 20 to 32% top
+       utilization, and at 45% the band between SRAMs and partitions held 53
+       to 162 met3 tracks against 147 long SRAM wires.
+     - serious
+     - Two SRAM rows facing an FIR band, a partition band, outline from the
+       45% rule, registered bank mux, one bus per SRAM column, narrow
+       ``cfg_`` and ``rail_`` buses, track count before the outline is locked.
+     - CI floorplan check, global-route overflow of the placed top, track
+       count in the floorplan document
+   * - DR-2
+     - After a core reset the first seven frames used FIR taps written before
+       the reset (X in four-state simulation, random in gate simulation).
+     - serious
+     - Windows written since reset are counted and older taps fed as zero;
+       the adapter waits 8 frames more after reset.
+     - run ``resets`` (frames after a mid-traffic core reset equal the model
+       from an empty history), gate simulation, four-state reset simulation
+   * - DR-3
+     - A field beyond the feedback range held the code at full scale while the
+       integrator grew, with a slow recovery or a wrap to -32,768.
+     - serious
+     - Conditional integration, integrator clamp, sticky saturation bit,
+       flag in the frame, no adaptation on a saturated axis.
+     - run ``saturation``
+   * - DR-4
+     - The field output lags the tone by about 4.1 frames, so a tone of 8
+       frames inverted the correlation and a weak head's trim ran to its
+       limit.
+     - serious
+     - Correlation against the tone delayed by ``TONE_DELAY``; tone period,
+       delay and update sign stated.
+     - runs ``adapter8`` and ``adapter16``
+   * - DR-5
+     - Adapting towards the four-head mean had no anchor: a stuck head pulled
+       the others to their limits, and rounding drifted the common level.
+     - serious
+     - Programmed target, exclusion of saturated or silent axes, trim clamp
+       with status.
+     - run ``stuck``
+   * - DR-6
+     - An ``hresetn`` released through a synchronizer lost the first AHB
+       transfer, and a short fabric reset could leave the acknowledge high.
+     - serious
+     - The fabric domain uses ``hresetn`` directly; each reset clears its
+       half; no request before the acknowledge is low.
+     - runs ``resets`` and ``reset_sweep``
+   * - DR-7
+     - An adapter read-modify-write over ``cfg_`` could drop a host write to a
+       trim.
+     - moderate
+     - One trim register per axis at the top, AHB wins in the same cycle,
+       copies pushed to the partitions.
+     - run ``ahb`` (trim write swept across an adapter step)
+   * - DR-8
+     - Fields of +0x6000_0000 and -0x6000_0000 gave a wrapped, negative
+       gradient.
+     - moderate
+     - 33-bit difference saturated to 32 bits with a flag; FIR rounding
+       saturates.
+     - run ``gradient``
+   * - DR-9
+     - A pass started on the window strobe read a new sample as the oldest.
+     - moderate
+     - The pass starts 32 cycles after the strobe, after the last rail write.
+     - RTL assertion in the FIR engine, run ``workload``
+   * - DR-10
+     - Port 1's north-edge pins cannot be reached with the SRAM row on the die
+       edge.
+     - moderate
+     - A 10 um cell-free strip north of the north row and tie-offs in the
+       wrapper.
+     - routing of the first routed top, CI floorplan check
+   * - R2-1
+     - With 4.8 ns of clock insertion an ``afe_dac_code`` output launched at
+       5.04 ns (with 5% OCV) had 0.60 ns left for the register, buffer and
+       wire against the 6.0 ns output budget. Ideal clocks hid it.
+     - serious
+     - Insertion budget derived from the output budget: 3.7 ns in total (trunk
+       2.2 ns, partition tree 1.5 ns); DAC output registers at the partition's
+       south edge.
+     - flat timing with propagated clocks after the clock trees (clock report
+       and the flat timing script)
+   * - R2-2
+     - With an ambient field 50 times the tone, a 1% trim step shifted the
+       field output by 0.5 tone amplitudes, spread over 8 frames by the FIR,
+       which put a 12% error into the next correlation.
+     - serious
+     - After any trim change, by adapter or AHB, the axis discards
+       ``ADAPT_SETTLE`` frames and starts a new window over whole tone
+       periods.
+     - runs ``workload`` and ``adapter8`` (ambient fields with the tone)
+   * - R2-3
+     - After a short fabric reset during a slow partition read, the old
+       access's acknowledge completed a new access with the old data.
+     - serious
+     - Minimum reset lengths: ``hresetn`` 16 ``hclk`` cycles, longer than the
+       longest core access and the acknowledge's return; ``core_rst_n`` 16
+       core cycles.
+     - run ``reset_sweep`` (minimum-length resets in each cycle of a transfer)
+   * - R2-4
+     - A fabric reset cleared the address and data of a write that the core
+       had already seen, so the core wrote 0 to address 0.
+     - serious
+     - Crossing payload registers have no reset and load only with the
+       handshake idle, so the core performs the original write or none.
+     - run ``reset_sweep``
+   * - R2-5
+     - A pipelined adapter update read a trim, an AHB write followed, and the
+       adapter's write-back undid it without a same-cycle collision.
+     - serious
+     - The adapter holds no copy of a trim: it requests a step, which the trim
+       register applies and clamps in the cycle it takes it, and an AHB write
+       in that cycle wins.
+     - run ``ahb``
+
+2 Cases that held
+=================
+
+These cases were worked through the plan and held: the rates, the nulling
+loop budget (20 cycles, 22 at order 5, and 22 with the shared loop pipeline),
+the 2-cycle broadcast, the FIR pass of 3,072 cycles, the SRAM read capture
+(data at 6.58 ns with 4.2 ns of slack and about 6 fF on ``dout0``), the
+partition area at 50%, the pins per edge, the skew shares, the hold-buffer
+area (about 5% of the top), the static IR drop (about 0.5% on met5 straps),
+and partitions leaving reset a cycle apart. The 40 ps slew limit on the SRAMs'
+``addr0`` and ``wmask0`` pins is met by no cell, so those pins are listed as
+macro pins held to the SDC's limit.
