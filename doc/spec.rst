@@ -147,7 +147,8 @@ A tone counter counts frames modulo ``TONE_PERIOD`` (*P*, 2 to 64). It is 0
 in the first frame after reset and after every write of ``TONE_PERIOD``.
 ``afe_refcoil_drive`` is high in the frames whose count is below floor(*P*/2)
 while ``CONTROL.TONE_EN`` is set, and low otherwise. It changes only at the
-first cycle of a frame. The delayed tone of frame *f* is +1 when the count
+first cycle of a frame, so it follows ``TONE_EN`` from the first frame that
+starts after the write. The delayed tone of frame *f* is +1 when the count
 of frame *f* - ``TONE_DELAY`` would be below floor(*P*/2) and -1 otherwise;
 it is computed from the counter and is defined for every frame.
 
@@ -158,8 +159,10 @@ it is computed from the counter and is defined for every frame.
 -----------------------------
 
 ``ALIGN_DELAY`` (0 to 255) is split as *D* = 4\ *B* + *S*. A cycle delay line
-gives the sub-bit phase *S* and a 64-bit shift register, advanced at each bit
-strobe, gives the bit delay *B*. The demodulator maps the aligned bit to
+gives the sub-bit phase *S* and a shift register advanced at each bit strobe
+gives the bit delay *B*. The history must hold enough bits that a new delay,
+sub-bit phase included, applies exactly from the first bit period of the next
+window. The demodulator maps the aligned bit to
 *b* = +1 for 1 and -1 for 0 and forms the in-phase and quadrature inputs
 *x*\ :sub:`I` = *b* SIN[*p*] and *x*\ :sub:`Q` = *b* SIN[(*p* + 64) mod 256],
 each an 8-bit signed value.
@@ -202,7 +205,8 @@ the arithmetic is exact two's complement with the widths given.
    field rail.
 5. Code: *t* = (``TRIM`` x *u*) >> 30. The DAC code is *t* saturated to
    [-32,768, 32,767]. The update is saturated positive when *t* > 32,767 and
-   negative when *t* < -32,768.
+   negative when *t* < -32,768. Note that with ``TRIM`` at 0x4000 or below the
+   code cannot pass its limits, so only the integrator clamp bounds *v*.
 
 ``KP``, ``KI``, ``ICLAMP``, ``LOOP_EN`` and ``TRIM_COPY`` are read when a
 window's update enters the loop pipeline, so a write that lands earlier in
@@ -258,6 +262,11 @@ Read data is valid after the falling edge. It is captured in 32 registers
 beside each SRAM, then passes a registered 2:1 stage at each SRAM column and
 a registered 3:1 stage at the lane.
 
+The 24 results load one per cycle in cycles 3,085 to 3,108 of the next
+frame, and the result valid pulse follows in cycle 3,109 (window 12). The
+loop saturation of each axis over the frame's 16 windows is latched when the
+pass starts and presented with the results.
+
 6.3 Arithmetic
 --------------
 
@@ -268,7 +277,7 @@ The FIR output of rail *q* for frame *f* is
 where *x*\ :sub:`q`\ [*n*] is the rail value of window *n*, taken as 0 for
 windows before the last reset, and *h* is the symmetric coefficient table
 ``fir_coefficients_pkg`` (16-bit signed, sum 32,768). The sum is exact. The
-engine counts the windows written since reset, up to 128, and feeds 0 for
+engine counts the windows ended since reset, up to 128, and feeds 0 for
 older taps. An output whose rounded value lies outside the 32-bit range sets
 that rail's rounding flag for the frame.
 
@@ -278,11 +287,13 @@ that rail's rounding flag for the frame.
 The adapter equalizes the heads' response to the common reference-coil tone.
 For each axis *a* it sums *C* = sum of *Y*\ :sub:`a`\ [*f*] times the delayed
 tone of frame *f* over a window of ``ADAPT_PERIODS`` x ``TONE_PERIOD``
-frames, exact in 40 bits and then saturated to 32 bits. At the end of the
-window the axis is frozen when any frame of the window carried its
-saturation flag or when \|\ *C*\ \| < ``ADAPT_FLOOR``. Otherwise, with *E* =
+frames, summed modulo 2^40 and then saturated to 32 bits. At the end of the
+window the axis is frozen when any frame of the window carried its axis flag
+(section 8) or when \|\ *C*\ \| < ``ADAPT_FLOOR``. Otherwise, with *E* =
 *C* - ``ADAPT_TARGET``, the adapter requests a trim step up when *E* >
-``ADAPT_DEADBAND`` and a step down when *E* < -``ADAPT_DEADBAND``.
+``ADAPT_DEADBAND`` and a step down when *E* < -``ADAPT_DEADBAND``. While
+``CONTROL.ADAPT_EN`` is clear the adapter still correlates and sets
+``FREEZE_STATUS`` but requests no step.
 
 The field rail is taken before the trim, so a larger trim lowers the
 response. The trim therefore rises when the response is above target. The
@@ -290,10 +301,13 @@ trim register applies a step of ``ADAPT_STEP`` and the clamp to
 [``TRIM_MIN``, ``TRIM_MAX``] in the cycle that it takes the request, and sets
 the axis's clamp flag when the clamp acts.
 
-After any change of its trim, by the adapter or by AHB, an axis discards
-``ADAPT_SETTLE`` frames and then starts a new window at the next frame. The
-same wait of ``ADAPT_SETTLE`` + 8 frames follows a core reset, so the first
-window sees only samples taken after reset. The adapter never holds a copy of
+After any change of its trim, by the adapter or by AHB, an axis discards the
+next ``ADAPT_SETTLE`` frame results that it receives and opens a new window
+with the result after them. After a core reset the results of frames 0 to 7
+are not used and the next ``ADAPT_SETTLE`` are discarded, so the first window
+sees only samples taken after reset. The results of frame *f* arrive during
+frame *f* + 1, and a step taken then reaches the loop from the update of
+window 16(*f* + 1) + 12. The adapter never holds a copy of
 a trim. An AHB write and a step request in the same cycle leave the AHB value,
 and the step is dropped.
 
@@ -310,14 +324,15 @@ below gives the order.
 ======== ==========================================================
 Word     Content
 ======== ==========================================================
-0        status: [31:24] frame number mod 256, [20:12] gradient flags, [11:0] axis flags
+0        status: [31:24] frame number *f* mod 256, [20:12] gradient flags (bit 12 + *k* for word 13 + *k*), [11:0] axis flags
 1 to 12  field *Y* of axis 0 to 11
 13 to 21 gradients, *h* = 0..2 outer, *a* = 0..2 inner
 ======== ==========================================================
 
 An axis flag is set when the loop of that axis saturated in any window of the
 frame or its field output set its rounding flag. The frame number counts
-every frame the FIR completes, sent or dropped. A word transfers in a cycle
+every frame the FIR completes, sent or dropped, and is 0 for the first frame
+after reset. A word transfers in a cycle
 with ``pkt_valid`` and ``pkt_ready`` high, and once ``pkt_valid`` is high the
 word holds until it transfers.
 

@@ -1,0 +1,116 @@
+// ============================================================================
+// fir_results.sv : FIR result registers and frame flags
+// ============================================================================
+
+module fir_results (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         scan_en,
+
+    input  logic         pass_start,
+    input  logic [11:0]  axis_saturated,
+    input  logic         result_load,
+    input  logic [31:0]  rounded_value,
+    input  logic         rounded_overflow,
+
+    output logic [767:0] result,
+    output logic [23:0]  result_rounded,
+    output logic [11:0]  result_loop_saturated,
+    output logic         result_valid
+);
+
+    logic [11:0] saturated_sticky;
+    logic [11:0] saturated_frame;
+    logic [2:0]  load_bank;
+    logic [1:0]  load_row;
+    logic        load_last;
+    logic [23:0] load_enable;
+
+    // ------------------------------------------------------------------------
+    // Loop saturation of the frame
+    // ------------------------------------------------------------------------
+
+    // Rail words of a frame's last window arrive before the pass starts,
+    // and the frame copy waits for the results so that all outputs change
+    // together.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            saturated_sticky <= 12'd0;
+            saturated_frame  <= 12'd0;
+        end else if (pass_start) begin
+            saturated_sticky <= 12'd0;
+            saturated_frame  <= saturated_sticky | axis_saturated;
+        end else begin
+            saturated_sticky <= saturated_sticky | axis_saturated;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Load order
+    // ------------------------------------------------------------------------
+
+    // Sums leave the lane in read slot order, bank fastest, and slot
+    // (bank m, row) holds rail q = 4m + row.
+    assign load_last = result_load && (load_bank == 3'd5) && (load_row == 2'd3);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            load_bank <= 3'd0;
+            load_row  <= 2'd0;
+        end else if (result_load) begin
+            if (load_bank == 3'd5) begin
+                load_bank <= 3'd0;
+                load_row  <= load_row + 2'd1;
+            end else begin
+                load_bank <= load_bank + 3'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            result_valid          <= 1'b0;
+            result_loop_saturated <= 12'd0;
+        end else begin
+            result_valid <= load_last;
+            if (load_last) begin
+                result_loop_saturated <= saturated_frame;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Result registers
+    // ------------------------------------------------------------------------
+
+    for (genvar rail = 0; rail < 24; rail++) begin : g_rail
+        logic        rail_clk;
+        logic [31:0] rail_value;
+        logic        rail_rounded;
+
+        assign load_enable[rail] = result_load
+                                 && (load_bank == 3'(rail / 4))
+                                 && (load_row == 2'(rail % 4));
+
+        clock_gate u_gate (
+            .clk       (clk),
+            .enable    (load_enable[rail]),
+            .scan_en   (scan_en),
+            .gated_clk (rail_clk)
+        );
+
+        always_ff @(posedge rail_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                rail_value   <= 32'd0;
+                rail_rounded <= 1'b0;
+            end else begin
+                rail_value   <= rounded_value;
+                rail_rounded <= rounded_overflow;
+            end
+        end
+
+        assign result[32*rail +: 32] = rail_value;
+        assign result_rounded[rail]  = rail_rounded;
+    end
+
+endmodule
