@@ -76,7 +76,7 @@ Port               Dir Width Function
 ``rail_valid``     out 1     rail word valid
 ``rail_index``     out 3     0 to 2 field of axis 0 to 2, 3 to 5 quadrature of axis 0 to 2
 ``rail_data``      out 32    rail word
-``rail_saturated`` out 3     saturation of each axis's latest update, valid with ``rail_valid``
+``rail_saturated`` out 3     saturation of each axis's update in the previous window, with ``rail_valid``
 ``dac_code``       out 48    DAC codes, axis a at [16a+15:16a]
 ================== === ===== ==================================================================
 
@@ -169,7 +169,8 @@ register at edge *n*, pass the broadcast register beside each partition at
 
 Each window the partition sends six words on consecutive cycles with
 ``rail_valid`` high, in ``rail_index`` order 0 to 5. ``rail_saturated`` is
-constant over the six words. The top's collector writes each word into its
+constant over the six words and gives the saturation of the previous window's
+updates, because the first word leaves before the current update is done. The top's collector writes each word into its
 SRAM (section 6.1 of the specification gives the address) within
 31 cycles of the top's window strobe. The four partitions send in the same
 cycles, and in each cycle their four words go to four different SRAMs.

@@ -159,10 +159,10 @@ it is computed from the counter and is defined for every frame.
 -----------------------------
 
 ``ALIGN_DELAY`` (0 to 255) is split as *D* = 4\ *B* + *S*. A cycle delay line
-gives the sub-bit phase *S* and a shift register advanced at each bit strobe
-gives the bit delay *B*. The history must hold enough bits that a new delay,
-sub-bit phase included, applies exactly from the first bit period of the next
-window. The demodulator maps the aligned bit to
+gives the sub-bit phase *S* and a shift register of 4-bit words, advanced at
+each bit strobe, holds the last 256 cycles of the bitstream, so that a new
+delay, sub-bit phase included, applies exactly from the first bit period of
+the next window. The demodulator maps the aligned bit to
 *b* = +1 for 1 and -1 for 0 and forms the in-phase and quadrature inputs
 *x*\ :sub:`I` = *b* SIN[*p*] and *x*\ :sub:`Q` = *b* SIN[(*p* + 64) mod 256],
 each an 8-bit signed value.

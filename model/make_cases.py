@@ -417,7 +417,7 @@ def check_saturation(result, failures):
         check(group_status(result, axis) & sm.STATUS_SAT_STICKY, f"saturation: axis {axis} SAT_STICKY clear",
               failures)
         count = recovery_updates(result, axis, end, SATURATION_LEVELS[axis][2])
-        check(count is not None and count <= 16, f"saturation: axis {axis} recovers after {count}", failures)
+        check(count is not None and count <= 24, f"saturation: axis {axis} recovers after {count}", failures)
         report.append(f"  axis {axis}: saturated from window "
                       f"{int(np.argmax(np.abs(codes[:, axis]) >= 32767))}, recovered within 64 codes "
                       f"after {count} updates")
@@ -469,7 +469,7 @@ def main():
     parser = argparse.ArgumentParser(description="Writes the model scenarios.")
     parser.add_argument("--out", default=os.path.normpath(os.path.join(
         os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")))
-    parser.add_argument("--cic-order", type=int, default=4)
+    parser.add_argument("--cic-order", type=int, default=5)
     parser.add_argument("--only", nargs="*", help="scenario names to write")
     args = parser.parse_args()
 

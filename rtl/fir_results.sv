@@ -7,7 +7,8 @@ module fir_results (
     input  logic         rst_n,
     input  logic         scan_en,
 
-    input  logic         pass_start,
+    input  logic         window_strobe,
+    input  logic         frame_strobe,
     input  logic [11:0]  axis_saturated,
     input  logic         result_load,
     input  logic [31:0]  rounded_value,
@@ -21,6 +22,8 @@ module fir_results (
 
     logic [11:0] saturated_sticky;
     logic [11:0] saturated_frame;
+    logic [1:0]  strobes_since_frame;
+    logic        frame_flags_due;
     logic [2:0]  load_bank;
     logic [1:0]  load_row;
     logic        load_last;
@@ -30,15 +33,29 @@ module fir_results (
     // Loop saturation of the frame
     // ------------------------------------------------------------------------
 
-    // Rail words of a frame's last window arrive before the pass starts,
-    // and the frame copy waits for the results so that all outputs change
-    // together.
+    // The words of window w carry the saturation of window w-1, so a frame's
+    // flags are complete once the words of the next frame's first window have
+    // arrived. They are taken at the second window strobe of that frame
+    // (c = 511), and the frame copy waits for the results so that all outputs
+    // change together.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            strobes_since_frame <= 2'd0;
+        end else if (frame_strobe) begin
+            strobes_since_frame <= 2'd0;
+        end else if (window_strobe && (strobes_since_frame != 2'd3)) begin
+            strobes_since_frame <= strobes_since_frame + 2'd1;
+        end
+    end
+
+    assign frame_flags_due = window_strobe && !frame_strobe && (strobes_since_frame == 2'd1);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             saturated_sticky <= 12'd0;
             saturated_frame  <= 12'd0;
-        end else if (pass_start) begin
-            saturated_sticky <= 12'd0;
+        end else if (frame_flags_due) begin
+            saturated_sticky <= axis_saturated;
             saturated_frame  <= saturated_sticky | axis_saturated;
         end else begin
             saturated_sticky <= saturated_sticky | axis_saturated;
