@@ -2,39 +2,112 @@
   "top": "sooke_fgd",
   "files": [
     "rtl/fir_coefficients_pkg.sv",
-    "rtl/clock_gate.sv",
-    "rtl/sync_2ff.sv",
-    "rtl/reset_sync.sv",
-    "rtl/fir_sram.sv",
+    "rtl/afe_input.sv",
+    "rtl/ahb_slave.sv",
+    "rtl/bitstream_align.sv",
+    "rtl/cfg_master.sv",
     "rtl/channel_group.sv",
+    "rtl/cic_decimator.sv",
+    "rtl/clock_gate.sv",
+    "rtl/demodulator.sv",
+    "rtl/fir_bank.sv",
+    "rtl/fir_column.sv",
     "rtl/fir_engine.sv",
-    "rtl/sooke_fgd.sv"
+    "rtl/fir_mac_lane.sv",
+    "rtl/fir_results.sv",
+    "rtl/fir_schedule.sv",
+    "rtl/fir_sram.sv",
+    "rtl/gain_adapter.sv",
+    "rtl/gradient_former.sv",
+    "rtl/group_registers.sv",
+    "rtl/nulling_loop.sv",
+    "rtl/phase_broadcast.sv",
+    "rtl/phase_generator.sv",
+    "rtl/rail_sender.sv",
+    "rtl/register_bridge.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sine_table.sv",
+    "rtl/sooke_fgd.sv",
+    "rtl/stream_output.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/top_registers.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 12.0, "target_ns": 12.0},
-    {"port": "hclk", "period_ns": 24.0, "target_ns": 24.0}
+    {
+      "port": "core_clk",
+      "period_ns": 12.0,
+      "target_ns": 12.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 24.0,
+      "target_ns": 24.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "hresetn", "active": "low", "sync": true}
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "sooke_fgd_tb",
-    "files": ["tb/sooke_fgd_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/bench_pkg.sv",
+      "tb/ahb_master.sv",
+      "tb/stream_receiver.sv",
+      "tb/vector_player.sv",
+      "tb/sooke_fgd_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+run=workload",
+      "+run=alignment",
+      "+run=saturation",
+      "+run=gradient",
+      "+run=adapter8",
+      "+run=adapter16",
+      "+run=stuck",
+      "+run=stalls +seed=3",
+      "+run=resets",
+      "+run=reset_sweep +verilator+rand+reset+2 +verilator+seed+7",
+      "+run=registers",
+      "+run=loop +seed=5"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/sooke_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "channel_group"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "channel_group"
+  ],
   "platform": "sky130hd",
   "flow": {
     "config": "flow/sooke_fgd/setup.tcl",
-    "sdc": ["constraints/sooke_fgd_func.sdc", "constraints/sooke_fgd_shift.sdc"]
+    "sdc": [
+      "constraints/sooke_fgd_func.sdc",
+      "constraints/sooke_fgd_shift.sdc"
+    ]
   },
-  "goal": {"figure": "bench_frame_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_frame_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -35,7 +35,7 @@ module bitstream_align (
     // 63 periods after a change.
     clock_gate u_history_gate (
         .clk       (clk),
-        .enable    (bit_strobe),
+        .enable    (bit_strobe || !rst_n),
         .scan_en   (scan_en),
         .gated_clk (history_clk)
     );

@@ -64,7 +64,7 @@ module cic_decimator #(
 
         clock_gate u_gate (
             .clk       (clk),
-            .enable    (integrate[stage]),
+            .enable    (integrate[stage] || !rst_n),
             .scan_en   (scan_en),
             .gated_clk (stage_clk)
         );
@@ -102,7 +102,7 @@ module cic_decimator #(
 
         clock_gate u_gate (
             .clk       (clk),
-            .enable    (comb_step[stage]),
+            .enable    (comb_step[stage] || !rst_n),
             .scan_en   (scan_en),
             .gated_clk (stage_clk)
         );

@@ -111,7 +111,7 @@ module fir_results (
 
         clock_gate u_gate (
             .clk       (clk),
-            .enable    (load_enable[rail]),
+            .enable    (load_enable[rail] || !rst_n),
             .scan_en   (scan_en),
             .gated_clk (rail_clk)
         );

@@ -99,35 +99,35 @@ module group_registers (
 
         clock_gate u_align_gate (
             .clk       (clk),
-            .enable    (axis_write[axis] & (offset == 4'd0)),
+            .enable    ((axis_write[axis] & (offset == 4'd0)) || !rst_n),
             .scan_en   (scan_en),
             .gated_clk (align_clk)
         );
 
         clock_gate u_kp_gate (
             .clk       (clk),
-            .enable    (axis_write[axis] & (offset == 4'd1)),
+            .enable    ((axis_write[axis] & (offset == 4'd1)) || !rst_n),
             .scan_en   (scan_en),
             .gated_clk (kp_clk)
         );
 
         clock_gate u_ki_gate (
             .clk       (clk),
-            .enable    (axis_write[axis] & (offset == 4'd2)),
+            .enable    ((axis_write[axis] & (offset == 4'd2)) || !rst_n),
             .scan_en   (scan_en),
             .gated_clk (ki_clk)
         );
 
         clock_gate u_iclamp_gate (
             .clk       (clk),
-            .enable    (axis_write[axis] & (offset == 4'd3)),
+            .enable    ((axis_write[axis] & (offset == 4'd3)) || !rst_n),
             .scan_en   (scan_en),
             .gated_clk (iclamp_clk)
         );
 
         clock_gate u_trim_gate (
             .clk       (clk),
-            .enable    (axis_write[axis] & (offset == 4'd4)),
+            .enable    ((axis_write[axis] & (offset == 4'd4)) || !rst_n),
             .scan_en   (scan_en),
             .gated_clk (trim_clk)
         );

@@ -215,7 +215,7 @@ module nulling_loop (
 
         clock_gate u_gate (
             .clk       (clk),
-            .enable    (s2_axis[axis]),
+            .enable    (s2_axis[axis] || !rst_n),
             .scan_en   (scan_en),
             .gated_clk (update_clk)
         );
@@ -293,7 +293,7 @@ module nulling_loop (
 
         clock_gate u_gate (
             .clk       (clk),
-            .enable    (s3_axis[axis]),
+            .enable    (s3_axis[axis] || !rst_n),
             .scan_en   (scan_en),
             .gated_clk (field_clk)
         );
@@ -377,7 +377,7 @@ module nulling_loop (
 
         clock_gate u_gate (
             .clk       (clk),
-            .enable    (s5_axis[axis]),
+            .enable    (s5_axis[axis] || !rst_n),
             .scan_en   (scan_en),
             .gated_clk (code_clk)
         );

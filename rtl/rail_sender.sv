@@ -50,7 +50,7 @@ module rail_sender (
     // saturation of the updates of window n - 1.
     clock_gate u_rail_gate (
         .clk       (clk),
-        .enable    (|word),
+        .enable    (|word || !rst_n),
         .scan_en   (scan_en),
         .gated_clk (rail_clk)
     );
