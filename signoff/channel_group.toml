@@ -25,3 +25,46 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chained by location after placement"
+
+# SRAM model for the top-level bench that tests the partition in place
+[[macro]]
+name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+# Port budgets derived from the top level's plan
+[[timing.port]]
+name     = ["core_rst_n", "phase_*", "bitstream*", "cfg_valid", "cfg_write", "cfg_addr*", "cfg_wdata*"]
+input_ns = [0.1, 2.4]
+
+[[timing.port]]
+name      = ["cfg_ready", "cfg_ack", "cfg_rdata*", "rail_*"]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name      = ["dac_code*"]
+output_ns = [0.0, 6.6]
+
+[[timing.port]]
+name     = ["scan_in*"]
+modes    = ["func"]
+input_ns = [0.1, 2.4]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name     = ["scan_in*"]
+modes    = ["shift"]
+input_ns = [0.0, 18.0]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["shift"]
+output_ns = [0.0, 18.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "sky130_fd_sc_hd__buf_4"
+load_ff = 10.0

@@ -1,0 +1,156 @@
+# ============================================================================
+# Makefile : Sooke-FGD synthesis, layout, views and checks
+# ============================================================================
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+.PHONY: all ci ci-flow ci-early pictures clean-channel_group FORCE
+
+all: channel_group-views
+
+ci: ci-flow
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the hashes of a stage's inputs and the tool version. It is
+# rewritten only when these change, so a stage runs again on new content
+# and never on a new date alone.
+# $(call stamp,EXTRA_TEXT)
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(1)"; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+FLOW_LIB = $(sort $(wildcard flow/lib/*.tcl))
+
+# ----------------------------------------------------------------------------
+# channel_group
+# ----------------------------------------------------------------------------
+
+CG       = build/channel_group
+CG_FLOW  = flow/channel_group
+CG_SETUP = $(FLOW_LIB) $(CG_FLOW)/setup.tcl
+CG_SDC   = constraints/channel_group_func.sdc constraints/channel_group_shift.sdc
+CG_RTL   = rtl/channel_group.sv rtl/group_registers.sv rtl/bitstream_align.sv \
+           rtl/demodulator.sv rtl/sine_table.sv rtl/cic_decimator.sv \
+           rtl/nulling_loop.sv rtl/rail_sender.sv rtl/clock_gate.sv \
+           rtl/reset_sync.sv rtl/sync_2ff.sv
+
+CG_CORNERS    = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CG_VIEW_STAGE ?= 4_cts
+
+.PHONY: channel_group-synth channel_group-floorplan channel_group-place \
+        channel_group-clock channel_group-views channel_group-equiv \
+        channel_group-check-floorplan channel_group-check-floorplan-fault
+
+channel_group-synth:     $(CG)/1_synth.v
+channel_group-floorplan: $(CG)/2_floorplan.odb
+channel_group-place:     $(CG)/3_place.odb
+channel_group-clock:     $(CG)/4_cts.odb
+channel_group-views:     $(CG)/views/channel_group.lef \
+                         $(foreach corner,$(CG_CORNERS),$(CG)/views/channel_group_$(corner).lib)
+
+# Synthesis
+$(CG)/stamps/1_synth: $(CG_RTL) tools/synth.tcl tools/tools.mk constraints/channel_group_func.sdc FORCE
+	$(call stamp,$(SYNTH_VERSION) $(SYNTH_EFFORT))
+
+$(CG)/1_synth.v: $(CG)/stamps/1_synth
+	@mkdir -p $(CG)/logs
+	rm -rf $(CG)/stages
+	$(call synthesize,channel_group,$(CG_RTL),constraints/channel_group_func.sdc,$(CG))
+
+# Floorplan, grid, pins and scan flops
+$(CG)/stamps/2_floorplan: $(CG)/1_synth.v $(CG_SETUP) $(CG_FLOW)/floorplan.tcl $(CG_SDC) FORCE
+	$(call stamp,$(LAYOUT_VERSION))
+
+$(CG)/2_floorplan.odb $(CG)/2_floorplan.def &: $(CG)/stamps/2_floorplan
+	$(call lay_out,$(CG_FLOW)/floorplan.tcl,$(CG)/logs/2_floorplan.log)
+
+# Placement and scan chains
+$(CG)/stamps/3_place: $(CG)/2_floorplan.odb $(CG_SETUP) $(CG_FLOW)/place.tcl $(CG_SDC) FORCE
+	$(call stamp,$(LAYOUT_VERSION))
+
+$(CG)/3_place.odb $(CG)/3_place.def $(CG)/3_place.v $(CG)/3_place.equiv.v &: $(CG)/stamps/3_place
+	$(call lay_out,$(CG_FLOW)/place.tcl,$(CG)/logs/3_place.log)
+
+# Clock tree
+$(CG)/stamps/4_cts: $(CG)/3_place.odb $(CG_SETUP) $(CG_FLOW)/clock.tcl $(CG_SDC) FORCE
+	$(call stamp,$(LAYOUT_VERSION))
+
+$(CG)/4_cts.odb $(CG)/4_cts.def $(CG)/4_cts.v &: $(CG)/stamps/4_cts
+	$(call lay_out,$(CG_FLOW)/clock.tcl,$(CG)/logs/4_cts.log)
+
+# Views for the top: one abstract, and one timing view a corner, each
+# corner in a session of its own
+$(CG)/stamps/views: $(CG)/$(CG_VIEW_STAGE).odb $(CG_SETUP) $(CG_SDC) FORCE
+	$(call stamp,$(LAYOUT_VERSION) $(CG_VIEW_STAGE))
+
+$(CG)/views/channel_group.lef: $(CG)/stamps/views
+	@mkdir -p $(@D)
+	FLOW_BLOCK=channel_group FLOW_STAGE=$(CG_VIEW_STAGE) FLOW_VIEW=lef \
+	    $(call lay_out,flow/lib/views.tcl,$(CG)/logs/views_lef.log)
+
+$(CG)/views/channel_group_%.lib: $(CG)/stamps/views
+	@mkdir -p $(@D)
+	FLOW_BLOCK=channel_group FLOW_STAGE=$(CG_VIEW_STAGE) FLOW_VIEW=lib FLOW_CORNERS=$* \
+	    $(call lay_out,flow/lib/views.tcl,$(CG)/logs/views_$*.log)
+
+# Equivalence of the placed netlist with the RTL, scan held off
+CG_EQUIV = $(CG)/equiv
+
+channel_group-equiv: $(CG)/3_place.equiv.v $(CG)/1_synth.v
+	rm -rf $(CG_EQUIV) && mkdir -p $(CG_EQUIV)/ref $(CG_EQUIV)/net
+	$(call reference,channel_group,$(CG_RTL),$(CG_EQUIV)/ref/reference.v,scan_out)
+	cp $(CG)/3_place.equiv.v $(CG_EQUIV)/net/netlist.v
+	cp -r $(CG)/stages $(CG_EQUIV)/stages
+	$(file > $(CG)/equiv.yaml,$(call equivalence_job,channel_group,core_clk,scan_en: 0))
+	mv $(CG)/equiv.yaml $(CG_EQUIV)/job.yaml
+	$(call equivalence,$(CG_EQUIV),job.yaml)
+
+# Floorplan targets, and the same check on a deliberately wrong setting
+channel_group-check-floorplan: $(CG)/3_place.odb
+	FLOW_BLOCK=channel_group FLOW_STAGE=3_place \
+	    $(call lay_out,scripts/check_floorplan.tcl,$(CG)/logs/check_floorplan.log)
+	@tail -n 3 $(CG)/logs/check_floorplan.log
+
+channel_group-check-floorplan-fault: $(CG)/3_place.odb
+	! FLOW_BLOCK=channel_group FLOW_STAGE=3_place FLOW_FAULT=pin_side \
+	    $(call lay_out,scripts/check_floorplan.tcl,$(CG)/logs/check_floorplan_fault.log)
+	@grep -m1 "FAIL" $(CG)/logs/check_floorplan_fault.log
+
+clean-channel_group:
+	rm -rf $(CG)
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+pictures: doc/images/channel_group.png
+
+doc/images/channel_group.png: $(CG)/3_place.def flow/lib/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_WIDTH=800 \
+	    openroad -threads $(THREADS) -no_splash -exit flow/lib/picture.tcl > $(CG)/logs/picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Synthesis, floorplan and placement of channel_group. The stages stop on an
+# SDC line that matches nothing, an unconstrained endpoint, an illegal macro
+# or cell and an unconnected supply; the placed netlist must then equal the
+# RTL, and the floorplan check must pass and fail on a wrong setting.
+ci-flow: channel_group-check-floorplan channel_group-check-floorplan-fault channel_group-equiv
+
+# Sign-off's early checks of the partition's constraints and taps
+ci-early: $(CG)/3_place.def
+	signoff run signoff/channel_group.toml --early $(CG)/3_place.def
+
+FORCE:

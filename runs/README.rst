@@ -1,0 +1,27 @@
+.. ===========================================================================
+.. README.rst : index of the implementation runs
+.. ===========================================================================
+
+====================
+Implementation runs
+====================
+
+1 Runs
+======
+
+Each run that decided something has a record of its own in this folder. The
+table below gives, for each, the last stage reached and its figures. Setup
+and hold are the worst slacks at ss_100C_1v60 in ``func`` (hold at
+ff_n40C_1v95 once a clock tree stands), with 5% derates and the limits'
+uncertainty. Overflow is that of global routing, and DRC the router's count.
+
+===================== ============== ========= ======== ========= ========== ===== ===========
+Run                   Stage reached  WNS (ns)  TNS (ns) Hold (ns) Overflow   DRC   Area (um2)
+===================== ============== ========= ======== ========= ========== ===== ===========
+channel_group_1       3_place        +0.852    0.00     n/a       not run    n/a   242,949
+channel_group_2       3_place        +0.852    0.00     n/a       not run    n/a   242,949
+channel_group_3       4_cts          +0.734    0.00     +0.059    0          n/a   249,790
+sooke_fgd_1           3_place        +0.507    0.00     n/a       17,653     n/a   296,016
+sooke_fgd_2           3_place        +0.854    0.00     n/a       0          n/a   291,637
+sooke_fgd_3           4_cts          +0.002    0.00     +0.060    not run    n/a   328,167
+===================== ============== ========= ======== ========= ========== ===== ===========
