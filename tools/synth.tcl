@@ -18,6 +18,12 @@ set_thread_count $::env(SYNTH_THREADS)
 # ----------------------------------------------------------------------------
 
 read_liberty -dont_use $::env(SYNTH_DONT_USE) $::env(SYNTH_LIB)
+
+# Macro timing views (the SRAMs at the top), after the cells, which set
+# the time unit
+if {[info exists ::env(SYNTH_MACRO_LIBS)]} {
+    foreach lib $::env(SYNTH_MACRO_LIBS) { read_liberty $lib }
+}
 read_lef -tech $::env(SYNTH_TECH_LEF)
 read_lef -library $::env(SYNTH_CELL_LEF)
 
@@ -25,7 +31,12 @@ read_lef -library $::env(SYNTH_CELL_LEF)
 # Design
 # ----------------------------------------------------------------------------
 
-read_rtl -top $top {*}$sources
+# Hardened partitions stay black boxes at the top
+set blackboxes {}
+if {[info exists ::env(SYNTH_BLACKBOX)]} {
+    foreach module $::env(SYNTH_BLACKBOX) { lappend blackboxes -blackbox $module }
+}
+read_rtl -top $top {*}$blackboxes {*}$sources
 
 # Registers keep their names and are neither merged nor dropped when
 # constant, so the flow's scan chains and the sign-off register check see

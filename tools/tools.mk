@@ -26,8 +26,9 @@ SYNTH_DONT_USE = sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* \
 SYNTH_EFFORT  ?= high
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 
-# $(call synthesize,TOP,RTL,SDC,OUT)
+# $(call synthesize,TOP,RTL,SDC,OUT[,MACRO_LIBS,BLACKBOXES])
 synthesize = SYNTH_TOP=$(1) SYNTH_RTL="$(2)" SYNTH_SDC=$(3) SYNTH_OUT=$(4) \
+    SYNTH_MACRO_LIBS="$(5)" SYNTH_BLACKBOX="$(6)" \
     SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
     SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_LIB=$(KIT_SLOW_LIB) \
     SYNTH_TECH_LEF=$(KIT_TECH_LEF) SYNTH_CELL_LEF=$(KIT_CELL_LEF) \
