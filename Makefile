@@ -8,11 +8,17 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-.PHONY: all ci ci-flow ci-early pictures clean-channel_group FORCE
+.PHONY: all ci ci-flow ci-early ci-model ci-bench ci-mutants pictures \
+        clean-channel_group FORCE
 
 all: channel_group-views
 
-ci: ci-flow
+# The test command: model, bench and mutants at both levels, then the
+# partition's flow through global placement and the early sign-off checks
+CI_STEPS = ci-model ci-bench ci-mutants ci-flow ci-early
+
+ci: $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -129,6 +135,68 @@ clean-channel_group:
 	rm -rf $(CG)
 
 # ----------------------------------------------------------------------------
+# sooke_fgd
+# ----------------------------------------------------------------------------
+
+TOP      = build/sooke_fgd
+TOP_FLOW = flow/sooke_fgd
+TOP_SETUP = $(FLOW_LIB) $(TOP_FLOW)/setup.tcl
+TOP_SDC  = constraints/sooke_fgd_func.sdc constraints/sooke_fgd_shift.sdc
+TOP_RTL  = $(sort $(wildcard rtl/*.sv))
+SRAM_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+CG_VIEWS = $(CG)/views/channel_group.lef \
+           $(foreach corner,$(CG_CORNERS),$(CG)/views/channel_group_$(corner).lib)
+
+.PHONY: sooke_fgd-synth sooke_fgd-floorplan sooke_fgd-pdn sooke_fgd-place \
+        sooke_fgd-clock clean-sooke_fgd
+
+sooke_fgd-synth:     $(TOP)/1_synth.v
+sooke_fgd-floorplan: $(TOP)/2_floorplan.odb
+sooke_fgd-pdn:       $(TOP)/2_pdn.odb
+sooke_fgd-place:     $(TOP)/3_place.odb
+sooke_fgd-clock:     $(TOP)/4_cts.odb
+
+# Synthesis, with the partition as a black box and the SRAMs by their view
+$(TOP)/stamps/1_synth: $(TOP_RTL) tools/synth.tcl tools/tools.mk constraints/sooke_fgd_func.sdc FORCE
+	$(call stamp,$(SYNTH_VERSION) $(SYNTH_EFFORT))
+
+$(TOP)/1_synth.v: $(TOP)/stamps/1_synth
+	@mkdir -p $(TOP)/logs
+	rm -rf $(TOP)/stages
+	$(call synthesize,sooke_fgd,$(TOP_RTL),constraints/sooke_fgd_func.sdc,$(TOP),$(SRAM_LIB),channel_group)
+
+# Floorplan with the partitions' and SRAMs' places, keep-outs and pins
+$(TOP)/stamps/2_floorplan: $(TOP)/1_synth.v $(CG_VIEWS) $(TOP_SETUP) $(TOP_FLOW)/floorplan.tcl $(TOP_SDC) FORCE
+	$(call stamp,$(LAYOUT_VERSION))
+
+$(TOP)/2_floorplan.odb $(TOP)/2_floorplan.def &: $(TOP)/stamps/2_floorplan
+	$(call lay_out,$(TOP_FLOW)/floorplan.tcl,$(TOP)/logs/2_floorplan.log)
+
+# Power grid
+$(TOP)/stamps/2_pdn: $(TOP)/2_floorplan.odb $(TOP_SETUP) $(TOP_FLOW)/pdn.tcl FORCE
+	$(call stamp,$(LAYOUT_VERSION))
+
+$(TOP)/2_pdn.odb $(TOP)/2_pdn.def &: $(TOP)/stamps/2_pdn
+	$(call lay_out,$(TOP_FLOW)/pdn.tcl,$(TOP)/logs/2_pdn.log)
+
+# Placement and scan chains
+$(TOP)/stamps/3_place: $(TOP)/2_pdn.odb $(TOP_SETUP) $(TOP_FLOW)/place.tcl $(TOP_SDC) FORCE
+	$(call stamp,$(LAYOUT_VERSION))
+
+$(TOP)/3_place.odb $(TOP)/3_place.def $(TOP)/3_place.v &: $(TOP)/stamps/3_place
+	$(call lay_out,$(TOP_FLOW)/place.tcl,$(TOP)/logs/3_place.log)
+
+# Clock trunk, H-tree and leaf trees
+$(TOP)/stamps/4_cts: $(TOP)/3_place.odb $(TOP_SETUP) $(TOP_FLOW)/clock.tcl $(TOP_SDC) FORCE
+	$(call stamp,$(LAYOUT_VERSION))
+
+$(TOP)/4_cts.odb $(TOP)/4_cts.def $(TOP)/4_cts.v &: $(TOP)/stamps/4_cts
+	$(call lay_out,$(TOP_FLOW)/clock.tcl,$(TOP)/logs/4_cts.log)
+
+clean-sooke_fgd:
+	rm -rf $(TOP)
+
+# ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
 
@@ -152,5 +220,22 @@ ci-flow: channel_group-check-floorplan channel_group-check-floorplan-fault chann
 # Sign-off's early checks of the partition's constraints and taps
 ci-early: $(CG)/3_place.def
 	signoff run signoff/channel_group.toml --early $(CG)/3_place.def
+
+# The model's self-test, which must also fail on a perturbed value, and the
+# committed vectors, which must equal a fresh generation
+ci-model:
+	python3 model/check_model.py
+	! python3 model/check_model.py --self-test-bad > build/model_bad.log 2>&1
+	rm -rf build/cases && python3 model/make_cases.py --out build/cases > build/cases.log
+	diff -r -x README.rst tests/cases build/cases
+
+# Testbench and mutants at both levels
+ci-bench:
+	signoff run signoff/channel_group.toml --only lock,design,bench --out build/signoff/channel_group.bench
+	signoff run signoff/sooke_fgd.toml --only lock,design,bench --out build/signoff/sooke_fgd.bench
+
+ci-mutants:
+	signoff run signoff/channel_group.toml --only mutants --out build/signoff/channel_group.mutants
+	signoff run signoff/sooke_fgd.toml --only mutants --out build/signoff/sooke_fgd.mutants
 
 FORCE:

@@ -98,8 +98,7 @@
   "flow": {
     "config": "flow/sooke_fgd/setup.tcl",
     "sdc": [
-      "constraints/sooke_fgd_func.sdc",
-      "constraints/sooke_fgd_shift.sdc"
+      "constraints/sooke_fgd_func.sdc"
     ]
   },
   "goal": {

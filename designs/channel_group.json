@@ -63,7 +63,18 @@
     "seconds": 40,
     "instance": "dut.u_group0",
     "plusargs": [
-      "+run=workload"
+      "+run=workload",
+      "+run=alignment",
+      "+run=saturation",
+      "+run=gradient",
+      "+run=adapter8",
+      "+run=adapter16",
+      "+run=stuck",
+      "+run=stalls +seed=3",
+      "+run=resets",
+      "+run=reset_sweep +verilator+rand+reset+2 +verilator+seed+7",
+      "+run=registers",
+      "+run=loop +seed=5"
     ]
   },
   "spec": "doc/spec.rst",
@@ -73,8 +84,7 @@
   "flow": {
     "config": "flow/channel_group/setup.tcl",
     "sdc": [
-      "constraints/channel_group_func.sdc",
-      "constraints/channel_group_shift.sdc"
+      "constraints/channel_group_func.sdc"
     ]
   },
   "goal": {

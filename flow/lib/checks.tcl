@@ -3,14 +3,32 @@
 # ============================================================================
 # Each check stops the run with an error naming what failed.
 
-proc flow::check_constraints {} {
+# Pins matching a pattern of tied_clock_pins may stay unclocked: they are
+# clock pins held at a constant, such as an unused SRAM port.
+proc flow::check_constraints {{tied_clock_pins {}}} {
     set faults {}
     foreach mode $flow::modes {
         set_mode $mode
         tee -variable said -quiet [list check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]
-        if {[string trim $said] ne ""} {
-            puts $said
-            lappend faults "$mode: [lindex [split [string trim $said] \n] 0]"
+        set kept {}
+        foreach block [split [regsub -all {\n\s*\n} [string trim $said] "\x01"] "\x01"] {
+            set lines [split [string trim $block] \n]
+            set title [lindex $lines 0]
+            set pins {}
+            foreach line [lrange $lines 1 end] {
+                set pin [string trim $line]
+                set tied 0
+                foreach pattern $tied_clock_pins {
+                    if {[string match $pattern $pin]} { set tied 1 }
+                }
+                if {!$tied} { lappend pins $pin }
+            }
+            if {[string match "*unclocked register/latch pins*" $title] && ![llength $pins]} continue
+            if {$title ne ""} { lappend kept [join [concat [list $title] $pins] \n] }
+        }
+        if {[llength $kept]} {
+            puts [join $kept \n]
+            lappend faults "$mode: [lindex [split [lindex $kept 0] \n] 0]"
         }
     }
     set_mode [lindex $flow::modes 0]

@@ -1,0 +1,147 @@
+# ============================================================================
+# sooke_fgd_func.sdc : sooke_fgd constraints, functional mode
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name core_clk -period 12.0 [get_ports core_clk]
+create_clock -name hclk     -period 24.0 [get_ports hclk]
+
+set_clock_uncertainty -setup 0.36 [get_clocks core_clk]
+set_clock_uncertainty -setup 0.72 [get_clocks hclk]
+set_clock_uncertainty -hold  0.05 [get_clocks {core_clk hclk}]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAMs come with a typical view only, so they carry twice the derate of
+# the cells that have slow and fast views.
+set sram [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -early 0.90 -cell_delay $sram
+set_timing_derate -late  1.10 -cell_delay $sram
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Functional mode holds scan shift and the reset bypass off
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
+# Drivers, loads and slew
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# The SRAM address and mask pins ask for 0.04 ns, which no cell reaches. The
+# whole design is held instead to 0.5 ns, the limit that the SRAM view gives
+# its other inputs.
+set_max_transition 0.5 [current_design]
+
+# ----------------------------------------------------------------------------
+# core_clk: analog front end, south edge
+# ----------------------------------------------------------------------------
+
+set core_outside [at_mean_arrival core_clk]
+
+set afe_inputs  [get_ports {afe_bitstream[*]}]
+set afe_outputs [get_ports {afe_dac_code[*] afe_excitation[*] afe_modulator_strobe afe_refcoil_drive}]
+
+set_input_delay  {*}$core_outside -max 5.4 $afe_inputs
+set_input_delay  {*}$core_outside -min 0.0 $afe_inputs
+set_output_delay {*}$core_outside -max 6.0 $afe_outputs
+set_output_delay {*}$core_outside -min 0.0 $afe_outputs
+
+# ----------------------------------------------------------------------------
+# core_clk: packetizer stream, north edge
+# ----------------------------------------------------------------------------
+
+set_input_delay  {*}$core_outside -max 4.2 [get_ports pkt_ready]
+set_input_delay  {*}$core_outside -min 0.0 [get_ports pkt_ready]
+set_output_delay {*}$core_outside -max 4.2 [get_ports {pkt_data[*] pkt_valid pkt_last}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {pkt_data[*] pkt_valid pkt_last}]
+
+# ----------------------------------------------------------------------------
+# core_clk: scan chains 0 to 10
+# ----------------------------------------------------------------------------
+
+# The scan ports stay timed in this mode too. The inputs reach the first
+# flop of each chain and the outputs carry the last one, so each gets the
+# 30% of its clock's period that shift mode gives.
+set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
+                              scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+                              scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
+
+set_input_delay  {*}$core_outside -max 3.6 $core_scan_in
+set_input_delay  {*}$core_outside -min 0.0 $core_scan_in
+set_output_delay {*}$core_outside -max 3.6 $core_scan_out
+set_output_delay {*}$core_outside -min 0.0 $core_scan_out
+
+# ----------------------------------------------------------------------------
+# core_clk: reset
+# ----------------------------------------------------------------------------
+
+# core_rst_n reaches only the reset synchronizer, whose wire is bounded
+# to one functional period
+set_max_delay 12.0 -ignore_clock_latency -from [get_ports core_rst_n]
+# The reset is asserted asynchronously, so it has no hold check
+set_false_path -hold -from [get_ports core_rst_n]
+
+# ----------------------------------------------------------------------------
+# hclk: AHB-Lite, west edge
+# ----------------------------------------------------------------------------
+
+set fabric_outside [at_mean_arrival hclk]
+
+set ahb_inputs  [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set ahb_outputs [get_ports {hreadyout hresp hrdata[*]}]
+
+set_input_delay  {*}$fabric_outside -max 9.6 $ahb_inputs
+set_input_delay  {*}$fabric_outside -min 0.0 $ahb_inputs
+set_output_delay {*}$fabric_outside -max 9.6 $ahb_outputs
+set_output_delay {*}$fabric_outside -min 0.0 $ahb_outputs
+
+# ----------------------------------------------------------------------------
+# hclk: fabric scan chain 11
+# ----------------------------------------------------------------------------
+
+set_input_delay  {*}$fabric_outside -max 7.2 [get_ports {scan_in[11]}]
+set_input_delay  {*}$fabric_outside -min 0.0 [get_ports {scan_in[11]}]
+set_output_delay {*}$fabric_outside -max 7.2 [get_ports {scan_out[11]}]
+set_output_delay {*}$fabric_outside -min 0.0 [get_ports {scan_out[11]}]
+
+# ----------------------------------------------------------------------------
+# Crossings between core_clk and hclk
+# ----------------------------------------------------------------------------
+
+# The clocks are unrelated. Every crossing is a two-stage synchronizer or a
+# payload that the request and acknowledge handshake holds still. A payload
+# launched with its request is captured two destination cycles after the
+# request's first synchronizer stage takes it, at least two core periods, so
+# each path is bounded to two core periods, data path only.
+set_max_delay 24.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+set_max_delay 24.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+
+set first_stages [get_pins {u_bridge.u_request_sync.stage1*/D
+                            u_ahb.u_acknowledge_sync.stage1*/D
+                            u_ahb.u_core_state.stage1*/D}]
+
+# A synchronizer's first stage may go metastable, so it has no hold check
+set_false_path -hold -to $first_stages

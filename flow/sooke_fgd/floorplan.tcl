@@ -1,0 +1,317 @@
+# ============================================================================
+# floorplan.tcl : sooke_fgd outline, macro rows, keep-outs and pins
+# ============================================================================
+
+source flow/sooke_fgd/setup.tcl
+
+flow::open_top_netlist $flow::build/1_synth.v
+flow::read_constraints
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc flow::up {value step} { expr {ceil($value / $step - 1e-9) * $step} }
+proc flow::down {value step} { expr {floor($value / $step + 1e-9) * $step} }
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+set partitions {}
+set banks {}
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {$name eq $flow::partition_master} {
+        lappend partitions [$inst getName]
+    } elseif {$name eq $flow::sram_master && [regexp {u_bank([0-9]+)\.} [$inst getName] -> bank]} {
+        dict set banks $bank [$inst getName]
+    }
+}
+set partitions [lsort -dictionary $partitions]
+if {[llength $partitions] != 4 || [dict size $banks] != 6} {
+    error "floorplan: expected 4 partitions and 6 SRAMs, found [llength $partitions] and [dict size $banks]"
+}
+
+set partition [$db findMaster $flow::partition_master]
+set sram      [$db findMaster $flow::sram_master]
+set partition_width  [expr {[$partition getWidth] / double($dbu)}]
+set partition_height [expr {[$partition getHeight] / double($dbu)}]
+set sram_width       [expr {[$sram getWidth] / double($dbu)}]
+set sram_height      [expr {[$sram getHeight] / double($dbu)}]
+
+foreach lib [$db getLibs] {
+    set site_master [$lib findSite $flow::site]
+    if {$site_master ne "NULL"} break
+}
+set site_width  [expr {[$site_master getWidth] / double($dbu)}]
+set row_height  [expr {[$site_master getHeight] / double($dbu)}]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+lassign $flow::core_space space_bottom space_top space_left space_right
+set core_left   $space_left
+set core_bottom $space_bottom
+
+# Partition pitch on the met4 track step, so that the partitions' pins land
+# on the top's tracks
+set track_step      0.92
+set partition_pitch [flow::down [expr {$partition_width + $flow::partition_channel}] $track_step]
+set channel         [expr {$partition_pitch - $partition_width}]
+set partition_row   [expr {3 * $partition_pitch + $partition_width}]
+
+# The SRAM rows keep their end columns; any width that the partitions add
+# goes into the two gaps of each row.
+set sram_row_least [expr {3 * $sram_width + 2 * $flow::sram_gap_um + 2 * $flow::sram_column_um}]
+set core_width  [flow::up [expr {max($partition_row, $sram_row_least)}] $site_width]
+set sram_gap    [flow::down [expr {($core_width - 3 * $sram_width - 2 * $flow::sram_column_um) / 2}] $site_width]
+set sram_row    [expr {3 * $sram_width + 2 * $sram_gap}]
+
+# Rows: port strip, partitions, partition band, south SRAMs, FIR band,
+# north SRAMs, tie-off strip
+set partition_y [flow::up [expr {$core_bottom + $flow::port_strip_um + $flow::partition_halo_um}] $row_height]
+set partition_top [expr {$partition_y + $partition_height}]
+
+proc flow::sram_top {floor} {
+    set step   $flow::sram_edge_step
+    set offset $flow::sram_edge_offset
+    return [expr {[flow::up [expr {$floor - $offset}] $step] + $offset}]
+}
+set south_top [flow::sram_top [expr {$partition_top + $flow::partition_halo_um + $flow::partition_band_um \
+    + $flow::sram_halo_um + $sram_height}]]
+set south_y   [expr {$south_top - $sram_height}]
+set north_top [flow::sram_top [expr {$south_top + 2 * $flow::sram_halo_um + $flow::fir_band_um + $sram_height}]]
+set north_y   [expr {$north_top - $sram_height}]
+
+set core_height [flow::up [expr {$north_top + $flow::tie_strip_um - $core_bottom}] $row_height]
+set core_right  [expr {$core_left + $core_width}]
+set core_top    [expr {$core_bottom + $core_height}]
+set die_right   [expr {$core_right + $space_right}]
+set die_top     [expr {$core_top + $space_top}]
+
+initialize_floorplan -site $flow::site \
+    -die_area  [list 0 0 $die_right $die_top] \
+    -core_area [list $core_left $core_bottom $core_right $core_top]
+source $flow::platform/make_tracks.tcl
+set_routing_layers -signal [join $flow::signal_layers -]
+
+puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, channels %.2f um, SRAM gaps %.2f um" \
+    $die_right $die_top $core_width $core_height $channel $sram_gap]
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+
+# West to east along the south edge, u_group0 at the west end
+set index 0
+foreach name $partitions {
+    set x [expr {$core_left + $index * $partition_pitch}]
+    place_macro -macro_name $name -location [list $x $partition_y] -orientation R0 -exact
+    incr index
+}
+
+# ----------------------------------------------------------------------------
+# SRAMs
+# ----------------------------------------------------------------------------
+
+# Banks 0 to 2 in the north row, banks 3 to 5 in the south row, west to east.
+# The south row is mirrored so that port 0 of every SRAM faces the FIR band.
+set sram_left [flow::down [expr {$core_left + ($core_width - $sram_row) / 2}] $site_width]
+dict for {bank name} $banks {
+    set column [expr {$bank % 3}]
+    set x [expr {$sram_left + $column * ($sram_width + $sram_gap)}]
+    if {$bank < 3} {
+        place_macro -macro_name $name -location [list $x $north_y] -orientation R0 -exact
+    } else {
+        place_macro -macro_name $name -location [list $x $south_y] -orientation MX -exact
+    }
+}
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
+}
+
+# ----------------------------------------------------------------------------
+# Keep-outs and rows
+# ----------------------------------------------------------------------------
+
+proc flow::box {x0 y0 x1 y1} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {int(round($x0 * $dbu))}] [expr {int(round($y0 * $dbu))}] \
+                 [expr {int(round($x1 * $dbu))}] [expr {int(round($y1 * $dbu))}]]
+}
+
+# Keep-out of each macro: its outline with the halo, and for the partitions
+# the plain channels and the row of partitions up to the halo's top.
+set keep_outs {}
+foreach name $partitions {
+    set box [[$block findInst $name] getBBox]
+    set halo $flow::partition_halo_um
+    lappend keep_outs [flow::box [expr {[$box xMin] / double($dbu) - $halo}] [expr {$partition_y - $halo}] \
+        [expr {[$box xMax] / double($dbu) + $halo}] [expr {$partition_top + $halo}]]
+}
+for {set index 0} {$index < 3} {incr index} {
+    set x0 [expr {$core_left + $index * $partition_pitch + $partition_width}]
+    lappend keep_outs [flow::box $x0 [expr {$partition_y - $flow::partition_halo_um}] \
+        [expr {$x0 + $channel}] [expr {$partition_top + $flow::partition_halo_um}]]
+}
+dict for {bank name} $banks {
+    set box [[$block findInst $name] getBBox]
+    set halo $flow::sram_halo_um
+    lappend keep_outs [flow::box [expr {[$box xMin] / double($dbu) - $halo}] [expr {[$box yMin] / double($dbu) - $halo}] \
+        [expr {[$box xMax] / double($dbu) + $halo}] [expr {[$box yMax] / double($dbu) + $halo}]]
+}
+
+# Rows are cut around every keep-out, and pieces shorter than a tap step go,
+# since they would get no tap.
+proc flow::cut_rows_around {keep_outs min_width} {
+    set block [ord::get_db_block]
+    foreach keep_out $keep_outs {
+        lassign $keep_out kx0 ky0 kx1 ky1
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$box yMax] <= $ky0 || [$box yMin] >= $ky1} continue
+            if {[$box xMax] <= $kx0 || [$box xMin] >= $kx1} continue
+            set site [$row getSite]
+            set step [$site getWidth]
+            set name [$row getName]
+            set orient [$row getOrient]
+            set y [$box yMin]
+            set x0 [$box xMin]
+            set x1 [$box xMax]
+            odb::dbRow_destroy $row
+            set left_sites [expr {($kx0 - $x0) / $step}]
+            if {$left_sites * $step >= $min_width} {
+                odb::dbRow_create $block ${name}_w $site $x0 $y $orient HORIZONTAL $left_sites $step
+            }
+            set start [expr {$x0 + (($kx1 - $x0 + $step - 1) / $step) * $step}]
+            set right_sites [expr {($x1 - $start) / $step}]
+            if {$right_sites * $step >= $min_width} {
+                odb::dbRow_create $block ${name}_e $site $start $y $orient HORIZONTAL $right_sites $step
+            }
+        }
+    }
+}
+flow::cut_rows_around $keep_outs [expr {int(round($flow::min_row_um * $dbu))}]
+
+# The channels also get hard blockages, so that repair buffers stay out of
+# them too.
+for {set index 0} {$index < 3} {incr index} {
+    set x0 [expr {$core_left + $index * $partition_pitch + $partition_width}]
+    create_blockage -region [list $x0 $partition_y [expr {$x0 + $channel}] $partition_top]
+}
+
+tapcell -distance $flow::tap_distance -tapcell_master $flow::tap_master
+
+# ----------------------------------------------------------------------------
+# Free area
+# ----------------------------------------------------------------------------
+
+set free 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set free [expr {$free + [$box dx] * [$box dy] / double($dbu) / $dbu}]
+}
+proc flow::top_cell_area {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    }
+    return $area
+}
+set cells [flow::top_cell_area]
+puts [format "floorplan: rows hold %.0f um2, top cells %.0f um2 (%.1f%%)" $free $cells [expr {100 * $cells / $free}]]
+
+# ----------------------------------------------------------------------------
+# Pins: analog front end, south edge
+# ----------------------------------------------------------------------------
+
+# Each DAC code pin lies straight below the partition pin that drives it
+proc flow::partition_pin_x {port} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm $port] getNet]
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] getMaster] eq [[ord::get_db] findMaster $flow::partition_master]} {
+            set box [$iterm getBBox]
+            return [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+        }
+    }
+    error "floorplan: $port reaches no partition pin"
+}
+
+foreach port [get_ports {afe_dac_code[*]}] {
+    set name [get_name $port]
+    place_pin -pin_name $name -layer $flow::pin_layer_ns -location [list [flow::partition_pin_x $name] 0] \
+        -force_to_die_boundary
+}
+
+# Bitstreams and excitation of each head at a channel mouth, the strobe and
+# the tone at the middle one
+set mouth_ports {}
+for {set head 0} {$head < 4} {incr head} {
+    set channel_index [dict get $flow::head_channel $head]
+    for {set axis 0} {$axis < 3} {incr axis} {
+        dict lappend mouth_ports $channel_index "afe_bitstream\[[expr {3 * $head + $axis}]\]"
+    }
+    dict lappend mouth_ports $channel_index "afe_excitation\[$head\]"
+}
+dict lappend mouth_ports $flow::middle_channel afe_modulator_strobe afe_refcoil_drive
+
+set pin_step [expr {4 * 0.46}]
+dict for {channel_index names} $mouth_ports {
+    set centre [expr {$core_left + $channel_index * $partition_pitch + $partition_width + $channel / 2}]
+    set first [expr {$centre - ([llength $names] - 1) * $pin_step / 2}]
+    set index 0
+    foreach name [lsort -command flow::by_bit $names] {
+        set x [expr {[flow::down [expr {$first + $index * $pin_step}] 0.46] + 0.23}]
+        place_pin -pin_name $name -layer $flow::pin_layer_ns -location [list $x 0] -force_to_die_boundary
+        incr index
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Pins: clock, reset and stream, north edge's east end
+# ----------------------------------------------------------------------------
+
+# The core clock takes the last track before the northeast corner, where the
+# trunk starts.
+set clock_x [expr {[flow::down [expr {$core_right - 2.0}] 0.46] + 0.23}]
+place_pin -pin_name core_clk -layer $flow::pin_layer_ns -location [list $clock_x $die_top] -force_to_die_boundary
+
+set east_column [expr {$sram_left + $sram_row + $flow::sram_halo_um}]
+set stream_ports [lmap port [get_ports {core_rst_n pkt_*}] { get_name $port }]
+set_io_pin_constraint -pin_names $stream_ports -region [format "top:%.2f-%.2f" $east_column [expr {$core_right - 4.0}]]
+
+# ----------------------------------------------------------------------------
+# Pins: AHB-Lite and test, west edge
+# ----------------------------------------------------------------------------
+
+# AHB pins face the FIR band's west end, and the test pins face the
+# partition band, where the partition chains start and end.
+set fir_centre [expr {($south_top + $north_y) / 2}]
+set ahb_ports [lmap port [get_ports {h*}] { get_name $port }]
+set ahb_span [expr {[llength $ahb_ports] * 2 * 0.68}]
+set_io_pin_constraint -pin_names $ahb_ports -region [format "left:%.2f-%.2f" \
+    [expr {$fir_centre - $ahb_span / 2}] [expr {$fir_centre + $ahb_span / 2}]]
+
+set test_ports [lmap port [get_ports {scan_* test_mode}] { get_name $port }]
+set_io_pin_constraint -pin_names $test_ports -region [format "left:%.2f-%.2f" \
+    [expr {$partition_top + $flow::partition_halo_um}] [expr {$south_y - $flow::sram_halo_um}]]
+
+place_pins -hor_layers $flow::pin_layer_ew -ver_layers $flow::pin_layer_ns
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+
+flow::scan_swap $flow::scan_enable
+
+flow::save_stage 2_floorplan
+set area [flow::top_cell_area]
+puts [format "floorplan: top cells %.0f um2 with scan, %.1f%% of the rows" $area [expr {100 * $area / $free}]]

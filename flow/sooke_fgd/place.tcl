@@ -1,0 +1,186 @@
+# ============================================================================
+# place.tcl : sooke_fgd head regions, placement, scan chains, repair
+# ============================================================================
+
+source flow/sooke_fgd/setup.tcl
+
+flow::open_top_stage 2_pdn
+flow::read_constraints
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Partition band, by query of the placed macros
+# ----------------------------------------------------------------------------
+
+set partitions {}
+set south_y Inf
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set box [$inst getBBox]
+    if {[$master getName] eq $flow::partition_master} {
+        lappend partitions [$inst getName]
+        set partition_top [expr {[$box yMax] / double($dbu)}]
+    } elseif {[$inst getOrient] eq "MX"} {
+        set south_y [expr {min($south_y, [$box yMin] / double($dbu))}]
+    }
+}
+set partitions [lsort -dictionary $partitions]
+
+set partition_band [list [expr {$partition_top + $flow::partition_halo_um}] [expr {$south_y - $flow::sram_halo_um}]]
+
+# ----------------------------------------------------------------------------
+# Head regions
+# ----------------------------------------------------------------------------
+
+# The placer keeps other cells out of a region, so only registers that talk
+# to each other directly are grouped, in a region sized for them.
+proc flow::region {name box expressions} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    lassign [lmap value $box { expr {int(round($value * $dbu))} }] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region $name]
+    foreach inst [$block getInsts] {
+        set plain [string map {\\ {}} [$inst getName]]
+        foreach expression $expressions {
+            if {[regexp $expression $plain]} {
+                $group addInst $inst
+                break
+            }
+        }
+    }
+    puts [format "place: region %s holds %d cells" $name [llength [$group getInsts]]]
+}
+
+# Broadcast and bitstream registers of each head sit just above the
+# partition's north pins, which they feed directly.
+set head_width  60.0
+set head_height 27.2
+set head 0
+foreach name $partitions {
+    set box [[$block findInst $name] getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set bottom [lindex $partition_band 0]
+    set expressions [list "^u_broadcast$head\\."]
+    for {set axis 0} {$axis < 3} {incr axis} {
+        lappend expressions "^u_afe_input\\.bitstream\\\[[expr {3 * $head + $axis}]\\\]"
+    }
+    flow::region head$head [list [expr {$centre - $head_width / 2}] $bottom \
+        [expr {$centre + $head_width / 2}] [expr {$bottom + $head_height}]] $expressions
+    incr head
+}
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+# conb_1 beside some cells breaks the poly spacing rule
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+global_placement -timing_driven -density $flow::place_density -random_seed $flow::place_seed
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Chains 0 to 7 pass straight to the partitions. The core flops share
+# chains 8 to 10 and the fabric flops take chain 11, so no chain mixes
+# clocks. Each chain walks its band of rows from north to south in stripes
+# that turn at the band's ends, and never ends on a synchronizer's first
+# stage.
+proc flow::stitch_chains {flops first count stripe_um last_not} {
+    set block [ord::get_db_block]
+    set stripe [expr {int($stripe_um * [$block getDbUnitsPerMicron])}]
+    set entries [lmap inst $flops { list $inst {*}[flow::inst_centre $inst] }]
+    set entries [lsort -integer -decreasing -index 2 $entries]
+    set share [expr {([llength $entries] + $count - 1) / $count}]
+
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set band [lrange $entries [expr {$chain * $share}] [expr {($chain + 1) * $share - 1}]]
+        set top [lindex $band 0 2]
+        set stripes {}
+        foreach entry $band {
+            dict lappend stripes [expr {($top - [lindex $entry 2]) / $stripe}] $entry
+        }
+        set order {}
+        set turn 0
+        foreach index [lsort -integer [dict keys $stripes]] {
+            set row [lsort -integer -index 1 [dict get $stripes $index]]
+            if {$turn} { set row [lreverse $row] }
+            set turn [expr {!$turn}]
+            lappend order {*}[lmap entry $row { lindex $entry 0 }]
+        }
+
+        set last [expr {[llength $order] - 1}]
+        while {$last > 0 && [flow::matches_any [[lindex $order $last] getName] $last_not]} { incr last -1 }
+        if {$last < [llength $order] - 1} {
+            set tail [lindex $order $last]
+            set order [lreplace $order $last $last]
+            lappend order $tail
+        }
+
+        set port [expr {$first + $chain}]
+        set previous [[$block findBTerm "scan_in\[$port\]"] getNet]
+        foreach inst $order {
+            set iterm [$inst findITerm SCD]
+            if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+            $iterm connect $previous
+            set previous [flow::output_net $inst Q]
+        }
+        set out_port [$block findBTerm "scan_out\[$port\]"]
+        set old_net [$out_port getNet]
+        if {$old_net ne "NULL"} { $out_port disconnect }
+        $out_port connect $previous
+        flow::remove_dead_drivers $old_net
+        puts "place: chain $port holds [llength $order] flops, ends at [[lindex $order end] getName]"
+    }
+}
+
+proc flow::domain_flops {clock} {
+    set flops {}
+    foreach register [all_registers -clock $clock -cells] {
+        set inst [sta::sta_to_db_inst $register]
+        if {[[$inst getMaster] findMTerm SCD] ne "NULL"} { lappend flops $inst }
+    }
+    return $flops
+}
+
+flow::stitch_chains [flow::domain_flops core_clk] $flow::core_chain_first $flow::core_chains \
+    $flow::scan_stripe $flow::sync_first
+flow::stitch_chains [flow::domain_flops hclk] $flow::fabric_chain 1 $flow::scan_stripe $flow::sync_first
+
+# ----------------------------------------------------------------------------
+# Port buffers, repair and legalization
+# ----------------------------------------------------------------------------
+
+# Every switching port gets a buffer, and the scan enable and reset bypass
+# get trees of their own despite their case analysis.
+estimate_parasitics -placement
+buffer_ports
+repair_design -case_ports
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Checks and results
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+flow::save_stage 3_place
+flow::report_stage 3_place
+
+# Port 1 of every SRAM is tied off, so its clock pin stays unclocked
+flow::check_constraints {u_fir.u_bank*.u_sram.u_macro/clk1}
+flow::check_legal
+flow::check_supplies
+
+flow::write_netlist 3_place
+flow::write_equivalence_netlist 3_place {scan_out*}
