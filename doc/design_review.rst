@@ -104,9 +104,9 @@ and of the run records in runs/.
        5.04 ns (with 5% OCV) had 0.60 ns left for the register, buffer and
        wire against the 6.0 ns output budget. Ideal clocks hid it.
      - serious
-     - Insertion budget derived from the output budget: 3.7 ns in total (trunk
-       2.2 ns, partition tree 1.5 ns); DAC output registers at the partition's
-       south edge.
+     - Insertion budget derived from the output budget: at most about 4.4 ns
+       at the slow corner (trunk 2.2 ns, partition tree 2.2 ns); DAC output
+       registers in a 20 um band at the partition's south edge.
      - flat timing with propagated clocks after the clock trees (clock report
        and the flat timing script)
    * - R2-2

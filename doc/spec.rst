@@ -122,6 +122,7 @@ The excitation phase is a 16-bit accumulator that starts at 0 after reset and
 adds ``EXC_STEP`` in every cycle. Its reset step of 64 gives the period of
 1,024 cycles. Each bit of ``afe_excitation`` is the accumulator's top bit,
 registered, while its head's bit of ``EXC_ENABLE`` is set, and 0 otherwise.
+A write of ``EXC_STEP`` or ``REF_OFFSET`` takes effect from the next window.
 
 The 2f reference phase is (2 x excitation phase + ``REF_OFFSET``) mod 2^16.
 Its top 8 bits, *p*, are broadcast. The in-phase reference of a bit period is
@@ -144,7 +145,8 @@ partition input register), so phase and bit stay aligned.
 -----------------------
 
 A tone counter counts frames modulo ``TONE_PERIOD`` (*P*, 2 to 64). It is 0
-in the first frame after reset and after every write of ``TONE_PERIOD``.
+in the first frame after reset, and a write of ``TONE_PERIOD`` makes the
+frame in progress count 0.
 ``afe_refcoil_drive`` is high in the frames whose count is below floor(*P*/2)
 while ``CONTROL.TONE_EN`` is set, and low otherwise. It changes only at the
 first cycle of a frame, so it follows ``TONE_EN`` from the first frame that
@@ -209,8 +211,9 @@ the arithmetic is exact two's complement with the widths given.
    code cannot pass its limits, so only the integrator clamp bounds *v*.
 
 ``KP``, ``KI``, ``ICLAMP``, ``LOOP_EN`` and ``TRIM_COPY`` are read when a
-window's update enters the loop pipeline, so a write that lands earlier in
-the window applies to that window's update.
+window's update enters the loop pipeline, at most 28 cycles after the
+window's last sample edge, so a write that lands earlier in the window
+applies to that window's update.
 
 While the axis's bit of ``GROUP_CONTROL.LOOP_EN`` is clear, *v* is held at 0
 and the code is 0; the CIC, *p* and *u* still run. Clearing ``LOOP_EN`` clears
@@ -337,7 +340,7 @@ with ``pkt_valid`` and ``pkt_ready`` high, and once ``pkt_valid`` is high the
 word holds until it transfers.
 
 The stream holds one frame. A frame that completes while the previous one is
-still being sent is dropped whole and counted in ``DROP_COUNT``; the frame in
+waiting or being sent (before its last word is taken) is dropped whole and counted in ``DROP_COUNT``; the frame in
 progress continues. While ``CONTROL.STREAM_EN`` is clear, completed frames
 are neither sent nor counted. A core reset abandons a frame in progress
 without ``pkt_last``.
@@ -370,8 +373,13 @@ reset clears only its own half. The core's reset state is synchronized into
 the fabric domain from the core's internal reset, so the fabric sees the core
 out of reset only after its logic is.
 
-The longest core access is a partition register over the ``cfg_`` bus, at
-most 12 core cycles from the synchronized request to the acknowledge.
+The longest core access is a partition register over the ``cfg_`` bus. It
+takes at most 12 core cycles from the synchronized request to the
+acknowledge, plus up to 13 cycles while a window's update enters the
+partitions and 5 cycles for each waiting trim push. The ``cfg_`` master starts
+no access in the cycles with *c* mod 256 = 255 to 11, so a register write
+never lands while a window's update takes its registers, and its effect falls
+on a known window.
 
 9.3 Resets
 ----------
@@ -408,8 +416,8 @@ The top's ``cfg_`` master sends one access at a time: a one-cycle
 ``cfg_valid`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``. The
 partition answers with a one-cycle ``cfg_ack`` and ``cfg_rdata``, 3 cycles
 after ``cfg_valid`` at its port. The master starts an access only while the
-partition's ``cfg_ready`` is high, which it is from its first cycle out of
-reset. The master sends every trim change to its partition, lowest axis
+partition's ``cfg_ready`` is high, which it is from the cycle after its
+local reset is released. The master sends every trim change to its partition, lowest axis
 first, ahead of a waiting AHB access.
 
 10 Latencies
@@ -483,15 +491,19 @@ The output budget of 6.0 ns sets the insertion. An ``afe_dac_code`` bit must
 be valid 12.0 - 6.0 - 0.36 = 5.64 ns after the clock pin's edge, and the
 register, output buffer and wire take about 1 ns at the slow corner, so the
 insertion at the slow corner, with its 5% derate, must stay below about 4.4
-ns. The table below gives the budget.
+ns. The partition tree measured 2.2 to 2.3 ns in its first layouts, so the
+budget below gives it 2.2 ns and leaves the trunk 2.2 ns. Note that sign-off
+counts port budgets from the mean clock arrival at the registers, so the
+physical bound above is held by the project's own clock report, not by the
+port check.
 
 ================================================ =========== ============
 Segment                                          Insertion   Skew share
 ================================================ =========== ============
 Trunk to partition clock pins                    2.2 ns      0.10 ns
-Partition tree                                   1.5 ns      0.30 ns
+Partition tree                                   2.2 ns      0.30 ns
 Top leaves and SRAM taps against partition flops             0.15 ns
-Total (limits 6.0 ns and 0.7 ns)                 3.7 ns      0.55 ns
+Total (limits 6.0 ns and 0.7 ns)                 4.4 ns      0.55 ns
 ================================================ =========== ============
 
 The DAC output registers are placed at the partition's south edge.
