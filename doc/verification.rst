@@ -1,0 +1,68 @@
+.. ===========================================================================
+.. verification.rst : Sooke-FGD verification plan and status
+.. ===========================================================================
+
+=============================
+Sooke-FGD verification plan
+=============================
+
+1 Approach
+==========
+
+The specification and a bit-exact reference model (model/) come before the
+RTL. The model runs the back end against its plant of heads, modulators,
+reference coil and feedback DACs, closed at window level, and writes each
+scenario's bitstream and expected outputs to tests/cases/. The top-level
+testbench (tb/) is written from the specification alone and drives the design
+through its ports. It replays the scenarios bit for bit and adds directed runs
+for resets, errors, collisions and stalls. The sign-off command runs it on the
+RTL and on both netlists, measures coverage and draws mutants. The checks that
+the command does not make are the project's own scripts.
+
+2 Testbench runs
+================
+
+The runs below are those of tb/README.rst, with the cases of the design
+review (doc/design_review.rst) that each covers.
+
+============== ==================================================== ====================
+Run            Checks                                               Review cases
+============== ==================================================== ====================
+workload       codes and frames bit-exact, frame throughput          DR-9, R2-2
+alignment      every alignment delay and sub-bit phase
+saturation     code never wraps, recovers, sticky status             DR-3
+gradient       gradient saturation flags                             DR-8
+adapter8       convergence at a tone period of 8 frames              DR-4
+adapter16      convergence at a tone period of 16 frames             DR-4
+stuck          stuck modulator frozen, other trims in range          DR-5
+stalls         frames whole under stalls, drops counted
+resets         each reset alone in traffic, access after it          DR-2, DR-6
+reset_sweep    minimum-length resets in every cycle of a crossing    DR-6, R2-3, R2-4
+registers      reset values, every ERROR case, read-back, W1C
+loop           loop latency, trim writes around an adapter step      DR-7, R2-5
+============== ==================================================== ====================
+
+3 Own checks
+============
+
+The checks below are the project's own. Each is run by make and is seen to
+fail once on a bad input. The table gives the state of each.
+
+=================================================== ============================= ==============
+Check                                               Covers                        State
+=================================================== ============================= ==============
+Model self-test and vector regeneration             model, tests/cases            built, in CI
+Floorplan and scan targets of the placed partition  DR-1, DR-10                   built, in CI
+Equivalence of the placed partition with the RTL    logic                         built, in CI
+Four-state reset simulation                         no unknown control output     in progress
+Phase broadcast latency on RTL and netlists         exactly 2 cycles              in progress
+Scan shift through every chain                      scan stitching                in progress
+Flat timing across both levels, every mode/corner   R2-1 (DAC outputs), hold      not built yet
+Clock report: insertion per partition and macro     R2-1, insertion and skew      not built yet
+Hold buffers as a share of cell area                8% limit                      not built yet
+=================================================== ============================= ==============
+
+The flat timing and clock report close the case R2-1 of the design review:
+with propagated clocks on both levels the ``afe_dac_code`` outputs must meet
+their 6.0 ns budget counted from the ``core_clk`` pin, which holds while the
+insertion at the slow corner stays within about 4.4 ns.
