@@ -48,7 +48,27 @@ set site_width  [expr {[$site_master getWidth] / double($dbu)}]
 set row_height  [expr {[$site_master getHeight] / double($dbu)}]
 
 # ----------------------------------------------------------------------------
-# Outline
+# Scan flops
+# ----------------------------------------------------------------------------
+
+# The swap comes first, so that the bands are sized for the scan flops
+flow::scan_swap $flow::scan_enable
+
+proc flow::top_cell_area {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    }
+    return $area
+}
+set cells [flow::top_cell_area]
+
+# ----------------------------------------------------------------------------
+# Width
 # ----------------------------------------------------------------------------
 
 lassign $flow::core_space space_bottom space_top space_left space_right
@@ -66,28 +86,124 @@ set partition_row   [expr {3 * $partition_pitch + $partition_width}]
 # goes into the two gaps of each row.
 set sram_row_least [expr {3 * $sram_width + 2 * $flow::sram_gap_um + 2 * $flow::sram_column_um}]
 set core_width  [flow::up [expr {max($partition_row, $sram_row_least)}] $site_width]
+set core_right  [expr {$core_left + $core_width}]
 set sram_gap    [flow::down [expr {($core_width - 3 * $sram_width - 2 * $flow::sram_column_um) / 2}] $site_width]
 set sram_row    [expr {3 * $sram_width + 2 * $sram_gap}]
+set sram_left   [flow::down [expr {$core_left + ($core_width - $sram_row) / 2}] $site_width]
 
-# Rows: port strip, partitions, partition band, south SRAMs, FIR band,
-# north SRAMs, tie-off strip
-set partition_y [flow::up [expr {$core_bottom + $flow::port_strip_um + $flow::partition_halo_um}] $row_height]
+set partition_y   [flow::up [expr {$core_bottom + $flow::port_strip_um + $flow::partition_halo_um}] $row_height]
 set partition_top [expr {$partition_y + $partition_height}]
 
+# ----------------------------------------------------------------------------
+# Height from the start utilization
+# ----------------------------------------------------------------------------
+
+# SRAM top edges sit on the step's offset
 proc flow::sram_top {floor} {
     set step   $flow::sram_edge_step
     set offset $flow::sram_edge_offset
     return [expr {[flow::up [expr {$floor - $offset}] $step] + $offset}]
 }
-set south_top [flow::sram_top [expr {$partition_top + $flow::partition_halo_um + $flow::partition_band_um \
-    + $flow::sram_halo_um + $sram_height}]]
-set south_y   [expr {$south_top - $sram_height}]
-set north_top [flow::sram_top [expr {$south_top + 2 * $flow::sram_halo_um + $flow::fir_band_um + $sram_height}]]
-set north_y   [expr {$north_top - $sram_height}]
 
-set core_height [flow::up [expr {$north_top + $flow::tie_strip_um - $core_bottom}] $row_height]
-set core_right  [expr {$core_left + $core_width}]
-set core_top    [expr {$core_bottom + $core_height}]
+# Stack above the partitions for a pair of band heights: south SRAM row,
+# FIR band, north SRAM row and tie-off strip
+proc flow::stack {partition_band fir_band} {
+    global partition_top sram_height core_bottom row_height
+    set south_top [flow::sram_top [expr {$partition_top + $flow::partition_halo_um + $partition_band \
+        + $flow::sram_halo_um + $sram_height}]]
+    set north_top [flow::sram_top [expr {$south_top + 2 * $flow::sram_halo_um + $fir_band + $sram_height}]]
+    set core_top  [expr {$core_bottom + [flow::up [expr {$north_top + $flow::tie_strip_um - $core_bottom}] $row_height]}]
+    return [list [expr {$south_top - $sram_height}] [expr {$north_top - $sram_height}] $core_top]
+}
+
+proc flow::box {x0 y0 x1 y1} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {int(round($x0 * $dbu))}] [expr {int(round($y0 * $dbu))}] \
+                 [expr {int(round($x1 * $dbu))}] [expr {int(round($y1 * $dbu))}]]
+}
+
+# Keep-outs in database units: each partition with its halo, the plain
+# channels and the row of partitions up to the halo's top, and each SRAM with
+# its halo
+proc flow::keep_outs {south_y north_y} {
+    global core_left partition_pitch partition_width partition_y partition_top channel
+    global sram_left sram_width sram_gap sram_height
+    set halo $flow::partition_halo_um
+    set boxes {}
+    for {set index 0} {$index < 4} {incr index} {
+        set x [expr {$core_left + $index * $partition_pitch}]
+        lappend boxes [flow::box [expr {$x - $halo}] [expr {$partition_y - $halo}] \
+            [expr {$x + $partition_width + $halo}] [expr {$partition_top + $halo}]]
+        if {$index < 3} {
+            lappend boxes [flow::box [expr {$x + $partition_width}] [expr {$partition_y - $halo}] \
+                [expr {$x + $partition_width + $channel}] [expr {$partition_top + $halo}]]
+        }
+    }
+    set halo $flow::sram_halo_um
+    for {set column 0} {$column < 3} {incr column} {
+        set x [expr {$sram_left + $column * ($sram_width + $sram_gap)}]
+        foreach y [list $south_y $north_y] {
+            lappend boxes [flow::box [expr {$x - $halo}] [expr {$y - $halo}] \
+                [expr {$x + $sram_width + $halo}] [expr {$y + $sram_height + $halo}]]
+        }
+    }
+    return $boxes
+}
+
+# Area in um2 of the rows that flow::cut_rows_around leaves, worked out
+# before the rows exist
+proc flow::row_area {keep_outs core_top} {
+    global core_left core_right core_bottom row_height site_width
+    set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+    set step [expr {int(round($site_width * $dbu))}]
+    set rise [expr {int(round($row_height * $dbu))}]
+    set least [expr {int(round($flow::min_row_um * $dbu))}]
+    set area 0
+    for {set y [expr {int(round($core_bottom * $dbu))}]} {$y + $rise <= int(round($core_top * $dbu))} {incr y $rise} {
+        set pieces [list [list [expr {int(round($core_left * $dbu))}] [expr {int(round($core_right * $dbu))}]]]
+        foreach keep_out $keep_outs {
+            lassign $keep_out kx0 ky0 kx1 ky1
+            if {$y + $rise <= $ky0 || $y >= $ky1} continue
+            set kept {}
+            foreach piece $pieces {
+                lassign $piece x0 x1
+                if {$x1 <= $kx0 || $x0 >= $kx1} { lappend kept $piece; continue }
+                set left_sites [expr {($kx0 - $x0) / $step}]
+                if {$left_sites * $step >= $least} { lappend kept [list $x0 [expr {$x0 + $left_sites * $step}]] }
+                set start [expr {$x0 + (($kx1 - $x0 + $step - 1) / $step) * $step}]
+                set right_sites [expr {($x1 - $start) / $step}]
+                if {$right_sites * $step >= $least} { lappend kept [list $start [expr {$start + $right_sites * $step}]] }
+            }
+            set pieces $kept
+        }
+        foreach piece $pieces { incr area [expr {([lindex $piece 1] - [lindex $piece 0]) * $rise}] }
+    }
+    return [expr {$area / double($dbu) / $dbu}]
+}
+
+# Taps stand a tap step apart, with alternate rows offset by half a step
+set tap [$db findMaster $flow::tap_master]
+set tap_step  [flow::down $flow::tap_distance $site_width]
+set tap_share [expr {[$tap getWidth] / double($dbu) / (2 * $tap_step)}]
+
+set partition_band $flow::partition_band_um
+set fir_band $flow::fir_band_least_um
+while 1 {
+    lassign [flow::stack $partition_band $fir_band] south_y north_y core_top
+    set free  [flow::row_area [flow::keep_outs $south_y $north_y] $core_top]
+    set start [expr {($cells + $tap_share * $free) / $free}]
+    puts [format "floorplan: FIR band %.2f um, rows %.0f um2, start %.1f%%" $fir_band $free [expr {100 * $start}]]
+    if {$start <= $flow::start_utilization} break
+    set fir_band [expr {$fir_band + $row_height}]
+}
+set south_top [expr {$south_y + $sram_height}]
+set north_top [expr {$north_y + $sram_height}]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+set core_height [expr {$core_top - $core_bottom}]
 set die_right   [expr {$core_right + $space_right}]
 set die_top     [expr {$core_top + $space_top}]
 
@@ -99,6 +215,9 @@ set_routing_layers -signal [join $flow::signal_layers -]
 
 puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, channels %.2f um, SRAM gaps %.2f um" \
     $die_right $die_top $core_width $core_height $channel $sram_gap]
+puts [format "floorplan: partition band %.2f um, FIR band %.2f um between halos" \
+    [expr {$south_y - $flow::sram_halo_um - $partition_top - $flow::partition_halo_um}] \
+    [expr {$north_y - $south_top - 2 * $flow::sram_halo_um}]]
 
 # ----------------------------------------------------------------------------
 # Partitions
@@ -118,7 +237,6 @@ foreach name $partitions {
 
 # Banks 0 to 2 in the north row, banks 3 to 5 in the south row, west to east.
 # The south row is mirrored so that port 0 of every SRAM faces the FIR band.
-set sram_left [flow::down [expr {$core_left + ($core_width - $sram_row) / 2}] $site_width]
 dict for {bank name} $banks {
     set column [expr {$bank % 3}]
     set x [expr {$sram_left + $column * ($sram_width + $sram_gap)}]
@@ -136,33 +254,6 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Keep-outs and rows
 # ----------------------------------------------------------------------------
-
-proc flow::box {x0 y0 x1 y1} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    return [list [expr {int(round($x0 * $dbu))}] [expr {int(round($y0 * $dbu))}] \
-                 [expr {int(round($x1 * $dbu))}] [expr {int(round($y1 * $dbu))}]]
-}
-
-# Keep-out of each macro: its outline with the halo, and for the partitions
-# the plain channels and the row of partitions up to the halo's top.
-set keep_outs {}
-foreach name $partitions {
-    set box [[$block findInst $name] getBBox]
-    set halo $flow::partition_halo_um
-    lappend keep_outs [flow::box [expr {[$box xMin] / double($dbu) - $halo}] [expr {$partition_y - $halo}] \
-        [expr {[$box xMax] / double($dbu) + $halo}] [expr {$partition_top + $halo}]]
-}
-for {set index 0} {$index < 3} {incr index} {
-    set x0 [expr {$core_left + $index * $partition_pitch + $partition_width}]
-    lappend keep_outs [flow::box $x0 [expr {$partition_y - $flow::partition_halo_um}] \
-        [expr {$x0 + $channel}] [expr {$partition_top + $flow::partition_halo_um}]]
-}
-dict for {bank name} $banks {
-    set box [[$block findInst $name] getBBox]
-    set halo $flow::sram_halo_um
-    lappend keep_outs [flow::box [expr {[$box xMin] / double($dbu) - $halo}] [expr {[$box yMin] / double($dbu) - $halo}] \
-        [expr {[$box xMax] / double($dbu) + $halo}] [expr {[$box yMax] / double($dbu) + $halo}]]
-}
 
 # Rows are cut around every keep-out, and pieces shorter than a tap step go,
 # since they would get no tap.
@@ -194,7 +285,7 @@ proc flow::cut_rows_around {keep_outs min_width} {
         }
     }
 }
-flow::cut_rows_around $keep_outs [expr {int(round($flow::min_row_um * $dbu))}]
+flow::cut_rows_around [flow::keep_outs $south_y $north_y] [expr {int(round($flow::min_row_um * $dbu))}]
 
 # The channels also get hard blockages, so that repair buffers stay out of
 # them too.
@@ -214,19 +305,9 @@ foreach row [$block getRows] {
     set box [$row getBBox]
     set free [expr {$free + [$box dx] * [$box dy] / double($dbu) / $dbu}]
 }
-proc flow::top_cell_area {} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set area 0.0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock]} continue
-        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
-    }
-    return $area
-}
-set cells [flow::top_cell_area]
-puts [format "floorplan: rows hold %.0f um2, top cells %.0f um2 (%.1f%%)" $free $cells [expr {100 * $cells / $free}]]
+set area [flow::top_cell_area]
+puts [format "floorplan: rows hold %.0f um2, top cells %.0f um2 with scan and taps (%.1f%%)" \
+    $free $area [expr {100 * $area / $free}]]
 
 # ----------------------------------------------------------------------------
 # Pins: analog front end, south edge
@@ -306,12 +387,4 @@ set_io_pin_constraint -pin_names $test_ports -region [format "left:%.2f-%.2f" \
 
 place_pins -hor_layers $flow::pin_layer_ew -ver_layers $flow::pin_layer_ns
 
-# ----------------------------------------------------------------------------
-# Scan flops
-# ----------------------------------------------------------------------------
-
-flow::scan_swap $flow::scan_enable
-
 flow::save_stage 2_floorplan
-set area [flow::top_cell_area]
-puts [format "floorplan: top cells %.0f um2 with scan, %.1f%% of the rows" $area [expr {100 * $area / $free}]]

@@ -76,13 +76,51 @@ foreach name $partitions {
 }
 
 # ----------------------------------------------------------------------------
+# Soft blockages
+# ----------------------------------------------------------------------------
+
+# Global placement keeps out of these, and legalization and repair do not.
+proc flow::soft_blockage {x0 y0 x1 y1} {
+    set blockage [odb::dbBlockage_create [ord::get_db_block] $x0 $y0 $x1 $y1]
+    $blockage setSoft
+}
+
+# The port strip is for the port buffers. Registers placed there had wires
+# that crossed the partitions, where the abstract leaves no vertical track.
+set core [$block getCoreArea]
+set partition_bottom [[[$block findInst [lindex $partitions 0]] getBBox] yMin]
+flow::soft_blockage [$core xMin] [$core yMin] [$core xMax] \
+    [expr {$partition_bottom - int($flow::partition_halo_um * $dbu)}]
+
+# The gaps between the SRAMs of a row carry the wires between the bands.
+# Kept free of cells, they moved their share into the bands, whose
+# horizontal tracks overflowed further, so they are blocked only on request.
+if {$flow::block_sram_gaps} {
+    set rows {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $flow::sram_master} continue
+        dict lappend rows [$inst getOrient] [list [[$inst getBBox] xMin] $inst]
+    }
+    dict for {orient entries} $rows {
+        set entries [lsort -integer -index 0 $entries]
+        for {set index 1} {$index < [llength $entries]} {incr index} {
+            set west [[lindex $entries [expr {$index - 1}] 1] getBBox]
+            set east [[lindex $entries $index 1] getBBox]
+            flow::soft_blockage [$west xMax] [$west yMin] [$east xMin] [$west yMax]
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
 # conb_1 beside some cells breaks the poly spacing rule
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-global_placement -timing_driven -density $flow::place_density -random_seed $flow::place_seed
+# The placer's own room for routes raised the density to 0.86 and packed the
+# bands, where the routes lack horizontal tracks most.
+global_placement -timing_driven -skip_routability -density $flow::place_density -random_seed $flow::place_seed
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -183,4 +221,18 @@ flow::check_legal
 flow::check_supplies
 
 flow::write_netlist 3_place
+
+# ----------------------------------------------------------------------------
+# Trial global route
+# ----------------------------------------------------------------------------
+
+# The placer never sees these adjustments. They hold back a share of met1
+# for the cells' own pins and of met2 for the pin access below met3.
+foreach {layer share} $flow::route_adjustment {
+    set_global_routing_layer_adjustment $layer $share
+}
+global_route -allow_congestion -congestion_report_file $flow::build/reports/3_place.congestion.rpt \
+    -guide_file $flow::build/reports/3_place.guide
+flow::report_cut_demand $flow::build/reports/3_place.guide
+
 flow::write_equivalence_netlist 3_place {scan_out*}

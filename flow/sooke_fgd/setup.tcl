@@ -36,13 +36,19 @@ namespace eval flow {
 
     variable partition_halo_um  5.0
     variable partition_channel  25.0
-    variable partition_band_um  80.0
 
     variable sram_halo_um       10.0
     variable sram_gap_um        60.0
     variable sram_column_um     60.0
-    variable fir_band_um        120.0
     variable tie_strip_um       10.0
+
+    # The partition band holds the registers beside the partitions' north
+    # pins and keeps its least height. The FIR band grows from its least
+    # height until the top cells with scan and taps fill no more than the
+    # start utilization of the rows.
+    variable partition_band_um  40.0
+    variable fir_band_least_um  60.0
+    variable start_utilization  0.45
 
     # SRAM top edges sit this far above a multiple of the step, which routed
     # cleanly to port 1's north-edge pins; other offsets overflowed.
@@ -93,8 +99,15 @@ namespace eval flow {
     # Placement
     # ------------------------------------------------------------------------
 
-    variable place_density      0.55
+    variable place_density      0.50
     variable place_seed         1
+    variable block_sram_gaps    0
+
+    # ------------------------------------------------------------------------
+    # Global routing
+    # ------------------------------------------------------------------------
+
+    variable route_adjustment   {met1 0.45 met2 0.35 met3 0.10 met4 0.10 met5 0.10}
 
     # ------------------------------------------------------------------------
     # Clock
@@ -102,7 +115,7 @@ namespace eval flow {
 
     variable tree_corners       {ss_100C_1v60 ff_n40C_1v95}
     variable trunk_buffer       sky130_fd_sc_hd__clkbuf_16
-    variable trunk_step_um      350.0
+    variable trunk_step_um      900.0
     variable trunk_column_inset 25.0
     variable trunk_band_offset  40.0
     variable tree_root          sky130_fd_sc_hd__clkbuf_16
@@ -190,4 +203,131 @@ proc flow::open_top_stage {stage} {
     flow::read_kit 0
     flow::read_macros 0
     read_db $flow::build/$stage.odb
+}
+
+# ----------------------------------------------------------------------------
+# Routing demand across the FIR band
+# ----------------------------------------------------------------------------
+
+# Nets whose guides cross a vertical cut through the FIR band, by layer, at
+# the busiest of the cuts taken every 10 um, against the tracks that cross
+# the band with its SRAM halos
+proc flow::report_cut_demand {guide_file} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set south_top -Inf
+    set north_y Inf
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $flow::sram_master} continue
+        set box [$inst getBBox]
+        if {[$inst getOrient] eq "MX"} {
+            set south_top [expr {max($south_top, [$box yMax])}]
+        } else {
+            set north_y [expr {min($north_y, [$box yMin])}]
+        }
+    }
+    set core [$block getCoreArea]
+    set step [expr {10 * $dbu}]
+    set cuts {}
+    for {set x [expr {[$core xMin] + $step}]} {$x < [$core xMax]} {incr x $step} { lappend cuts $x }
+
+    set layers {met1 met3 met5}
+    set in [open $guide_file]
+    set net ""
+    while {[gets $in line] >= 0} {
+        if {$line eq "("} { set crossed {}; continue }
+        if {$line eq ")"} {
+            foreach key [lsort -unique $crossed] { dict incr demand $key }
+            continue
+        }
+        if {[llength $line] == 1} { set net $line; continue }
+        lassign $line x0 y0 x1 y1 layer
+        if {$layer ni $layers || $y1 <= $south_top || $y0 >= $north_y} continue
+        foreach x $cuts {
+            if {$x > $x0 && $x < $x1} { lappend crossed [list $x $layer] }
+        }
+    }
+    close $in
+
+    set busiest 0
+    set busiest_x 0
+    foreach x $cuts {
+        set total 0
+        foreach layer $layers {
+            if {[dict exists $demand [list $x $layer]]} { incr total [dict get $demand [list $x $layer]] }
+        }
+        if {$total > $busiest} { set busiest $total; set busiest_x $x }
+    }
+    set span [expr {($north_y - $south_top) / double($dbu)}]
+    puts [format "route: FIR band cut at x = %.0f um, span %.2f um, %d nets" [expr {$busiest_x / double($dbu)}] $span $busiest]
+    set tech [[ord::get_db] getTech]
+    foreach layer $layers {
+        set pitch [expr {[[$tech findLayer $layer] getPitch] / double($dbu)}]
+        set key [list $busiest_x $layer]
+        set nets [expr {[dict exists $demand $key] ? [dict get $demand $key] : 0}]
+        puts [format "route: %s %5d nets on %5d tracks" $layer $nets [expr {int($span / $pitch)}]]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Clock arrivals of both levels
+# ----------------------------------------------------------------------------
+
+# The partition's own insertion at a corner, from the max_clock_tree_path
+# arc of its timing view at the slew on its clock pin
+proc flow::view_insertion {corner slew} {
+    set in [open $flow::partition_views/${flow::partition_master}_$corner.lib]
+    set text [read $in]
+    close $in
+    regexp {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values
+    set start [string first "lu_table_template($template)" $text]
+    regexp -start $start {index_1\("([^"]+)"\)} $text -> slews
+    set slews [split $slews ,]
+    set values [split $values ,]
+    set last [expr {[llength $slews] - 1}]
+    for {set index 0} {$index < $last - 1 && $slew > [lindex $slews [expr {$index + 1}]]} {incr index} {}
+    lassign [lrange $slews $index [expr {$index + 1}]] s0 s1
+    lassign [lrange $values $index [expr {$index + 1}]] v0 v1
+    return [expr {$v0 + ($v1 - $v0) * ($slew - $s0) / ($s1 - $s0)}]
+}
+
+# Late arrival of core_clk at every register and SRAM clock pin of the top,
+# and at the partitions' flops through their pins and own insertion, at the
+# first corner loaded. Returns {top_mean partition_mean earliest latest}.
+proc flow::clock_arrivals {{verbose 0}} {
+    set corner [lindex $flow::corners 0]
+    set top {}
+    set srams {}
+    set groups {}
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string match -nocase *inf* $arrival]} continue
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {$master eq $flow::partition_master} {
+            set slew [get_property $pin slew_max_rise]
+            set inside [flow::view_insertion $corner $slew]
+            lappend groups [expr {$arrival + $inside}]
+            if {$verbose} {
+                puts [format "clock: %-10s pin %6.3f ns, slew %5.3f ns, own %5.3f ns, flops %6.3f ns" \
+                    [get_full_name [get_cells -of_objects $pin]] $arrival $slew $inside [expr {$arrival + $inside}]]
+            }
+        } elseif {$master eq $flow::sram_master} {
+            lappend srams $arrival
+            if {$verbose} { puts [format "clock: %-36s %6.3f ns" [get_full_name $pin] $arrival] }
+        } else {
+            lappend top $arrival
+        }
+    }
+    set all [concat $top $srams $groups]
+    set top_mean [expr {[tcl::mathop::+ {*}[concat $top $srams]] / ([llength $top] + [llength $srams])}]
+    set group_mean [expr {[tcl::mathop::+ {*}$groups] / [llength $groups]}]
+    set earliest [tcl::mathfunc::min {*}$all]
+    set latest [tcl::mathfunc::max {*}$all]
+    if {$verbose} {
+        puts [format "clock: %s top registers %.3f to %.3f ns (mean %.3f), SRAMs %.3f to %.3f ns" $corner \
+            [tcl::mathfunc::min {*}$top] [tcl::mathfunc::max {*}$top] $top_mean \
+            [tcl::mathfunc::min {*}$srams] [tcl::mathfunc::max {*}$srams]]
+        puts [format "clock: %s both levels %.3f to %.3f ns, skew %.3f ns" $corner $earliest $latest [expr {$latest - $earliest}]]
+    }
+    return [list $top_mean $group_mean $earliest $latest]
 }
