@@ -42,3 +42,17 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chained by location after placement"
+
+# Coverage
+[[coverage.exclude]]
+module = "sine_table"
+text   = ["default: magnitude = 7'd0;"]
+reason = "the quarter-wave index is at most 64, since it is either phase[5:0] or 64 minus it, so no phase reaches the default item"
+
+# Scan ports in function mode, held to the shift budget's share of the core
+# period; scan_en low keeps them off every functional path
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["func"]
+input_pct  = [0, 30]
+output_pct = [0, 30]
