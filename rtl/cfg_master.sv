@@ -9,9 +9,10 @@ module cfg_master (
     // High while the partitions take a window's update
     input  logic         update_quiet,
 
-    // Trims, axis i at [16i+15:16i]
-    input  logic [191:0] trim,
+    // Trim changes and the trim to push
     input  logic [11:0]  trim_changed,
+    output logic [3:0]   push_axis,
+    input  logic [15:0]  push_trim,
 
     // Partition access from the bridge
     input  logic         group_request,
@@ -36,8 +37,6 @@ module cfg_master (
 
     logic [11:0] pending;
     logic [11:0] push_clear;
-    logic [3:0]  push_axis;
-    logic [15:0] push_value;
     logic [1:0]  push_group;
     logic [1:0]  push_lane;
     logic        push_start;
@@ -53,13 +52,6 @@ module cfg_master (
             if (pending[axis]) begin
                 push_axis = 4'(axis);
             end
-        end
-    end
-
-    always_comb begin
-        push_value = '0;
-        for (int axis = 0; axis < 12; axis++) begin
-            push_value |= trim[16 * axis +: 16] & {16{push_axis == 4'(axis)}};
         end
     end
 
@@ -119,7 +111,7 @@ module cfg_master (
                 cfg_valid[push_group] <= 1'b1;
                 cfg_write             <= 1'b1;
                 cfg_addr              <= {push_lane, TRIM_COPY_OFFSET};
-                cfg_wdata             <= push_value;
+                cfg_wdata             <= push_trim;
             end else if (group_start) begin
                 busy                   <= 1'b1;
                 serving_group          <= 1'b1;

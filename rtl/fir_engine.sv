@@ -17,8 +17,13 @@ module fir_engine (
     input  logic [127:0] rail_data,
     input  logic [11:0]  rail_saturated,
 
-    // Frame results, rail q = 2a + r at [32q+31:32q]
-    output logic [767:0] result,
+    // Result reads, rail q = 2a + r and field of axis a
+    input  logic [4:0]   read_select,
+    output logic [31:0]  read_word,
+    input  logic [3:0]   field_select,
+    output logic [31:0]  field_word,
+
+    // Frame flags
     output logic [23:0]  result_rounded,
     output logic [11:0]  result_loop_saturated,
     output logic         result_valid
@@ -275,7 +280,10 @@ module fir_engine (
         .result_load           (result_load),
         .rounded_value         (rounded_value),
         .rounded_overflow      (rounded_overflow),
-        .result                (result),
+        .read_select           (read_select),
+        .read_word             (read_word),
+        .field_select          (field_select),
+        .field_word            (field_word),
         .result_rounded        (result_rounded),
         .result_loop_saturated (result_loop_saturated),
         .result_valid          (result_valid)

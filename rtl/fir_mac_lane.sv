@@ -66,6 +66,7 @@ module fir_mac_lane
     localparam int SUM_BITS         = sum_width();
     localparam int PRODUCT_BITS     = 16 + COEFFICIENT_BITS;
     localparam int ACCUMULATORS     = 24;
+    localparam int RING_GROUP       = 4;
 
     localparam logic signed [SUM_BITS-1:0] ROUNDING = SUM_BITS'(1 << 14);
 
@@ -77,6 +78,7 @@ module fir_mac_lane
     logic signed [SUM_BITS-1:0]                   sum_start;
     logic signed [SUM_BITS-1:0]                   sum_next;
     logic        [ACCUMULATORS-1:0][SUM_BITS-1:0] ring;
+    logic        [ACCUMULATORS-1:0][SUM_BITS-1:0] ring_shift;
     logic signed [SUM_BITS-1:0]                   sum_total;
     logic        [SUM_BITS-47:0]                  sum_top;
 
@@ -124,8 +126,26 @@ module fir_mac_lane
                      + (SUM_BITS'(product_high) <<< 16)
                      + SUM_BITS'(product_low);
 
-    always_ff @(posedge lane_clk) begin
-        ring <= {ring[ACCUMULATORS-2:0], sum_next};
+    assign ring_shift = {ring[ACCUMULATORS-2:0], sum_next};
+
+    // Each group of four neighbouring entries has a clock gate of its own,
+    // so that no gated tree spans the whole ring.
+    for (genvar group = 0; group < ACCUMULATORS / RING_GROUP; group++) begin : g_ring
+        logic                                group_clk;
+        logic [RING_GROUP-1:0][SUM_BITS-1:0] entries;
+
+        clock_gate u_ring_gate (
+            .clk       (clk),
+            .enable    (lane_enable),
+            .scan_en   (scan_en),
+            .gated_clk (group_clk)
+        );
+
+        always_ff @(posedge group_clk) begin
+            entries <= ring_shift[RING_GROUP*group +: RING_GROUP];
+        end
+
+        assign ring[RING_GROUP*group +: RING_GROUP] = entries;
     end
 
     // ------------------------------------------------------------------------

@@ -14,7 +14,15 @@ module fir_results (
     input  logic [31:0]  rounded_value,
     input  logic         rounded_overflow,
 
-    output logic [767:0] result,
+    // Register read of rail q = 2a + r
+    input  logic [4:0]   read_select,
+    output logic [31:0]  read_word,
+
+    // Field of axis a, one cycle after its select
+    input  logic [3:0]   field_select,
+    output logic [31:0]  field_word,
+
+    // Frame flags
     output logic [23:0]  result_rounded,
     output logic [11:0]  result_loop_saturated,
     output logic         result_valid
@@ -28,6 +36,9 @@ module fir_results (
     logic [1:0]  load_row;
     logic        load_last;
     logic [23:0] load_enable;
+
+    logic [23:0][31:0] result;
+    logic [31:0]       field_next;
 
     // ------------------------------------------------------------------------
     // Loop saturation of the frame
@@ -126,8 +137,33 @@ module fir_results (
             end
         end
 
-        assign result[32*rail +: 32] = rail_value;
-        assign result_rounded[rail]  = rail_rounded;
+        assign result[rail]         = rail_value;
+        assign result_rounded[rail] = rail_rounded;
+    end
+
+    // ------------------------------------------------------------------------
+    // Read ports
+    // ------------------------------------------------------------------------
+
+    // The register read is left combinational. Its select comes from the
+    // handshake payload, which holds still while the access waits.
+    always_comb begin
+        read_word = '0;
+        for (int rail = 0; rail < 24; rail++) begin
+            read_word |= result[rail] & {32{read_select == 5'(rail)}};
+        end
+    end
+
+    // Field rails for the gradient former, registered here
+    always_comb begin
+        field_next = '0;
+        for (int axis = 0; axis < 12; axis++) begin
+            field_next |= result[2 * axis] & {32{field_select == 4'(axis)}};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        field_word <= field_next;
     end
 
 endmodule

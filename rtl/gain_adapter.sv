@@ -32,8 +32,9 @@ module gain_adapter (
     output logic [3:0]   step_axis,
     output logic         step_up,
 
-    // Status, axis i at bit i or slice i
-    output logic [383:0] correlation,
+    // Correlation read and freeze flags
+    input  logic [3:0]   correlation_select,
+    output logic [31:0]  correlation_word,
     output logic [11:0]  freeze_status
 );
 
@@ -88,7 +89,11 @@ module gain_adapter (
     logic [11:0][7:0]  ring_discarded;
     logic [11:0]       ring_active;
     logic [11:0]       ring_flag;
-    logic              ring_clk;
+    logic [11:0][39:0] sum_shift;
+    logic [11:0][8:0]  count_shift;
+    logic [11:0][7:0]  discarded_shift;
+    logic [11:0]       active_shift;
+    logic [11:0]       flag_shift;
 
     logic [11:0] restart_pending;
     logic [3:0]  warmup;
@@ -116,13 +121,6 @@ module gain_adapter (
     logic resetting;
 
     assign resetting = !rst_n;
-
-    clock_gate u_ring_gate (
-        .clk       (clk),
-        .enable    (field_valid || resetting),
-        .scan_en   (scan_en),
-        .gated_clk (ring_clk)
-    );
 
     // Settle wait, then a window that starts with this result. The state of
     // the axis that comes next is judged a cycle ahead, from the slot behind
@@ -159,22 +157,52 @@ module gain_adapter (
     assign window_end    = collecting && count_plus >= window_length;
     assign discarded_new = (warm && !collecting) ? discarded_in + 8'd1 : discarded_in;
 
-    always_ff @(posedge ring_clk) begin
-        ring_sum <= {sum_new, ring_sum[11:1]};
-    end
+    assign sum_shift       = {sum_new, ring_sum[11:1]};
+    assign count_shift     = {count_plus, ring_count[11:1]};
+    assign discarded_shift = {discarded_new, ring_discarded[11:1]};
+    assign active_shift    = {collecting && !window_end, ring_active[11:1]};
+    assign flag_shift      = {flag_new, ring_flag[11:1]};
 
-    always_ff @(posedge ring_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            ring_count     <= '0;
-            ring_discarded <= '0;
-            ring_active    <= '0;
-            ring_flag      <= '0;
-        end else begin
-            ring_count     <= {count_plus, ring_count[11:1]};
-            ring_discarded <= {discarded_new, ring_discarded[11:1]};
-            ring_active    <= {collecting && !window_end, ring_active[11:1]};
-            ring_flag      <= {flag_new, ring_flag[11:1]};
+    // Three neighbouring slots share a clock gate, so that no gated tree
+    // spans the whole ring.
+    for (genvar group = 0; group < 4; group++) begin : g_ring
+        logic             group_clk;
+        logic [2:0][39:0] sum;
+        logic [2:0][8:0]  count;
+        logic [2:0][7:0]  discarded;
+        logic [2:0]       active;
+        logic [2:0]       flag;
+
+        clock_gate u_ring_gate (
+            .clk       (clk),
+            .enable    (field_valid || resetting),
+            .scan_en   (scan_en),
+            .gated_clk (group_clk)
+        );
+
+        always_ff @(posedge group_clk) begin
+            sum <= sum_shift[3*group +: 3];
         end
+
+        always_ff @(posedge group_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                count     <= '0;
+                discarded <= '0;
+                active    <= '0;
+                flag      <= '0;
+            end else begin
+                count     <= count_shift[3*group +: 3];
+                discarded <= discarded_shift[3*group +: 3];
+                active    <= active_shift[3*group +: 3];
+                flag      <= flag_shift[3*group +: 3];
+            end
+        end
+
+        assign ring_sum[3*group +: 3]       = sum;
+        assign ring_count[3*group +: 3]     = count;
+        assign ring_discarded[3*group +: 3] = discarded;
+        assign ring_active[3*group +: 3]    = active;
+        assign ring_flag[3*group +: 3]      = flag;
     end
 
     // Restarts after trim changes, and the wait after reset
@@ -306,6 +334,8 @@ module gain_adapter (
     // Correlation registers
     // ========================================================================
 
+    logic [11:0][31:0] correlation;
+
     for (genvar axis = 0; axis < 12; axis++) begin : g_correlation
         logic        store_clk;
         logic [31:0] value;
@@ -325,7 +355,15 @@ module gain_adapter (
             end
         end
 
-        assign correlation[32 * axis +: 32] = value;
+        assign correlation[axis] = value;
+    end
+
+    // Register read, combinational from the handshake payload
+    always_comb begin
+        correlation_word = '0;
+        for (int axis = 0; axis < 12; axis++) begin
+            correlation_word |= correlation[axis] & {32{correlation_select == 4'(axis)}};
+        end
     end
 
 endmodule

@@ -6,9 +6,10 @@ module gradient_former (
     input  logic         clk,
     input  logic         rst_n,
 
-    // Frame results, field of axis a at [32a+31:32a]
+    // Frame results, field of axis a one cycle after its select
     input  logic         result_valid,
-    input  logic [383:0] field,
+    output logic [3:0]   field_select,
+    input  logic [31:0]  field_word,
     input  logic [11:0]  axis_flags,
 
     // Fields in axis order, one a cycle
@@ -27,9 +28,9 @@ module gradient_former (
 
     logic        running;
     logic [3:0]  step;
-    logic [31:0] step_field;
-    logic [31:0] back_field;
     logic        step_flag;
+    logic        gradient_step;
+    logic [31:0] back_near;
     logic [31:0] back_value;
     logic [32:0] difference;
     logic        difference_fits;
@@ -49,6 +50,22 @@ module gradient_former (
         end
     end
 
+    // The read runs a cycle ahead of the sequence. It rests at axis 0, so
+    // the first field is read in the cycle of result_valid.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            field_select <= '0;
+        end else if (result_valid) begin
+            field_select <= 4'd1;
+        end else if (field_select == 4'd11) begin
+            field_select <= '0;
+        end else if (field_select != 4'd0) begin
+            field_select <= field_select + 4'd1;
+        end
+    end
+
+    assign gradient_step = running && step >= 4'd3;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_start    <= 1'b0;
@@ -62,42 +79,43 @@ module gradient_former (
             field_valid    <= running;
             field_index    <= step;
             field_flag     <= step_flag;
-            gradient_valid <= running && step >= 4'd3;
+            gradient_valid <= gradient_step;
             frame_done     <= gradient_valid && field_index == 4'd11;
         end
     end
 
-    // Field of this axis and of the same axis one head west
+    // Axis flag of the step
     always_comb begin
-        step_field = '0;
-        back_field = '0;
-        step_flag  = 1'b0;
+        step_flag = 1'b0;
         for (int axis = 0; axis < 12; axis++) begin
-            step_field |= field[32 * axis +: 32] & {32{step == 4'(axis)}};
-            step_flag  |= axis_flags[axis] && step == 4'(axis);
-        end
-        for (int axis = 0; axis < 9; axis++) begin
-            back_field |= field[32 * axis +: 32] & {32{step == 4'(axis + 3)}};
+            step_flag |= axis_flags[axis] && step == 4'(axis);
         end
     end
+
+    // Fields of the last three axes, the oldest one head west
+    always_ff @(posedge clk) begin
+        field_value <= field_word;
+        back_near   <= field_value;
+        back_value  <= back_near;
+    end
+
+    // 33-bit difference, saturated to 32 bits and registered
+    assign difference      = {field_word[31], field_word} - {back_value[31], back_value};
+    assign difference_fits = difference[32] == difference[31];
 
     always_ff @(posedge clk) begin
-        if (running) begin
-            field_value <= step_field;
-            back_value  <= back_field;
+        if (difference_fits) begin
+            gradient_value <= difference[31:0];
+        end else begin
+            gradient_value <= {difference[32], {31{!difference[32]}}};
         end
     end
-
-    // 33-bit difference, saturated to 32 bits
-    assign difference      = {field_value[31], field_value} - {back_value[31], back_value};
-    assign difference_fits = difference[32] == difference[31];
-    assign gradient_value  = difference_fits ? difference[31:0] : {difference[32], {31{!difference[32]}}};
 
     // Flags shift in from the top, so gradient k ends at bit k
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             gradient_flags <= '0;
-        end else if (gradient_valid) begin
+        end else if (gradient_step) begin
             gradient_flags <= {!difference_fits, gradient_flags[8:1]};
         end
     end

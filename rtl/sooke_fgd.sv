@@ -273,7 +273,10 @@ module sooke_fgd (
     // FIR engine
     // ========================================================================
 
-    logic [767:0] fir_result;
+    logic [6:0]   register_index;
+    logic [31:0]  fir_word;
+    logic [3:0]   field_select;
+    logic [31:0]  field_word;
     logic [23:0]  fir_rounded;
     logic [11:0]  fir_loop_saturated;
     logic         fir_valid;
@@ -288,19 +291,20 @@ module sooke_fgd (
         .rail_index            (rail_index),
         .rail_data             (rail_data),
         .rail_saturated        (rail_saturated),
-        .result                (fir_result),
+        .read_select           (register_index[4:0]),
+        .read_word             (fir_word),
+        .field_select          (field_select),
+        .field_word            (field_word),
         .result_rounded        (fir_rounded),
         .result_loop_saturated (fir_loop_saturated),
         .result_valid          (fir_valid)
     );
 
-    // Field rails and axis flags of the frame
-    logic [383:0] field;
-    logic [11:0]  axis_flags;
+    // Axis flags of the frame
+    logic [11:0] axis_flags;
 
     for (genvar axis = 0; axis < 12; axis++) begin : g_field
-        assign field[32 * axis +: 32] = fir_result[64 * axis +: 32];
-        assign axis_flags[axis]       = fir_loop_saturated[axis] | fir_rounded[2 * axis];
+        assign axis_flags[axis] = fir_loop_saturated[axis] | fir_rounded[2 * axis];
     end
 
     // ========================================================================
@@ -340,7 +344,6 @@ module sooke_fgd (
 
     logic        register_access;
     logic        register_write;
-    logic [6:0]  register_index;
     logic [31:0] register_wdata;
     logic [31:0] register_rdata;
     logic        register_error;
@@ -386,10 +389,11 @@ module sooke_fgd (
     logic         step_valid;
     logic [3:0]   step_axis;
     logic         step_up;
-    logic [383:0] correlation;
+    logic [31:0]  correlation_word;
     logic [11:0]  freeze_status;
-    logic [191:0] trim;
     logic [11:0]  trim_changed;
+    logic [3:0]   push_axis;
+    logic [15:0]  push_trim;
     logic         frame_done;
     logic [8:0]   gradient_flags;
     logic         stream_enable;
@@ -423,11 +427,12 @@ module sooke_fgd (
         .step_valid         (step_valid),
         .step_axis          (step_axis),
         .step_up            (step_up),
-        .correlation        (correlation),
+        .correlation_word   (correlation_word),
         .freeze_status      (freeze_status),
-        .trim               (trim),
         .trim_changed       (trim_changed),
-        .fir_result         (fir_result),
+        .push_axis          (push_axis),
+        .push_trim          (push_trim),
+        .fir_word           (fir_word),
         .frame_done         (frame_done),
         .loop_saturated     (fir_loop_saturated),
         .rounded            (fir_rounded),
@@ -442,8 +447,9 @@ module sooke_fgd (
         .clk           (core_clk),
         .rst_n         (core_reset_n),
         .update_quiet  (update_quiet),
-        .trim          (trim),
         .trim_changed  (trim_changed),
+        .push_axis     (push_axis),
+        .push_trim     (push_trim),
         .group_request (group_request),
         .group_write   (group_write),
         .group_index   (group_index),
@@ -476,7 +482,8 @@ module sooke_fgd (
         .clk            (core_clk),
         .rst_n          (core_reset_n),
         .result_valid   (fir_valid),
-        .field          (field),
+        .field_select   (field_select),
+        .field_word     (field_word),
         .axis_flags     (axis_flags),
         .frame_start    (frame_start),
         .field_valid    (field_valid),
@@ -490,28 +497,29 @@ module sooke_fgd (
     );
 
     gain_adapter u_adapter (
-        .clk            (core_clk),
-        .rst_n          (core_reset_n),
-        .scan_en        (scan_en),
-        .tone_count     (tone_count),
-        .tone_period    (tone_period),
-        .tone_delay     (tone_delay),
-        .adapt_enable   (adapt_enable),
-        .adapt_periods  (adapt_periods),
-        .adapt_target   (adapt_target),
-        .adapt_deadband (adapt_deadband),
-        .adapt_floor    (adapt_floor),
-        .adapt_settle   (adapt_settle),
-        .field_valid    (field_valid),
-        .field_index    (field_index),
-        .field_value    (field_value),
-        .field_flag     (field_flag),
-        .trim_changed   (trim_changed),
-        .step_valid     (step_valid),
-        .step_axis      (step_axis),
-        .step_up        (step_up),
-        .correlation    (correlation),
-        .freeze_status  (freeze_status)
+        .clk                (core_clk),
+        .rst_n              (core_reset_n),
+        .scan_en            (scan_en),
+        .tone_count         (tone_count),
+        .tone_period        (tone_period),
+        .tone_delay         (tone_delay),
+        .adapt_enable       (adapt_enable),
+        .adapt_periods      (adapt_periods),
+        .adapt_target       (adapt_target),
+        .adapt_deadband     (adapt_deadband),
+        .adapt_floor        (adapt_floor),
+        .adapt_settle       (adapt_settle),
+        .field_valid        (field_valid),
+        .field_index        (field_index),
+        .field_value        (field_value),
+        .field_flag         (field_flag),
+        .trim_changed       (trim_changed),
+        .step_valid         (step_valid),
+        .step_axis          (step_axis),
+        .step_up            (step_up),
+        .correlation_select (register_index[3:0]),
+        .correlation_word   (correlation_word),
+        .freeze_status      (freeze_status)
     );
 
     stream_output u_stream (

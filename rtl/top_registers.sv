@@ -34,15 +34,16 @@ module top_registers (
     input  logic         step_valid,
     input  logic [3:0]   step_axis,
     input  logic         step_up,
-    input  logic [383:0] correlation,
+    input  logic [31:0]  correlation_word,
     input  logic [11:0]  freeze_status,
 
-    // Trims, axis i at [16i+15:16i]
-    output logic [191:0] trim,
+    // Trim changes and the trim to push
     output logic [11:0]  trim_changed,
+    input  logic [3:0]   push_axis,
+    output logic [15:0]  push_trim,
 
     // Frame results and flags
-    input  logic [767:0] fir_result,
+    input  logic [31:0]  fir_word,
     input  logic         frame_done,
     input  logic [11:0]  loop_saturated,
     input  logic [23:0]  rounded,
@@ -331,6 +332,8 @@ module top_registers (
     // Trims
     // ========================================================================
 
+    logic [11:0][15:0] trim;
+
     logic [15:0] step_current;
     logic [17:0] step_sum;
     logic        step_below;
@@ -345,7 +348,7 @@ module top_registers (
     always_comb begin
         step_current = '0;
         for (int axis = 0; axis < 12; axis++) begin
-            step_current |= trim[16 * axis +: 16] & {16{step_axis == 4'(axis)}};
+            step_current |= trim[axis] & {16{step_axis == 4'(axis)}};
         end
     end
 
@@ -389,7 +392,15 @@ module top_registers (
             end
         end
 
-        assign trim[16 * axis +: 16] = value;
+        assign trim[axis] = value;
+    end
+
+    // Trim for the partition push
+    always_comb begin
+        push_trim = '0;
+        for (int axis = 0; axis < 12; axis++) begin
+            push_trim |= trim[axis] & {16{push_axis == 4'(axis)}};
+        end
     end
 
     // ========================================================================
@@ -464,28 +475,22 @@ module top_registers (
     end
 
     logic [15:0] trim_rdata;
-    logic [31:0] fir_rdata;
-    logic [31:0] correlation_rdata;
 
     always_comb begin
-        trim_rdata        = '0;
-        correlation_rdata = '0;
-        fir_rdata         = '0;
+        trim_rdata = '0;
         for (int entry = 0; entry < 12; entry++) begin
-            trim_rdata        |= trim[16 * entry +: 16] & {16{slot == 5'(entry)}};
-            correlation_rdata |= correlation[32 * entry +: 32] & {32{slot == 5'(entry)}};
-        end
-        for (int entry = 0; entry < 24; entry++) begin
-            fir_rdata |= fir_result[32 * entry +: 32] & {32{slot == 5'(entry)}};
+            trim_rdata |= trim[entry] & {16{slot == 5'(entry)}};
         end
     end
 
+    // FIR_OUT and CORRELATION words come from read ports at their own
+    // registers, which take the slot straight from the bridge.
     always_comb begin
         case (region)
             2'd0:    rdata = register_rdata;
             2'd1:    rdata = {16'd0, trim_rdata};
-            2'd2:    rdata = fir_rdata;
-            default: rdata = correlation_rdata;
+            2'd2:    rdata = fir_word;
+            default: rdata = correlation_word;
         endcase
     end
 
