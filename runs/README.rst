@@ -24,4 +24,9 @@ channel_group_3       4_cts          +0.734    0.00     +0.059    0          n/a
 sooke_fgd_1           3_place        +0.507    0.00     n/a       17,653     n/a   296,016
 sooke_fgd_2           3_place        +0.854    0.00     n/a       0          n/a   291,637
 sooke_fgd_3           4_cts          +0.002    0.00     +0.060    not run    n/a   328,167
+sooke_fgd_4           3_place        +0.601    0.00     n/a       4,455      n/a   295,933
+sooke_fgd_5           4_cts          +0.024    0.00     +0.069    4,493      n/a   330,956
+channel_group_4       6_final        +0.648    0.00     +0.085    0          0     253,536
+channel_group_5       6_final        +0.827    0.00     +0.111    0          0     256,466
+sooke_fgd_6           4_cts          +0.021    0.00     +0.059    6,695      n/a   319,730
 ===================== ============== ========= ======== ========= ========== ===== ===========
