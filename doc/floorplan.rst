@@ -143,6 +143,7 @@ Plain channel                the full channel between two partitions, rows cut a
 SRAM halo                    10 um round each SRAM
 Tie-off strip                the north SRAM row's halo, up to the core edge
 Port strip                   a soft blockage, so that only legalization and repair place cells there
+South SRAM gaps              at most 30% of cells in global placement, and in 30 um of band rows beside each mouth
 ============================ =================================================================
 
 4 Macros
@@ -200,6 +201,13 @@ die asked for more than detailed routing can fill, and the worst gcell lay
 at the mouth of the west gap into the FIR band (372%). The bands lack
 horizontal tracks at the 45% start. Routing needs either fewer long nets in
 the FIR band or a band about 60% taller.
+
+In run 6 the second south gap was 74% full, mostly of register file logic
+(``u_regs``), and 152 of the 259 nets that ran along it belonged to the
+register file. Run 7 holds the south gaps and their mouths to a density of
+30% in global placement, which left 4,909 gcell edges short of free tracks,
+with the worst gcell beside the mouth of the second gap into the partition
+band (303%).
 
 6 Pins
 ======

@@ -92,23 +92,33 @@ set partition_bottom [[[$block findInst [lindex $partitions 0]] getBBox] yMin]
 flow::soft_blockage [$core xMin] [$core yMin] [$core xMax] \
     [expr {$partition_bottom - int($flow::partition_halo_um * $dbu)}]
 
-# The gaps between the SRAMs of a row carry the wires between the bands.
-# Kept free of cells, they moved their share into the bands, whose
-# horizontal tracks overflowed further, so they are blocked only on request.
-if {$flow::block_sram_gaps} {
-    set rows {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $flow::sram_master} continue
-        dict lappend rows [$inst getOrient] [list [[$inst getBBox] xMin] $inst]
+# Logic in the south gaps filled their vertical tracks with its own nets,
+# which the wires between the partition band and the FIR band need. The gaps
+# and the band rows at both their mouths are held to a low density.
+set south {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $flow::sram_master && [$inst getOrient] eq "MX"} {
+        lappend south [list [[$inst getBBox] xMin] [$inst getBBox]]
     }
-    dict for {orient entries} $rows {
-        set entries [lsort -integer -index 0 $entries]
-        for {set index 1} {$index < [llength $entries]} {incr index} {
-            set west [[lindex $entries [expr {$index - 1}] 1] getBBox]
-            set east [[lindex $entries $index 1] getBBox]
-            flow::soft_blockage [$west xMax] [$west yMin] [$east xMin] [$west yMax]
-        }
-    }
+}
+set south [lsort -integer -index 0 $south]
+set density [expr {int(100 * $flow::gap_density)}]
+set gap_blockages {}
+for {set index 1} {$index < [llength $south]} {incr index} {
+    set west [lindex $south [expr {$index - 1}] 1]
+    set east [lindex $south $index 1]
+    set x0 [expr {[$west xMax] / double($dbu)}]
+    set x1 [expr {[$east xMin] / double($dbu)}]
+    set y0 [expr {[$west yMin] / double($dbu) - $flow::sram_halo_um}]
+    set y1 [expr {[$west yMax] / double($dbu) + $flow::sram_halo_um}]
+    set mouth0 [expr {$x0 - $flow::gap_mouth_um}]
+    set mouth1 [expr {$x1 + $flow::gap_mouth_um}]
+    lappend gap_blockages [create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $density]
+    lappend gap_blockages [create_blockage -region [list $mouth0 [lindex $partition_band 0] $mouth1 [lindex $partition_band 1]] \
+        -max_density $density]
+    lappend gap_blockages [create_blockage -region [list $mouth0 $y1 $mouth1 [expr {$y1 + $flow::gap_mouth_um}]] \
+        -max_density $density]
+    puts [format "place: south gap %.2f to %.2f um held to %d%%, with its mouths" $x0 $x1 $density]
 }
 
 # ----------------------------------------------------------------------------
@@ -121,6 +131,10 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # The placer's own room for routes raised the density to 0.86 and packed the
 # bands, where the routes lack horizontal tracks most.
 global_placement -timing_driven -skip_routability -density $flow::place_density -random_seed $flow::place_seed
+
+# The legalizer takes a blockage with a density limit for a full one and
+# would empty the gaps, so the limits guide global placement alone.
+foreach blockage $gap_blockages { odb::dbBlockage_destroy $blockage }
 
 # ----------------------------------------------------------------------------
 # Scan chains

@@ -101,7 +101,11 @@ namespace eval flow {
 
     variable place_density      0.50
     variable place_seed         1
-    variable block_sram_gaps    0
+
+    # Highest cell density in the south SRAM gaps and 30 um of band rows
+    # beside their mouths, during global placement
+    variable gap_density        0.30
+    variable gap_mouth_um       30.0
 
     # ------------------------------------------------------------------------
     # Global routing
