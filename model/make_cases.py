@@ -158,6 +158,32 @@ def write_case(result, root):
             outputs = result.model.fir_outputs[frame]
             handle.write("".join(f"{value & 0xFFFFFFFF:08x}" for value in reversed(outputs)) + "\n")
 
+    with open(os.path.join(folder, "registers.hex"), "w") as handle:
+        for address in final_register_addresses():
+            handle.write(f"{address:03x}{result.model.read(address) & 0xFFFFFFFF:08x}\n")
+
+
+def final_register_addresses():
+    # Read order: status bits that the next loop update may touch, then the
+    # registers that the next frame's results change, then the settings
+    axes = range(sm.AXES)
+    groups = range(sm.HEADS)
+
+    def axis_register(register):
+        return [sm.group_address(axis // sm.AXES_PER_HEAD, register, axis % sm.AXES_PER_HEAD)
+                for axis in axes]
+
+    addresses = axis_register(sm.STATUS)
+    addresses += [sm.CORRELATION_BASE + 4 * axis for axis in axes]
+    addresses += [sm.FREEZE_STATUS, sm.LOOP_STATUS, sm.CLAMP_STATUS, sm.GRAD_STATUS,
+                  sm.ROUND_STATUS, sm.FRAME_COUNT, sm.DROP_COUNT]
+    addresses += [sm.trim_address(axis) for axis in axes]
+    addresses += axis_register(sm.TRIM_COPY)
+    addresses += [sm.group_address(group, sm.GROUP_CONTROL) for group in groups]
+    for register in (sm.ALIGN_DELAY, sm.KP, sm.KI, sm.ICLAMP):
+        addresses += axis_register(register)
+    return addresses
+
 
 # ============================================================================
 # Register write lists
@@ -265,6 +291,10 @@ ALIGN_DELAYS = [0, 1, 2, 3, 4, 5, 63, 64, 130, 255, 127, 200]
 ALIGN_CHANGE_WINDOW = 100
 ALIGN_CHANGES = {4: 7, 8: 127}
 
+# A reference offset written mid-run applies from the next window
+OFFSET_WINDOW = 70
+OFFSET_VALUE = 0x0C00
+
 
 def alignment():
     table = [[18000.0, -9000.0, 3000.0], [-15000.0, 7000.0, 26000.0],
@@ -280,8 +310,8 @@ def alignment():
     setup += loop_writes()
     changes = [(sm.group_address(index // sm.AXES_PER_HEAD, sm.ALIGN_DELAY, index % sm.AXES_PER_HEAD), delay)
                for index, delay in ALIGN_CHANGES.items()]
-    return Scenario("alignment", 12, axes, drive_phase=2, setup=setup,
-                    timed={ALIGN_CHANGE_WINDOW: changes}, seed=12)
+    timed = {OFFSET_WINDOW: [(sm.REF_OFFSET, OFFSET_VALUE)], ALIGN_CHANGE_WINDOW: changes}
+    return Scenario("alignment", 12, axes, drive_phase=2, setup=setup, timed=timed, seed=12)
 
 
 SATURATION_AXES = (1, 10)

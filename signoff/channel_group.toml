@@ -68,3 +68,9 @@ output_ns = [0.0, 18.0]
 name    = ["*"]
 driver  = "sky130_fd_sc_hd__buf_4"
 load_ff = 10.0
+
+# Coverage
+[[coverage.exclude]]
+module = "sine_table"
+text   = ["default: magnitude = 7'd0;"]
+reason = "the quarter-wave index is at most 64, since it is either phase[5:0] or 64 minus it, so no phase reaches the default item"

@@ -118,6 +118,8 @@ module sooke_fgd_tb;
     // Register values written since the last core reset
     logic [31:0] shadow [1024];
 
+    int fir_frames_checked = 0;
+
     // Run settings
     string       run        = "";
     int unsigned seed       = 1;
@@ -542,6 +544,38 @@ module sooke_fgd_tb;
         end
     endtask
 
+    // FIR_OUT of every rail after each frame's results have loaded, in
+    // windows 12 to 15, where no config write falls after frame 0
+    localparam int RESULTS_LOADED = 3110;
+
+    task automatic check_fir_outputs(int run_epoch);
+        logic [31:0] actual;
+        logic [31:0] expected;
+        int          mismatches = 0;
+        for (int frame = 0; frame < u_player.field_lines; frame++) begin
+            while (!(synced && cycle >= FRAME * (frame + 1) + RESULTS_LOADED)) begin
+                @(posedge core_clk);
+                if (epoch != run_epoch)
+                    return;
+            end
+            for (int rail = 0; rail < 24; rail++) begin
+                read_ok(fir_out_address(rail), actual);
+                if (epoch != run_epoch)
+                    return;
+                expected = u_player.fir_output(frame, rail);
+                if (actual !== expected) begin
+                    mismatches++;
+                    if (mismatches <= 4)
+                        fail($sformatf("frame %0d: FIR_OUT[%0d] 0x%08h, expected 0x%08h", frame,
+                                       rail, actual, expected));
+                end
+            end
+            if (cycle >= FRAME * (frame + 2))
+                fail($sformatf("FIR_OUT of frame %0d read until cycle %0d", frame, cycle));
+        end
+        fir_frames_checked = u_player.field_lines;
+    endtask
+
     task automatic finish_playback(int frames);
         check_frames(frames);
         wait_until(WINDOW * code_windows + 68);
@@ -623,68 +657,6 @@ module sooke_fgd_tb;
         read_expect(DROP_COUNT_ADDRESS, 32'h0, "DROP_COUNT with ready high");
     endtask
 
-    task automatic expect_trims(logic [15:0] trims [12]);
-        for (int axis = 0; axis < 12; axis++)
-            read_expect(trim_address(axis), 32'(trims[axis]), $sformatf("final TRIM of axis %0d", axis));
-    endtask
-
-    task automatic expect_quiet_status();
-        read_expect(LOOP_STATUS_ADDRESS, 32'h0, "final LOOP_STATUS");
-        read_expect(CLAMP_STATUS_ADDRESS, 32'h0, "final CLAMP_STATUS");
-        read_expect(GRAD_STATUS_ADDRESS, 32'h0, "final GRAD_STATUS");
-        read_expect(ROUND_STATUS_ADDRESS, 32'h0, "final ROUND_STATUS");
-    endtask
-
-    // Final register values of Sooke-FGD test scenarios, section 5; a
-    // registers.hex file in the scenario folder replaces them
-    task automatic check_final_registers(string name);
-        logic [15:0] workload_trims [12] = '{16'h3FE0, 16'h4020, 16'h3FE0, 16'h4020, 16'h4080,
-                                             16'h4000, 16'h4020, 16'h3FE0, 16'h3FE0, 16'h4000,
-                                             16'h3FE0, 16'h4020};
-        logic [15:0] adapter_trims [12]  = '{16'h4000, 16'h4000, 16'h4000, 16'h3CF4, 16'h3CF4,
-                                             16'h3CF4, 16'h4000, 16'h4000, 16'h4000, 16'h4000,
-                                             16'h4000, 16'h4000};
-        logic [15:0] stuck_trims [12]    = '{16'h4000, 16'h4000, 16'h4000, 16'h4000, 16'h4000,
-                                             16'h4000, 16'h4000, 16'h4000, 16'h4000, 16'h4186,
-                                             16'h4186, 16'h4186};
-        if (u_player.file_exists({"tests/cases/", name, "/registers.hex"}))
-            return;
-        case (name)
-            "workload": begin
-                expect_trims(workload_trims);
-                expect_quiet_status();
-                read_expect(FREEZE_STATUS_ADDRESS, 32'h0, "final FREEZE_STATUS");
-                for (int axis = 0; axis < 12; axis++)
-                    read_expect(axis_address(axis, STATUS), 32'h0, "final STATUS");
-            end
-            "alignment": begin
-                read_expect(GRAD_STATUS_ADDRESS, 32'h081, "final GRAD_STATUS");
-            end
-            "saturation": begin
-                read_expect(12'h854, 32'h2, "final STATUS of axis 1");
-                read_expect(12'hB54, 32'h2, "final STATUS of axis 10");
-                read_expect(12'h994, 32'hC, "final STATUS of axis 5");
-                read_expect(LOOP_STATUS_ADDRESS, 32'h402, "final LOOP_STATUS");
-                read_expect(ROUND_STATUS_ADDRESS, 32'h0, "final ROUND_STATUS");
-                read_expect(GRAD_STATUS_ADDRESS, 32'h080, "final GRAD_STATUS");
-            end
-            "gradient": begin
-                read_expect(GRAD_STATUS_ADDRESS, 32'h069, "final GRAD_STATUS");
-            end
-            "adapter8", "adapter16": begin
-                expect_trims(adapter_trims);
-                expect_quiet_status();
-                read_expect(FREEZE_STATUS_ADDRESS, 32'h0, "final FREEZE_STATUS");
-            end
-            "stuck": begin
-                expect_trims(stuck_trims);
-                read_expect(FREEZE_STATUS_ADDRESS, 32'h080, "final FREEZE_STATUS");
-                read_expect(CLAMP_STATUS_ADDRESS, 32'h0, "final CLAMP_STATUS");
-            end
-            default: ;
-        endcase
-    endtask
-
     // Trims, their copies and the last correlations after adaptation
     task automatic check_adapter(output logic [11:0] frozen);
         logic [31:0] trim;
@@ -722,18 +694,28 @@ module sooke_fgd_tb;
         return stuck;
     endfunction
 
-    // Optional register expectations: lines AAAVVVVVVVV, read after the run
+    // Final register values of the scenario, lines AAAVVVVVVVV in the order
+    // of reading. Registers that the next frame's results change come first.
     task automatic check_expected_registers(string name);
         logic [43:0] expected [256];
         string       path;
+        int          lines = 0;
         path = {"tests/cases/", name, "/registers.hex"};
-        if (!u_player.file_exists(path))
+        if (!u_player.file_exists(path)) begin
+            fail($sformatf("no %s", path));
             return;
+        end
         foreach (expected[line])
             expected[line] = '1;
         $readmemh(path, expected);
-        for (int line = 0; line < 256 && expected[line][43:32] != 12'hFFF; line++)
+        for (int line = 0; line < 256 && expected[line][43:32] != 12'hFFF; line++) begin
             read_expect(expected[line][43:32], expected[line][31:0], "registers.hex");
+            lines++;
+        end
+        if (lines == 0)
+            fail($sformatf("%s holds no register", path));
+        if (cycle >= FRAME * (u_player.frame_count() + 1) + RESULTS_LOADED - 30)
+            fail($sformatf("registers.hex read until cycle %0d, after the next results", cycle));
     endtask
 
     // ========================================================================
@@ -750,9 +732,15 @@ module sooke_fgd_tb;
         power_on(475.0, 469.0, -1);
         frames = u_player.frame_count();
         start_playback(u_player.code_lines);
+        fork
+            check_fir_outputs(epoch);
+        join_none
         finish_playback(frames);
         check_run_end();
-        check_final_registers(name);
+        check_expected_registers(name);
+        if (fir_frames_checked != u_player.field_lines)
+            fail($sformatf("FIR_OUT checked in %0d of %0d frames", fir_frames_checked,
+                           u_player.field_lines));
 
         case (name)
             "workload": begin
@@ -782,7 +770,6 @@ module sooke_fgd_tb;
             end
             default: ;
         endcase
-        check_expected_registers(name);
     endtask
 
     // ------------------------------------------------------------------------
@@ -964,6 +951,8 @@ module sooke_fgd_tb;
         wait_sync();
         if (u_rx.abandoned != abandoned + 1)
             fail("frame in progress at the core reset not abandoned");
+        settle_after_core_reset();
+        read_loop_state_after_reset(WINDOW - 16);
 
         // Replay from an empty history
         start_playback(16 * replay + 1);
@@ -1189,7 +1178,20 @@ module sooke_fgd_tb;
     // Registers, AHB responses and status flags
     // ------------------------------------------------------------------------
 
+    // Loop state read ahead of the first update, which rewrites it
+    task automatic read_loop_state_after_reset(int last_cycle);
+        int offsets [4] = '{STATUS, FIELD, INTEGRATOR, DAC_CODE};
+        for (int axis = 0; axis < 12; axis++)
+            foreach (offsets[index]) begin
+                if (cycle >= last_cycle)
+                    return;
+                read_expect(axis_address(axis, offsets[index]), 32'h0,
+                            "loop state before the first update");
+            end
+    endtask
+
     task automatic read_reset_values();
+        read_loop_state_after_reset(WINDOW);
         read_expect(FRAME_COUNT_ADDRESS, 32'h0, "FRAME_COUNT reset value");
         for (int rail = 0; rail < 24; rail++)
             read_expect(fir_out_address(rail), 32'h0, "FIR_OUT reset value");
@@ -1367,25 +1369,188 @@ module sooke_fgd_tb;
         read_back(ADAPT_PERIODS_ADDRESS, 32'd3, 32'd3);
     endtask
 
+    // Excitation against a step written in the middle of a window. The
+    // accumulator adds the step in use in every cycle and is 0 in cycle 0, so
+    // at the reset step it holds 64c. The new step and offset apply from the
+    // next window; the offset shows only in the codes.
+    task automatic check_excitation_step(logic [15:0] step);
+        int          window;
+        int          change;
+        logic [15:0] phase;
+        logic [3:0]  enable;
+        logic [3:0]  expected;
+        int          mismatches = 0;
+        enable = shadow_of(EXC_ENABLE_ADDRESS)[3:0];
+        if (shadow_of(EXC_STEP_ADDRESS) != 32'h40)
+            fail("excitation step check needs the reset step from cycle 0");
+        wait_until((cycle / WINDOW + 1) * WINDOW + 40);
+        window = cycle / WINDOW;
+        write_ok(EXC_STEP_ADDRESS, 32'(step));
+        write_ok(REF_OFFSET_ADDRESS, 32'h1234);
+        if (cycle / WINDOW != window) begin
+            fail($sformatf("EXC_STEP write of window %0d ended in cycle %0d", window, cycle));
+            return;
+        end
+        change = WINDOW * (window + 1);
+        while (cycle < change + 2 * WINDOW) begin
+            @(posedge core_clk);
+            if (cycle < change)
+                phase = 16'(64 * cycle);
+            else
+                phase = 16'(64 * change + int'(step) * (cycle - change));
+            expected = enable & {4{phase[15]}};
+            if (afe_excitation !== expected) begin
+                mismatches++;
+                if (mismatches <= 3)
+                    fail($sformatf("cycle %0d, %0d after the window end: afe_excitation %b, expected %b",
+                                   cycle, cycle - change, afe_excitation, expected));
+            end
+        end
+        read_expect(EXC_STEP_ADDRESS, 32'(step), "EXC_STEP read-back");
+        read_expect(REF_OFFSET_ADDRESS, 32'h1234, "REF_OFFSET read-back");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Axis flags, integrator hold and freezes
+    // ------------------------------------------------------------------------
+
+    // Full-scale patterns, even axes positive and odd axes negative. Axes 0,
+    // 1, 3 and 4 keep the KP of 0x4000 that has held their field rails at
+    // full scale since the start, so their FIR outputs stay exact; a step
+    // down from full scale would overshoot by 5% and round.
+    localparam logic [11:0] FIRST_SET   = 12'hF0F;
+    localparam logic [11:0] SECOND_SET  = 12'h0F0;
+    localparam logic [11:0] FULL_SCALE  = 12'h01B;
+
+    task automatic enable_loops(logic [11:0] axes);
+        for (int group = 0; group < 4; group++)
+            write_ok(group_address(group, GROUP_CONTROL), 32'(axes[3 * group +: 3]));
+    endtask
+
+    function automatic logic [31:0] frame_status(int frame);
+        for (int received = u_rx.frames - 1; received >= rx_base; received--)
+            if (u_rx.words[received][0][31:24] == 8'(frame))
+                return u_rx.words[received][0];
+        fail($sformatf("frame %0d not received", frame));
+        return '1;
+    endfunction
+
+    task automatic expect_axis_flags(int frame, logic [11:0] expected);
+        logic [31:0] status;
+        status = frame_status(frame);
+        if (status[11:0] !== expected)
+            fail($sformatf("frame %0d: axis flags 0x%03h, expected 0x%03h", frame, status[11:0],
+                           expected));
+    endtask
+
+    // Saturated codes with the integrator held: the increment is skipped, so
+    // it stays below the clamp of ICLAMP 0x1000 that some 4 increments reach
+    task automatic expect_saturated(logic [11:0] axes, string label);
+        logic [31:0] field;
+        for (int axis = 0; axis < 12; axis++) begin
+            if (!axes[axis])
+                continue;
+            read_expect(axis_address(axis, STATUS), SAT | SAT_STICKY, label);
+            read_expect(axis_address(axis, DAC_CODE), axis % 2 ? 32'h8000 : 32'h7FFF, label);
+            read_ok(axis_address(axis, FIELD), field);
+            if (FULL_SCALE[axis] ? field !== (axis % 2 ? 32'h8000 : 32'h7FFF)
+                                 : field[15] !== 1'(axis % 2) || field[15:14] == 2'b00 ||
+                                   field[15:14] == 2'b11)
+                fail($sformatf("%s: axis %0d FIELD 0x%04h", label, axis, field));
+        end
+    endtask
+
+    // Sticky bits of every axis with its loop off: a write without the
+    // sticky bit keeps it, and a write with it clears it
+    task automatic check_sticky_clear();
+        enable_loops(12'h000);
+        wait_until((cycle / WINDOW + 2) * WINDOW + 40);
+        for (int axis = 0; axis < 12; axis++) begin
+            read_expect(axis_address(axis, STATUS), SAT_STICKY, "STATUS with the loop off");
+            write_ok(axis_address(axis, STATUS), CLAMP_STICKY | SAT);
+            read_expect(axis_address(axis, STATUS), SAT_STICKY, "STATUS after writing other bits");
+            write_ok(axis_address(axis, STATUS), SAT_STICKY);
+            read_expect(axis_address(axis, STATUS), 32'h0, "STATUS after writing SAT_STICKY");
+        end
+    endtask
+
+    task automatic wait_frame_cycle(int frame, int offset);
+        wait_until(FRAME * frame + offset);
+    endtask
+
+    // The adapter sees the frames' flags with a floor of 0, so only flags
+    // freeze. Trims written in frame P discard the results of frames P - 1
+    // and P; the window of frames P + 1 and P + 2 closes in frame P + 3, where
+    // the loops change over at the frame start.
+    task automatic check_flags_and_freezes();
+        int start;
+        int last_write;
+        wait_until((cycle / FRAME + 1) * FRAME + 32);
+        start = cycle / FRAME;
+        for (int axis = 0; axis < 12; axis++)
+            u_player.pattern[axis] = axis % 2 ? BITS_NEGATIVE : BITS_POSITIVE;
+        write_ok(ADAPT_FLOOR_ADDRESS, 32'h0);
+        write_ok(ADAPT_SETTLE_ADDRESS, 32'd2);
+        write_ok(ADAPT_PERIODS_ADDRESS, 32'd1);
+        write_ok(TONE_PERIOD_ADDRESS, 32'd2);
+        write_ok(CONTROL_ADDRESS, STREAM_EN);
+        for (int axis = 0; axis < 12; axis++) begin
+            write_ok(axis_address(axis, KP), FULL_SCALE[axis] ? 32'h4000 : 32'h1000);
+            write_ok(axis_address(axis, KI), 32'h1000);
+            write_ok(axis_address(axis, ICLAMP), 32'h1000);
+            write_ok(axis_address(axis, STATUS), SAT_STICKY | CLAMP_STICKY);
+            write_ok(trim_address(axis), 32'hFFFF);
+        end
+        enable_loops(FIRST_SET);
+        last_write = cycle - FRAME * start;
+        if (last_write > RESULTS_LOADED - 100)
+            fail($sformatf("flag setup ended in cycle %0d of its frame", last_write));
+
+        // First set saturated
+        wait_frame_cycle(start + 2, 1000);
+        expect_saturated(FIRST_SET, "first set saturated");
+        wait_frame_cycle(start + 3, 32);
+        enable_loops(SECOND_SET);
+        if (cycle % FRAME > 240)
+            fail($sformatf("loop change-over ended in cycle %0d of the frame", cycle % FRAME));
+        wait_frame_cycle(start + 3, RESULTS_LOADED + 200);
+        read_expect(FREEZE_STATUS_ADDRESS, 32'(FIRST_SET), "FREEZE_STATUS with the first set flagged");
+
+        // Second set saturated
+        wait_frame_cycle(start + 5, RESULTS_LOADED + 200);
+        read_expect(FREEZE_STATUS_ADDRESS, 32'(SECOND_SET), "FREEZE_STATUS with the second set flagged");
+        expect_saturated(SECOND_SET, "second set saturated");
+        for (int axis = 0; axis < 12; axis++)
+            if (FIRST_SET[axis])
+                read_expect(axis_address(axis, STATUS), SAT_STICKY, "loop cleared after saturation");
+        expect_axis_flags(start + 1, FIRST_SET);
+        expect_axis_flags(start + 2, FIRST_SET);
+        expect_axis_flags(start + 3, SECOND_SET);
+        expect_axis_flags(start + 4, SECOND_SET);
+        check_sticky_clear();
+    endtask
+
     task automatic run_registers();
         logic [31:0] data;
         logic [31:0] flags;
         int          first_frame;
         int          frames;
-        watchdog = 14 * FRAME;
+        watchdog = 24 * FRAME;
         u_player.pattern[0] = BITS_POSITIVE;
         u_player.pattern[1] = BITS_NEGATIVE;
         u_player.pattern[2] = BITS_POSITIVE;
         u_player.pattern[3] = BITS_NEGATIVE;
         u_player.pattern[4] = BITS_POSITIVE;
+        u_player.pattern[5] = BITS_NEGATIVE;
         power_on(475.0, 469.0, -1);
         settle_after_core_reset();
 
         // Reset values
         read_reset_values();
 
-        // Saturation on axes 0 and 1, integrator clamp on axis 2, full-scale
-        // fields of opposite sign on heads 0 and 1
+        // Saturation on axes 0 and 1, integrator clamps on axes 2 and 5 of
+        // either sign, full-scale fields of opposite sign on heads 0 and 1.
+        // A trim of 0 holds the code of axis 5 at 0.
         write_ok(trim_address(0), 32'h5000);
         write_ok(trim_address(1), 32'h5000);
         write_ok(axis_address(0, KP), 32'h4000);
@@ -1395,6 +1560,10 @@ module sooke_fgd_tb;
         write_ok(group_address(0, GROUP_CONTROL), 32'h7);
         write_ok(axis_address(3, KP), 32'h4000);
         write_ok(axis_address(4, KP), 32'h4000);
+        write_ok(trim_address(5), 32'h0);
+        write_ok(axis_address(5, KI), 32'hFFFF);
+        write_ok(axis_address(5, ICLAMP), 32'h0);
+        write_ok(group_address(1, GROUP_CONTROL), 32'h4);
         first_frame = cycle / FRAME + 1;
 
         // Error responses, bus corners, no side effects
@@ -1418,6 +1587,9 @@ module sooke_fgd_tb;
         read_expect(axis_address(0, STATUS), SAT | SAT_STICKY, "STATUS axis 0");
         read_expect(axis_address(1, STATUS), SAT | SAT_STICKY, "STATUS axis 1");
         read_expect(axis_address(2, STATUS), CLAMP | CLAMP_STICKY, "STATUS axis 2");
+        read_expect(axis_address(5, STATUS), CLAMP | CLAMP_STICKY, "STATUS axis 5");
+        read_expect(axis_address(2, INTEGRATOR), 32'h0000, "INTEGRATOR axis 2 at +L");
+        read_expect(axis_address(5, INTEGRATOR), 32'hFFFF, "INTEGRATOR axis 5 at -L");
         read_expect(axis_address(0, DAC_CODE), 32'h7FFF, "DAC_CODE axis 0");
         read_expect(axis_address(1, DAC_CODE), 32'h8000, "DAC_CODE axis 1");
         read_expect(axis_address(0, FIELD), 32'h7FFF, "FIELD axis 0");
@@ -1467,6 +1639,10 @@ module sooke_fgd_tb;
             write_ok(trim_address(axis), 32'h4100 + 32'h111 * axis);
         for (int axis = 0; axis < 12; axis++)
             read_expect(axis_address(axis, TRIM_COPY), 32'h4100 + 32'h111 * axis, "TRIM_COPY");
+
+        // Adapter freezes by axis flags, then a step change mid-window
+        check_flags_and_freezes();
+        check_excitation_step(16'h00C0);
 
         // Read-back of every RW register
         check_read_back();

@@ -6,7 +6,8 @@ module vector_player #(
     parameter int MAX_BITS    = 1 << 20,
     parameter int MAX_WINDOWS = 1 << 14,
     parameter int MAX_WORDS   = 22 * 1024,
-    parameter int MAX_WRITES  = 4096
+    parameter int MAX_WRITES  = 4096,
+    parameter int MAX_FIELDS  = 1024
 ) (
     input  logic        core_clk,
     input  bit          synced,
@@ -24,12 +25,14 @@ module vector_player #(
     logic [192:0] codes       [MAX_WINDOWS];
     logic [32:0]  words       [MAX_WORDS];
     logic [60:0]  writes      [MAX_WRITES];
+    logic [768:0] fields      [MAX_FIELDS];
     logic [4:0]   drive_phase [1];
 
     int    bit_lines   = 0;
     int    code_lines  = 0;
     int    word_lines  = 0;
     int    write_lines = 0;
+    int    field_lines = 0;
     int    phase       = 0;
 
     // Initialized in the declaration, ahead of any caller at time zero
@@ -59,6 +62,7 @@ module vector_player #(
         foreach (codes[line])  codes[line]  = '1;
         foreach (words[line])  words[line]  = '1;
         foreach (writes[line]) writes[line] = '1;
+        foreach (fields[line]) fields[line] = '1;
         drive_phase[0] = '1;
 
         if (!file_exists({folder, "bits.hex"})) begin
@@ -71,6 +75,8 @@ module vector_player #(
         $readmemh({folder, "drive_phase.hex"}, drive_phase);
         if (file_exists({folder, "config.hex"}))
             $readmemh({folder, "config.hex"}, writes);
+        if (file_exists({folder, "fields.hex"}))
+            $readmemh({folder, "fields.hex"}, fields);
 
         bit_lines = 0;
         while (bit_lines < MAX_BITS && !bits[bit_lines][12])
@@ -84,6 +90,9 @@ module vector_player #(
         write_lines = 0;
         while (write_lines < MAX_WRITES && !writes[write_lines][60])
             write_lines++;
+        field_lines = 0;
+        while (field_lines < MAX_FIELDS && !fields[field_lines][768])
+            field_lines++;
         phase = drive_phase[0][4] ? 0 : int'(drive_phase[0][3:0]);
 
         if (bit_lines == 0 || code_lines == 0)
@@ -92,8 +101,10 @@ module vector_player #(
             fail($sformatf("%s: frames.hex holds %0d words, not whole frames", name, word_lines));
         if (phase > 3)
             fail($sformatf("%s: drive phase %0d out of range", name, phase));
-        note($sformatf("%s: %0d bit periods, %0d windows, %0d frames, %0d writes, phase %0d",
-                       name, bit_lines, code_lines, word_lines / 22, write_lines, phase));
+        if (field_lines == 0)
+            fail($sformatf("%s: empty or missing fields.hex", name));
+        note($sformatf("%s: %0d bit periods, %0d windows, %0d frames, %0d writes, %0d FIR frames, phase %0d",
+                       name, bit_lines, code_lines, word_lines / 22, write_lines, field_lines, phase));
     endtask
 
     function automatic logic [191:0] code(int window);
@@ -102,6 +113,11 @@ module vector_player #(
 
     function automatic logic [31:0] word(int frame, int index);
         return words[22 * frame + index][31:0];
+    endfunction
+
+    // Line f holds FIR_OUT[23] first
+    function automatic logic [31:0] fir_output(int frame, int rail);
+        return fields[frame][32 * rail +: 32];
     endfunction
 
     function automatic int frame_count();
