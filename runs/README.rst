@@ -29,5 +29,5 @@ sooke_fgd_5           4_cts          +0.024    0.00     +0.069    4,493      n/a
 channel_group_4       6_final        +0.648    0.00     +0.085    0          0     253,536
 channel_group_5       6_final        +0.827    0.00     +0.111    0          0     256,466
 sooke_fgd_6           4_cts          +0.021    0.00     +0.059    6,695      n/a   319,730
-sooke_fgd_7           3_place        +0.427    0.00     n/a       4,909      n/a   298,748
+sooke_fgd_7           4_cts          +0.084    0.00     +0.051    4,909      n/a   298,748
 ===================== ============== ========= ======== ========= ========== ===== ===========

@@ -92,5 +92,27 @@ results are each spread over a third or more of the die's width. The next
 step is to hold these units together by regions of their registers, with
 ``u_regs`` beside ``u_adapter``, so that their nets stop crossing between
 the bands, and to check each region's size against the 45% start. No
-clock tree, detailed route or DRC was run on this placement, and the
-hold slack is that of ideal clocks.
+detailed route or DRC was run on this placement.
+
+5 Clock tree on this placement
+==============================
+
+The clock stage was run again on this placement with the settings of run 5.
+The spread-out placement lengthened the top's leaf trees, and the H-tree
+advanced the partition pins to match them, so every sink moved later. The
+lines below are from the clock log.
+
+::
+
+    clock: u_group0   pin  4.077 ns, slew 0.144 ns, own 2.319 ns, flops  6.396 ns
+    clock: ss_100C_1v60 top registers 6.208 to 6.519 ns (mean 6.397), SRAMs 6.347 to 6.473 ns
+    clock: ss_100C_1v60 both levels 6.208 to 6.519 ns, skew 0.310 ns
+    4_cts      func_ss_100C_1v60  WNS    0.084  TNS       0.00  hold WNS    0.374
+    4_cts      func_ff_n40C_1v95  WNS    4.265  TNS       0.00  hold WNS    0.051
+
+The skew of 0.31 ns meets its 0.7 ns limit, but the latest insertion of
+6.52 ns misses the 6.0 ns limit, where run 6 reached 5.73 ns. Hold repair at
+the fast corner added 1,163 buffers. The insertion miss is open and is taken
+up together with the regions above, since both come from units spread over
+the die.
+
