@@ -50,16 +50,22 @@ CG_RTL   = rtl/channel_group.sv rtl/group_registers.sv rtl/bitstream_align.sv \
            rtl/reset_sync.sv rtl/sync_2ff.sv
 
 CG_CORNERS    = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-CG_VIEW_STAGE ?= 4_cts
+CG_CELL_GDS   = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+CG_LAYERS     = $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+CG_VIEW_STAGE ?= 6_final
 
 .PHONY: channel_group-synth channel_group-floorplan channel_group-place \
-        channel_group-clock channel_group-views channel_group-equiv \
+        channel_group-clock channel_group-route channel_group-eco \
+        channel_group-finish channel_group-views channel_group-equiv \
         channel_group-check-floorplan channel_group-check-floorplan-fault
 
 channel_group-synth:     $(CG)/1_synth.v
 channel_group-floorplan: $(CG)/2_floorplan.odb
 channel_group-place:     $(CG)/3_place.odb
 channel_group-clock:     $(CG)/4_cts.odb
+channel_group-route:     $(CG)/5_route.odb
+channel_group-eco:       $(CG)/5_eco.odb
+channel_group-finish:    $(CG)/6_final.gds
 channel_group-views:     $(CG)/views/channel_group.lef \
                          $(foreach corner,$(CG_CORNERS),$(CG)/views/channel_group_$(corner).lib)
 
@@ -92,6 +98,33 @@ $(CG)/stamps/4_cts: $(CG)/3_place.odb $(CG_SETUP) $(CG_FLOW)/clock.tcl $(CG_SDC)
 
 $(CG)/4_cts.odb $(CG)/4_cts.def $(CG)/4_cts.v &: $(CG)/stamps/4_cts
 	$(call lay_out,$(CG_FLOW)/clock.tcl,$(CG)/logs/4_cts.log)
+
+# Global route, repair, antennas, decaps and fill, detailed route
+$(CG)/stamps/5_route: $(CG)/4_cts.odb $(CG_SETUP) $(CG_FLOW)/route.tcl $(CG_SDC) FORCE
+	$(call stamp,$(LAYOUT_VERSION))
+
+$(CG)/5_route.odb $(CG)/5_route.def &: $(CG)/stamps/5_route
+	$(call lay_out,$(CG_FLOW)/route.tcl,$(CG)/logs/5_route.log)
+
+# Scripted changes on the routed database
+$(CG)/stamps/5_eco: $(CG)/5_route.odb $(CG_SETUP) $(CG_FLOW)/eco.tcl $(CG_SDC) FORCE
+	$(call stamp,$(LAYOUT_VERSION))
+
+$(CG)/5_eco.odb $(CG)/5_eco.def &: $(CG)/stamps/5_eco
+	$(call lay_out,$(CG_FLOW)/eco.tcl,$(CG)/logs/5_eco.log)
+
+# Final database, netlist and GDS with the kit's cells
+$(CG)/stamps/6_final: $(CG)/5_eco.odb $(CG_SETUP) $(CG_FLOW)/finish.tcl FORCE
+	$(call stamp,$(LAYOUT_VERSION))
+
+$(CG)/6_final.odb $(CG)/6_final.def $(CG)/6_final.v &: $(CG)/stamps/6_final
+	$(call lay_out,$(CG_FLOW)/finish.tcl,$(CG)/logs/6_final.log)
+
+$(CG)/6_final.gds: $(CG)/6_final.def flow/lib/gds.py
+	klayout -zz -r flow/lib/gds.py -rd top=channel_group -rd routed=$< -rd out=$@ \
+	    -rd lefs="$(KIT_TECH_LEF) $(KIT_CELL_LEF)" -rd lyt=$(CG_LAYERS) \
+	    -rd cells=$(CG_CELL_GDS) > $(CG)/logs/6_final_gds.log 2>&1 \
+	    || { tail -n 20 $(CG)/logs/6_final_gds.log; exit 1; }
 
 # Views for the top: one abstract, and one timing view a corner, each
 # corner in a session of its own
@@ -200,12 +233,65 @@ clean-sooke_fgd:
 # Pictures
 # ----------------------------------------------------------------------------
 
-pictures: doc/images/channel_group.png
+pictures: doc/images/channel_group.png doc/images/sooke_fgd.png
 
-doc/images/channel_group.png: $(CG)/3_place.def flow/lib/picture.tcl
+doc/images/channel_group.png: $(CG)/6_final.def flow/lib/picture.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_WIDTH=800 \
 	    openroad -threads $(THREADS) -no_splash -exit flow/lib/picture.tcl > $(CG)/logs/picture.log 2>&1
+
+doc/images/sooke_fgd.png: $(TOP)/4_cts.def $(CG_VIEWS) flow/lib/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_WIDTH=800 \
+	    PICTURE_LEFS="$(TOP)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(CG)/views/channel_group.lef" \
+	    openroad -threads $(THREADS) -no_splash -exit flow/lib/picture.tcl > $(TOP)/logs/picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+# Four-state reset, phase broadcast latency and scan shift, each a short
+# simulation that must pass here and fails on its script's --bad input
+CHECKS    = build/checks
+CHECK_SIM = --simulate '$(call simulate,{filelist},{top},{seed})'
+
+.PHONY: checks check-reset-x check-broadcast check-scan
+
+checks: check-reset-x check-broadcast check-scan
+
+check-reset-x:
+	python3 scripts/check_reset_x.py --out $(CHECKS)/reset_x $(CHECK_SIM)
+
+check-broadcast: $(TOP)/1_synth.v $(CG)/1_synth.v
+	python3 scripts/check_broadcast.py --out $(CHECKS)/broadcast $(CHECK_SIM)
+	python3 scripts/check_broadcast.py --netlist $(TOP)/1_synth.v $(CG)/1_synth.v \
+	    --out $(CHECKS)/broadcast_gates $(CHECK_SIM)
+
+check-scan: $(TOP)/3_place.v $(CG)/3_place.v
+	python3 scripts/check_scan.py --netlist $(CG)/3_place.v --out $(CHECKS)/scan_channel_group $(CHECK_SIM)
+	python3 scripts/check_scan.py --netlist $(TOP)/3_place.v --partition $(CG)/3_place.v \
+	    --out $(CHECKS)/scan_sooke_fgd $(CHECK_SIM)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Every level from its sources to its final layout, the sign-off command at
+# each level, then the own checks. The top has no route and finish stages
+# yet, so its part stops at the missing final layout.
+.PHONY: signoff signoff-channel_group signoff-sooke_fgd
+
+signoff: signoff-channel_group signoff-sooke_fgd checks
+
+signoff-channel_group: $(CG)/6_final.gds $(CG)/1_synth.v
+	signoff run signoff/channel_group.toml -j $(THREADS)
+
+signoff-sooke_fgd: $(TOP)/6_final.def $(TOP)/1_synth.v
+	signoff run signoff/sooke_fgd.toml -j $(THREADS) --out build/signoff/sooke_fgd
+
+$(TOP)/6_final.def:
+	@echo "sooke_fgd: no route and finish stages yet, so no final layout to sign off"
+	@exit 1
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -217,9 +303,11 @@ doc/images/channel_group.png: $(CG)/3_place.def flow/lib/picture.tcl
 # RTL, and the floorplan check must pass and fail on a wrong setting.
 ci-flow: channel_group-check-floorplan channel_group-check-floorplan-fault channel_group-equiv
 
-# Sign-off's early checks of the partition's constraints and taps
-ci-early: $(CG)/3_place.def
+# Sign-off's early checks of each level's constraints: the partition on its
+# placed layout with its taps, the top on its synthesized netlist
+ci-early: $(CG)/3_place.def $(TOP)/1_synth.v
 	signoff run signoff/channel_group.toml --early $(CG)/3_place.def
+	signoff run signoff/sooke_fgd.toml --early $(TOP)/1_synth.v
 
 # The model's self-test, which must also fail on a perturbed value, and the
 # committed vectors, which must equal a fresh generation

@@ -92,9 +92,11 @@ and the buffer to the pin take about 1 ns of that. The early output delay is
 
 In ``shift`` the scan pins are joined straight to the top's west-edge pins
 ``scan_in`` and ``scan_out``, whose budgets are 30% of the 50 ns period
-(15.0 ns). The top's wire from the west edge to the farthest partition,
-``u_group3``, crosses about 2.6 mm and takes up to 3.0 ns with its buffers,
-so both scan pins of the partition get 15.0 + 3.0 = 18.0 ns, early 0.0 ns.
+(15.0 ns). The partition's scan pins stand in the west part of its north
+edge, so the top's wire runs along the partition band. From the west edge to
+the farthest partition, ``u_group3``, it crosses about 2.6 mm and takes up
+to 3.0 ns with its buffers, so both scan pins of the partition get 15.0 +
+3.0 = 18.0 ns, early 0.0 ns.
 The other ports keep their functional budgets, which the longer period
 covers.
 

@@ -8,7 +8,7 @@ set flow::corners $flow::tree_corners
 flow::open_stage 3_place
 flow::read_constraints
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $flow::padded_cells -left 1 -right 1
 
 # ----------------------------------------------------------------------------
 # Tree

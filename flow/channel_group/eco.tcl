@@ -1,12 +1,11 @@
 # ============================================================================
-# eco.tcl : channel_group changes on a routed database
+# eco.tcl : channel_group changes on the routed database
 # ============================================================================
-# The stage reads 5_route and writes 6_eco with its DEF. No change is
-# planned yet, so it only saves the routed design under the new name.
+# The routed layout needs no change at present, so the stage saves it under
+# its own name for the finish stage.
 
 source flow/channel_group/setup.tcl
 
 flow::open_stage 5_route
-flow::read_constraints
 
-flow::save_stage 6_eco
+flow::save_stage 5_eco

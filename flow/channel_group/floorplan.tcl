@@ -81,9 +81,10 @@ foreach port [lsort -command flow::by_bit $dac_ports] {
     incr index
 }
 
-dict for {edge side} $flow::pin_sides {
-    if {$edge eq "south"} continue
-    lassign $side span patterns
+place_pin -pin_name $flow::clock_pin -layer $flow::pin_layer_ns \
+    -location [list [expr {$die_width / 2.0}] $die_height] -force_to_die_boundary
+
+foreach {edge span patterns} $flow::pin_groups {
     set names {}
     foreach pattern $patterns {
         lappend names {*}[lmap port [get_ports $pattern] { get_name $port }]

@@ -7,8 +7,7 @@ source flow/channel_group/setup.tcl
 flow::open_stage 2_floorplan
 flow::read_constraints
 
-# Tie cells beside some cells break npc.2
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $flow::padded_cells -left 1 -right 1
 
 # ----------------------------------------------------------------------------
 # Global placement and scan chains
@@ -17,6 +16,9 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -timing_driven -density $flow::place_density -random_seed $flow::place_seed
 
 flow::scan_stitch $flow::scan_chains $flow::scan_stripe $flow::sync_first
+
+# Every port that switches gets a buffer of its own beside the pin
+buffer_ports -inputs -outputs
 
 # ----------------------------------------------------------------------------
 # Repair and legalization

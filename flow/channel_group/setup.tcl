@@ -1,8 +1,8 @@
 # ============================================================================
-# setup.tcl : channel_group floorplan, scan and placement settings
+# setup.tcl : channel_group settings from floorplan to routing
 # ============================================================================
 
-foreach file {setup query stage report checks scan_swap scan_stitch} {
+foreach file {setup query stage report checks scan_swap scan_stitch route} {
     source flow/lib/$file.tcl
 }
 
@@ -30,10 +30,18 @@ namespace eval flow {
     # Each edge with the share of it that pins take, counted from its west
     # or south end, and the ports placed there
     variable pin_sides {
-        north {{0.30 0.70} {core_clk core_rst_n phase_* bitstream* cfg_* rail_*}}
+        north {{0.05 0.70} {core_clk core_rst_n phase_* bitstream* cfg_* rail_*
+                            scan_en test_mode scan_in* scan_out*}}
         south {{0.10 0.90} {dac_code*}}
-        west  {{0.80 0.98} {scan_en test_mode scan_in* scan_out*}}
     }
+
+    # Groups within an edge. The clock pin is fixed at the centre of the
+    # north edge, where the top's H-tree ends.
+    variable pin_groups {
+        north {0.30 0.70} {core_rst_n phase_* bitstream* cfg_* rail_*}
+        north {0.05 0.25} {scan_en test_mode scan_in* scan_out*}
+    }
+    variable clock_pin         core_clk
 
     variable ordered_buses     {dac_code*}
 
@@ -74,11 +82,15 @@ namespace eval flow {
     variable place_density     0.62
     variable place_seed        1
 
+    # The npc layer of these cells breaks npc.2 beside some neighbours, so
+    # each keeps a site of plain fill on both sides
+    variable padded_cells      {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
+
     # ------------------------------------------------------------------------
     # Clock tree
     # ------------------------------------------------------------------------
 
-    # The partition's share of the clock budget: 1.5 ns of insertion and
+    # The partition's share of the clock budget: 2.2 ns of insertion and
     # 0.30 ns of skew at the slow corner
     variable tree_corners      {ss_100C_1v60 ff_n40C_1v95}
     variable tree_buffers      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
@@ -86,4 +98,20 @@ namespace eval flow {
     variable tree_root         sky130_fd_sc_hd__clkbuf_16
     variable tree_max_skew     0.25
     variable hold_margin       0.05
+
+    # ------------------------------------------------------------------------
+    # Routing
+    # ------------------------------------------------------------------------
+
+    # Global routing keeps a third of met1 for the detailed router's pin
+    # access and gives met3 and met4 more room, where no pins lie
+    variable route_adjustment  {met1 0.30 met2 0.20 met3 0.10 met4 0.10}
+    variable route_hold_margin 0.10
+    variable route_slew_margin 20
+    variable diode_master      sky130_fd_sc_hd__diode_2
+    variable antenna_margin    30
+
+    # Decaps in every gap that takes one, plain fill in the rest
+    lappend fillers sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 \
+        sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_12
 }

@@ -27,6 +27,11 @@ unset_case_analysis [get_ports [list $flow::scan_enable test_mode]]
 
 set corner [lindex $flow::corners 0]
 if {[llength $flow::corners] != 1} { error "views: one corner a session, not $flow::corners" }
-estimate_parasitics -placement
+# A routed stage is timed on its extracted wires
+if {[scan $stage %d] >= 5} {
+    flow::extract_routed $stage.view
+} else {
+    estimate_parasitics -placement
+}
 write_timing_model -scene func_$corner -library_name ${flow::block}_$corner \
     $flow::build/views/${flow::block}_$corner.lib

@@ -1,0 +1,24 @@
+# ============================================================================
+# finish.tcl : channel_group final database, netlist and checks
+# ============================================================================
+
+source flow/channel_group/setup.tcl
+
+flow::open_stage 5_eco
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+global_connect
+flow::check_legal
+flow::check_supplies
+check_antennas -report_file $flow::build/reports/6_final.antenna.rpt
+detailed_route -check_only -output_drc $flow::build/reports/6_final.drc.rpt
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+flow::save_stage 6_final
+flow::write_netlist 6_final
