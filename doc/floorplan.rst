@@ -36,22 +36,22 @@ top is routed and extracted, and each names the run that measured it.
 
 The outline follows from the block sizes and margins in the table below.
 
-================================= ============== ================================================
-Item                              Value          Source
-================================= ============== ================================================
-Partition outline                 551.08 x 859.52 partition abstract
-SRAM outline                      683.1 x 416.54 sky130_sram_2kbyte_1rw1r_32x512_8
-Partition halo                    5 um           all sides
-SRAM halo                         10 um          all sides
-Plain channel between partitions  at most 25 um  snapped down to the 0.92 um track step
-Least SRAM gap, end column        60 um, 60 um   end column measured from the core edge
-Port strip under the partitions   10.88 um       four rows for the AFE port buffers
-Least partition band              40 um          registers beside the partitions' north pins
-Start utilization                 45%            top cells with scan and taps over the rows
-Tie-off strip                     10 um          north of the north row, free of cells
-SRAM top edge                     6.9 k + 0.8 um routes port 1's pins cleanly
-Core margin                       5.44 / 5.52 um two rows south and north, twelve sites west and east
-================================= ============== ================================================
+================================= ================= ================================================
+Item                              Value             Source
+================================= ================= ================================================
+Partition outline                 551.08 x 859.52   partition abstract
+SRAM outline                      683.1 x 416.54    sky130_sram_2kbyte_1rw1r_32x512_8
+Partition halo                    5 um              all sides
+SRAM halo                         10 um             all sides
+Plain channel between partitions  at most 25 um     snapped down to the 0.92 um track step
+Least SRAM gap, end column        60 um, 60 um      end column measured from the core edge
+Port strip under the partitions   10.88 um          four rows for the AFE port buffers
+Least partition band              40 um             registers beside the partitions' north pins
+Start utilization                 45%               top cells with scan and taps over the rows
+Tie-off strip                     10 um             north of the north row, free of cells
+SRAM top edge                     6.9 k + 0.8 um    routes port 1's pins cleanly
+Core margin                       5.44 / 5.52 um    two rows south and north, twelve sites west and east
+================================= ================= ================================================
 
 2.2 Width
 ---------
@@ -231,9 +231,11 @@ Ports                      Edge    Place
 ``core_rst_n``, ``pkt_*``  north   above the east end column
 ========================== ======= ============================================================
 
-The partition's scan pins lie on its west edge, 518 to 634 um above its
-south edge. For ``u_group0`` that edge is the core's west edge, so its scan
-wires run through the west core margin.
+Each partition has its clock pin at the centre of its north edge, its scan
+pins and ``test_mode`` in the west part of that edge (5 to 25% of its
+width), and its other inputs and outputs between 30 and 70% of it, so that
+every partition pin faces the partition band. Its DAC codes leave its south
+edge in axis order.
 
 7 Power grid
 ============

@@ -111,12 +111,12 @@ module fir_bank (
 
     port_single_use : assert property (
         @(posedge clk)
-        !(read_enable && write_done)
+        !rst_n || !(read_enable && write_done)
     );
 
     hold_no_overflow : assert property (
         @(posedge clk)
-        !(write_request && hold_valid && read_enable)
+        !rst_n || !(write_request && hold_valid && read_enable)
     );
 
 endmodule

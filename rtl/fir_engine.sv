@@ -320,16 +320,19 @@ module fir_engine (
         end
     end
 
+    // The checks hold only once reset has acted, since a simulation from a
+    // random start state holds random counters until the first reset edge.
+
     // All 24 words are written within 31 cycles of the window strobe
     window_writes_in_time : assert property (
         @(posedge clk)
-        (window_age != 6'd32) || (window_writes == 5'd24)
+        !rst_n || (window_age != 6'd32) || (window_writes == 5'd24)
     );
 
     // Two groups never send to one bank in the same cycle
     rail_words_apart : assert property (
         @(posedge clk)
-        !(|write_clash)
+        !rst_n || !(|write_clash)
     );
 
     // A write during a pass must land on a tap whose reads are all done
@@ -337,7 +340,7 @@ module fir_engine (
 
     history_read_before_overwrite : assert property (
         @(posedge clk)
-        !(pass_active && (|write_done)) || (written_tap < read_tap)
+        !rst_n || !(pass_active && (|write_done)) || (written_tap < read_tap)
     );
 
 endmodule
