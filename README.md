@@ -17,16 +17,14 @@ placed four times, and a top, `sooke_fgd`.
 ## Status
 
 The design is **not signed off**. The partition `channel_group` is routed to
-GDS, and its whole sign-off run passed 26 checks and failed only gate
-simulation, on an FIR-engine assertion at the top that fired from a random
-start state; that assertion is mended (commit 1afce38), and the partition's
-whole run has not been repeated since. The top `sooke_fgd` is synthesized,
+GDS and gives **SIGNOFF PASS** at its own level (run channel_group_6, 28
+checks passed, the rest not applicable). The top `sooke_fgd` is synthesized,
 floorplanned at the 45% start utilization, placed with its scan chains and
 given its clock tree, but it is not routed: global routing leaves 4,909 gcell
 edges short of tracks in the bands between the SRAMs, and its latest clock
 insertion of 6.52 ns misses the 6.0 ns limit. `signoff/pending` lists every
 open item with its figure. The testbench, coverage, mutants and the early
-sign-off checks pass at both levels.
+sign-off checks pass at both levels, and `make ci` passes.
 
 The RTL, the specification (doc/spec.rst), the interface (doc/interface.rst),
 the reference model and the testbench are complete at full size. RTL freeze
@@ -34,8 +32,9 @@ has not been declared.
 
 The table below gives the targets of the specification against the measured
 results. Figures come from the runs named in runs/README.rst: the partition from run
-channel_group_5 (commit bd35955), the top from run sooke_fgd_7 (commit
-a5362a4), the bench, coverage and mutants from commit 79f3deb.
+channel_group_6 (commit 1afce38, layout of run channel_group_5), the top from
+run sooke_fgd_7 (commit a5362a4), the bench, coverage and mutants from
+commit 1afce38.
 
 | Target | Limit | Partition | Top | State |
 |---|---|---|---|---|
