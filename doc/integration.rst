@@ -18,21 +18,23 @@ and met5 straps.
 2 Views
 =======
 
-``make`` builds every view from the repository and the installed tools. The
+``make`` builds the hand-off views from the repository and the installed tools. The
 table below lists the hand-off views and where they are written.
 
-=================== ===================================================== ==========================
+=================== ===================================================== ===============================
 View                File                                                  Target
-=================== ===================================================== ==========================
-Netlist, partition  build/channel_group/6_final.v                         ``make channel_group-final``
-GDS, partition      build/channel_group/6_final.gds                       ``make channel_group-final``
+=================== ===================================================== ===============================
+Netlist, partition  build/channel_group/6_final.v                         ``make channel_group-finish``
+GDS, partition      build/channel_group/6_final.gds                       ``make channel_group-finish``
 LEF, partition      build/channel_group/views/channel_group.lef           ``make channel_group-views``
 Liberty, partition  build/channel_group/views/channel_group_CORNER.lib     ``make channel_group-views``
-Netlist, top        build/sooke_fgd/6_final.v                             ``make sooke_fgd-final``
-GDS, top            build/sooke_fgd/6_final.gds                           ``make sooke_fgd-final``
+Netlist, top        build/sooke_fgd/4_cts.v (placed, not yet routed)      ``make sooke_fgd-clock``
 SDC                 constraints/sooke_fgd_func.sdc, sooke_fgd_shift.sdc   committed
-SPEF                build/signoff/NAME/parasitics/CORNER.spef             ``make signoff``
-=================== ===================================================== ==========================
+SPEF, partition     build/signoff/channel_group/parasitics/CORNER.spef    ``make signoff-channel_group``
+=================== ===================================================== ===============================
+
+The top has no route and finish stages yet, so its GDS, final netlist and
+SPEF are not built; the open items are listed in signoff/pending.
 
 The corners are ss_100C_1v60 (slow), tt_025C_1v80 (typical) and
 ff_n40C_1v95 (fast). Each Liberty view of the partition is written in a
