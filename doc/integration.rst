@@ -18,8 +18,8 @@ and met5 straps.
 2 Views
 =======
 
-``make`` builds the hand-off views from the repository and the installed tools. The
-table below lists the hand-off views and where they are written.
+``make`` builds the hand-off views from the repository and the installed
+tools. The table below lists them and where they are written.
 
 =================== ===================================================== ===============================
 View                File                                                  Target
