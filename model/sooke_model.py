@@ -99,7 +99,7 @@ class RegisterError(ValueError):
 
 
 # ============================================================================
-# Two's complement helpers
+# Two's complement arithmetic
 # ============================================================================
 
 def wrap(value, bits):

@@ -26,7 +26,7 @@ proc flow::save_stage {stage} {
 
 # Any warning read back stops the run. STA-1556 only says that a mode with
 # several corners times unnamed commands at its first scene, as the port
-# budgets' helper does.
+# budgets' at_mean_arrival procedure does.
 proc flow::refuse_warnings {sdc said} {
     foreach line [split $said \n] {
         if {[regexp {\[(WARNING|ERROR) ([A-Z]+-[0-9]+)\]} $line -> kind code] && $code ni {STA-1556}} {
