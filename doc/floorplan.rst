@@ -209,6 +209,12 @@ register file. Run 7 holds the south gaps and their mouths to a density of
 with the worst gcell beside the mouth of the second gap into the partition
 band (303%).
 
+A placement region of the register file in the FIR band, sized for 45% of
+its rows, is a strip of 625 x 98 um. In run 8 it left 6,291 gcell edges short
+of free tracks (worst 821%), because it pushed the banks' logic out of the
+band into the north gaps, and regions of both the register file and the FIR
+results left 32,046. The placement of run 7 was therefore kept.
+
 6 Pins
 ======
 

@@ -31,4 +31,5 @@ channel_group_5       6_final        +0.827    0.00     +0.111    0          0  
 sooke_fgd_6           4_cts          +0.021    0.00     +0.059    6,695      n/a   319,730
 sooke_fgd_7           4_cts          +0.084    0.00     +0.051    4,909      n/a   298,748
 channel_group_6       sign-off       +0.827    0.00     +0.111    0          0     249,225
+sooke_fgd_8           3_place        +0.997    0.00     n/a       6,291      n/a   n/a
 ===================== ============== ========= ======== ========= ========== ===== ===========
