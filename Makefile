@@ -255,9 +255,12 @@ doc/images/sooke_fgd.png: $(TOP)/4_cts.def $(CG_VIEWS) flow/lib/picture.tcl
 CHECKS    = build/checks
 CHECK_SIM = --simulate '$(call simulate,{filelist},{top},{seed})'
 
-.PHONY: checks check-reset-x check-broadcast check-scan
+.PHONY: checks check-reset-x check-broadcast check-scan check-clock-report \
+        check-clock-report-fault check-hold-buffers check-hold-buffers-fault \
+        check-top-floorplan check-top-floorplan-fault
 
-checks: check-reset-x check-broadcast check-scan
+checks: check-reset-x check-broadcast check-scan check-clock-report check-hold-buffers \
+        check-top-floorplan
 
 check-reset-x:
 	python3 scripts/check_reset_x.py --out $(CHECKS)/reset_x $(CHECK_SIM)
@@ -271,6 +274,55 @@ check-scan: $(TOP)/3_place.v $(CG)/3_place.v
 	python3 scripts/check_scan.py --netlist $(CG)/3_place.v --out $(CHECKS)/scan_channel_group $(CHECK_SIM)
 	python3 scripts/check_scan.py --netlist $(TOP)/3_place.v --partition $(CG)/3_place.v \
 	    --out $(CHECKS)/scan_sooke_fgd $(CHECK_SIM)
+
+# Clock insertion and skew of the clocked top at each corner, every corner
+# run before the verdict
+check-clock-report: $(TOP)/4_cts.odb $(CG_VIEWS)
+	@mkdir -p $(CHECKS)
+	@status=0; for corner in $(CG_CORNERS); do \
+	    ( FLOW_BLOCK=sooke_fgd FLOW_STAGE=4_cts FLOW_CORNERS=$$corner \
+	      FLOW_REPORT=$(CHECKS)/clock_report_$$corner.rpt \
+	      $(call lay_out,scripts/clock_report.tcl,$(CHECKS)/clock_report_$$corner.log) ) || status=1; \
+	    tail -n 3 $(CHECKS)/clock_report_$$corner.log; \
+	done; exit $$status
+
+check-clock-report-fault: $(TOP)/4_cts.odb $(CG_VIEWS)
+	@mkdir -p $(CHECKS)
+	! FLOW_BLOCK=sooke_fgd FLOW_STAGE=4_cts FLOW_CORNERS=tt_025C_1v80 FLOW_FAULT=skew \
+	    $(call lay_out,scripts/clock_report.tcl,$(CHECKS)/clock_report_fault.log)
+	@grep -m1 "FAIL skew" $(CHECKS)/clock_report_fault.log
+
+# Hold buffers against standard-cell area, at the top and the partition
+check-hold-buffers: $(TOP)/4_cts.odb $(CG)/6_final.odb
+	@mkdir -p $(CHECKS)
+	FLOW_BLOCK=sooke_fgd FLOW_STAGE=4_cts \
+	    $(call lay_out,scripts/hold_buffers.tcl,$(CHECKS)/hold_buffers_sooke_fgd.log)
+	@grep -m1 "PASS" $(CHECKS)/hold_buffers_sooke_fgd.log
+	FLOW_BLOCK=channel_group FLOW_STAGE=6_final \
+	    $(call lay_out,scripts/hold_buffers.tcl,$(CHECKS)/hold_buffers_channel_group.log)
+	@grep -m1 "PASS" $(CHECKS)/hold_buffers_channel_group.log
+
+check-hold-buffers-fault: $(TOP)/4_cts.odb
+	@mkdir -p $(CHECKS)
+	! FLOW_BLOCK=sooke_fgd FLOW_STAGE=4_cts FLOW_FAULT=limit \
+	    $(call lay_out,scripts/hold_buffers.tcl,$(CHECKS)/hold_buffers_fault.log)
+	@grep -m1 "FAIL" $(CHECKS)/hold_buffers_fault.log
+
+# Top floorplan targets: utilization at the floorplan, scan once placed
+check-top-floorplan: $(TOP)/2_floorplan.odb $(TOP)/3_place.odb
+	@mkdir -p $(CHECKS)
+	FLOW_STAGE=2_floorplan \
+	    $(call lay_out,scripts/check_top_floorplan.tcl,$(CHECKS)/top_floorplan_2_floorplan.log)
+	@tail -n 1 $(CHECKS)/top_floorplan_2_floorplan.log
+	FLOW_STAGE=3_place \
+	    $(call lay_out,scripts/check_top_floorplan.tcl,$(CHECKS)/top_floorplan_3_place.log)
+	@tail -n 1 $(CHECKS)/top_floorplan_3_place.log
+
+check-top-floorplan-fault: $(TOP)/3_place.odb
+	@mkdir -p $(CHECKS)
+	! FLOW_STAGE=3_place FLOW_FAULT=channel \
+	    $(call lay_out,scripts/check_top_floorplan.tcl,$(CHECKS)/top_floorplan_fault.log)
+	@grep -m1 "FAIL" $(CHECKS)/top_floorplan_fault.log
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -48,19 +48,30 @@ loop           loop latency, trim writes around an adapter step      DR-7, R2-5
 The checks below are the project's own. Each is run by make and is seen to
 fail once on a bad input. The table gives the state of each.
 
-=================================================== ============================= ==============
+=================================================== ============================= ==============================
 Check                                               Covers                        State
-=================================================== ============================= ==============
+=================================================== ============================= ==============================
 Model self-test and vector regeneration             model, tests/cases            built, in CI
 Floorplan and scan targets of the placed partition  DR-1, DR-10                   built, in CI
 Equivalence of the placed partition with the RTL    logic                         built, in CI
-Four-state reset simulation                         no unknown control output     in progress
-Phase broadcast latency on RTL and netlists         exactly 2 cycles              in progress
-Scan shift through every chain                      scan stitching                in progress
+Four-state reset simulation                         no unknown control output     built, passes
+Phase broadcast latency on RTL and netlists         exactly 2 cycles              built, passes
+Scan shift through every chain                      scan stitching                built, passes
 Flat timing across both levels, every mode/corner   R2-1 (DAC outputs), hold      not built yet
-Clock report: insertion per partition and macro     R2-1, insertion and skew      not built yet
-Hold buffers as a share of cell area                8% limit                      not built yet
-=================================================== ============================= ==============
+Clock report: insertion per partition and macro     R2-1, insertion and skew      built, fails at 6.52 ns (ss)
+Hold buffers as a share of cell area                8% limit                      built, 2.5% top, 0.005% group
+Floorplan and scan targets of the top               floorplan, top chains 8-11    built, passes at 44.9% start
+=================================================== ============================= ==============================
+
+The clock report times ``core_clk`` to every top register, every SRAM clock
+pin and every partition's flops at each corner in a session of its own. On
+the clocked top (run sooke_fgd_7) the latest sink is a top register at 6.52
+ns at ss_100C_1v60, against the limit of 6.0 ns, with 0.31 ns of skew. The
+typical and fast corners give 3.78 and 2.62 ns. Hold buffers are the cells
+that the hold repair names ``hold``\ *n*, whatever their master, and the
+share counts them against every cell but taps, decaps, diodes and fill. The
+top floorplan check reads the start utilization from the floorplan stage and
+the scan chains from the placed stage.
 
 The flat timing and clock report close the case R2-1 of the design review:
 with propagated clocks on both levels the ``afe_dac_code`` outputs must meet

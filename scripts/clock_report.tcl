@@ -1,0 +1,113 @@
+# ============================================================================
+# clock_report.tcl : core clock insertion and skew across both levels
+# ============================================================================
+# FLOW_BLOCK names the top, FLOW_STAGE its database and FLOW_CORNERS the one
+# corner of the session. FLOW_REPORT, if set, receives the table.
+# FLOW_FAULT=skew holds the skew to 0.05 ns, so that the check is seen to fail.
+
+source flow/$::env(FLOW_BLOCK)/setup.tcl
+if {[llength $flow::corners] != 1} { error "clock_report: one corner a session, not $flow::corners" }
+set corner [lindex $flow::corners 0]
+set fault [expr {[info exists ::env(FLOW_FAULT)] ? $::env(FLOW_FAULT) : ""}]
+
+set max_insertion 6.0
+set max_skew      0.7
+switch -- $fault {
+    ""      {}
+    skew    { set max_skew 0.05 }
+    default { error "unknown fault $fault" }
+}
+
+# The SRAM views are read as the floorplan stage wrote them, so that the
+# check writes nothing into the block's build folder
+proc flow::sram_views {} {
+    set folder $flow::build/views
+    set files [list $folder/$flow::sram_master.lef $folder/${flow::sram_master}_$flow::sram_corner.lib]
+    foreach file $files {
+        if {![file exists $file]} { error "clock_report: no view $file" }
+    }
+    return $files
+}
+
+# The constraints are read with ideal clocks and timed once before the
+# propagated clocks, as in the clock stage. Read with propagated clocks at
+# once, the SDC would meet the views' warning on tied pins and stop.
+flow::open_top_stage $::env(FLOW_STAGE)
+flow::read_constraints
+estimate_parasitics -placement
+worst_slack -max
+flow::constrain_behind_tree
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Arrivals at every sink of core_clk
+# ----------------------------------------------------------------------------
+
+# Late rise at each clock pin. A partition's flops follow its pin by the
+# insertion of its timing view at the pin's slew.
+set groups {}
+set srams {}
+set top {}
+set unclocked 0
+foreach pin [all_registers -clock core_clk -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string match -nocase *inf* $arrival]} { incr unclocked; continue }
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {$master eq $flow::partition_master} {
+        set slew [get_property $pin slew_max_rise]
+        set inside [flow::view_insertion $corner $slew]
+        lappend groups [list [get_full_name $cell] $arrival $slew $inside [expr {$arrival + $inside}]]
+    } elseif {$master eq $flow::sram_master} {
+        lappend srams [list [get_full_name $pin] $arrival]
+    } else {
+        lappend top $arrival
+    }
+}
+if {[llength $groups] != 4 || [llength $srams] != 6 || ![llength $top]} {
+    error "clock_report: [llength $groups] partitions, [llength $srams] SRAMs and [llength $top] registers on core_clk"
+}
+
+set sinks [concat $top [lmap entry $srams { lindex $entry 1 }] [lmap entry $groups { lindex $entry 4 }]]
+set earliest [tcl::mathfunc::min {*}$sinks]
+set latest   [tcl::mathfunc::max {*}$sinks]
+set skew     [expr {$latest - $earliest}]
+
+# ----------------------------------------------------------------------------
+# Table
+# ----------------------------------------------------------------------------
+
+set lines {}
+lappend lines "Clock report of $flow::block $::env(FLOW_STAGE) at $corner: core_clk, late rise, placement parasitics"
+lappend lines ""
+lappend lines [format "%-36s %9s %9s %9s %11s" Sink "Pin (ns)" "Slew (ns)" "Own (ns)" "Flops (ns)"]
+foreach entry [lsort -index 0 $groups] {
+    lassign $entry name arrival slew inside flops
+    lappend lines [format "%-36s %9.3f %9.3f %9.3f %11.3f" $name $arrival $slew $inside $flops]
+}
+foreach entry [lsort -index 0 $srams] {
+    lassign $entry name arrival
+    lappend lines [format "%-36s %9.3f %9s %9s %11.3f" $name $arrival "" "" $arrival]
+}
+lappend lines [format "%-36s %9.3f %9s %9s %11.3f" "[llength $top] top registers, earliest" \
+    [tcl::mathfunc::min {*}$top] "" "" [tcl::mathfunc::min {*}$top]]
+lappend lines [format "%-36s %9.3f %9s %9s %11.3f" "[llength $top] top registers, latest" \
+    [tcl::mathfunc::max {*}$top] "" "" [tcl::mathfunc::max {*}$top]]
+lappend lines ""
+lappend lines [format "%s: %d sinks from %.3f to %.3f ns, skew %.3f ns, %d register pins without an arrival" \
+    $corner [llength $sinks] $earliest $latest $skew $unclocked]
+
+set verdicts {}
+foreach {name value limit} [list insertion $latest $max_insertion skew $skew $max_skew] {
+    set state [expr {$value <= $limit ? "PASS" : "FAIL"}]
+    lappend verdicts $state
+    lappend lines [format "%s %s: %.3f ns at %s, limit %.2f ns" $state $name $value $corner $limit]
+}
+
+puts [join $lines \n]
+if {[info exists ::env(FLOW_REPORT)] && $::env(FLOW_REPORT) ne ""} {
+    set out [open $::env(FLOW_REPORT) w]
+    puts $out [join $lines \n]
+    close $out
+}
+if {"FAIL" in $verdicts} { exit 1 }
