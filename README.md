@@ -40,9 +40,9 @@ commit 1afce38.
 |---|---|---|---|---|
 | Setup, all modes, ss_100C_1v60 with 5% OCV | >= 0 ns | +0.827 ns routed (func) | +0.084 ns placed and clocked | partition met; top not routed |
 | Hold, ss and ff | >= 0 ns | +0.111 ns routed (ff) | +0.051 ns placed (ff) | partition met; top not routed |
-| Core clock insertion, flat | <= 6.0 ns | 2.55 ns own tree | 6.21 to 6.52 ns | open |
+| Core clock insertion, flat | <= 6.0 ns | 2.55 ns own tree | 6.21 to 6.52 ns at ss (clock report) | open |
 | Core clock skew, both levels | <= 0.7 ns | 0.145 ns | 0.31 ns | met at placement |
-| Hold buffers | < 8% of cell area | | about 3% (1,163 buffers) | placed estimate |
+| Hold buffers | < 8% of cell area | 0.005% routed | 2.5% placed and clocked (1,163 buffers) | met at placement |
 | Static IR drop per rail | 1.0% / 2.0% | 0.008% | not run | top open |
 | Start utilization | 50% / 45% | 50% with scan (51.7% with taps) | 44.9% | met |
 | Channels between partitions | <= 25 um | | 24.84 um | met |
@@ -85,6 +85,8 @@ then:
 | `make ci` | the test command: model, testbench and mutants at both levels, the partition's flow through placement with its checks and equivalence, the early sign-off checks |
 | `make channel_group-views` | partition through the clock tree and its views for the top |
 | `make sooke_fgd-place` | top through placement |
+| `make checks` | the own checks: reset in four states, broadcast latency, scan shift, clock report, hold buffers, top floorplan |
+| `make signoff` | every level to its final layout, the sign-off command at each level, then the own checks (the top stops at its missing route stage) |
 | `make pictures` | layout pictures in `doc/images/` |
 
 `.ci/run` installs what the test command needs and runs `make ci`.
