@@ -33,8 +33,10 @@ has not been declared.
 The table below gives the targets of the specification against the measured
 results. Figures come from the runs named in runs/README.rst: the partition from run
 channel_group_6 (commit 1afce38, layout of run channel_group_5), the top from
-run sooke_fgd_7 (commit a5362a4), the bench, coverage and mutants from
-commit 1afce38.
+run sooke_fgd_7 (commit a5362a4) and its clock report (commit 47dab8e). The
+bench and mutant figures come from `make ci` on a fresh clone of commit
+c8c5765 (18.5 minutes), and the coverage figures from the partition's whole
+run and the top's coverage run.
 
 | Target | Limit | Partition | Top | State |
 |---|---|---|---|---|
