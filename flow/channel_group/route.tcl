@@ -62,10 +62,12 @@ flow::check_legal
 set block  [ord::get_db_block]
 set spacer [[ord::get_db] findMaster [lindex $flow::fillers 0]]
 set taken  {}
+set core   [$block getCoreArea]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $flow::padded_cells} continue
     set box [$inst getBBox]
     foreach x [list [expr {[$box xMin] - [$spacer getWidth]}] [$box xMax]] {
+        if {$x < [$core xMin] || $x + [$spacer getWidth] > [$core xMax]} continue
         if {[dict exists $taken $x,[$box yMin]]} continue
         dict set taken $x,[$box yMin] 1
         set fill [odb::dbInst_create $block $spacer PAD_FILL_[dict size $taken]]

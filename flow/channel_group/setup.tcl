@@ -16,8 +16,9 @@ namespace eval flow {
 
     variable start_utilization 0.50
     # Four partitions and three 25 um channels span the top's SRAM rows
-    # (3 x 683.1 um with two 60 um gaps), so each core is 540 um wide
-    variable core_width_um     540.0
+    # (3 x 683.1 um with two 60 um gaps and 25 um end columns), so each
+    # core is 525 um wide
+    variable core_width_um     525.0
     # Margins of two rows and twelve sites keep the die on the site grid
     variable core_space        {5.44 5.44 5.52 5.52}
     variable max_utilization   0.65

@@ -82,12 +82,13 @@ set partition_pitch [flow::down [expr {$partition_width + $flow::partition_chann
 set channel         [expr {$partition_pitch - $partition_width}]
 set partition_row   [expr {3 * $partition_pitch + $partition_width}]
 
-# The SRAM rows keep their end columns; any width that the partitions add
-# goes into the two gaps of each row.
+# The SRAM rows keep their gaps, and any width that the partitions add goes
+# into the two end columns. Rows there are free area that the FIR band,
+# short of horizontal tracks, would otherwise get.
 set sram_row_least [expr {3 * $sram_width + 2 * $flow::sram_gap_um + 2 * $flow::sram_column_um}]
 set core_width  [flow::up [expr {max($partition_row, $sram_row_least)}] $site_width]
 set core_right  [expr {$core_left + $core_width}]
-set sram_gap    [flow::down [expr {($core_width - 3 * $sram_width - 2 * $flow::sram_column_um) / 2}] $site_width]
+set sram_gap    [flow::down $flow::sram_gap_um $site_width]
 set sram_row    [expr {3 * $sram_width + 2 * $sram_gap}]
 set sram_left   [flow::down [expr {$core_left + ($core_width - $sram_row) / 2}] $site_width]
 
@@ -124,9 +125,12 @@ proc flow::box {x0 y0 x1 y1} {
 
 # Keep-outs in database units: each partition with its halo, the plain
 # channels and the row of partitions up to the halo's top, and each SRAM with
-# its halo
+# its halo. The gaps and end columns beside the SRAM rows are routing
+# channels without rows, since logic placed there filled the vertical
+# tracks that the wires between the two bands need. Their area goes to the
+# FIR band instead.
 proc flow::keep_outs {south_y north_y} {
-    global core_left partition_pitch partition_width partition_y partition_top channel
+    global core_left core_right partition_pitch partition_width partition_y partition_top channel
     global sram_left sram_width sram_gap sram_height
     set halo $flow::partition_halo_um
     set boxes {}
@@ -145,6 +149,11 @@ proc flow::keep_outs {south_y north_y} {
         foreach y [list $south_y $north_y] {
             lappend boxes [flow::box [expr {$x - $halo}] [expr {$y - $halo}] \
                 [expr {$x + $sram_width + $halo}] [expr {$y + $sram_height + $halo}]]
+        }
+    }
+    if {$flow::sram_channels_only} {
+        foreach y [list $south_y $north_y] {
+            lappend boxes [flow::box $core_left [expr {$y - $halo}] $core_right [expr {$y + $sram_height + $halo}]]
         }
     }
     return $boxes
@@ -365,9 +374,12 @@ dict for {channel_index names} $mouth_ports {
 set clock_x [expr {[flow::down [expr {$core_right - 2.0}] 0.46] + 0.23}]
 place_pin -pin_name core_clk -layer $flow::pin_layer_ns -location [list $clock_x $die_top] -force_to_die_boundary
 
-set east_column [expr {$sram_left + $sram_row + $flow::sram_halo_um}]
+# The stream pins take every second met2 track over the east column, and
+# reach over the SRAM's halo and edge as far as they need
 set stream_ports [lmap port [get_ports {core_rst_n pkt_*}] { get_name $port }]
-set_io_pin_constraint -pin_names $stream_ports -region [format "top:%.2f-%.2f" $east_column [expr {$core_right - 4.0}]]
+set stream_end   [expr {$core_right - 4.0}]
+set stream_start [expr {min($sram_left + $sram_row + $flow::sram_halo_um, $stream_end - 1.2 * [llength $stream_ports] * 0.92)}]
+set_io_pin_constraint -pin_names $stream_ports -region [format "top:%.2f-%.2f" $stream_start $stream_end]
 
 # ----------------------------------------------------------------------------
 # Pins: AHB-Lite and test, west edge

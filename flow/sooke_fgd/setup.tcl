@@ -39,7 +39,8 @@ namespace eval flow {
 
     variable sram_halo_um       10.0
     variable sram_gap_um        60.0
-    variable sram_column_um     60.0
+    variable sram_column_um     25.0
+    variable sram_channels_only 1
     variable tie_strip_um       10.0
 
     # The partition band holds the registers beside the partitions' north
@@ -99,8 +100,17 @@ namespace eval flow {
     # Placement
     # ------------------------------------------------------------------------
 
-    variable place_density      0.50
+    variable place_density      0.65
     variable place_seed         1
+
+    # Port 0's pins span this part of the SRAM's width, from its west edge.
+    # Bank regions reach this far into the FIR band, and column regions are
+    # this wide and half as tall.
+    variable sram_port_from_um  80.0
+    variable sram_port_to_um    531.0
+    variable bank_region_um     10.88
+    variable column_region_um   60.0
+    variable lane_region_um     600.0
 
     # Highest cell density in the south SRAM gaps and 30 um of band rows
     # beside their mouths, during global placement
