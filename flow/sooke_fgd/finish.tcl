@@ -1,0 +1,28 @@
+# ============================================================================
+# finish.tcl : sooke_fgd final database, netlist and checks
+# ============================================================================
+
+source flow/sooke_fgd/setup.tcl
+
+set flow::corners $flow::tree_corners
+flow::open_top_stage 5_eco
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+global_connect
+flow::check_legal
+flow::check_supplies
+check_antennas -report_file $flow::build/reports/6_final.antenna.rpt
+detailed_route -check_only -output_drc $flow::build/reports/6_final.drc.rpt
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+flow::save_stage 6_final
+flow::write_netlist 6_final
+
+# Extracted wires at the slow and fast corners, for flat timing
+flow::extract_routed 6_final
