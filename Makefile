@@ -181,13 +181,16 @@ CG_VIEWS = $(CG)/views/channel_group.lef \
            $(foreach corner,$(CG_CORNERS),$(CG)/views/channel_group_$(corner).lib)
 
 .PHONY: sooke_fgd-synth sooke_fgd-floorplan sooke_fgd-pdn sooke_fgd-place \
-        sooke_fgd-clock clean-sooke_fgd
+        sooke_fgd-clock sooke_fgd-route sooke_fgd-eco sooke_fgd-finish clean-sooke_fgd
 
 sooke_fgd-synth:     $(TOP)/1_synth.v
 sooke_fgd-floorplan: $(TOP)/2_floorplan.odb
 sooke_fgd-pdn:       $(TOP)/2_pdn.odb
 sooke_fgd-place:     $(TOP)/3_place.odb
 sooke_fgd-clock:     $(TOP)/4_cts.odb
+sooke_fgd-route:     $(TOP)/5_route.odb
+sooke_fgd-eco:       $(TOP)/5_eco.odb
+sooke_fgd-finish:    $(TOP)/6_final.gds
 
 # Synthesis, with the partition as a black box and the SRAMs by their view
 $(TOP)/stamps/1_synth: $(TOP_RTL) tools/synth.tcl tools/tools.mk constraints/sooke_fgd_func.sdc FORCE
@@ -226,6 +229,36 @@ $(TOP)/stamps/4_cts: $(TOP)/3_place.odb $(TOP_SETUP) $(TOP_FLOW)/clock.tcl $(TOP
 $(TOP)/4_cts.odb $(TOP)/4_cts.def $(TOP)/4_cts.v &: $(TOP)/stamps/4_cts
 	$(call lay_out,$(TOP_FLOW)/clock.tcl,$(TOP)/logs/4_cts.log)
 
+# Global route, repair, antennas, decaps and fill, detailed route
+$(TOP)/stamps/5_route: $(TOP)/4_cts.odb $(TOP_SETUP) $(TOP_FLOW)/route.tcl $(TOP_SDC) FORCE
+	$(call stamp,$(LAYOUT_VERSION))
+
+$(TOP)/5_route.odb $(TOP)/5_route.def &: $(TOP)/stamps/5_route
+	$(call lay_out,$(TOP_FLOW)/route.tcl,$(TOP)/logs/5_route.log)
+
+# Scripted changes on the routed database
+$(TOP)/stamps/5_eco: $(TOP)/5_route.odb $(TOP_SETUP) $(TOP_FLOW)/eco.tcl $(TOP_SDC) FORCE
+	$(call stamp,$(LAYOUT_VERSION))
+
+$(TOP)/5_eco.odb $(TOP)/5_eco.def &: $(TOP)/stamps/5_eco
+	$(call lay_out,$(TOP_FLOW)/eco.tcl,$(TOP)/logs/5_eco.log)
+
+# Final database and netlist, and the GDS with the kit's cells, the SRAMs
+# and the partition's own GDS
+$(TOP)/stamps/6_final: $(TOP)/5_eco.odb $(TOP_SETUP) $(TOP_FLOW)/finish.tcl FORCE
+	$(call stamp,$(LAYOUT_VERSION))
+
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/stamps/6_final
+	$(call lay_out,$(TOP_FLOW)/finish.tcl,$(TOP)/logs/6_final.log)
+
+SRAM_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(CG)/6_final.gds flow/lib/gds.py
+	klayout -zz -r flow/lib/gds.py -rd top=sooke_fgd -rd routed=$< -rd out=$@ \
+	    -rd lefs="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(TOP)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(CG)/views/channel_group.lef" \
+	    -rd lyt=$(CG_LAYERS) -rd cells="$(CG_CELL_GDS) $(SRAM_GDS) $(CG)/6_final.gds" \
+	    > $(TOP)/logs/6_final_gds.log 2>&1 || { tail -n 20 $(TOP)/logs/6_final_gds.log; exit 1; }
+
 clean-sooke_fgd:
 	rm -rf $(TOP)
 
@@ -257,10 +290,10 @@ CHECK_SIM = --simulate '$(call simulate,{filelist},{top},{seed})'
 
 .PHONY: checks check-reset-x check-broadcast check-scan check-clock-report \
         check-clock-report-fault check-hold-buffers check-hold-buffers-fault \
-        check-top-floorplan check-top-floorplan-fault
+        check-top-floorplan check-top-floorplan-fault check-flat-timing check-flat-timing-fault
 
 checks: check-reset-x check-broadcast check-scan check-clock-report check-hold-buffers \
-        check-top-floorplan
+        check-top-floorplan check-flat-timing
 
 check-reset-x:
 	python3 scripts/check_reset_x.py --out $(CHECKS)/reset_x $(CHECK_SIM)
@@ -324,6 +357,28 @@ check-top-floorplan-fault: $(TOP)/3_place.odb
 	    $(call lay_out,scripts/check_top_floorplan.tcl,$(CHECKS)/top_floorplan_fault.log)
 	@grep -m1 "FAIL" $(CHECKS)/top_floorplan_fault.log
 
+# Flat timing of both levels on extracted wires at the two sign-off
+# corners, each corner in a session of its own and all run before the
+# verdict
+FLAT_CORNERS = ss_100C_1v60 ff_n40C_1v95
+FLAT_STAGE  ?= 6_final
+
+check-flat-timing: $(TOP)/6_final.odb $(CG)/6_final.v $(CG_VIEWS)
+	@mkdir -p $(CHECKS)
+	@status=0; for corner in $(FLAT_CORNERS); do \
+	    ( FLOW_BLOCK=sooke_fgd FLOW_STAGE=$(FLAT_STAGE) FLOW_CORNERS=$$corner \
+	      FLOW_REPORT=$(CHECKS)/flat_timing_$$corner.rpt \
+	      $(call lay_out,scripts/flat_timing.tcl,$(CHECKS)/flat_timing_$$corner.log) ) || status=1; \
+	    tail -n 1 $(CHECKS)/flat_timing_$$corner.log; \
+	done; exit $$status
+
+# Core clock at half its period, where the fast corner passes
+check-flat-timing-fault: $(TOP)/6_final.odb $(CG)/6_final.v $(CG_VIEWS)
+	@mkdir -p $(CHECKS)
+	! FLOW_BLOCK=sooke_fgd FLOW_STAGE=$(FLAT_STAGE) FLOW_CORNERS=ff_n40C_1v95 FLOW_FAULT=period \
+	    $(call lay_out,scripts/flat_timing.tcl,$(CHECKS)/flat_timing_fault.log)
+	@grep -m1 "FAIL setup func_" $(CHECKS)/flat_timing_fault.log
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
@@ -338,12 +393,8 @@ signoff: signoff-channel_group signoff-sooke_fgd checks
 signoff-channel_group: $(CG)/6_final.gds $(CG)/1_synth.v
 	signoff run signoff/channel_group.toml -j $(THREADS)
 
-signoff-sooke_fgd: $(TOP)/6_final.def $(TOP)/1_synth.v
+signoff-sooke_fgd: $(TOP)/6_final.gds $(TOP)/1_synth.v
 	signoff run signoff/sooke_fgd.toml -j $(THREADS) --out build/signoff/sooke_fgd
-
-$(TOP)/6_final.def:
-	@echo "sooke_fgd: no route and finish stages yet, so no final layout to sign off"
-	@exit 1
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -28,10 +28,11 @@ design = layout.cell(top)
 if design is None:
     sys.exit(f"gds: no cell {top} in the DEF")
 
-# Kit cells
+# Kit cells and macros, from one or more GDS files
 placeholders = {cell.name for cell in layout.each_cell()
                 if cell.cell_index() != design.cell_index() and cell.is_ghost_cell()}
-layout.read(cells)
+for library in cells.split():
+    layout.read(library)
 missing = sorted(name for name in placeholders
                  if layout.cell(name) is None or layout.cell(name).is_empty())
 if missing:

@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set db    [ord::get_db]
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $flow::padded_cells -left 1 -right 1
 
 # ----------------------------------------------------------------------------
 # Geometry, by query
@@ -51,14 +51,28 @@ foreach inst [$block getInsts] {
 set column_x [expr {($sram_east + $flow::sram_halo_um + $core_right) / 2}]
 set band_y   [expr {($partition_top + $flow::partition_halo_um + $sram_south - $flow::sram_halo_um) / 2}]
 
+# FIR band between the two SRAM rows
+set fir_bottom -Inf
+set fir_top    Inf
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $flow::sram_master} continue
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MX"} {
+        set fir_bottom [expr {max($fir_bottom, [$box yMax] / double($dbu))}]
+    } else {
+        set fir_top [expr {min($fir_top, [$box yMin] / double($dbu))}]
+    }
+}
+set fir_y [expr {($fir_bottom + $fir_top) / 2}]
+
 # The H-tree's centre is the mean of the four pins, so that its arms match
 set centre_x [expr {([lindex $partition_pins 0 0] + [lindex $partition_pins 1 0] \
     + [lindex $partition_pins 2 0] + [lindex $partition_pins 3 0]) / 4}]
 set west_x [expr {([lindex $partition_pins 0 0] + [lindex $partition_pins 1 0]) / 2}]
 set east_x [expr {([lindex $partition_pins 2 0] + [lindex $partition_pins 3 0]) / 2}]
 
-puts [format "clock: column at x = %.1f um, band at y = %.1f um, H-tree centre at x = %.1f um" \
-    $column_x $band_y $centre_x]
+puts [format "clock: column at x = %.1f um, bands at y = %.1f and %.1f um, H-tree centre at x = %.1f um" \
+    $column_x $band_y $fir_y $centre_x]
 
 # ----------------------------------------------------------------------------
 # Placed buffers
@@ -99,44 +113,92 @@ proc flow::clock_line {prefix points input_net} {
 }
 
 # ----------------------------------------------------------------------------
-# Trunk: northeast corner, east column, partition band to the centre
+# Trunk: northeast corner, east column, both bands
 # ----------------------------------------------------------------------------
 
 # The sinks leave the port's net first, so the trunk reaches them only
-# through the H-tree and the leaf branch.
+# through the two H-trees.
 set sinks [lmap iterm [$clock_net getITerms] { set iterm }]
 foreach iterm $sinks { $iterm disconnect }
 
-set top_y [expr {$core_top - $flow::trunk_step_um / 8}]
-set trunk_net [flow::clock_line clock_trunk [list $pin_x $core_top $column_x $top_y \
-    $column_x $band_y $centre_x $band_y] $clock_net]
+set fir_net [flow::clock_line clock_trunk [list $pin_x $core_top $column_x $fir_y] $clock_net]
+set band_net [flow::clock_line clock_column [list $column_x $fir_y $column_x $band_y] $fir_net]
 
 # ----------------------------------------------------------------------------
-# H-tree: two arms, one leaf above each partition clock pin
+# H-tree of the partition band, spine of the FIR band
 # ----------------------------------------------------------------------------
 
-set west_net [flow::clock_line clock_west [list $centre_x $band_y $west_x $band_y] $trunk_net]
-set east_net [flow::clock_line clock_east [list $centre_x $band_y $east_x $band_y] $trunk_net]
-
-set index 0
-foreach entry $partition_pins {
-    lassign $entry x iterm
-    set arm    [expr {$index < 2 ? $west_net : $east_net}]
-    set arm_x  [expr {$index < 2 ? $west_x : $east_x}]
-    set leaf [flow::clock_line clock_group$index [list $arm_x $band_y $x $band_y] $arm]
-    $iterm connect $leaf
-    incr index
+# The H-tree has its centre at the mean of the four partition pins and a
+# leaf above each pin. Its leaves drive the partition pins and, by buffers
+# of their own, the band's registers.
+proc flow::h_tree {prefix y input_net} {
+    global column_x centre_x west_x east_x partition_pins
+    set trunk [flow::clock_line ${prefix}_trunk [list $column_x $y $centre_x $y] $input_net]
+    set west [flow::clock_line ${prefix}_west [list $centre_x $y $west_x $y] $trunk]
+    set east [flow::clock_line ${prefix}_east [list $centre_x $y $east_x $y] $trunk]
+    set arms {}
+    set index 0
+    foreach entry $partition_pins {
+        set x [lindex $entry 0]
+        lappend arms [expr {$index < 2 ? $west : $east}] [expr {$index < 2 ? $west_x : $east_x}] $x
+        incr index
+    }
+    return $arms
 }
 
-# ----------------------------------------------------------------------------
-# Leaf branch: SRAM taps and the top's registers
-# ----------------------------------------------------------------------------
+set band_arms [flow::h_tree clock_band $band_y $band_net]
 
-set leaf_root [flow::clock_buffer clock_leaves $centre_x [expr {$band_y + 5.44}] $trunk_net]
-set leaf_net [[$leaf_root findITerm X] getNet]
+# Partition pins and leaf taps. A tap is a buffer whose net gets a tree of
+# its own from the tree builder.
+set taps {}
+set index 0
+foreach {arm arm_x x} $band_arms entry $partition_pins {
+    set leaf [flow::clock_line clock_group$index [list $arm_x $band_y $x $band_y] $arm]
+    [lindex $entry 1] connect $leaf
+    set tap [flow::clock_line clock_band_tap$index [list $arm_x $band_y $x [expr {$band_y + 5.44}]] $arm]
+    lappend taps [list $x $band_y $tap band]
+    incr index
+}
+# The FIR band's taps stand at even steps on a spine that runs west from
+# the trunk, so that each is reached as early as its place allows. The
+# balance below then delays the early ones.
+set spine $fir_net
+set spine_x $column_x
+set fir_taps {}
+set core_left [expr {[$core xMin] / double($dbu)}]
+set step [expr {($core_right - $core_left) / $flow::fir_taps}]
+for {set index 0} {$index < $flow::fir_taps} {incr index} {
+    set x [expr {$core_right - ($index + 0.5) * $step}]
+    set spine [flow::clock_line clock_fir_spine$index [list $spine_x $fir_y $x $fir_y] $spine]
+    set tap [flow::clock_line clock_fir_tap$index [list $x $fir_y $x [expr {$fir_y + 5.44}]] $spine]
+    lappend fir_taps [list $x $fir_y $tap fir]
+    set spine_x $x
+}
+lappend taps {*}[lreverse $fir_taps]
+
+# Every top register, clock gate and SRAM goes to its nearest tap
+set tap_sinks {}
 foreach iterm $sinks {
-    if {[[[$iterm getInst] getMaster] getName] eq $flow::partition_master} continue
-    $iterm connect $leaf_net
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $flow::partition_master} continue
+    lassign [flow::inst_centre $inst] sink_x sink_y
+    set best Inf
+    set tap_index 0
+    foreach tap $taps {
+        lassign $tap tap_x tap_y
+        set distance [expr {abs($sink_x / double($dbu) - $tap_x) + abs($sink_y / double($dbu) - $tap_y)}]
+        if {$distance < $best} {
+            set best $distance
+            set chosen $tap_index
+        }
+        incr tap_index
+    }
+    $iterm connect [lindex $taps $chosen 2]
+    dict lappend tap_sinks $chosen [$inst getName]
+}
+dict for {tap_index names} $tap_sinks {
+    puts [format "clock: tap %d at (%.1f, %.1f) um drives %d sinks" $tap_index \
+        {*}[lrange [lindex $taps $tap_index] 0 1] [llength $names]]
 }
 
 # Legal places for the placed buffers, which then stay
@@ -155,9 +217,9 @@ puts "clock: [llength $placed] placed trunk and tree buffers"
 # Leaf trees
 # ----------------------------------------------------------------------------
 
-# The gated nets and hclk get their trees first. The leaf net's tree is then
-# built alone, so that the tree builder balances it against the time behind
-# each gate, which it skips for nets of the same call.
+# The gated nets and hclk get their trees first. The tap nets' trees are
+# then built, so that the tree builder balances each against the time
+# behind its gates, which it skips for nets of the same call.
 set gated_nets {}
 foreach inst [$block getInsts] {
     set gated [$inst findITerm GCLK]
@@ -168,7 +230,7 @@ set fabric_net [[[$block findBTerm hclk] getNet] getName]
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [concat $gated_nets [list $fabric_net]] \
     -root_buf $flow::tree_root -buf_list $flow::tree_buffers -max_skew $flow::tree_max_skew
-clock_tree_synthesis -clk_nets [list [$leaf_net getName]] \
+clock_tree_synthesis -clk_nets [lmap tap $taps { [lindex $tap 2] getName }] \
     -root_buf $flow::tree_root -buf_list $flow::tree_buffers -max_skew $flow::tree_max_skew
 
 flow::constrain_behind_tree
@@ -179,8 +241,11 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 # The partitions' flops follow their pins by the partition's own insertion.
-# Buffers at the H-tree's root or at the leaf root take up the difference,
-# one at a time, until it is under half a buffer's delay.
+# Each tap's registers and SRAMs are brought within the tap window of the
+# partitions' flop mean by buffers at the tap's input, one at a time. Where
+# a FIR tap comes later than that, the partition band's arms take the
+# buffers instead. Each buffer adds to the insertion, so none is added
+# inside the window.
 proc flow::delay_stage {name iterms x y} {
     set inst [flow::clock_buffer $name $x $y [[lindex $iterms 0] getNet]]
     set output [[$inst findITerm X] getNet]
@@ -194,22 +259,76 @@ proc flow::delay_stage {name iterms x y} {
     return $inst
 }
 
-lassign [flow::clock_arrivals 1] top_mean group_mean
-set arms [list [[$block findInst clock_west_0] findITerm A] [[$block findInst clock_east_0] findITerm A]]
-set leaf_input [list [$leaf_root findITerm A]]
-set stage 0.0
-for {set index 0} {$index < 16} {incr index} {
-    set offset [expr {$top_mean - $group_mean}]
-    if {$index > 0 && abs($offset) < $stage / 2} break
-    set loads [expr {$offset > 0 ? $arms : $leaf_input}]
-    set_dont_touch [flow::delay_stage clock_delay_$index $loads $centre_x [expr {$band_y - 5.44}]]
-    estimate_parasitics -placement
-    lassign [flow::clock_arrivals] top_next group_next
-    set stage [expr {abs(($top_next - $group_next) - $offset)}]
-    set top_mean $top_next
-    set group_mean $group_next
+# Mean late arrival at each tap's registers and SRAMs. Registers behind a
+# clock gate are not counted, since the gate is the tap's sink.
+proc flow::tap_means {tap_of} {
+    set sums {}
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        set name [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]
+        if {![dict exists $tap_of $name]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string match -nocase *inf* $arrival]} continue
+        set tap [dict get $tap_of $name]
+        dict set sums $tap [expr {([dict exists $sums $tap] ? [dict get $sums $tap] : 0.0) + $arrival}]
+        dict incr counts $tap
+    }
+    set means {}
+    dict for {tap sum} $sums { dict set means $tap [expr {$sum / [dict get $counts $tap]}] }
+    return $means
 }
-puts [format "clock: %d delay buffers, %.3f ns each, offset %.3f ns" $index $stage [expr {$top_mean - $group_mean}]]
+
+proc flow::driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    error "clock: net [$net getName] has no driver"
+}
+
+set tap_of {}
+dict for {tap_index names} $tap_sinks {
+    foreach name $names { dict set tap_of [string map {\\ {}} $name] $tap_index }
+}
+set fir_taps [lsearch -all -exact -index 3 $taps fir]
+
+lassign [flow::clock_arrivals] top_mean group_mean
+dict for {tap mean} [flow::tap_means $tap_of] {
+    puts [format "clock: tap %d mean %.3f ns before balance, partitions %.3f ns" $tap $mean $group_mean]
+}
+
+set arm_inputs [lmap name {clock_band_west_0 clock_band_east_0} { [$block findInst $name] findITerm A }]
+for {set round 0} {$round < 8} {incr round} {
+    lassign [flow::clock_arrivals] top_mean group_mean
+    set means [flow::tap_means $tap_of]
+    set latest [tcl::mathfunc::max {*}[lmap tap $fir_taps { expr {[dict exists $means $tap] ? [dict get $means $tap] : [continue]} }]]
+    if {$latest - $group_mean < $flow::tap_window} break
+    set_dont_touch [flow::delay_stage clock_arm_delay_$round $arm_inputs $centre_x [expr {$band_y - 5.44}]]
+    estimate_parasitics -placement
+}
+puts [format "clock: %d delay buffers on the partition arms" $round]
+
+set added 0
+set stage_delay 0.0
+foreach tap [lsort -integer [dict keys $tap_sinks]] {
+    lassign [lindex $taps $tap] tap_x tap_y tap_net
+    set tap_buffer [flow::driver_of $tap_net]
+    for {set step 0} {$step < 16} {incr step} {
+        lassign [flow::clock_arrivals] top_mean group_mean
+        set means [flow::tap_means $tap_of]
+        if {![dict exists $means $tap]} break
+        set before [dict get $means $tap]
+        if {$group_mean - $before < max($flow::tap_window, $stage_delay / 2)} break
+        set_dont_touch [flow::delay_stage clock_tap${tap}_delay_$step [list [$tap_buffer findITerm A]] \
+            $tap_x [expr {$tap_y - 5.44}]]
+        estimate_parasitics -placement
+        set stage_delay [expr {[dict get [flow::tap_means $tap_of] $tap] - $before}]
+        incr added
+    }
+    set means [flow::tap_means $tap_of]
+    if {[dict exists $means $tap]} {
+        puts [format "clock: tap %d mean %.3f ns against the partitions' %.3f ns" $tap [dict get $means $tap] $group_mean]
+    }
+}
+puts [format "clock: %d delay buffers on the taps" $added]
 
 detailed_placement
 estimate_parasitics -placement

@@ -1,8 +1,8 @@
 # ============================================================================
 # eco.tcl : sooke_fgd changes on the routed database
 # ============================================================================
-# The top has no route stage yet. Once it has, this stage takes its routed
-# database and saves it, with any scripted repair, for the finish stage.
+# The routed layout needs no change at present, so the stage saves it under
+# its own name for the finish stage.
 
 source flow/sooke_fgd/setup.tcl
 

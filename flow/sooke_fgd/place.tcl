@@ -125,8 +125,8 @@ for {set index 1} {$index < [llength $south]} {incr index} {
 # Global placement
 # ----------------------------------------------------------------------------
 
-# conb_1 beside some cells breaks the poly spacing rule
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# conb_1 and and2_0 beside some cells break the npc spacing rule
+set_placement_padding -masters $flow::padded_cells -left 1 -right 1
 
 # The placer's own room for routes raised the density to 0.86 and packed the
 # bands, where the routes lack horizontal tracks most.

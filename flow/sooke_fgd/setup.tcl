@@ -2,7 +2,7 @@
 # setup.tcl : sooke_fgd macros, floorplan, grid and placement settings
 # ============================================================================
 
-foreach file {setup stage report query checks scan_swap scan_stitch} {
+foreach file {setup stage report query checks scan_swap scan_stitch route} {
     source flow/lib/$file.tcl
 }
 
@@ -47,9 +47,9 @@ namespace eval flow {
     # pins and keeps its least height. The FIR band grows from its least
     # height until the top cells with scan and taps fill no more than the
     # start utilization of the rows.
-    variable partition_band_um  40.0
+    variable partition_band_um  50.0
     variable fir_band_least_um  60.0
-    variable start_utilization  0.45
+    variable start_utilization  0.40
 
     # SRAM top edges sit this far above a multiple of the step, which routed
     # cleanly to port 1's north-edge pins; other offsets overflowed.
@@ -122,6 +122,18 @@ namespace eval flow {
     # ------------------------------------------------------------------------
 
     variable route_adjustment   {met1 0.45 met2 0.35 met3 0.10 met4 0.10 met5 0.10}
+    variable route_hold_margin  0.10
+    variable route_slew_margin  20
+    variable diode_master       sky130_fd_sc_hd__diode_2
+    variable antenna_margin     30
+
+    # The npc layer of these cells breaks npc.2 beside some neighbours, so
+    # each keeps a site of plain fill on both sides
+    variable padded_cells       {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
+
+    # Decaps in every gap that takes one, plain fill in the rest
+    lappend fillers sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 \
+        sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_12
 
     # ------------------------------------------------------------------------
     # Clock
@@ -136,6 +148,11 @@ namespace eval flow {
     variable tree_buffers       {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
     variable tree_max_skew      0.15
     variable hold_margin        0.05
+
+    # Top taps may differ from the partitions' flop mean by this much, the
+    # plan's skew share of the top leaves and SRAM taps
+    variable tap_window         0.15
+    variable fir_taps           4
 }
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,113 @@
+# ============================================================================
+# route.tcl : sooke_fgd global and detailed routing with fill
+# ============================================================================
+
+source flow/sooke_fgd/setup.tcl
+
+set flow::corners $flow::tree_corners
+flow::open_top_stage 4_cts
+
+# Timed once with ideal clocks before the propagated ones, since the
+# partition views warn of tied pins when first read behind a tree
+flow::read_constraints
+estimate_parasitics -placement
+worst_slack -max
+flow::constrain_behind_tree
+
+set_placement_padding -masters $flow::padded_cells -left 1 -right 1
+set_routing_layers -signal [join $flow::signal_layers -]
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+foreach {layer share} $flow::route_adjustment {
+    set_global_routing_layer_adjustment $layer $share
+}
+global_route -allow_congestion -congestion_report_file $flow::build/reports/5_route.congestion.rpt -verbose
+
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+
+# The scan enable and reset bypass are freed for the repair, since the
+# timer gives a net under case analysis no slew, and the SDCs are read
+# again after it
+set_mode func
+unset_case_analysis [get_ports [list $flow::scan_enable test_mode]]
+repair_design -case_ports -slew_margin $flow::route_slew_margin
+flow::constrain_behind_tree
+
+repair_timing -setup
+repair_timing -hold -hold_margin $flow::route_hold_margin
+detailed_placement
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $flow::build/reports/5_route.incremental.rpt
+
+estimate_parasitics -global_routing
+flow::report_stage 5_grt
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+repair_antennas $flow::diode_master -ratio_margin $flow::antenna_margin
+check_antennas -report_file $flow::build/reports/5_grt.antenna.rpt
+flow::check_legal
+
+# ----------------------------------------------------------------------------
+# Decaps and fill
+# ----------------------------------------------------------------------------
+
+# The padding sites of the padded cells get plain fill, since a decap
+# there would break npc.2 as other cells do
+set block  [ord::get_db_block]
+set spacer [[ord::get_db] findMaster [lindex $flow::fillers 0]]
+set taken  {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $flow::padded_cells} continue
+    set box [$inst getBBox]
+    foreach x [list [expr {[$box xMin] - [$spacer getWidth]}] [$box xMax]] {
+        if {[dict exists $taken $x,[$box yMin]]} continue
+        set row_found 0
+        foreach row [$block getRows] {
+            set row_box [$row getBBox]
+            if {[$row_box yMin] == [$box yMin] && $x >= [$row_box xMin] && $x + [$spacer getWidth] <= [$row_box xMax]} {
+                set row_found 1
+                break
+            }
+        }
+        if {!$row_found} continue
+        dict set taken $x,[$box yMin] 1
+        set fill [odb::dbInst_create $block $spacer PAD_FILL_[dict size $taken]]
+        $fill setOrient [$inst getOrient]
+        $fill setLocation $x [$box yMin]
+        $fill setPlacementStatus PLACED
+    }
+}
+set_placement_padding -masters $flow::padded_cells -left 0 -right 0
+
+filler_placement [lreverse $flow::fillers]
+global_connect
+flow::check_legal
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+detailed_route -bottom_routing_layer [lindex $flow::signal_layers 0] \
+    -top_routing_layer [lindex $flow::signal_layers end] \
+    -output_drc $flow::build/reports/5_route.drc.rpt -verbose 1
+check_antennas -report_file $flow::build/reports/5_route.antenna.rpt
+
+flow::save_stage 5_route
+
+# ----------------------------------------------------------------------------
+# Parasitics and timing
+# ----------------------------------------------------------------------------
+
+flow::extract_routed 5_route
+flow::report_stage 5_route
