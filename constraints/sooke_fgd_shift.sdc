@@ -107,9 +107,10 @@ set_output_delay {*}$fabric_outside -min 0.0  $fabric_outputs
 set_max_delay 24.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
 set_max_delay 24.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 
-set first_stages [get_pins {u_bridge.u_request_sync.stage1*/D
-                            u_ahb.u_acknowledge_sync.stage1*/D
-                            u_ahb.u_core_state.stage1*/D}]
-
-# A synchronizer's first stage may go metastable, so it has no hold check
-set_false_path -hold -to $first_stages
+# Neither side samples a payload until the handshake has held it still for
+# two destination cycles, and a synchronizer's first stage may go
+# metastable, so no crossing has a hold check. Hold repair would otherwise
+# pad payload paths for the clocks' different insertion at the fast
+# corner, which costs their setup bound at the slow one.
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
