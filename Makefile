@@ -273,7 +273,7 @@ doc/images/channel_group.png: $(CG)/6_final.def flow/lib/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_WIDTH=800 \
 	    openroad -threads $(THREADS) -no_splash -exit flow/lib/picture.tcl > $(CG)/logs/picture.log 2>&1
 
-doc/images/sooke_fgd.png: $(TOP)/4_cts.def $(CG_VIEWS) flow/lib/picture.tcl
+doc/images/sooke_fgd.png: $(TOP)/6_final.def $(CG_VIEWS) flow/lib/picture.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_WIDTH=800 \
 	    PICTURE_LEFS="$(TOP)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(CG)/views/channel_group.lef" \
@@ -308,27 +308,27 @@ check-scan: $(TOP)/3_place.v $(CG)/3_place.v
 	python3 scripts/check_scan.py --netlist $(TOP)/3_place.v --partition $(CG)/3_place.v \
 	    --out $(CHECKS)/scan_sooke_fgd $(CHECK_SIM)
 
-# Clock insertion and skew of the clocked top at each corner, every corner
-# run before the verdict
-check-clock-report: $(TOP)/4_cts.odb $(CG_VIEWS)
+# Clock insertion and skew of the finished top on its extracted wires at
+# each corner, every corner run before the verdict
+check-clock-report: $(TOP)/6_final.odb $(CG_VIEWS)
 	@mkdir -p $(CHECKS)
 	@status=0; for corner in $(CG_CORNERS); do \
-	    ( FLOW_BLOCK=sooke_fgd FLOW_STAGE=4_cts FLOW_CORNERS=$$corner \
+	    ( FLOW_BLOCK=sooke_fgd FLOW_STAGE=6_final FLOW_CORNERS=$$corner \
 	      FLOW_REPORT=$(CHECKS)/clock_report_$$corner.rpt \
 	      $(call lay_out,scripts/clock_report.tcl,$(CHECKS)/clock_report_$$corner.log) ) || status=1; \
 	    tail -n 3 $(CHECKS)/clock_report_$$corner.log; \
 	done; exit $$status
 
-check-clock-report-fault: $(TOP)/4_cts.odb $(CG_VIEWS)
+check-clock-report-fault: $(TOP)/6_final.odb $(CG_VIEWS)
 	@mkdir -p $(CHECKS)
-	! FLOW_BLOCK=sooke_fgd FLOW_STAGE=4_cts FLOW_CORNERS=tt_025C_1v80 FLOW_FAULT=skew \
+	! FLOW_BLOCK=sooke_fgd FLOW_STAGE=6_final FLOW_CORNERS=tt_025C_1v80 FLOW_FAULT=skew \
 	    $(call lay_out,scripts/clock_report.tcl,$(CHECKS)/clock_report_fault.log)
 	@grep -m1 "FAIL skew" $(CHECKS)/clock_report_fault.log
 
 # Hold buffers against standard-cell area, at the top and the partition
-check-hold-buffers: $(TOP)/4_cts.odb $(CG)/6_final.odb
+check-hold-buffers: $(TOP)/6_final.odb $(CG)/6_final.odb
 	@mkdir -p $(CHECKS)
-	FLOW_BLOCK=sooke_fgd FLOW_STAGE=4_cts \
+	FLOW_BLOCK=sooke_fgd FLOW_STAGE=6_final \
 	    $(call lay_out,scripts/hold_buffers.tcl,$(CHECKS)/hold_buffers_sooke_fgd.log)
 	@grep -m1 "PASS" $(CHECKS)/hold_buffers_sooke_fgd.log
 	FLOW_BLOCK=channel_group FLOW_STAGE=6_final \

@@ -32,19 +32,35 @@ proc flow::sram_views {} {
 # The constraints are read with ideal clocks and timed once before the
 # propagated clocks, as in the clock stage. Read with propagated clocks at
 # once, the SDC would meet the views' warning on tied pins and stop.
-flow::open_top_stage $::env(FLOW_STAGE)
+# A routed stage is read with its extracted wires, which must exist
+set stage $::env(FLOW_STAGE)
+set spef $flow::build/$stage.$corner.spef
+set routed [expr {[scan $stage %d] >= 5}]
+if {$routed && ![file exists $spef]} { error "clock_report: no extracted wires $spef" }
+set wires [expr {$routed ? "extracted parasitics" : "placement parasitics"}]
+
+proc flow::report_wires {} {
+    if {$::routed} {
+        foreach mode $flow::modes { read_spef -corner ${mode}_$::corner $::spef }
+    } else {
+        estimate_parasitics -placement
+    }
+}
+
+flow::open_top_stage $stage
 flow::read_constraints
-estimate_parasitics -placement
+flow::report_wires
 worst_slack -max
 flow::constrain_behind_tree
-estimate_parasitics -placement
+if {!$routed} { estimate_parasitics -placement }
 
 # ----------------------------------------------------------------------------
 # Arrivals at every sink of core_clk
 # ----------------------------------------------------------------------------
 
 # Late rise at each clock pin. A partition's flops follow its pin by the
-# insertion of its timing view at the pin's slew.
+# insertion of its timing view at the pin's slew, from the earliest flop's
+# arc to the latest's.
 set groups {}
 set srams {}
 set top {}
@@ -57,7 +73,9 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
     if {$master eq $flow::partition_master} {
         set slew [get_property $pin slew_max_rise]
         set inside [flow::view_insertion $corner $slew]
-        lappend groups [list [get_full_name $cell] $arrival $slew $inside [expr {$arrival + $inside}]]
+        set inside_min [flow::view_insertion $corner $slew min]
+        lappend groups [list [get_full_name $cell] $arrival $slew $inside_min $inside \
+            [expr {$arrival + $inside_min}] [expr {$arrival + $inside}]]
     } elseif {$master eq $flow::sram_master} {
         lappend srams [list [get_full_name $pin] $arrival]
     } else {
@@ -68,7 +86,8 @@ if {[llength $groups] != 4 || [llength $srams] != 6 || ![llength $top]} {
     error "clock_report: [llength $groups] partitions, [llength $srams] SRAMs and [llength $top] registers on core_clk"
 }
 
-set sinks [concat $top [lmap entry $srams { lindex $entry 1 }] [lmap entry $groups { lindex $entry 4 }]]
+set sinks [concat $top [lmap entry $srams { lindex $entry 1 }] \
+    [lmap entry $groups { lindex $entry 5 }] [lmap entry $groups { lindex $entry 6 }]]
 set earliest [tcl::mathfunc::min {*}$sinks]
 set latest   [tcl::mathfunc::max {*}$sinks]
 set skew     [expr {$latest - $earliest}]
@@ -78,20 +97,21 @@ set skew     [expr {$latest - $earliest}]
 # ----------------------------------------------------------------------------
 
 set lines {}
-lappend lines "Clock report of $flow::block $::env(FLOW_STAGE) at $corner: core_clk, late rise, placement parasitics"
+lappend lines "Clock report of $flow::block $stage at $corner: core_clk, late rise, $wires"
 lappend lines ""
-lappend lines [format "%-36s %9s %9s %9s %11s" Sink "Pin (ns)" "Slew (ns)" "Own (ns)" "Flops (ns)"]
+lappend lines [format "%-36s %9s %9s %15s %17s" Sink "Pin (ns)" "Slew (ns)" "Own (ns)" "Flops (ns)"]
 foreach entry [lsort -index 0 $groups] {
-    lassign $entry name arrival slew inside flops
-    lappend lines [format "%-36s %9.3f %9.3f %9.3f %11.3f" $name $arrival $slew $inside $flops]
+    lassign $entry name arrival slew inside_min inside first last
+    lappend lines [format "%-36s %9.3f %9.3f %6.3f to %5.3f %7.3f to %6.3f" $name $arrival $slew \
+        $inside_min $inside $first $last]
 }
 foreach entry [lsort -index 0 $srams] {
     lassign $entry name arrival
-    lappend lines [format "%-36s %9.3f %9s %9s %11.3f" $name $arrival "" "" $arrival]
+    lappend lines [format "%-36s %9.3f %9s %15s %17.3f" $name $arrival "" "" $arrival]
 }
-lappend lines [format "%-36s %9.3f %9s %9s %11.3f" "[llength $top] top registers, earliest" \
+lappend lines [format "%-36s %9.3f %9s %15s %17.3f" "[llength $top] top registers, earliest" \
     [tcl::mathfunc::min {*}$top] "" "" [tcl::mathfunc::min {*}$top]]
-lappend lines [format "%-36s %9.3f %9s %9s %11.3f" "[llength $top] top registers, latest" \
+lappend lines [format "%-36s %9.3f %9s %15s %17.3f" "[llength $top] top registers, latest" \
     [tcl::mathfunc::max {*}$top] "" "" [tcl::mathfunc::max {*}$top]]
 lappend lines ""
 lappend lines [format "%s: %d sinks from %.3f to %.3f ns, skew %.3f ns, %d register pins without an arrival" \

@@ -176,12 +176,17 @@ for {set index 0} {$index < $flow::fir_taps} {incr index} {
 }
 lappend taps {*}[lreverse $fir_taps]
 
-# Every top register, clock gate and SRAM goes to its nearest tap
+# Every top register, clock gate and SRAM goes to the tap nearest its
+# clock pin. An SRAM's centre lies 208 um inside the macro and would have
+# taken a south-row SRAM to a partition band tap, away from the tap of its
+# capture registers.
 set tap_sinks {}
 foreach iterm $sinks {
     set inst [$iterm getInst]
     if {[[$inst getMaster] getName] eq $flow::partition_master} continue
-    lassign [flow::inst_centre $inst] sink_x sink_y
+    set pin_box [$iterm getBBox]
+    set sink_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set sink_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set best Inf
     set tap_index 0
     foreach tap $taps {
@@ -259,8 +264,7 @@ proc flow::delay_stage {name iterms x y} {
     return $inst
 }
 
-# Mean late arrival at each tap's registers and SRAMs. Registers behind a
-# clock gate are not counted, since the gate is the tap's sink.
+# Mean late arrival at each tap's registers and SRAMs
 proc flow::tap_means {tap_of} {
     set sums {}
     foreach pin [all_registers -clock core_clk -clock_pins] {
@@ -284,9 +288,39 @@ proc flow::driver_of {net} {
     error "clock: net [$net getName] has no driver"
 }
 
+# Registers and SRAMs below each tap, through its tree's buffers and the
+# clock gates, so that a tap whose sinks are all gates is balanced by the
+# registers behind them
+proc flow::clocked_below {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set output ""
+            foreach other [$inst getITerms] {
+                if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { set output [$other getNet] }
+            }
+            set master [[$inst getMaster] getName]
+            if {$output ne "" && [regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf4s\d+|dlclkp|sdlclkp)_} $master]} {
+                lappend nets $output
+            } else {
+                lappend found [$inst getName]
+            }
+        }
+    }
+    return $found
+}
+
 set tap_of {}
-dict for {tap_index names} $tap_sinks {
-    foreach name $names { dict set tap_of [string map {\\ {}} $name] $tap_index }
+set tap_index 0
+foreach tap $taps {
+    foreach name [flow::clocked_below [lindex $tap 2]] {
+        dict set tap_of [string map {\\ {}} $name] $tap_index
+    }
+    incr tap_index
 }
 set fir_taps [lsearch -all -exact -index 3 $taps fir]
 
@@ -308,7 +342,7 @@ puts [format "clock: %d delay buffers on the partition arms" $round]
 
 set added 0
 set stage_delay 0.0
-foreach tap [lsort -integer [dict keys $tap_sinks]] {
+for {set tap 0} {$tap < [llength $taps]} {incr tap} {
     lassign [lindex $taps $tap] tap_x tap_y tap_net
     set tap_buffer [flow::driver_of $tap_net]
     for {set step 0} {$step < 16} {incr step} {

@@ -4,7 +4,8 @@
 
 source flow/sooke_fgd/setup.tcl
 
-set flow::corners $flow::tree_corners
+# Every corner of the partition's views, for flat timing and the clock report
+set flow::corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
 flow::open_top_stage 5_eco
 
 # ----------------------------------------------------------------------------
@@ -24,5 +25,5 @@ detailed_route -check_only -output_drc $flow::build/reports/6_final.drc.rpt
 flow::save_stage 6_final
 flow::write_netlist 6_final
 
-# Extracted wires at the slow and fast corners, for flat timing
+# Extracted wires at each corner
 flow::extract_routed 6_final

@@ -49,7 +49,7 @@ namespace eval flow {
     # start utilization of the rows.
     variable partition_band_um  50.0
     variable fir_band_least_um  60.0
-    variable start_utilization  0.40
+    variable start_utilization  0.35
 
     # SRAM top edges sit this far above a multiple of the step, which routed
     # cleanly to port 1's north-edge pins; other offsets overflowed.
@@ -305,12 +305,16 @@ proc flow::report_cut_demand {guide_file} {
 # ----------------------------------------------------------------------------
 
 # The partition's own insertion at a corner, from the max_clock_tree_path
-# arc of its timing view at the slew on its clock pin
-proc flow::view_insertion {corner slew} {
+# arc of its timing view at the slew on its clock pin, or from the
+# min_clock_tree_path arc for its earliest flop
+proc flow::view_insertion {corner slew {kind max}} {
     set in [open $flow::partition_views/${flow::partition_master}_$corner.lib]
     set text [read $in]
     close $in
-    regexp {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values
+    set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)}]
+    if {![regexp $pattern $text -> template values]} {
+        error "clock: no ${kind}_clock_tree_path arc in the $corner view"
+    }
     set start [string first "lu_table_template($template)" $text]
     regexp -start $start {index_1\("([^"]+)"\)} $text -> slews
     set slews [split $slews ,]
@@ -324,12 +328,15 @@ proc flow::view_insertion {corner slew} {
 
 # Late arrival of core_clk at every register and SRAM clock pin of the top,
 # and at the partitions' flops through their pins and own insertion, at the
-# first corner loaded. Returns {top_mean partition_mean earliest latest}.
+# first corner loaded. A partition's flops span its view's two arcs, and
+# their mean is taken midway. Returns {top_mean partition_mean earliest
+# latest}.
 proc flow::clock_arrivals {{verbose 0}} {
     set corner [lindex $flow::corners 0]
     set top {}
     set srams {}
     set groups {}
+    set group_ends {}
     foreach pin [all_registers -clock core_clk -clock_pins] {
         set arrival [get_property $pin arrival_max_rise]
         if {[string match -nocase *inf* $arrival]} continue
@@ -337,10 +344,13 @@ proc flow::clock_arrivals {{verbose 0}} {
         if {$master eq $flow::partition_master} {
             set slew [get_property $pin slew_max_rise]
             set inside [flow::view_insertion $corner $slew]
-            lappend groups [expr {$arrival + $inside}]
+            set inside_min [flow::view_insertion $corner $slew min]
+            lappend groups [expr {$arrival + ($inside + $inside_min) / 2}]
+            lappend group_ends [expr {$arrival + $inside_min}] [expr {$arrival + $inside}]
             if {$verbose} {
-                puts [format "clock: %-10s pin %6.3f ns, slew %5.3f ns, own %5.3f ns, flops %6.3f ns" \
-                    [get_full_name [get_cells -of_objects $pin]] $arrival $slew $inside [expr {$arrival + $inside}]]
+                puts [format "clock: %-10s pin %6.3f ns, slew %5.3f ns, own %5.3f to %5.3f ns, flops %6.3f to %6.3f ns" \
+                    [get_full_name [get_cells -of_objects $pin]] $arrival $slew $inside_min $inside \
+                    [expr {$arrival + $inside_min}] [expr {$arrival + $inside}]]
             }
         } elseif {$master eq $flow::sram_master} {
             lappend srams $arrival
@@ -349,7 +359,7 @@ proc flow::clock_arrivals {{verbose 0}} {
             lappend top $arrival
         }
     }
-    set all [concat $top $srams $groups]
+    set all [concat $top $srams $group_ends]
     set top_mean [expr {[tcl::mathop::+ {*}[concat $top $srams]] / ([llength $top] + [llength $srams])}]
     set group_mean [expr {[tcl::mathop::+ {*}$groups] / [llength $groups]}]
     set earliest [tcl::mathfunc::min {*}$all]
