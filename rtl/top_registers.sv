@@ -337,8 +337,8 @@ module top_registers (
     logic [15:0] step_current;
     logic [17:0] step_sum;
     logic        step_below;
-    logic [15:0] step_floor;
-    logic        step_above;
+    logic        limits_crossed;
+    logic        sum_above;
     logic [15:0] step_result;
     logic        step_clamp;
     logic [11:0] step_hit;
@@ -353,13 +353,17 @@ module top_registers (
     end
 
     // The floor is applied before the ceiling, so TRIM_MAX wins when the
-    // two limits cross.
-    assign step_sum    = step_up ? {2'b00, step_current} + {6'd0, adapt_step} : {2'b00, step_current} - {6'd0, adapt_step};
-    assign step_below  = $signed(step_sum) < $signed({2'b00, trim_min});
-    assign step_floor  = step_below ? trim_min : step_sum[15:0];
-    assign step_above  = step_floor > trim_max;
-    assign step_result = step_above ? trim_max : step_floor;
-    assign step_clamp  = {2'b00, step_result} != step_sum;
+    // two limits cross. Both limits are tested on the sum side by side,
+    // since floor, ceiling and clamp test in a row missed the period at the
+    // slow corner. Any result other than the sum is a clamp.
+    assign step_sum       = step_up ? {2'b00, step_current} + {6'd0, adapt_step} : {2'b00, step_current} - {6'd0, adapt_step};
+    assign limits_crossed = trim_min > trim_max;
+    assign step_below     = $signed(step_sum) < $signed({2'b00, trim_min});
+    assign sum_above      = step_sum[15:0] > trim_max;
+    assign step_result    = step_below ? (limits_crossed ? trim_max : trim_min)
+                                       : (sum_above ? trim_max : step_sum[15:0]);
+    assign step_clamp     = step_below ? (!limits_crossed || {2'b00, trim_max} != step_sum)
+                                       : (sum_above || step_sum[17:16] != 2'b00);
 
     // An AHB write to the same trim in the same cycle wins
     always_comb begin
