@@ -1,11 +1,112 @@
 # ============================================================================
-# eco.tcl : sooke_fgd changes on the routed database
+# eco.tcl : sooke_fgd repair on the routed database
 # ============================================================================
-# The routed layout needs no change at present, so the stage saves it under
-# its own name for the finish stage.
 
 source flow/sooke_fgd/setup.tcl
 
+set flow::corners $flow::tree_corners
 flow::open_top_stage 5_route
 
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Constraints and routed wires
+# ----------------------------------------------------------------------------
+
+# Timed once with ideal clocks before the propagated ones, since the
+# partition views warn of tied pins when first read behind a tree
+flow::read_constraints
+foreach corner $flow::corners {
+    foreach mode $flow::modes {
+        read_spef -corner ${mode}_$corner $flow::build/5_route.$corner.spef
+    }
+}
+worst_slack -max
+flow::constrain_behind_tree
+flow::report_stage 5_eco_before
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Fill and decaps go, so that new and resized cells find room
+set fill_masters [lmap name $flow::fillers { [ord::get_db] findMaster $name }]
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] in $fill_masters} { odb::dbInst_destroy $inst }
+}
+
+# Each cell's master and place before the repair, so that only new, resized
+# and moved cells are legalized and only their nets routed again
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+global_route -start_incremental
+set_placement_padding -masters $flow::padded_cells -left 1 -right 1
+
+# A clock gate's tree over a spread unit left long wires above the tree's
+# first buffers, with slews up to 1.9 ns at global route
+repair_clock_nets
+repair_design -slew_margin $flow::route_slew_margin
+repair_timing -setup
+repair_timing -hold -hold_margin $flow::eco_hold_margin
+
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus [lindex [dict get $before $name] 2]
+    }
+}
+
+# Wires of every net on a new, resized or moved cell are taken up
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+        lassign [dict get $before $name] master location
+        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $flow::build/reports/5_eco.congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Fill and detailed route
+# ----------------------------------------------------------------------------
+
+flow::pad_fill
+set_placement_padding -masters $flow::padded_cells -left 0 -right 0
+filler_placement [lreverse $flow::fillers]
+global_connect
+flow::check_legal
+
+detailed_route -bottom_routing_layer [lindex $flow::signal_layers 0] \
+    -top_routing_layer [lindex $flow::signal_layers end] \
+    -output_drc $flow::build/reports/5_eco.drc.rpt -verbose 1
+check_antennas -report_file $flow::build/reports/5_eco.antenna.rpt
+
 flow::save_stage 5_eco
+
+# ----------------------------------------------------------------------------
+# Routed timing
+# ----------------------------------------------------------------------------
+
+flow::extract_routed 5_eco
+flow::report_stage 5_eco

@@ -62,32 +62,7 @@ flow::check_legal
 # Decaps and fill
 # ----------------------------------------------------------------------------
 
-# The padding sites of the padded cells get plain fill, since a decap
-# there would break npc.2 as other cells do
-set block  [ord::get_db_block]
-set spacer [[ord::get_db] findMaster [lindex $flow::fillers 0]]
-set taken  {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $flow::padded_cells} continue
-    set box [$inst getBBox]
-    foreach x [list [expr {[$box xMin] - [$spacer getWidth]}] [$box xMax]] {
-        if {[dict exists $taken $x,[$box yMin]]} continue
-        set row_found 0
-        foreach row [$block getRows] {
-            set row_box [$row getBBox]
-            if {[$row_box yMin] == [$box yMin] && $x >= [$row_box xMin] && $x + [$spacer getWidth] <= [$row_box xMax]} {
-                set row_found 1
-                break
-            }
-        }
-        if {!$row_found} continue
-        dict set taken $x,[$box yMin] 1
-        set fill [odb::dbInst_create $block $spacer PAD_FILL_[dict size $taken]]
-        $fill setOrient [$inst getOrient]
-        $fill setLocation $x [$box yMin]
-        $fill setPlacementStatus PLACED
-    }
-}
+flow::pad_fill
 set_placement_padding -masters $flow::padded_cells -left 0 -right 0
 
 filler_placement [lreverse $flow::fillers]

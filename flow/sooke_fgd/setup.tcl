@@ -123,6 +123,9 @@ namespace eval flow {
 
     variable route_adjustment   {met1 0.45 met2 0.35 met3 0.10 met4 0.10 met5 0.10}
     variable route_hold_margin  0.10
+    # On the routed database only true misses are padded; a margin of 0.10
+    # took 989 buffers for 9 endpoints
+    variable eco_hold_margin    0.0
     variable route_slew_margin  20
     variable diode_master       sky130_fd_sc_hd__diode_2
     variable antenna_margin     30
@@ -371,4 +374,37 @@ proc flow::clock_arrivals {{verbose 0}} {
         puts [format "clock: %s both levels %.3f to %.3f ns, skew %.3f ns" $corner $earliest $latest [expr {$latest - $earliest}]]
     }
     return [list $top_mean $group_mean $earliest $latest]
+}
+
+# ----------------------------------------------------------------------------
+# Fill beside the padded cells
+# ----------------------------------------------------------------------------
+
+# The padding sites of the padded cells get plain fill, since a decap
+# there would break npc.2 as other cells do
+proc flow::pad_fill {} {
+    set block  [ord::get_db_block]
+    set spacer [[ord::get_db] findMaster [lindex $flow::fillers 0]]
+    set taken  {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $flow::padded_cells} continue
+        set box [$inst getBBox]
+        foreach x [list [expr {[$box xMin] - [$spacer getWidth]}] [$box xMax]] {
+            if {[dict exists $taken $x,[$box yMin]]} continue
+            set row_found 0
+            foreach row [$block getRows] {
+                set row_box [$row getBBox]
+                if {[$row_box yMin] == [$box yMin] && $x >= [$row_box xMin] && $x + [$spacer getWidth] <= [$row_box xMax]} {
+                    set row_found 1
+                    break
+                }
+            }
+            if {!$row_found} continue
+            dict set taken $x,[$box yMin] 1
+            set fill [odb::dbInst_create $block $spacer PAD_FILL_[dict size $taken]]
+            $fill setOrient [$inst getOrient]
+            $fill setLocation $x [$box yMin]
+            $fill setPlacementStatus PLACED
+        }
+    }
 }
