@@ -255,7 +255,7 @@ SRAM_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyt
 
 $(TOP)/6_final.gds: $(TOP)/6_final.def $(CG)/6_final.gds flow/lib/gds.py
 	klayout -zz -r flow/lib/gds.py -rd top=sooke_fgd -rd routed=$< -rd out=$@ \
-	    -rd lefs="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(TOP)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(CG)/views/channel_group.lef" \
+	    -rd lefs="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(abspath $(TOP)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(CG)/views/channel_group.lef)" \
 	    -rd lyt=$(CG_LAYERS) -rd cells="$(CG_CELL_GDS) $(SRAM_GDS) $(CG)/6_final.gds" \
 	    > $(TOP)/logs/6_final_gds.log 2>&1 || { tail -n 20 $(TOP)/logs/6_final_gds.log; exit 1; }
 

@@ -55,7 +55,7 @@ if {!$cells} { error "$flow::block $::env(FLOW_STAGE) holds no standard cells" }
 # buffers than it inserted; a later stage may remove some.
 set inserted 0
 set repairs 0
-foreach log [lsort [glob -nocomplain $flow::build/logs/4_cts.log $flow::build/logs/5_route.log]] {
+foreach log [lsort [glob -nocomplain $flow::build/logs/4_cts.log $flow::build/logs/5_route.log $flow::build/logs/5_eco.log]] {
     if {[scan [file tail $log] %d] > [scan $::env(FLOW_STAGE) %d]} continue
     set file [open $log]
     foreach line [split [read $file] \n] {

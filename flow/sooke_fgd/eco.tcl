@@ -4,6 +4,29 @@
 
 source flow/sooke_fgd/setup.tcl
 
+# Padded cells with another cell, fill aside, right beside them
+proc flow::crowded_padded_cells {} {
+    set block [ord::get_db_block]
+    set fill_masters [lmap name $flow::fillers { [ord::get_db] findMaster $name }]
+    set starts {}
+    set ends {}
+    foreach inst [$block getInsts] {
+        if {[$inst getMaster] in $fill_masters} continue
+        set box [$inst getBBox]
+        dict set starts [$box yMin],[$box xMin] 1
+        dict set ends [$box yMin],[$box xMax] 1
+    }
+    set crowded {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $flow::padded_cells} continue
+        set box [$inst getBBox]
+        if {[dict exists $ends [$box yMin],[$box xMin]] || [dict exists $starts [$box yMin],[$box xMax]]} {
+            lappend crowded $inst
+        }
+    }
+    return $crowded
+}
+
 set flow::corners $flow::tree_corners
 flow::open_top_stage 5_route
 
@@ -58,6 +81,12 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
+
+# Padded cells that abut another cell are placed again with their padding
+foreach inst [flow::crowded_padded_cells] {
+    $inst setPlacementStatus NONE
+    puts "eco: [$inst getName] placed again away from its neighbours"
+}
 detailed_placement
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -100,6 +129,50 @@ flow::check_legal
 detailed_route -bottom_routing_layer [lindex $flow::signal_layers 0] \
     -top_routing_layer [lindex $flow::signal_layers end] \
     -output_drc $flow::build/reports/5_eco.drc.rpt -verbose 1
+
+# Sign-off read five met4 nets up to 1% over their antenna ratio where this
+# check found one, so the routed nets are repaired with a margin and the
+# diodes' nets routed again
+set antenna_margin 20
+repair_antennas $flow::diode_master -ratio_margin $antenna_margin
+detailed_route -bottom_routing_layer [lindex $flow::signal_layers 0] \
+    -top_routing_layer [lindex $flow::signal_layers end] \
+    -output_drc $flow::build/reports/5_eco.drc.rpt -verbose 1
+
+# The router's antenna cure puts its loads in place of fill, also beside a
+# padded cell (npc.2 at sign-off in run 13). Such a cell is placed again
+# and its nets routed once more.
+set crowded [flow::crowded_padded_cells]
+puts "eco: [llength $crowded] padded cells abut another cell after routing"
+if {[llength $crowded]} {
+    set fill_masters [lmap name $flow::fillers { [ord::get_db] findMaster $name }]
+    set_placement_padding -masters $flow::padded_cells -left 1 -right 1
+    foreach inst [$block getInsts] {
+        if {[$inst getMaster] in $fill_masters} {
+            odb::dbInst_destroy $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend relocked $inst
+        }
+    }
+    foreach inst $crowded {
+        $inst setPlacementStatus NONE
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+    }
+    detailed_placement
+    foreach inst $relocked { $inst setPlacementStatus PLACED }
+    flow::pad_fill
+    set_placement_padding -masters $flow::padded_cells -left 0 -right 0
+    filler_placement [lreverse $flow::fillers]
+    global_connect
+    detailed_route -bottom_routing_layer [lindex $flow::signal_layers 0] \
+        -top_routing_layer [lindex $flow::signal_layers end] \
+        -output_drc $flow::build/reports/5_eco.drc.rpt -verbose 1
+    puts "eco: [llength [flow::crowded_padded_cells]] padded cells abut another cell at the end"
+}
 check_antennas -report_file $flow::build/reports/5_eco.antenna.rpt
 
 flow::save_stage 5_eco

@@ -25,5 +25,6 @@ detailed_route -check_only -output_drc $flow::build/reports/6_final.drc.rpt
 flow::save_stage 6_final
 flow::write_netlist 6_final
 
-# Extracted wires at each corner
+# Extracted wires at each corner, one scene a mode and corner
+flow::read_constraints
 flow::extract_routed 6_final
