@@ -8,14 +8,15 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-.PHONY: all ci ci-flow ci-early ci-model ci-bench ci-mutants pictures \
+.PHONY: all ci ci-flow ci-early ci-model ci-bench ci-mutants ci-coverage pictures \
         clean-channel_group FORCE
 
 all: channel_group-views
 
-# The test command: model, bench and mutants at both levels, then the
-# partition's flow through global placement and the early sign-off checks
-CI_STEPS = ci-model ci-bench ci-mutants ci-flow ci-early
+# The test command: model, bench, mutants and coverage at both levels, then
+# the partition's flow through global placement and the early sign-off
+# checks
+CI_STEPS = ci-model ci-bench ci-mutants ci-coverage ci-flow ci-early
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -428,5 +429,10 @@ ci-bench:
 ci-mutants:
 	signoff run signoff/channel_group.toml --only mutants --out build/signoff/channel_group.mutants
 	signoff run signoff/sooke_fgd.toml --only mutants --out build/signoff/sooke_fgd.mutants
+
+# Line and branch coverage of the testbench at both levels, from RTL freeze on
+ci-coverage:
+	signoff run signoff/channel_group.toml --only coverage --out build/signoff/channel_group.coverage
+	signoff run signoff/sooke_fgd.toml --only coverage --out build/signoff/sooke_fgd.coverage
 
 FORCE:

@@ -175,6 +175,78 @@ if {[llength $crowded]} {
 }
 check_antennas -report_file $flow::build/reports/5_eco.antenna.rpt
 
+# ----------------------------------------------------------------------------
+# Diodes at the pins that antenna repair left
+# ----------------------------------------------------------------------------
+
+# Repair gave up on a met5 net, and sign-off read the nets into the
+# router's own antenna loads over their ratio (run 13), so a diode goes
+# beside every such pin and its net is routed again.
+set pins {}
+set in [open $flow::build/reports/5_eco.antenna.rpt]
+foreach line [split [read $in] \n] {
+    if {[regexp {^\s*Pin:\s+(\S+)/(\S+)} $line -> inst_name pin_name]} { lappend pins [list $inst_name $pin_name] }
+}
+close $in
+foreach inst [$block getInsts] {
+    if {[string match antload* [$inst getName]]} { lappend pins [list [$inst getName] A] }
+}
+set diode [[ord::get_db] findMaster $flow::diode_master]
+set fill_masters [lmap name $flow::fillers { [ord::get_db] findMaster $name }]
+set nets {}
+set index 0
+global_route -start_incremental
+foreach entry [lsort -unique $pins] {
+    lassign $entry inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { error "eco: no cell $inst_name from the antenna report" }
+    set net [[$inst findITerm $pin_name] getNet]
+    set cell [odb::dbInst_create $block $diode eco_diode_$index]
+    $cell setLocation {*}[$inst getLocation]
+    $cell setPlacementStatus NONE
+    [$cell findITerm DIODE] connect $net
+    dict set nets [$net getName] $net
+    incr index
+}
+puts "eco: $index diodes on [dict size $nets] nets"
+if {$index} {
+    foreach inst [$block getInsts] {
+        if {[$inst getMaster] in $fill_masters} { odb::dbInst_destroy $inst }
+    }
+    set relocked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend relocked $inst
+        }
+    }
+    foreach inst [flow::crowded_padded_cells] {
+        $inst setPlacementStatus NONE
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+        }
+    }
+    set_placement_padding -masters $flow::padded_cells -left 1 -right 1
+    detailed_placement
+    foreach inst $relocked { $inst setPlacementStatus PLACED }
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental -allow_congestion
+    flow::pad_fill
+    set_placement_padding -masters $flow::padded_cells -left 0 -right 0
+    filler_placement [lreverse $flow::fillers]
+    global_connect
+    detailed_route -bottom_routing_layer [lindex $flow::signal_layers 0] \
+        -top_routing_layer [lindex $flow::signal_layers end] \
+        -output_drc $flow::build/reports/5_eco.drc.rpt -verbose 1
+    check_antennas -report_file $flow::build/reports/5_eco.antenna.rpt
+    puts "eco: [llength [flow::crowded_padded_cells]] padded cells abut another cell after the diodes"
+} else {
+    global_route -end_incremental -allow_congestion
+}
+
 flow::save_stage 5_eco
 
 # ----------------------------------------------------------------------------
