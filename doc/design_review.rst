@@ -12,10 +12,12 @@ Sooke-FGD design review
 The plan was reviewed against the requirements before design work, in passes
 on ordinary operation, on limits, errors and mode changes, and on budgets.
 Each finding below was shown with a concrete failing case. A second review of
-the plan added findings R2-1 to R2-5. The table gives each case, its severity,
-the fix now in the specification, and the testbench run or flow run that
-covers it. The run names are those of the top-level testbench (tb/README.rst)
-and of the run records in runs/.
+the plan added findings R2-1 to R2-5, and a review of the changed floorplan
+and clock distribution (SRAM rows as routing channels, a taller FIR band, the
+clock spine and taps, and the crossings' hold exception) added R3-1 to R3-4.
+The table gives each case, its severity, the fix now in the specification,
+and the testbench run or flow run that covers it. The run names are those of
+the top-level testbench (tb/README.rst) and of the run records in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -141,6 +143,42 @@ and of the run records in runs/.
        register applies and clamps in the cycle it takes it, and an AHB write
        in that cycle wins.
      - run ``ahb``
+   * - R3-1
+     - At 34.9% of the rows the top starts at 30.0% of the free area as the
+       specification defines it (225,180 of 750,793 um2), against 45%. At 45%
+       the FIR band would be about 120 um tall, shorter than the 177.56 um
+       band of run 9, which left 75,083 router violations.
+     - serious
+     - None in the floorplan: the band cannot both route and start at 45%
+       while the register file's read multiplexer crowds it. The miss is
+       listed in signoff/pending with its figure, and the floorplan check
+       keeps the 45% target.
+     - check ``check-top-floorplan``; runs sooke_fgd_9, 11 and 12
+   * - R3-2
+     - The 4.4 ns insertion that the specification derives from the DAC
+       output budget is missed (5.2 to 5.6 ns placed), and it rests on
+       timing the ports from the clock pin, under which the 5.4 ns bitstream
+       input budget fails whatever the insertion.
+     - moderate
+     - None yet. The port budgets are timed from the mean clock arrival, as
+       the SDCs do, and the 4.4 ns figure stays listed as not met.
+     - signoff/pending ``top_clock_insertion_budget``
+   * - R3-3
+     - Sinks were given to taps by instance centre, so the south-row SRAMs'
+       clock pins, 41 um from the FIR band, went to partition band taps up to
+       851 um away, and each SRAM read path shared its clock only up to the
+       trunk (about 0.48 ns of derate against 0.15 ns).
+     - moderate
+     - Sinks go to the tap nearest their clock pin (commit 1577230).
+     - run sooke_fgd_12 clock log
+   * - R3-4
+     - The skew read only the partition view's latest arc (5.73 ns) and not
+       its earliest (5.58 ns), and a tap driving only clock gates was never
+       balanced and came 2.4 ns early.
+     - minor
+     - Both arcs are read, and each tap is balanced on every register below
+       it through its gates (commit 1577230).
+     - check ``check-clock-report``, ``check-flat-timing``
 
 2 Cases that held
 =================
@@ -154,3 +192,12 @@ area (about 5% of the top), the static IR drop (about 0.5% on met5 straps),
 and partitions leaving reset a cycle apart. The 40 ps slew limit on the SRAMs'
 ``addr0`` and ``wmask0`` pins is met by no cell, so those pins are listed as
 macro pins held to the SDC's limit.
+
+The review of the changed floorplan also worked these cases, which held: the
+outline arithmetic, the vertical tracks through each 59.8 um gap (about 189
+after the straps) against about 255 nets that cross between the bands, the
+east end column's tracks for the stream pins and the trunk, the trunk
+buffers' places (all in band rows), the H-tree's balance, and the crossings'
+hold exception. Every payload use is gated by the synchronized request or
+acknowledge at least two destination edges after launch, so no payload path
+needs a hold check.

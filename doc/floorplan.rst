@@ -9,24 +9,25 @@ Sooke-FGD top-level floorplan
 1 Design
 ========
 
-The top level ``sooke_fgd`` is a die of 2300.46 x 1909.44 um. The four
+The top level ``sooke_fgd`` is a die of 2231.00 x 2072.64 um. The four
 ``channel_group`` partitions stand in a row along the south edge, west to
 east, with plain channels between them. Above them lie the partition band,
 the south row of three SRAMs (orientation MX), the FIR band and the north row
-of three SRAMs (R0), so that port 0 of every SRAM faces the FIR band. The
-bands and the gaps and end columns beside the SRAMs hold the top's logic. The
-AFE pins lie on the south edge, the AHB and test pins on the west edge, and
-the clock, reset and stream pins at the east end of the north edge. The
-picture below shows the placed top, without its supply nets.
+of three SRAMs (R0), so that port 0 of every SRAM faces the FIR band. The two
+bands hold the top's logic. The gaps and end columns beside the SRAM rows are
+routing channels without rows. The AFE pins lie on the south edge, the AHB
+and test pins on the west edge, and the clock, reset and stream pins at the
+east end of the north edge. The picture below shows the routed top, without
+its supply nets.
 
 .. image:: images/sooke_fgd.png
    :width: 800
 
 Every coordinate in the layout scripts is derived from the macros' own
 outlines, which are read from their views, and from the margins below. The
-figures in this document are those of the partition abstract of 551.08 x
-859.52 um. Figures from placement and global routing are estimates until the
-top is routed and extracted, and each names the run that measured it.
+figures in this document are those of the partition abstract of 536.36 x
+884.00 um, and each figure from placement, routing or extraction names the
+run that measured it.
 
 2 Outline
 =========
@@ -39,15 +40,15 @@ The outline follows from the block sizes and margins in the table below.
 ================================= ================= ================================================
 Item                              Value             Source
 ================================= ================= ================================================
-Partition outline                 551.08 x 859.52   partition abstract
+Partition outline                 536.36 x 884.00   partition abstract, core 525.32 um wide
 SRAM outline                      683.1 x 416.54    sky130_sram_2kbyte_1rw1r_32x512_8
 Partition halo                    5 um              all sides
 SRAM halo                         10 um             all sides
 Plain channel between partitions  at most 25 um     snapped down to the 0.92 um track step
-Least SRAM gap, end column        60 um, 60 um      end column measured from the core edge
+Least SRAM gap, end column        60 um, 25 um      end column measured from the core edge
 Port strip under the partitions   10.88 um          four rows for the AFE port buffers
-Least partition band              40 um             registers beside the partitions' north pins
-Start utilization                 45%               top cells with scan and taps over the rows
+Least partition band              50 um             registers beside the partitions' north pins
+Start utilization                 35% of the rows   top cells with scan and taps (section 2.5)
 Tie-off strip                     10 um             north of the north row, free of cells
 SRAM top edge                     6.9 k + 0.8 um    routes port 1's pins cleanly
 Core margin                       5.44 / 5.52 um    two rows south and north, twelve sites west and east
@@ -56,40 +57,35 @@ Core margin                       5.44 / 5.52 um    two rows south and north, tw
 2.2 Width
 ---------
 
-The partitions are placed at a pitch of 575.92 um, which is the partition
+The partitions are placed at a pitch of 561.2 um, which is the partition
 width plus the channel, rounded down to a multiple of the met4 track step
 (0.92 um), so that the partitions' pins fall on the top's tracks. The channels
-are then 24.84 um wide, and the partition row is 4 x 551.08 + 3 x 24.84 =
-2278.84 um. The SRAM rows need 3 x 683.1 + 2 x 60 + 2 x 60 = 2289.3 um, so
-the SRAM rows set the core width of 2289.42 um, a whole number of sites. The
-gaps are 59.8 um and the end columns 60.26 um. The partition row ends 10.58
-um short of the core's east edge, and that piece of row is dropped, since it
-is shorter than a tap step.
+are then 24.84 um wide, and the partition row is 4 x 536.36 + 3 x 24.84 =
+2219.96 um, which sets the core width. The partition core width of 525 um was
+chosen so that this row just spans the SRAM rows with their least gaps and
+end columns, 3 x 683.1 + 2 x 60 + 2 x 25 = 2219.3 um. The gaps are 59.8 um and
+the end columns 25.3 and 25.76 um.
 
 2.3 Band heights
 ----------------
 
-The rows left free by the partitions, SRAMs, channels and halos fall into
-three parts: the port strip (24,909 um2), the gaps and end columns beside the
-two SRAM rows (158,099 um2), and the two bands, whose rows span the whole
+The gaps and end columns carry no rows. Logic placed there in runs 4 to 8
+filled the vertical tracks that the wires between the two bands need, and
+took a third of the rows away from the FIR band. The rows are therefore those
+of the port strip (24,153 um2) and of the two bands, which span the whole
 core width. With *h*\ :sub:`p` and *h*\ :sub:`f` the heights of the rows
-inside the partition band and the FIR band, the free area is
+inside the partition band and the FIR band, the rows hold
 
-    *F* = 183,008 + 2,289.42 (*h*\ :sub:`p` + *h*\ :sub:`f`) um2.
+    *R* = 24,153 + 2,219.96 (*h*\ :sub:`p` + *h*\ :sub:`f`) um2.
 
 The taps stand 27.6 um apart in every row, with alternate rows offset by half
-a step, and take 0.46 / 27.6 = 1.67% of the rows. The top cells with scan take
-212,764 um2 before the taps, so the start utilization is 45% when
-
-    212,764 + 0.0167 *F* = 0.45 *F*, or *F* = 490,990 um2,
-
-which needs *h*\ :sub:`p` + *h*\ :sub:`f` = 134.5 um of rows. The partition
-band keeps its least height, 40.38 um between its halos (14 rows, 38.08 um).
-The floorplan script raises the FIR band a row at a time until the start
-utilization is at most 45%. Because each SRAM row's top edge is snapped to the
-next 6.9 um step, the FIR band grows in steps of 6.9 um, and it stops at
-101.66 um between its halos (36 rows, 97.92 um), which gives *F* = 494,372 um2
-and a start of 44.7%. The step below it would have given 45.9%.
+a step, and take 1.67% of the rows. The top cells with scan take 215,600 um2
+before the taps (run sooke_fgd_13). The partition band keeps its least height,
+50.40 um between its halos. The floorplan script raises the FIR band a row at
+a time until the cells with taps fill at most 35% of the rows. Because each
+SRAM row's top edge is snapped to the next 6.9 um step, the FIR band grows in
+steps of 6.9 um, and it stops at 232.76 um between its halos, which gives *R*
+= 646,097 um2 and a start of 35.0% (run sooke_fgd_13).
 
 2.4 Height
 ----------
@@ -103,30 +99,54 @@ Row                          From - to (um)    Height (um)
 Core margin                  0 - 5.44          5.44
 Port strip                   5.44 - 16.32      10.88
 Partition halo               16.76 - 21.76     5.00
-Partitions                   21.76 - 881.28    859.52
-Partition halo               881.28 - 886.28   5.00
-Partition band               886.28 - 926.66   40.38
-South SRAM halo              926.66 - 936.66   10.00
-South SRAM row (MX)          936.66 - 1353.20  416.54
-FIR band with SRAM halos     1353.20 - 1474.86 121.66
-North SRAM row (R0)          1474.86 - 1891.40 416.54
-Tie-off strip                1891.40 - 1904.00 12.60
-Core margin                  1904.00 - 1909.44 5.44
+Partitions                   21.76 - 905.76    884.00
+Partition halo               905.76 - 910.76   5.00
+Partition band               910.76 - 961.16   50.40
+South SRAM halo              961.16 - 971.16   10.00
+South SRAM row (MX)          971.16 - 1387.70  416.54
+FIR band with SRAM halos     1387.70 - 1640.46 252.76
+North SRAM row (R0)          1640.46 - 2057.00 416.54
+Tie-off strip                2057.00 - 2067.20 10.20
+Core margin                  2067.20 - 2072.64 5.44
 ============================ ================= ===========
 
-The core is 2289.42 x 1898.56 um, or 698 rows of 4977 sites.
+The core is 2219.96 x 2061.76 um, or 758 rows of 4826 sites.
 
 2.5 Utilization
 ---------------
 
-The table below gives the top's cells against the free area of 494,372 um2
-(run 5).
+The specification starts the top's logic at 45% of the free area, which is
+the core less the partitions with their halos, the SRAMs with their halos and
+the plain channels. That target is missed, and signoff/pending lists it. The
+table below gives the starts that were tried, both on the rows and on the
+free area of the specification, with the outcome of each.
+
+============ ============ =========== ============ ====================================================
+Run          FIR band     Rows        Free area    Outcome
+============ ============ =========== ============ ====================================================
+sooke_fgd_7  101.66 um    44.9%       42.8%        4,909 gcell edges short of tracks, not routed
+sooke_fgd_9  177.56 um    44.5%       36.0%        75,083 router violations in the band's western half
+sooke_fgd_11 198.26 um    39.4%       33.0%        10,546 router violations at the register file
+sooke_fgd_12 232.76 um    34.9%       30.0%        routed clean, 0.43 ns short of setup
+sooke_fgd_13 232.76 um    35.0%       30.2%        routed clean (section 5)
+============ ============ =========== ============ ====================================================
+
+The free area of the present outline is 4,577,025 um2 of core less 1,984,644
+um2 of partitions, halos and channels and 1,841,588 um2 of SRAMs with their
+halos, or 750,793 um2. At 45% of it the FIR band would be about 120 um tall,
+shorter than the band of run 9, which did not route. The cells that crowd the
+band most are those of the register file's read multiplexer (``u_regs``).
+In the worst window of run 11 (x = 800 to 1,050 um), 36% of the 1,513 cells
+were ``o22ai``, ``a22oi``, ``a221oi`` and ``nand2`` gates of that tree,
+against 17% over the whole band, beside 208 of the register file's flops.
+
+The table below gives the top's cells against the rows of 646,097 um2
+(run sooke_fgd_13).
 
 ============================================= ============ ===========
-Stage                                         Cells (um2)  Free area
+Stage                                         Cells (um2)  Rows
 ============================================= ============ ===========
-Floorplan, with scan and taps                 220,992      44.7%
-Placed, with port buffers and repair          292,618      59.2%
+Floorplan, with scan and taps                 226,395      35.0%
 ============================================= ============ ===========
 
 3 Keep-outs
@@ -141,9 +161,10 @@ Keep-out                     Extent
 Partition halo               5 um round each partition, from the port strip to the band
 Plain channel                the full channel between two partitions, rows cut and a hard placement blockage
 SRAM halo                    10 um round each SRAM
+SRAM rows                    the full core width over each SRAM row with its halos, so that gaps and end columns carry no rows
 Tie-off strip                the north SRAM row's halo, up to the core edge
 Port strip                   a soft blockage, so that only legalization and repair place cells there
-South SRAM gaps              at most 30% of cells in global placement, and in 30 um of band rows beside each mouth
+South gap mouths             at most 30% of cells in global placement, in 30 um of band rows beside each mouth
 ============================ =================================================================
 
 4 Macros
@@ -157,9 +178,9 @@ column's 2:1 read stage.
 =============================== ====== ======== ====================
 Instance                        Row    Orient   Lower left (um)
 =============================== ====== ======== ====================
-``u_group0`` to ``u_group3``    south  R0       5.52 + 575.92 g, 21.76
-``u_fir.u_bank0`` to ``bank2``  north  R0       65.78 + 742.9 c, 1474.86
-``u_fir.u_bank3`` to ``bank5``  south  MX       65.78 + 742.9 c, 936.66
+``u_group0`` to ``u_group3``    south  R0       5.52 + 561.2 g, 21.76
+``u_fir.u_bank0`` to ``bank2``  north  R0       30.82 + 742.9 c, 1640.46
+``u_fir.u_bank3`` to ``bank5``  south  MX       30.82 + 742.9 c, 971.16
 =============================== ====== ======== ====================
 
 The SRAMs' unused port 1 has its clock, address and select pins on the
@@ -173,47 +194,33 @@ band.
 The top routes on met1 to met5, with met2 and met4 vertical. Over an SRAM
 or a partition only met5 is free, so wires between the partition band and
 the FIR band pass through the gaps and the end columns, and wires along the
-bands stay in them or rise to met5.
+bands stay in them or rise to met5. Global routing uses adjustments of 0.45
+on met1, 0.35 on met2 and 0.10 on met3 to met5, set after placement so that
+the placer does not inflate cells by them.
 
-The track counts at the busiest cuts are given below, with the nets that
-cross each cut in the trial global route of run 5. A vertical cut is crossed
-by the horizontal layers met1, met3 and met5 alone, and a horizontal cut by
-met2 and met4. Tracks are counted across the span before any adjustment, and
-about a quarter of the met5 tracks lie under the supply straps. The FIR band
-cut is the busiest of the vertical cuts taken every 10 um, and spans the band
-with its SRAM halos.
+The table below gives the busiest vertical cut through the FIR band in the
+placement stage's trial route of run sooke_fgd_13, which spans the band with
+its SRAM halos. A vertical cut is crossed by the horizontal layers met1, met3
+and met5 alone, tracks are counted before any adjustment, and met1 is also
+needed for the cells' own pins.
 
 ============================= ========= ============================ ===================================
 Cut                           Span (um) Nets                         Tracks
 ============================= ========= ============================ ===================================
-FIR band, x = 816 um          121.66    met1 325, met3 228, met5 41  met1 357, met3 178, met5 35
-Partition band, x = 1145 um   50.38     met1 136, met3 100, met5 12  met1 148, met3 74, met5 14
-South SRAM row, y = 1150 um   240.12    met2 456, met4 283           met2 522, met4 261
+FIR band, x = 866 um          252.76    met1 537, met3 356, met5 33  met1 743, met3 371, met5 74
 ============================= ========= ============================ ===================================
 
-The 147 long wires of the SRAM datapath (design review DR-1) fit on the FIR
-band's 178 met3 tracks. The placed top puts 594 nets across that cut, against
-570 tracks on all layers, and met1 is also needed for the cells' own pins.
-Global routing uses adjustments of 0.45 on met1, 0.35 on met2 and 0.10 on
-met3 to met5, set after placement so that the placer does not inflate cells
-by them. In run 5, 4,493 gcell edges were short of free tracks, 15% of the
-die asked for more than detailed routing can fill, and the worst gcell lay
-at the mouth of the west gap into the FIR band (372%). The bands lack
-horizontal tracks at the 45% start. Routing needs either fewer long nets in
-the FIR band or a band about 60% taller.
+In run sooke_fgd_13 the trial route left 1,232 gcell edges over their
+adjusted capacity by 1,441 tracks and none short of free tracks. The route
+stage's detailed routing started at 5,999 violations and ended at none, and
+the ECO stage left none. Antenna repair and the ECO's
+reroute leave one net over its ratio in the layout tool's own check.
 
-In run 6 the second south gap was 74% full, mostly of register file logic
-(``u_regs``), and 152 of the 259 nets that ran along it belonged to the
-register file. Run 7 holds the south gaps and their mouths to a density of
-30% in global placement, which left 4,909 gcell edges short of free tracks,
-with the worst gcell beside the mouth of the second gap into the partition
-band (303%).
-
-A placement region of the register file in the FIR band, sized for 45% of
-its rows, is a strip of 625 x 98 um. In run 8 it left 6,291 gcell edges short
-of free tracks (worst 821%), because it pushed the banks' logic out of the
-band into the north gaps, and regions of both the register file and the FIR
-results left 32,046. The placement of run 7 was therefore kept.
+Routing ran short in the FIR band's western half whenever the band was
+shorter, because the register file's read multiplexer packs its AOI and OAI
+gates there (section 2.5). Runs 4 to 8 record the earlier attempts on a
+101.66 um band: density limits in the gaps, and regions for the register
+file and the FIR results.
 
 6 Pins
 ======
@@ -283,47 +290,57 @@ Each top scan chain is stitched by location after global placement. The
 core flops share chains 8 to 10 and the fabric flops take chain 11, and no
 chain ends on a synchronizer's first stage.
 
-Global placement runs timing-driven at a density of 0.50 and makes no room
+Global placement runs timing-driven at a density of 0.65 and makes no room
 of its own for routes. That room raised its target density to 0.86 and packed
-the bands, which overflowed the most (run 4). The placed timing at
-ss_100C_1v60, with ideal clocks, is given below (run 5).
+the bands in run 4, and with the present outline it left 5,931 gcell edges
+short of tracks against none without it. A density of 0.50 spread the FIR
+band's logic into the partition band (run 9).
 
-======== ============ ============ =============
-Mode     Setup (ns)   TNS (ns)     Period (ns)
-======== ============ ============ =============
-func     +0.595       0.00         12.0
-shift    +9.108       0.00         50.0
-======== ============ ============ =============
+Regions for the banks' registers along their SRAM's pins and for each
+column's read stage, which the data flow suggests, pushed the other logic out
+of the band and were dropped (run 9).
 
 9 Clock
 =======
 
 ``core_clk`` enters at the northeast corner. A trunk of placed buffers runs
-down the middle of the east end column to the middle of the partition band
-and along the band to the mean of the four partition clock pins, which is the
-H-tree's centre. Two arms of equal length and four leaves drive the partition
-clock pins, each from a buffer straight above its pin. A separate leaf root
-at the trunk's end drives the SRAM clock pins and the top's trees, which the
-tree builder makes after the trees behind the clock gates, so that it can
-balance against them. Trunk buffers stand at most 900 um apart.
+down the middle of the east end column. At the FIR band's middle height a
+spine branches west along the band, with a tap at the middle of each quarter
+of the core's width (x = 1942, 1387, 832 and 277 um). The trunk goes on to
+the middle of the partition band and along it to the mean of the four
+partition clock pins, which is the H-tree's centre. Two arms of equal length
+and four leaves drive the partition clock pins, each from a buffer straight
+above its pin, and beside each leaf a tap buffer drives the band's own
+registers. Trunk buffers stand at most 900 um apart.
 
+Every top register, clock gate and SRAM clock pin goes to the tap nearest its
+clock pin, and each tap's net gets a tree of its own from the tree builder,
+after the trees behind the clock gates, so that it can balance against them.
 A partition's flops are reached at its pin's arrival plus its own insertion,
-which its timing view gives (2.32 ns at ss_100C_1v60 at the pin's slew of
-0.14 ns). The stage measures the mean arrival at the partitions' flops and at
-the top's registers and SRAMs, and adds buffers at the H-tree's root or at
-the leaf root until the two differ by less than half a buffer. The table
-below gives the arrivals after repair (run 5).
+which its timing view gives as 2.17 to 2.32 ns at ss_100C_1v60 at the pin's
+slew of 0.14 ns. The stage then adds buffers at each tap's input until the
+mean arrival of every register and SRAM below the tap, through its gates, lies
+within 0.15 ns of the partitions' flop mean. Where a FIR tap comes later than
+that, the H-tree's arms take the buffers instead. A single leaf tree for all
+top sinks, as in runs 5 to 9, came 2.3 ns after the partition pins and set
+the insertion at 6.26 to 6.52 ns.
+
+The table below gives the arrivals on the finished top's extracted wires at
+each corner, from the clock report of run sooke_fgd_13 (``make
+check-clock-report``). A partition's flops span the two arcs of its timing
+view.
 
 ======================== ============ ============ ============
 Sinks                    ss (ns)      tt (ns)      ff (ns)
 ======================== ============ ============ ============
-Partition clock pins     3.449-3.453  2.010-2.013  1.399-1.402
-Partition flops          5.767-5.772  3.274-3.278  2.239-2.242
-SRAM clock pins          5.626-5.688  3.247-3.298  2.241-2.290
-Top registers            5.498-5.778  3.151-3.342  2.162-2.316
-Skew, both levels        0.280        0.190        0.154
+Partition clock pins     3.252-3.260  1.819-1.823  1.189-1.191
+Partition flops          5.422-5.576  3.003-3.088  1.965-2.034
+SRAM clock pins          5.613-5.768  3.081-3.181  2.030-2.104
+Top registers            5.465-5.925  3.001-3.257  1.980-2.151
+Skew, both levels        0.503        0.256        0.186
 ======================== ============ ============ ============
 
-The insertion meets the limit of 6.0 ns but not the budget of 3.7 ns in the
-specification. The leaf tree takes 3.45 to 3.72 ns, set by the deepest tree
-behind a clock gate, that of the FIR lane with 1,240 registers.
+Flat timing of both levels (``make check-flat-timing``) reads the latest sink
+at 5.925 ns and a skew of 0.460 ns at ss. The insertion meets the limit of
+6.0 ns, by 75 ps, but not the 4.4 ns that the specification derives from the
+DAC output budget.

@@ -28,13 +28,17 @@ Netlist, partition  build/channel_group/6_final.v                         ``make
 GDS, partition      build/channel_group/6_final.gds                       ``make channel_group-finish``
 LEF, partition      build/channel_group/views/channel_group.lef           ``make channel_group-views``
 Liberty, partition  build/channel_group/views/channel_group_CORNER.lib     ``make channel_group-views``
-Netlist, top        build/sooke_fgd/4_cts.v (placed, not yet routed)      ``make sooke_fgd-clock``
+SPEF, partition     build/channel_group/6_final.view.CORNER.spef          ``make channel_group-views``
+Netlist, top        build/sooke_fgd/6_final.v                             ``make sooke_fgd-finish``
+GDS, top            build/sooke_fgd/6_final.gds                           ``make sooke_fgd-finish``
+SPEF, top           build/sooke_fgd/6_final.CORNER.spef                   ``make sooke_fgd-finish``
 SDC                 constraints/sooke_fgd_func.sdc, sooke_fgd_shift.sdc   committed
-SPEF, partition     build/signoff/channel_group/parasitics/CORNER.spef    ``make signoff-channel_group``
+Clock report        build/checks/clock_report_CORNER.rpt                  ``make check-clock-report``
+Partition budgets   doc/budgets.rst                                       committed
 =================== ===================================================== ===============================
 
-The top has no route and finish stages yet, so its GDS, final netlist and
-SPEF are not built; the open items are listed in signoff/pending.
+The top's GDS holds the partition's own GDS and the kit's SRAM layout. Its
+open items are listed in signoff/pending.
 
 The corners are ss_100C_1v60 (slow), tt_025C_1v80 (typical) and
 ff_n40C_1v95 (fast). Each Liberty view of the partition is written in a

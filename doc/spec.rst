@@ -481,11 +481,16 @@ derived in the floorplan document.
 =====================
 
 The core clock enters at the northeast corner. A placed trunk runs down the
-east column to a point at the centre of the partition band, and an H-tree
-drives the four partition clock pins at the centres of their north edges. A
-separate branch drives the SRAM taps and the top's leaf trees. Partition taps
-arrive earlier than the top's leaves by the partition's own insertion, so that
-every flop and SRAM clock pin of both levels is balanced.
+east column. Where it crosses the FIR band, a spine branches west along the
+band with four taps at even steps, and each tap drives a leaf tree for the
+registers and SRAMs of its quarter of the band. The trunk goes on to the
+partition band, where an H-tree with its centre at the mean of the four
+partition clock pins drives those pins at the centres of the partitions'
+north edges. Each of its four leaves also drives a tap for the band's own
+registers. Partition pins arrive earlier than the top's leaves by the
+partition's own insertion, and each top tap is delayed by placed buffers
+until its registers arrive within 0.15 ns of the partitions' flop mean, so
+that every flop and SRAM clock pin of both levels is balanced.
 
 The output budget of 6.0 ns sets the insertion. An ``afe_dac_code`` bit must
 be valid 12.0 - 6.0 - 0.36 = 5.64 ns after the clock pin's edge, and the

@@ -57,23 +57,31 @@ Equivalence of the placed partition with the RTL    logic                       
 Four-state reset simulation                         no unknown control output     built, passes
 Phase broadcast latency on RTL and netlists         exactly 2 cycles              built, passes
 Scan shift through every chain                      scan stitching                built, passes
-Flat timing across both levels, every mode/corner   R2-1 (DAC outputs), hold      not built yet
-Clock report: insertion per partition and macro     R2-1, insertion and skew      built, fails at 6.52 ns (ss)
-Hold buffers as a share of cell area                8% limit                      built, 2.5% top, 0.005% group
-Floorplan and scan targets of the top               floorplan, top chains 8-11    built, passes at 44.9% start
+Flat timing across both levels, every mode/corner   setup, hold, insertion, skew  built, passes (run 14)
+Clock report: insertion per partition and macro     insertion and skew            built, passes, 5.93 ns (ss)
+Hold buffers as a share of cell area                8% limit                      built, 1.9% top, 0.005% group
+Floorplan and scan targets of the top               floorplan, top chains 8-11    built, fails on the 45% start
 =================================================== ============================= ==============================
 
 The clock report times ``core_clk`` to every top register, every SRAM clock
-pin and every partition's flops at each corner in a session of its own. On
-the clocked top (run sooke_fgd_7) the latest sink is a top register at 6.52
-ns at ss_100C_1v60, against the limit of 6.0 ns, with 0.31 ns of skew. The
-typical and fast corners give 3.78 and 2.62 ns. Hold buffers are the cells
-that the hold repair names ``hold``\ *n*, whatever their master, and the
-share counts them against every cell but taps, decaps, diodes and fill. The
-top floorplan check reads the start utilization from the floorplan stage and
-the scan chains from the placed stage.
+pin and every partition's flops at each corner in a session of its own, on
+the finished top's extracted wires. A partition's flops follow its pin by
+the two insertion arcs of its timing view. On run sooke_fgd_14 the latest
+sink is a top register at 5.93 ns at ss_100C_1v60, against the limit of 6.0
+ns, with 0.50 ns of skew, and the typical and fast corners give 3.26 and
+2.15 ns. Flat timing links both levels from their netlists, reads each
+partition's SPEF under its instance and the top's own, and times both modes
+at ss_100C_1v60 and ff_n40C_1v95, one corner a session. It fails on negative
+setup, hold, recovery or removal slack, on an insertion over 6.0 ns, a skew
+over 0.7 ns, and on any net with wire but no parasitics. Hold buffers are the
+cells that the hold repair names ``hold``\ *n*, whatever their master, and
+the share counts them against every cell but taps, decaps, diodes and fill.
+The top floorplan check reads the start utilization from the floorplan stage
+and the scan chains from the placed stage, and fails on the start of 35%.
 
-The flat timing and clock report close the case R2-1 of the design review:
-with propagated clocks on both levels the ``afe_dac_code`` outputs must meet
+The design review's case R2-1 asks that the ``afe_dac_code`` outputs meet
 their 6.0 ns budget counted from the ``core_clk`` pin, which holds while the
-insertion at the slow corner stays within about 4.4 ns.
+insertion at the slow corner stays within about 4.4 ns. At 5.93 ns it does
+not, and review R3-2 found that the bitstream inputs cannot be timed from the
+pin at all, so the ports are timed from the mean clock arrival and the case
+stays open.

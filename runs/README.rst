@@ -14,22 +14,32 @@ table below gives, for each, the last stage reached and its figures. Setup
 and hold are the worst slacks at ss_100C_1v60 in ``func`` (hold at
 ff_n40C_1v95 once a clock tree stands), with 5% derates and the limits'
 uncertainty. Overflow is that of global routing, and DRC the router's count.
+From run sooke_fgd_9 on, the global router takes closer upper tracks as a
+last resort rather than leave an edge short of tracks, so the overflow is
+given as edges short of tracks, with the edges over their adjusted capacity
+in the placement stage's trial route in brackets. Sign-off rows give the sign-off command's figures.
 
-===================== ============== ========= ======== ========= ========== ===== ===========
-Run                   Stage reached  WNS (ns)  TNS (ns) Hold (ns) Overflow   DRC   Area (um2)
-===================== ============== ========= ======== ========= ========== ===== ===========
-channel_group_1       3_place        +0.852    0.00     n/a       not run    n/a   242,949
-channel_group_2       3_place        +0.852    0.00     n/a       not run    n/a   242,949
-channel_group_3       4_cts          +0.734    0.00     +0.059    0          n/a   249,790
-sooke_fgd_1           3_place        +0.507    0.00     n/a       17,653     n/a   296,016
-sooke_fgd_2           3_place        +0.854    0.00     n/a       0          n/a   291,637
-sooke_fgd_3           4_cts          +0.002    0.00     +0.060    not run    n/a   328,167
-sooke_fgd_4           3_place        +0.601    0.00     n/a       4,455      n/a   295,933
-sooke_fgd_5           4_cts          +0.024    0.00     +0.069    4,493      n/a   330,956
-channel_group_4       6_final        +0.648    0.00     +0.085    0          0     253,536
-channel_group_5       6_final        +0.827    0.00     +0.111    0          0     256,466
-sooke_fgd_6           4_cts          +0.021    0.00     +0.059    6,695      n/a   319,730
-sooke_fgd_7           4_cts          +0.084    0.00     +0.051    4,909      n/a   298,748
-channel_group_6       sign-off       +0.827    0.00     +0.111    0          0     249,225
-sooke_fgd_8           3_place        +0.997    0.00     n/a       6,291      n/a   n/a
-===================== ============== ========= ======== ========= ========== ===== ===========
+===================== ============== ========= ======== ========= ========== ====== ===========
+Run                   Stage reached  WNS (ns)  TNS (ns) Hold (ns) Overflow   DRC    Area (um2)
+===================== ============== ========= ======== ========= ========== ====== ===========
+channel_group_1       3_place        +0.852    0.00     n/a       not run    n/a    242,949
+channel_group_2       3_place        +0.852    0.00     n/a       not run    n/a    242,949
+channel_group_3       4_cts          +0.734    0.00     +0.059    0          n/a    249,790
+sooke_fgd_1           3_place        +0.507    0.00     n/a       17,653     n/a    296,016
+sooke_fgd_2           3_place        +0.854    0.00     n/a       0          n/a    291,637
+sooke_fgd_3           4_cts          +0.002    0.00     +0.060    not run    n/a    328,167
+sooke_fgd_4           3_place        +0.601    0.00     n/a       4,455      n/a    295,933
+sooke_fgd_5           4_cts          +0.024    0.00     +0.069    4,493      n/a    330,956
+channel_group_4       6_final        +0.648    0.00     +0.085    0          0      253,536
+channel_group_5       6_final        +0.827    0.00     +0.111    0          0      256,466
+sooke_fgd_6           4_cts          +0.021    0.00     +0.059    6,695      n/a    319,730
+sooke_fgd_7           4_cts          +0.084    0.00     +0.051    4,909      n/a    298,748
+channel_group_6       sign-off       +0.827    0.00     +0.111    0          0      249,225
+sooke_fgd_8           3_place        +0.997    0.00     n/a       6,291      n/a    n/a
+channel_group_7       sign-off       +0.592    0.00     +0.114    0          0      244,790
+sooke_fgd_9           5_route        not read  n/a      n/a       0 (9,571)  75,083 n/a
+sooke_fgd_10          5_route        -1.222    -96.88   +0.038    0 (5,801)  0      n/a
+sooke_fgd_11          5_route        not read  n/a      n/a       0          10,546 n/a
+sooke_fgd_12          5_route        -0.428    -5.45    +0.084    0 (3,744)  0      n/a
+sooke_fgd_13          sign-off       +0.730    0.00     +0.077    0 (1,232)  0      297,780
+===================== ============== ========= ======== ========= ========== ====== ===========
