@@ -33,8 +33,9 @@ lib  = { slow = "build/channel_group/views/channel_group_ss_100C_1v60.lib", typi
 
 # SRAM pins with a slew limit no cell meets
 [[timing.macro_pin]]
-name   = ["u_fir.u_bank*.u_sram.u_macro/addr0*", "u_fir.u_bank*.u_sram.u_macro/wmask0*"]
-reason = "the macro's Liberty sets 0.04 ns on its address and mask pins, which no sky130_fd_sc_hd driver reaches; held to the SDC's max transition instead"
+name   = ["u_fir.u_bank*.u_sram.u_macro/addr0*", "u_fir.u_bank*.u_sram.u_macro/wmask0*",
+          "u_fir.u_bank*.u_sram.u_macro/addr1*"]
+reason = "the macro's Liberty sets 0.04 ns on its address and mask pins, which no sky130_fd_sc_hd driver reaches; held to the SDC's max transition instead (port 1's address is tied off)"
 
 # Scan is stitched in layout
 [[inserted]]
@@ -56,3 +57,36 @@ name       = ["scan_in*", "scan_out*"]
 modes      = ["func"]
 input_pct  = [0, 30]
 output_pct = [0, 30]
+
+# Crossings between core_clk and hclk, and the asynchronous core reset
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.request", "u_bridge.acknowledge"]
+reason = "request and acknowledge levels of the register bridge's handshake, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset.stage1", "u_core_reset.stage2"]
+reason = "core_rst_n is asserted asynchronously and released through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.stage2"]
+reason = "the core domain's reset state reaches the fabric domain through its own two-stage synchronizer, so that an access during a core reset ends in ERROR"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.request_address", "u_ahb.request_wdata", "u_ahb.request_write"]
+reason = "request payload, loaded with the request and held until the acknowledge falls; the core samples it only after the request's synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.response_error", "u_bridge.response_rdata"]
+reason = "response payload, loaded as the acknowledge rises and held until the next request; the fabric samples it only after the acknowledge's synchronizer"
+
+# AHB-Lite transfer type
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "htrans[0] tells SEQ from NONSEQ and BUSY from IDLE; the slave answers every transfer alike and treats BUSY as IDLE, so only htrans[1] is read"
