@@ -341,6 +341,7 @@ Skew, both levels        0.503        0.256        0.186
 ======================== ============ ============ ============
 
 Flat timing of both levels (``make check-flat-timing``) reads the latest sink
-at 5.925 ns and a skew of 0.460 ns at ss. The insertion meets the limit of
+at 5.925 ns and a skew of 0.460 ns at ss in run sooke_fgd_13, and 5.926 and
+0.458 ns after the ECO of run 14. The insertion meets the limit of
 6.0 ns, by 75 ps, but not the 4.4 ns that the specification derives from the
 DAC output budget.

@@ -42,4 +42,5 @@ sooke_fgd_10          5_route        -1.222    -96.88   +0.038    0 (5,801)  0  
 sooke_fgd_11          5_route        not read  n/a      n/a       0          10,546 n/a
 sooke_fgd_12          5_route        -0.428    -5.45    +0.084    0 (3,744)  0      n/a
 sooke_fgd_13          sign-off       +0.730    0.00     +0.077    0 (1,232)  0      297,780
+sooke_fgd_14          sign-off       +0.728    0.00     +0.077    0 (1,232)  0      297,830
 ===================== ============== ========= ======== ========= ========== ====== ===========

@@ -17,44 +17,56 @@ placed four times, and a top, `sooke_fgd`.
 ## Status
 
 The design is **not signed off**. The partition `channel_group` is routed to
-GDS and gives **SIGNOFF PASS** at its own level (run channel_group_6, 28
-checks passed, the rest not applicable). The top `sooke_fgd` is synthesized,
-floorplanned at the 45% start utilization, placed with its scan chains and
-given its clock tree, but it is not routed: global routing leaves 4,909 gcell
-edges short of tracks in the bands between the SRAMs, and its latest clock
-insertion of 6.52 ns misses the 6.0 ns limit. `signoff/pending` lists every
-open item with its figure. The testbench, coverage, mutants and the early
-sign-off checks pass at both levels, and `make ci` passes.
+GDS and gives **SIGNOFF PASS** at its level (run channel_group_7, 28 checks
+passed, the rest not applicable). The top `sooke_fgd` is routed to GDS with
+its own clock distribution and gives **SIGNOFF OPEN** (run sooke_fgd_14, 30
+checks passed): every check passes but the placement check, whose tool stops
+on this layout, so that item stays open as a fault of the command and the
+layout tool's own legality check in the finish stage stands in. Flat timing
+across both levels on extracted wires, the clock report, the hold-buffer
+share, scan shift, the four-state reset simulation and the broadcast latency
+pass. The top starts at 35% of its rows, not at the specification's 45%,
+because the FIR band did not route at 44.5% or 39.4%. `signoff/pending` lists
+every open item with its figure, and doc/design_review.rst the review of these
+changes.
 
-The RTL, the specification (doc/spec.rst), the interface (doc/interface.rst),
-the reference model and the testbench are complete at full size. RTL freeze
-has not been declared.
+RTL freeze is declared at commit 0a034b2, the last RTL change. The die is
+2231.00 x 2072.64 um and the core 2219.96 x 2061.76 um, which give the top's
+cells 35.0% of their rows and 30.2% of the free area as the specification
+defines it (doc/floorplan.rst, section 2). The partition's abstract is 536.36
+x 884.00 um, with a core of 525.32 x 873.12 um at 50%.
 
 The table below gives the targets of the specification against the measured
-results. Figures come from the runs named in runs/README.rst: the partition from run
-channel_group_6 (commit 1afce38, layout of run channel_group_5), the top from
-run sooke_fgd_7 (commit a5362a4) and its clock report (commit 47dab8e). The
-bench and mutant figures come from `make ci` on a fresh clone of commit
-c8c5765 (18.5 minutes), and the coverage figures from the partition's whole
-run and the top's coverage run.
+results. The partition's figures come from its whole sign-off run
+channel_group_7, the top's from the whole sign-off run sooke_fgd_14 and the
+own checks on that layout, all built from commit d4bf216. runs/README.rst
+lists every run.
 
-| Target | Limit | Partition | Top | State |
+| Target | Limit | Partition | Top and both levels | State |
 |---|---|---|---|---|
-| Setup, all modes, ss_100C_1v60 with 5% OCV | >= 0 ns | +0.827 ns routed (func) | +0.084 ns placed and clocked | partition met; top not routed |
-| Hold, ss and ff | >= 0 ns | +0.111 ns routed (ff) | +0.051 ns placed (ff) | partition met; top not routed |
-| Core clock insertion, flat | <= 6.0 ns | 2.55 ns own tree | 6.21 to 6.52 ns at ss (clock report) | open |
-| Core clock skew, both levels | <= 0.7 ns | 0.145 ns | 0.31 ns | met at placement |
-| Hold buffers | < 8% of cell area | 0.005% routed | 2.5% placed and clocked (1,163 buffers) | met at placement |
-| Static IR drop per rail | 1.0% / 2.0% | 0.008% | not run | top open |
-| Start utilization | 50% / 45% | 50% with scan (51.7% with taps) | 44.9% | met |
+| Setup, all modes, ss_100C_1v60 with 5% OCV | >= 0 ns | +0.592 ns | +0.728 ns top; +0.258 ns flat | met |
+| Hold, ss and ff | >= 0 ns | +0.114 ns | +0.077 ns top; +0.094 ns flat | met |
+| Core clock insertion, flat, ss | <= 6.0 ns | 2.17 to 2.32 ns own tree | 5.926 ns (flat timing and clock report) | met; 4.4 ns budget of the specification not met |
+| Core clock skew, both levels | <= 0.7 ns | | 0.458 ns flat, 0.504 ns clock report | met |
+| Hold buffers | < 8% of cell area | 0.005% | 1.9% (1,012 buffers) | met |
+| Static IR drop per rail | 1.0% / 2.0% | 0.01% | 0.03% VDD, 0.02% VSS | met |
+| Start utilization | 50% / 45% | 50% with scan | 35.0% of rows, 30.2% of free area | open |
 | Channels between partitions | <= 25 um | | 24.84 um | met |
-| Router, DRC, LVS, antenna | 0 | 0, 0, clean, 0 | not routed | top open |
+| Router, DRC, LVS | 0 | 0, 0, clean | 0, 0, clean | met |
+| Antenna | 0 | 0 | 0 | met |
 | Phase broadcast latency | exactly 2 cycles | | 2 cycles, RTL and netlists | met |
 | Nulling loop latency | <= 28 cycles | | 20 cycles (bench) | met |
 | Frame period | <= 4,096 cycles | | 4,096 cycles (bench) | met |
-| Cells | 17,000 / 14,000 planned | 17,546 | 13,237 | |
+| Cells | 17,000 / 14,000 planned | 17,546 | 13,553 | |
+| Power, workload | | 7.04 mW | 78.2 mW with four partitions and 3 mW per SRAM | estimate |
+| Sign-off verdict | PASS | SIGNOFF PASS | SIGNOFF OPEN (placement: tool fault) | open |
 | Coverage, lines and branches | >= 90% | 100%, 100% | 100%, 100% | met |
-| Mutants caught, all and control | >= 26 of 30, 14 of 20 | 28, 16 | 28, 20 | met |
+
+Figures that rest on the SRAMs' typical-only view (paths into and out of the
+macros, their power and drop) are estimates. The placement check of the
+sign-off command stops on this layout (a fault of the command, listed under
+`tool:`), and the layout tool's own legality check in the finish stage
+stands in.
 
 ## Repository
 
@@ -84,11 +96,11 @@ then:
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model, testbench and mutants at both levels, the partition's flow through placement with its checks and equivalence, the early sign-off checks |
-| `make channel_group-views` | partition through the clock tree and its views for the top |
-| `make sooke_fgd-place` | top through placement |
-| `make checks` | the own checks: reset in four states, broadcast latency, scan shift, clock report, hold buffers, top floorplan |
-| `make signoff` | every level to its final layout, the sign-off command at each level, then the own checks (the top stops at its missing route stage) |
+| `make ci` | the test command: model, testbench, mutants and coverage at both levels, the partition's flow through placement with its checks and equivalence, the early sign-off checks |
+| `make channel_group-views` | partition to its final layout and its views for the top |
+| `make sooke_fgd-finish` | top to its final layout and GDS, through the scripted ECO stage |
+| `make checks` | the own checks: reset in four states, broadcast latency, scan shift, clock report, hold buffers, top floorplan, flat timing |
+| `make signoff` | every level to its final layout, the sign-off command at each level, then the own checks |
 | `make pictures` | layout pictures in `doc/images/` |
 
 `.ci/run` installs what the test command needs and runs `make ci`.
