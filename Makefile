@@ -293,8 +293,10 @@ CHECK_SIM = --simulate '$(call simulate,{filelist},{top},{seed})'
         check-clock-report-fault check-hold-buffers check-hold-buffers-fault \
         check-top-floorplan check-top-floorplan-fault check-flat-timing check-flat-timing-fault
 
+# The floorplan check comes last, since it fails on the start utilization
+# and make would skip the checks behind it
 checks: check-reset-x check-broadcast check-scan check-clock-report check-hold-buffers \
-        check-top-floorplan check-flat-timing
+        check-flat-timing check-top-floorplan
 
 check-reset-x:
 	python3 scripts/check_reset_x.py --out $(CHECKS)/reset_x $(CHECK_SIM)
