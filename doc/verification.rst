@@ -85,3 +85,24 @@ insertion at the slow corner stays within about 4.4 ns. At 5.93 ns it does
 not, and review R3-2 found that the bitstream inputs cannot be timed from the
 pin at all, so the ports are timed from the mean clock arrival and the case
 stays open.
+
+4 Surviving mutants
+===================
+
+The mutant checks pass at both levels, but the mutants below survived the
+testbench in the whole sign-off runs channel_group_7 and sooke_fgd_14. Each
+still needs a better test, and none is written yet. The table gives each
+mutant as the sign-off run printed it, with the test that would catch it.
+
+============= ========== ======================================================= ==============================================
+Run           Mutant     Change                                                  Missing test
+============= ========== ======================================================= ==============================================
+sooke_fgd     28         ``u_group0.u_reset_sync.stage1`` stuck at 1             release of a partition's reset counted in cycles
+sooke_fgd     31         ``g_axis[0].kp_value`` never reset                      KP read back after a reset from a random state
+channel_group 12         ``g_integrator[0].at_limit_value`` never reset          loop status read after a reset from a random state
+channel_group 16         ``offset[2]`` stuck at 0 in the KI gate's enable        KI written through every group register offset
+channel_group 92 (ctrl)  ``phase_window_q`` never reset                          first decimation window after a reset
+channel_group 97 (ctrl)  ``response_valid`` never reset                          ``cfg_`` read in the first cycle after a reset
+channel_group 100 (ctrl) ``rst_n`` stuck at 0 in the rail sender's gate enable   rail output held during a partition reset
+channel_group 102 (ctrl) ``cfg_ack`` never reset                                 ``cfg_`` handshake from a random start state
+============= ========== ======================================================= ==============================================
