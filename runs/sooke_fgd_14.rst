@@ -85,11 +85,22 @@ share of 2.0%, and 0.01% in the partition against 1.0%. The workload power
 is 78.2 mW, with 7.04 mW for each partition and 3 mW for each SRAM, both of
 which rest on the partition's own run and the SRAMs' stated figure.
 
-3 Not done
+3 Clean checkout
+================
+
+``make signoff THREADS=8`` was run on a fresh clone of commit a400ee7 with an
+empty build folder. It rebuilt both levels from their sources in 49 minutes
+52 seconds, gave SIGNOFF PASS for channel_group (28 passed) and SIGNOFF OPEN
+for sooke_fgd (30 passed, open: placement), and wrote a final DEF of the top
+byte for byte equal to this run's. Its own checks passed until the top
+floorplan check, which fails on the start utilization and stopped make
+before flat timing; flat timing, run on that checkout afterwards, gave the
+figures above. The floorplan check now runs last (commit 89e09fd).
+
+4 Not done
 ==========
 
 The placement check stays open as a fault of the command. The 45% start,
 the 4.4 ns insertion budget and the partition's 2.2 ns share of it are
-missed and listed in signoff/pending. A full ``make signoff`` from a clean
-checkout was not run in this run; the layouts were built by make's stages
-from the committed scripts, stage by stage.
+missed and listed in signoff/pending. Eight surviving mutants still lack
+better tests (doc/verification.rst, section 4).

@@ -25,10 +25,13 @@ on this layout, so that item stays open as a fault of the command and the
 layout tool's own legality check in the finish stage stands in. Flat timing
 across both levels on extracted wires, the clock report, the hold-buffer
 share, scan shift, the four-state reset simulation and the broadcast latency
-pass. The top starts at 35% of its rows, not at the specification's 45%,
-because the FIR band did not route at 44.5% or 39.4%. `signoff/pending` lists
-every open item with its figure, and doc/design_review.rst the review of these
-changes.
+pass. A full `make signoff` from a clean checkout of commit a400ee7 rebuilt
+both levels in 50 minutes with the same verdicts and a byte-equal top layout.
+Eight mutants survive the testbench and still lack better tests
+(doc/verification.rst, section 4). The top starts at 35% of its rows, not at
+the specification's 45%, because the FIR band did not route at 44.5% or 39.4%.
+`signoff/pending` lists every open item with its figure, and
+doc/design_review.rst the review of these changes.
 
 RTL freeze is declared at commit 0a034b2, the last RTL change. The die is
 2231.00 x 2072.64 um and the core 2219.96 x 2061.76 um, which give the top's
@@ -103,4 +106,6 @@ then:
 | `make signoff` | every level to its final layout, the sign-off command at each level, then the own checks |
 | `make pictures` | layout pictures in `doc/images/` |
 
-`.ci/run` installs what the test command needs and runs `make ci`.
+`.ci/run` installs what the test command needs and runs `make ci`, which
+passed on a fresh clone of commit 140b430 with an empty HOME in 24 minutes,
+beside a full sign-off run on the same machine.
