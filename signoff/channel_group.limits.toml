@@ -26,3 +26,9 @@ name           = "core_clk"
 modes          = ["shift"]
 period_ns      = 50.0
 uncertainty_ns = [0.05, 0.36]
+
+# Outline at RTL freeze: 536.36 x 884.00 um, whose core of 525.32 x 873.12 um
+# starts the partition's cells with scan at 50%
+[[goal]]
+figure = "die_area_um2"
+max    = 474150

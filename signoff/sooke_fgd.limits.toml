@@ -84,3 +84,10 @@ max    = 4096
 [[goal]]
 figure = "bench_loop_latency_cycles"
 max    = 28
+
+# Outline at RTL freeze: a die of 2231.00 um by the height at which the top's
+# cells (226,395 um2 with scan and taps) start at 45% of the area left free by
+# partitions, SRAMs, halos and channels (503,100 um2 free, core 4,329,332 um2)
+[[goal]]
+figure = "die_area_um2"
+max    = 4375100
