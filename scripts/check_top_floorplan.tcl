@@ -168,22 +168,59 @@ dict for {kind found} $inside {
 # Start utilization
 # ----------------------------------------------------------------------------
 
-# Taps count, and the rows are those left after the keep-outs cut them
+# Taps count. The free area is the core less the partitions with their
+# halos, the plain channels and the SRAMs with their halos, as the
+# specification defines it; the rows are given beside it.
+proc union_area {boxes clip} {
+    lassign $clip cx0 cy0 cx1 cy1
+    set xs [list $cx0 $cx1]
+    set ys [list $cy0 $cy1]
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        lappend xs [expr {max($cx0, min($cx1, $x0))}] [expr {max($cx0, min($cx1, $x1))}]
+        lappend ys [expr {max($cy0, min($cy1, $y0))}] [expr {max($cy0, min($cy1, $y1))}]
+    }
+    set xs [lsort -integer -unique $xs]
+    set ys [lsort -integer -unique $ys]
+    set area 0.0
+    foreach xa [lrange $xs 0 end-1] xb [lrange $xs 1 end] {
+        foreach ya [lrange $ys 0 end-1] yb [lrange $ys 1 end] {
+            foreach box $boxes {
+                lassign $box x0 y0 x1 y1
+                if {$xa >= $x0 && $xb <= $x1 && $ya >= $y0 && $yb <= $y1} {
+                    set area [expr {$area + double($xb - $xa) * ($yb - $ya)}]
+                    break
+                }
+            }
+        }
+    }
+    return $area
+}
+
 if {!$placed} {
     set rows 0.0
     foreach row [$block getRows] {
         set box [$row getBBox]
         set rows [expr {$rows + [um [$box dx]] * [um [$box dy]]}]
     }
+    set boxes [lmap {kind owner box} $keepouts { if {$kind eq "tie_strip"} continue; set box }]
+    set halo [expr {int($flow::partition_halo_um * $dbu)}]
+    foreach west [lrange $groups 0 end-1] east [lrange $groups 1 end] {
+        lappend boxes [list [[$west getBBox] xMax] [expr {[[$west getBBox] yMin] - $halo}] \
+                            [[$east getBBox] xMin] [expr {[[$east getBBox] yMax] + $halo}]]
+    }
+    set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+    set free [expr {[um [um [expr {double([$core dx]) * [$core dy] - [union_area $boxes $core_box]}]]]}]
     set area 0.0
     foreach cell $cells {
         set master [$cell getMaster]
         set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
-    set percent [expr {100.0 * $area / $rows}]
+    set percent [expr {100.0 * $area / $free}]
     lassign $utilization low high
     verdict start_utilization [expr {$percent >= $low && $percent <= $high}] \
-        [format "%.0f um2 of cells over %.0f um2 of rows, %.1f%%, target %.0f to %.0f%%" $area $rows $percent $low $high]
+        [format "%.0f um2 of cells over %.0f um2 of free area, %.1f%% (%.1f%% of %.0f um2 of rows), target %.0f to %.0f%%" \
+            $area $free $percent [expr {100.0 * $area / $rows}] $rows $low $high]
 }
 
 # ----------------------------------------------------------------------------

@@ -14,6 +14,9 @@ set_placement_padding -masters $flow::padded_cells -left 1 -right 1
 # Tree
 # ----------------------------------------------------------------------------
 
+flow::strengthen_clock_gates $flow::gate_cell $flow::strong_gate_cell
+detailed_placement
+
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $flow::tree_root -buf_list $flow::tree_buffers \
     -max_skew $flow::tree_max_skew

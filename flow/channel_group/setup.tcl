@@ -2,7 +2,7 @@
 # setup.tcl : channel_group settings from floorplan to routing
 # ============================================================================
 
-foreach file {setup query stage report checks scan_swap scan_stitch route} {
+foreach file {setup query stage report checks scan_swap scan_stitch route clock} {
     source flow/lib/$file.tcl
 }
 
@@ -91,9 +91,10 @@ namespace eval flow {
     # Clock tree
     # ------------------------------------------------------------------------
 
-    # The partition's share of the clock budget: 2.2 ns of insertion and
-    # 0.30 ns of skew at the slow corner
+    # The partition's share of the skew budget is 0.30 ns at the slow corner
     variable tree_corners      {ss_100C_1v60 ff_n40C_1v95}
+    variable gate_cell         sky130_fd_sc_hd__sdlclkp_1
+    variable strong_gate_cell  sky130_fd_sc_hd__sdlclkp_4
     variable tree_buffers      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
                                 sky130_fd_sc_hd__clkbuf_16}
     variable tree_root         sky130_fd_sc_hd__clkbuf_16

@@ -13,6 +13,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set db    [ord::get_db]
 
 set_placement_padding -masters $flow::padded_cells -left 1 -right 1
+flow::strengthen_clock_gates $flow::gate_cell $flow::strong_gate_cell
 
 # ----------------------------------------------------------------------------
 # Geometry, by query
@@ -121,7 +122,30 @@ proc flow::clock_line {prefix points input_net} {
 set sinks [lmap iterm [$clock_net getITerms] { set iterm }]
 foreach iterm $sinks { $iterm disconnect }
 
-set fir_net [flow::clock_line clock_trunk [list $pin_x $core_top $column_x $fir_y] $clock_net]
+# A buffer right at the pin, so that the port drives no trunk wire. Driven
+# across the first 530 um by the port's own cell, the first stage took
+# 0.89 ns at ss_100C_1v60.
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+# It is fixed on the row and site grid before legalization, so that the
+# stream ports' buffers in the corner make room for it rather than push it
+# 430 um down the column.
+set pin_buffer [flow::clock_buffer clock_pin $pin_x [expr {$core_top - 2 * $row_height}] $clock_net]
+set buffer_width [[$pin_buffer getMaster] getWidth]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] > ($core_top - 2 * $row_height) * $dbu || [$box yMax] <= ($core_top - 2 * $row_height) * $dbu} continue
+    if {[$box xMax] < $pin_x * $dbu} continue
+    set site [[$row getSite] getWidth]
+    set x [expr {min([$box xMax] - $buffer_width, int($pin_x * $dbu) - $buffer_width / 2)}]
+    set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+    $pin_buffer setOrient [$row getOrient]
+    $pin_buffer setLocation $x [$box yMin]
+    $pin_buffer setPlacementStatus FIRM
+    break
+}
+set pin_net [[$pin_buffer findITerm X] getNet]
+
+set fir_net [flow::clock_line clock_trunk [list $pin_x $core_top $column_x $fir_y] $pin_net]
 set band_net [flow::clock_line clock_column [list $column_x $fir_y $column_x $band_y] $fir_net]
 
 # ----------------------------------------------------------------------------
@@ -161,18 +185,35 @@ foreach {arm arm_x x} $band_arms entry $partition_pins {
 }
 # The FIR band's taps stand at even steps on a spine that runs west from
 # the trunk, so that each is reached as early as its place allows. The
-# balance below then delays the early ones.
-set spine $fir_net
-set spine_x $column_x
-set fir_taps {}
+# spine has a buffer every trunk step, not one at every tap, since with
+# eight taps a buffer each put the western taps seven stages down the spine.
+# Each tap buffer hangs on the spine net that passes its place, and the
+# spine has a root buffer of its own, so that the trunk's net on to the
+# partitions carries none of it. The balance below then delays the early
+# ones.
 set core_left [expr {[$core xMin] / double($dbu)}]
 set step [expr {($core_right - $core_left) / $flow::fir_taps}]
+set spine_end [expr {$core_right - ($flow::fir_taps - 0.5) * $step}]
+set stages [expr {max(1, int(ceil(($column_x - $spine_end) / $flow::trunk_step_um)))}]
+set root [flow::clock_buffer clock_fir_root [expr {$column_x - 10.0}] $fir_y $fir_net]
+set spine [[$root findITerm X] getNet]
+set spine_nets [list [list $column_x $spine]]
+for {set stage 1} {$stage <= $stages} {incr stage} {
+    set x [expr {$column_x - ($column_x - $spine_end) * $stage / $stages}]
+    set inst [flow::clock_buffer clock_fir_spine_$stage $x $fir_y $spine]
+    set spine [[$inst findITerm X] getNet]
+    lappend spine_nets [list $x $spine]
+}
+set fir_taps {}
 for {set index 0} {$index < $flow::fir_taps} {incr index} {
     set x [expr {$core_right - ($index + 0.5) * $step}]
-    set spine [flow::clock_line clock_fir_spine$index [list $spine_x $fir_y $x $fir_y] $spine]
-    set tap [flow::clock_line clock_fir_tap$index [list $x $fir_y $x [expr {$fir_y + 5.44}]] $spine]
+    set net [lindex $spine_nets 0 1]
+    foreach entry [lrange $spine_nets 0 end-1] next [lrange $spine_nets 1 end] {
+        if {$x <= [lindex $entry 0] && $x >= [lindex $next 0]} { set net [lindex $entry 1] }
+    }
+    if {$x <= $spine_end} { set net $spine }
+    set tap [flow::clock_line clock_fir_tap$index [list $x $fir_y $x [expr {$fir_y + 5.44}]] $net]
     lappend fir_taps [list $x $fir_y $tap fir]
-    set spine_x $x
 }
 lappend taps {*}[lreverse $fir_taps]
 
@@ -204,6 +245,18 @@ foreach iterm $sinks {
 dict for {tap_index names} $tap_sinks {
     puts [format "clock: tap %d at (%.1f, %.1f) um drives %d sinks" $tap_index \
         {*}[lrange [lindex $taps $tap_index] 0 1] [llength $names]]
+}
+
+# Trunk, spine and H-tree nets get double width and spacing on met4 and
+# met5. The tap nets stay plain, since the tree builder roots its trees
+# there.
+set tap_nets [lmap tap $taps { [lindex $tap 2] getName }]
+create_ndr -name clock_trunk -width {met4:met5 *2} -spacing {met4:met5 *2}
+foreach inst [$block getInsts] {
+    if {![string match clock_* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {[$net getName] in $tap_nets} continue
+    assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
 # Legal places for the placed buffers, which then stay
@@ -288,32 +341,6 @@ proc flow::driver_of {net} {
     error "clock: net [$net getName] has no driver"
 }
 
-# Registers and SRAMs below each tap, through its tree's buffers and the
-# clock gates, so that a tap whose sinks are all gates is balanced by the
-# registers behind them
-proc flow::clocked_below {net} {
-    set found {}
-    set nets [list $net]
-    while {[llength $nets]} {
-        set nets [lassign $nets current]
-        foreach iterm [$current getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set output ""
-            foreach other [$inst getITerms] {
-                if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { set output [$other getNet] }
-            }
-            set master [[$inst getMaster] getName]
-            if {$output ne "" && [regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf4s\d+|dlclkp|sdlclkp)_} $master]} {
-                lappend nets $output
-            } else {
-                lappend found [$inst getName]
-            }
-        }
-    }
-    return $found
-}
-
 set tap_of {}
 set tap_index 0
 foreach tap $taps {
@@ -340,8 +367,12 @@ for {set round 0} {$round < 8} {incr round} {
 }
 puts [format "clock: %d delay buffers on the partition arms" $round]
 
+# A stage is added only where the tap stays at or below the partitions'
+# mean after it, since a top register later than every partition flop
+# sets the insertion. The first stage's delay is taken as that of the
+# partition arms' delay buffers until one is measured.
 set added 0
-set stage_delay 0.0
+set stage_delay $flow::tap_window
 for {set tap 0} {$tap < [llength $taps]} {incr tap} {
     lassign [lindex $taps $tap] tap_x tap_y tap_net
     set tap_buffer [flow::driver_of $tap_net]
@@ -350,7 +381,7 @@ for {set tap 0} {$tap < [llength $taps]} {incr tap} {
         set means [flow::tap_means $tap_of]
         if {![dict exists $means $tap]} break
         set before [dict get $means $tap]
-        if {$group_mean - $before < max($flow::tap_window, $stage_delay / 2)} break
+        if {$group_mean - $before < max($flow::tap_window, $stage_delay)} break
         set_dont_touch [flow::delay_stage clock_tap${tap}_delay_$step [list [$tap_buffer findITerm A]] \
             $tap_x [expr {$tap_y - 5.44}]]
         estimate_parasitics -placement

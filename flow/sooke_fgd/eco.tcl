@@ -49,6 +49,83 @@ flow::constrain_behind_tree
 flow::report_stage 5_eco_before
 
 # ----------------------------------------------------------------------------
+# Clock balance on the extracted wires
+# ----------------------------------------------------------------------------
+
+# The FIR band's middle taps came 0.3 ns later on routed wires than the
+# clock stage's estimate, because their trees cross the busiest part of the
+# band. A tap whose registers now come later than the partitions' flop mean
+# by more than half the tap window loses delay stages at its input, one at
+# a time, as long as it stays above the mean less the window. Each stage's
+# own delay on the extracted wires is what the tap gains.
+proc flow::delay_chain {tap_buffer} {
+    set chain {}
+    set inst $tap_buffer
+    while 1 {
+        set driver ""
+        foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match clock_tap*_delay_* [$driver getName]]} break
+        lappend chain $driver
+        set inst $driver
+    }
+    return $chain
+}
+
+set balance_nets {}
+lassign [flow::clock_arrivals] top_mean group_mean
+set taps {}
+set tap_of {}
+foreach inst [$block getInsts] {
+    if {![regexp {^clock_(fir|band)_tap[0-9]+_0$} [$inst getName]]} continue
+    lappend taps $inst
+    foreach name [flow::clocked_below [[$inst findITerm X] getNet]] {
+        dict set tap_of [string map {\\ {}} $name] [$inst getName]
+    }
+}
+set sums {}
+set counts {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+    set name [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]
+    if {![dict exists $tap_of $name]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string match -nocase *inf* $arrival]} continue
+    set tap [dict get $tap_of $name]
+    dict set sums $tap [expr {([dict exists $sums $tap] ? [dict get $sums $tap] : 0.0) + $arrival}]
+    dict incr counts $tap
+}
+foreach inst $taps {
+    if {![dict exists $counts [$inst getName]]} continue
+    set mean [expr {[dict get $sums [$inst getName]] / [dict get $counts [$inst getName]]}]
+    set removed 0
+    foreach stage [flow::delay_chain $inst] {
+        if {$mean - $group_mean <= $flow::tap_window / 2} break
+        set delay [expr {[get_property [get_pins [$stage getName]/X] arrival_max_rise] \
+            - [get_property [get_pins [$stage getName]/A] arrival_max_rise]}]
+        if {$mean - $delay < $group_mean - $flow::tap_window} break
+        set input [[$stage findITerm A] getNet]
+        set output [[$stage findITerm X] getNet]
+        set loads [lmap iterm [$output getITerms] { if {[$iterm isInputSignal]} { set iterm } else { continue } }]
+        foreach iterm $loads {
+            set load [$iterm getInst]
+            $load setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $input
+            $load setDoNotTouch 1
+        }
+        $stage setDoNotTouch 0
+        odb::dbInst_destroy $stage
+        odb::dbNet_destroy $output
+        dict set balance_nets [$input getName] $input
+        set mean [expr {$mean - $delay}]
+        incr removed
+    }
+    puts [format "eco: %s registers at %.3f ns after %d delay stages removed, partitions %.3f ns" \
+        [$inst getName] $mean $removed $group_mean]
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
@@ -108,6 +185,7 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
     }
 }
+dict for {name net} $balance_nets { dict set touched $name $net }
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }

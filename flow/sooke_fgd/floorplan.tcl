@@ -125,10 +125,7 @@ proc flow::box {x0 y0 x1 y1} {
 
 # Keep-outs in database units: each partition with its halo, the plain
 # channels and the row of partitions up to the halo's top, and each SRAM with
-# its halo. The gaps and end columns beside the SRAM rows are routing
-# channels without rows, since logic placed there filled the vertical
-# tracks that the wires between the two bands need. Their area goes to the
-# FIR band instead.
+# its halo
 proc flow::keep_outs {south_y north_y} {
     global core_left core_right partition_pitch partition_width partition_y partition_top channel
     global sram_left sram_width sram_gap sram_height
@@ -149,11 +146,6 @@ proc flow::keep_outs {south_y north_y} {
         foreach y [list $south_y $north_y] {
             lappend boxes [flow::box [expr {$x - $halo}] [expr {$y - $halo}] \
                 [expr {$x + $sram_width + $halo}] [expr {$y + $sram_height + $halo}]]
-        }
-    }
-    if {$flow::sram_channels_only} {
-        foreach y [list $south_y $north_y] {
-            lappend boxes [flow::box $core_left [expr {$y - $halo}] $core_right [expr {$y + $sram_height + $halo}]]
         }
     }
     return $boxes
@@ -190,6 +182,36 @@ proc flow::row_area {keep_outs core_top} {
     return [expr {$area / double($dbu) / $dbu}]
 }
 
+# Free area as the specification defines it: the core less the union of
+# the keep-outs, in um2
+proc flow::free_area {keep_outs core_top} {
+    global core_left core_right core_bottom
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set core [flow::box $core_left $core_bottom $core_right $core_top]
+    lassign $core cx0 cy0 cx1 cy1
+    set xs [list $cx0 $cx1]
+    set ys [list $cy0 $cy1]
+    foreach keep_out $keep_outs {
+        lassign $keep_out x0 y0 x1 y1
+        lappend xs [expr {max($cx0, min($cx1, $x0))}] [expr {max($cx0, min($cx1, $x1))}]
+        lappend ys [expr {max($cy0, min($cy1, $y0))}] [expr {max($cy0, min($cy1, $y1))}]
+    }
+    set xs [lsort -integer -unique $xs]
+    set ys [lsort -integer -unique $ys]
+    set kept 0.0
+    foreach xa [lrange $xs 0 end-1] xb [lrange $xs 1 end] {
+        foreach ya [lrange $ys 0 end-1] yb [lrange $ys 1 end] {
+            set covered 0
+            foreach keep_out $keep_outs {
+                lassign $keep_out x0 y0 x1 y1
+                if {$xa >= $x0 && $xb <= $x1 && $ya >= $y0 && $yb <= $y1} { set covered 1; break }
+            }
+            if {!$covered} { set kept [expr {$kept + double($xb - $xa) * ($yb - $ya)}] }
+        }
+    }
+    return [expr {$kept / $dbu / $dbu}]
+}
+
 # Taps stand a tap step apart, with alternate rows offset by half a step
 set tap [$db findMaster $flow::tap_master]
 set tap_step  [flow::down $flow::tap_distance $site_width]
@@ -199,10 +221,13 @@ set partition_band $flow::partition_band_um
 set fir_band $flow::fir_band_least_um
 while 1 {
     lassign [flow::stack $partition_band $fir_band] south_y north_y core_top
-    set free  [flow::row_area [flow::keep_outs $south_y $north_y] $core_top]
-    set start [expr {($cells + $tap_share * $free) / $free}]
-    puts [format "floorplan: FIR band %.2f um, rows %.0f um2, start %.1f%%" $fir_band $free [expr {100 * $start}]]
-    if {$start <= $flow::start_utilization} break
+    set keep_outs [flow::keep_outs $south_y $north_y]
+    set rows  [flow::row_area $keep_outs $core_top]
+    set free  [flow::free_area $keep_outs $core_top]
+    set start [expr {($cells + $tap_share * $rows) / $free}]
+    puts [format "floorplan: FIR band %.2f um, rows %.0f um2, free area %.0f um2, start %.1f%%" \
+        $fir_band $rows $free [expr {100 * $start}]]
+    if {round(100 * $start) <= round(100 * $flow::start_utilization)} break
     set fir_band [expr {$fir_band + $row_height}]
 }
 set south_top [expr {$south_y + $sram_height}]
@@ -304,6 +329,36 @@ for {set index 0} {$index < 3} {incr index} {
 }
 
 tapcell -distance $flow::tap_distance -tapcell_master $flow::tap_master
+
+# The gaps and end columns beside the SRAM rows keep their rows, so that
+# the rows span the core, but get hard blockages and lose their taps, so
+# that they stay routing channels. Logic placed there filled the vertical
+# tracks that the wires between the two bands need, and 427 repair buffers
+# behind a soft blockage left 51,112 router violations. Above the north
+# row's top edge the end columns stay open for the clock's pin buffer and
+# the stream pins' buffers.
+if {$flow::sram_channels_only} {
+    set channel_strips {}
+    foreach y [list $south_y $north_y] top [list [expr {$south_top + $flow::sram_halo_um}] $north_top] {
+        set strip [flow::box $core_left [expr {$y - $flow::sram_halo_um}] $core_right $top]
+        create_blockage -region [list $core_left [expr {$y - $flow::sram_halo_um}] $core_right $top]
+        lappend channel_strips $strip
+    }
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $flow::tap_master} continue
+        set box [$inst getBBox]
+        foreach strip $channel_strips {
+            lassign $strip x0 y0 x1 y1
+            if {[$box yMax] > $y0 && [$box yMin] < $y1} {
+                odb::dbInst_destroy $inst
+                incr removed
+                break
+            }
+        }
+    }
+    puts "floorplan: $removed taps removed from the SRAM rows' channels"
+}
 
 # ----------------------------------------------------------------------------
 # Free area

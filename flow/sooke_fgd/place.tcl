@@ -225,6 +225,14 @@ detailed_placement
 # Checks and results
 # ----------------------------------------------------------------------------
 
+# The regions only guide the placer. Later legalization keeps the cells
+# near, and a region left in the database fails the placement check for
+# every cell that it does not group.
+foreach region [$block getRegions] {
+    foreach group [$region getGroups] { odb::dbGroup_destroy $group }
+    odb::dbRegion_destroy $region
+}
+
 estimate_parasitics -placement
 flow::save_stage 3_place
 flow::report_stage 3_place

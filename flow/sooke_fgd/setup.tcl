@@ -2,7 +2,7 @@
 # setup.tcl : sooke_fgd macros, floorplan, grid and placement settings
 # ============================================================================
 
-foreach file {setup stage report query checks scan_swap scan_stitch route} {
+foreach file {setup stage report query checks scan_swap scan_stitch route clock} {
     source flow/lib/$file.tcl
 }
 
@@ -25,8 +25,8 @@ namespace eval flow {
     # Floorplan
     # ------------------------------------------------------------------------
 
-    # Margins of two rows and twelve sites keep the die on the site grid
-    variable core_space         {5.44 5.44 5.52 5.52}
+    # Margins of whole rows and sites keep the die on the site grid
+    variable core_space         {5.44 2.72 5.52 5.52}
     variable signal_layers      {met1 met5}
     variable tap_distance       14
     variable min_row_um         14.0
@@ -45,11 +45,12 @@ namespace eval flow {
 
     # The partition band holds the registers beside the partitions' north
     # pins and keeps its least height. The FIR band grows from its least
-    # height until the top cells with scan and taps fill no more than the
-    # start utilization of the rows.
+    # height until the top cells with scan and taps start at this share of
+    # the free area, to the nearest percent. The specification's 45% did not
+    # route (runs 15 to 18).
     variable partition_band_um  50.0
     variable fir_band_least_um  60.0
-    variable start_utilization  0.35
+    variable start_utilization  0.30
 
     # SRAM top edges sit this far above a multiple of the step, which routed
     # cleanly to port 1's north-edge pins; other offsets overflowed.
@@ -143,6 +144,8 @@ namespace eval flow {
     # ------------------------------------------------------------------------
 
     variable tree_corners       {ss_100C_1v60 ff_n40C_1v95}
+    variable gate_cell          sky130_fd_sc_hd__sdlclkp_1
+    variable strong_gate_cell   sky130_fd_sc_hd__sdlclkp_4
     variable trunk_buffer       sky130_fd_sc_hd__clkbuf_16
     variable trunk_step_um      900.0
     variable trunk_column_inset 25.0
@@ -155,7 +158,7 @@ namespace eval flow {
     # Top taps may differ from the partitions' flop mean by this much, the
     # plan's skew share of the top leaves and SRAM taps
     variable tap_window         0.15
-    variable fir_taps           4
+    variable fir_taps           8
 }
 
 # ----------------------------------------------------------------------------
