@@ -9,7 +9,7 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 .PHONY: all ci ci-flow ci-early ci-model ci-bench ci-mutants ci-coverage pictures \
-        clean-channel_group FORCE
+        handoff clean-channel_group FORCE
 
 all: channel_group-views
 
@@ -279,6 +279,184 @@ doc/images/sooke_fgd.png: $(TOP)/6_final.def $(CG_VIEWS) flow/lib/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_WIDTH=800 \
 	    PICTURE_LEFS="$(TOP)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(CG)/views/channel_group.lef" \
 	    openroad -threads $(THREADS) -no_splash -exit flow/lib/picture.tcl > $(TOP)/logs/picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Every view of both levels from their final databases, each stopped on a
+# missing or empty file or an error in its log. The partition's abstract,
+# timing views and wires are those made for the top. Each layout session
+# writes its own log under logs/.
+HANDOFF     ?= build/handoff
+CG_HANDOFF   = $(HANDOFF)/channel_group
+TOP_HANDOFF  = $(HANDOFF)/sooke_fgd
+HANDOFF_TCL  = flow/lib/handoff.tcl
+
+CG_HANDOFF_VIEWS = $(CG_HANDOFF)/channel_group.gds $(CG_HANDOFF)/channel_group.lef \
+    $(foreach corner,$(CG_CORNERS),$(CG_HANDOFF)/channel_group_$(corner).lib) \
+    $(foreach corner,$(CG_CORNERS),$(CG_HANDOFF)/channel_group_$(corner).spef) \
+    $(CG_HANDOFF)/channel_group.v $(CG_HANDOFF)/channel_group.lvs.v \
+    $(CG_HANDOFF)/channel_group_func.sdc $(CG_HANDOFF)/channel_group_shift.sdc
+
+TOP_HANDOFF_VIEWS = $(TOP_HANDOFF)/sooke_fgd.gds $(TOP_HANDOFF)/sooke_fgd.lef \
+    $(foreach corner,$(CG_CORNERS),$(TOP_HANDOFF)/sooke_fgd_$(corner).lib) \
+    $(foreach corner,$(CG_CORNERS),$(TOP_HANDOFF)/sooke_fgd_$(corner).spef) \
+    $(TOP_HANDOFF)/sooke_fgd.v $(TOP_HANDOFF)/sooke_fgd.lvs.v \
+    $(TOP_HANDOFF)/sooke_fgd_func.sdc $(TOP_HANDOFF)/sooke_fgd_shift.sdc
+
+.PHONY: handoff-channel_group handoff-sooke_fgd handoff-fault handoff-readback \
+        handoff-clock-report handoff-pins handoff-port-slack
+
+handoff: handoff-channel_group handoff-sooke_fgd
+
+handoff-channel_group: $(CG_HANDOFF_VIEWS)
+	@ls -l $^
+
+handoff-sooke_fgd: $(TOP_HANDOFF_VIEWS)
+	@ls -l $^
+
+# $(call view_written,VIEW[,LOG])
+view_written = test -s $(1) || { echo "handoff: no view $(1)"; rm -f $(1); exit 1; } \
+    $(if $(2),; ! grep -m1 -E '\[ERROR|^Error|^ERROR' $(2) || { echo "handoff: $(2) has an error"; rm -f $(1); exit 1; })
+
+# $(call copy_view,SOURCE)
+define copy_view
+	@mkdir -p $(@D)
+	cp $(1) $@
+	@$(call view_written,$@)
+endef
+
+# The partition's views count only from its final stage
+define final_views
+	@test "$(CG_VIEW_STAGE)" = 6_final || { echo "handoff: the partition's views come from $(CG_VIEW_STAGE)"; exit 1; }
+endef
+
+# Partition: GDS, abstract, timing views and wires as made for the top
+$(CG_HANDOFF)/channel_group.gds: $(CG)/6_final.gds
+	$(call copy_view,$<)
+
+$(CG_HANDOFF)/channel_group.lef: $(CG)/views/channel_group.lef
+	$(final_views)
+	$(call copy_view,$<)
+
+$(CG_HANDOFF)/channel_group_%.lib: $(CG)/views/channel_group_%.lib
+	$(final_views)
+	$(call copy_view,$<)
+
+$(CG_HANDOFF)/channel_group_%.spef: $(CG)/views/channel_group_%.lib
+	$(final_views)
+	$(call copy_view,$(CG)/$(CG_VIEW_STAGE).view.$*.spef)
+
+# Partition: netlists, and the SDCs as timed behind its tree at every corner
+$(CG_HANDOFF)/channel_group.v $(CG_HANDOFF)/channel_group.lvs.v &: $(CG)/6_final.odb $(CG_SETUP) $(HANDOFF_TCL)
+	@mkdir -p $(CG_HANDOFF)/logs
+	FLOW_BLOCK=channel_group FLOW_VIEW=verilog FLOW_OUT=$(CG_HANDOFF) \
+	    $(call lay_out,$(HANDOFF_TCL),$(CG_HANDOFF)/logs/verilog.log)
+	@$(call view_written,$(CG_HANDOFF)/channel_group.v,$(CG_HANDOFF)/logs/verilog.log)
+	@$(call view_written,$(CG_HANDOFF)/channel_group.lvs.v,$(CG_HANDOFF)/logs/verilog.log)
+
+$(CG_HANDOFF)/channel_group_func.sdc $(CG_HANDOFF)/channel_group_shift.sdc &: \
+        $(CG)/6_final.odb $(CG_VIEWS) $(CG_SETUP) $(CG_SDC) $(HANDOFF_TCL)
+	$(final_views)
+	@mkdir -p $(CG_HANDOFF)/logs
+	FLOW_BLOCK=channel_group FLOW_VIEW=sdc FLOW_CORNERS="$(CG_CORNERS)" FLOW_OUT=$(CG_HANDOFF) \
+	    $(call lay_out,$(HANDOFF_TCL),$(CG_HANDOFF)/logs/sdc.log)
+	@$(call view_written,$(CG_HANDOFF)/channel_group_func.sdc,$(CG_HANDOFF)/logs/sdc.log)
+	@$(call view_written,$(CG_HANDOFF)/channel_group_shift.sdc,$(CG_HANDOFF)/logs/sdc.log)
+
+# Top: GDS merged with the partitions and SRAMs, and its wires by corner
+$(TOP_HANDOFF)/sooke_fgd.gds: $(TOP)/6_final.gds
+	$(call copy_view,$<)
+
+$(TOP_HANDOFF)/sooke_fgd_%.spef: $(TOP)/6_final.odb
+	$(call copy_view,$(TOP)/6_final.$*.spef)
+
+# Top: abstract, timing view a corner, netlists and SDCs, each session with
+# the partition's and SRAMs' views loaded
+$(TOP_HANDOFF)/sooke_fgd.lef: $(TOP)/6_final.odb $(CG_VIEWS) $(TOP_SETUP) $(HANDOFF_TCL)
+	@mkdir -p $(TOP_HANDOFF)/logs
+	FLOW_BLOCK=sooke_fgd FLOW_VIEW=lef FLOW_OUT=$(TOP_HANDOFF) \
+	    $(call lay_out,$(HANDOFF_TCL),$(TOP_HANDOFF)/logs/lef.log)
+	@$(call view_written,$@,$(TOP_HANDOFF)/logs/lef.log)
+
+$(TOP_HANDOFF)/sooke_fgd_%.lib: $(TOP)/6_final.odb $(CG_VIEWS) $(TOP_SETUP) $(TOP_SDC) $(HANDOFF_TCL)
+	$(final_views)
+	@mkdir -p $(TOP_HANDOFF)/logs
+	FLOW_BLOCK=sooke_fgd FLOW_VIEW=lib FLOW_CORNERS=$* FLOW_OUT=$(TOP_HANDOFF) \
+	    $(call lay_out,$(HANDOFF_TCL),$(TOP_HANDOFF)/logs/lib_$*.log)
+	@$(call view_written,$@,$(TOP_HANDOFF)/logs/lib_$*.log)
+
+$(TOP_HANDOFF)/sooke_fgd.v $(TOP_HANDOFF)/sooke_fgd.lvs.v &: $(TOP)/6_final.odb $(CG_VIEWS) $(TOP_SETUP) $(HANDOFF_TCL)
+	@mkdir -p $(TOP_HANDOFF)/logs
+	FLOW_BLOCK=sooke_fgd FLOW_VIEW=verilog FLOW_OUT=$(TOP_HANDOFF) \
+	    $(call lay_out,$(HANDOFF_TCL),$(TOP_HANDOFF)/logs/verilog.log)
+	@$(call view_written,$(TOP_HANDOFF)/sooke_fgd.v,$(TOP_HANDOFF)/logs/verilog.log)
+	@$(call view_written,$(TOP_HANDOFF)/sooke_fgd.lvs.v,$(TOP_HANDOFF)/logs/verilog.log)
+
+$(TOP_HANDOFF)/sooke_fgd_func.sdc $(TOP_HANDOFF)/sooke_fgd_shift.sdc &: \
+        $(TOP)/6_final.odb $(CG_VIEWS) $(TOP_SETUP) $(TOP_SDC) $(HANDOFF_TCL)
+	$(final_views)
+	@mkdir -p $(TOP_HANDOFF)/logs
+	FLOW_BLOCK=sooke_fgd FLOW_VIEW=sdc FLOW_CORNERS="$(CG_CORNERS)" FLOW_OUT=$(TOP_HANDOFF) \
+	    $(call lay_out,$(HANDOFF_TCL),$(TOP_HANDOFF)/logs/sdc.log)
+	@$(call view_written,$(TOP_HANDOFF)/sooke_fgd_func.sdc,$(TOP_HANDOFF)/logs/sdc.log)
+	@$(call view_written,$(TOP_HANDOFF)/sooke_fgd_shift.sdc,$(TOP_HANDOFF)/logs/sdc.log)
+
+# The partition's netlists from a session that leaves one of them empty,
+# in a folder of their own: the check of the rules must stop
+handoff-fault: $(CG)/6_final.odb $(CG_SETUP) $(HANDOFF_TCL)
+	@mkdir -p $(HANDOFF)/fault/logs
+	FLOW_FAULT=empty FLOW_BLOCK=channel_group FLOW_VIEW=verilog FLOW_OUT=$(HANDOFF)/fault \
+	    $(call lay_out,$(HANDOFF_TCL),$(HANDOFF)/fault/logs/verilog.log)
+	! ( $(call view_written,$(HANDOFF)/fault/channel_group.lvs.v,$(HANDOFF)/fault/logs/verilog.log) ) \
+	    > $(HANDOFF)/fault/check.log
+	@grep -m1 "handoff: no view" $(HANDOFF)/fault/check.log
+
+# The top's views read back and timed in a session of their own, as a chip
+# would read them, at the sign-off corners
+handoff-readback: $(TOP_HANDOFF_VIEWS) $(CG_HANDOFF_VIEWS) scripts/read_handoff.tcl
+	@mkdir -p $(HANDOFF)/readback
+	@for corner in $(FLAT_CORNERS); do \
+	    FLOW_CORNERS=$$corner FLOW_OUT=$(HANDOFF) \
+	    $(call lay_out,scripts/read_handoff.tcl,$(HANDOFF)/readback/read_handoff_$$corner.log); \
+	    grep "^read_handoff:" $(HANDOFF)/readback/read_handoff_$$corner.log; \
+	done
+
+# Generated pages of the integration notes, named by the runs they come from
+# (make handoff-clock-report TOP_RUN=sooke_fgd_14 PARTITION_RUN=channel_group_7)
+# $(call name_runs,VARIABLES)
+name_runs = $(foreach name,$(1),test -n "$($(name))" || { echo "$@: name the run, $(name)=..."; exit 1; };) true
+
+# Clock report of the finished top at every corner
+handoff-clock-report: $(TOP)/6_final.odb $(CG_VIEWS) scripts/clock_report.tcl scripts/clock_report_rst.py
+	@$(call name_runs,TOP_RUN PARTITION_RUN)
+	@mkdir -p $(HANDOFF)/clock
+	@for corner in $(CG_CORNERS); do \
+	    FLOW_BLOCK=sooke_fgd FLOW_STAGE=6_final FLOW_CORNERS=$$corner \
+	    FLOW_REPORT=$(HANDOFF)/clock/clock_report_$$corner.rpt \
+	    FLOW_TABLE=$(HANDOFF)/clock/clock_report_$$corner.tsv \
+	    $(call lay_out,scripts/clock_report.tcl,$(HANDOFF)/clock/clock_report_$$corner.log); \
+	    tail -n 2 $(HANDOFF)/clock/clock_report_$$corner.log; \
+	done
+	python3 scripts/clock_report_rst.py --top-run $(TOP_RUN) --partition-run $(PARTITION_RUN) \
+	    --out doc/clock_report.rst $(foreach corner,$(CG_CORNERS),$(HANDOFF)/clock/clock_report_$(corner).tsv)
+
+# Pins of the finished top by edge
+handoff-pins: $(TOP)/6_final.def scripts/pin_table.py
+	@$(call name_runs,TOP_RUN)
+	python3 scripts/pin_table.py --def $< --top sooke_fgd --run $(TOP_RUN) --out doc/pins.rst
+
+# Flat timing at the sign-off corners, with the slack through each
+# partition port group
+handoff-port-slack: $(TOP)/6_final.odb $(CG)/6_final.v $(CG_VIEWS) scripts/flat_timing.tcl
+	@mkdir -p $(HANDOFF)/timing
+	@for corner in $(FLAT_CORNERS); do \
+	    FLOW_BLOCK=sooke_fgd FLOW_STAGE=6_final FLOW_CORNERS=$$corner \
+	    FLOW_REPORT=$(HANDOFF)/timing/flat_timing_$$corner.rpt \
+	    $(call lay_out,scripts/flat_timing.tcl,$(HANDOFF)/timing/flat_timing_$$corner.log); \
+	    sed -n '/port groups/,/^$$/p' $(HANDOFF)/timing/flat_timing_$$corner.rpt; \
+	done
 
 # ----------------------------------------------------------------------------
 # Own checks

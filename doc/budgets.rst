@@ -14,9 +14,10 @@ stand for the top level around it. Its only clock is ``core_clk``, with a
 period of 12.0 ns in ``func`` and 50.0 ns in ``shift``, an uncertainty of
 0.36 ns for setup and 0.05 ns for hold, and derates of 5% early and late on
 cells and nets. Each port delay counts from the mean clock arrival at the
-partition's registers (``at_mean_arrival``). The top balances the partition's
-flops with its own leaves, so the same mean arrival holds at both levels and a
-budget here is the top's time on the other side of the pin.
+partition's registers (``at_mean_arrival``), the port timing reference of the
+specification (section 3), never from the clock pin. The top balances the
+partition's flops with its own leaves, so the same mean arrival holds at both
+levels and a budget here is the top's time on the other side of the pin.
 
 Every input is driven by ``sky130_fd_sc_hd__buf_4`` and every output carries
 10 fF, as at the top's pins. The clock pin gets the same driver, except in
@@ -29,10 +30,23 @@ counted into every arc of the model.
 2.1 Inputs
 ----------
 
-All data inputs (``core_rst_n``, ``phase_``, ``bitstream``, ``cfg_`` and, in
-this mode, ``scan_in``) leave registers of the top's partition band, beside
-the partition's north edge. The late arrival is the sum below, at the slow
-corner with its derate.
+The data inputs ``core_rst_n``, ``phase_``, ``bitstream`` and ``cfg_`` leave
+registers of the top's partition band, beside the partition's north edge.
+``scan_in`` comes straight from the top's pins (section 3) and takes the
+same budget in this mode. The table below gives the top's source of each
+group.
+
+=================== ===================================================================
+Ports               Source at the top
+=================== ===================================================================
+``core_rst_n``      second stage of the core reset synchronizer, one net to all partitions
+``phase_``          the partition's own broadcast register (``u_broadcast``\ *g*)
+``bitstream``       the bitstream input registers (``u_afe_input``)
+``cfg_`` inputs     the ``cfg_`` master (``u_cfg``), with one ``cfg_valid`` a partition
+``scan_in``         the top's ``scan_in`` pins, two a partition
+=================== ===================================================================
+
+The late arrival is the sum below, at the slow corner with its derate.
 
 =============================================== ===========
 Segment                                         Late (ns)
@@ -120,3 +134,71 @@ Ports                                Mode     Input (ns)     Output (ns)
 
 ``scan_en`` and ``test_mode`` are held by case analysis, at 0 in ``func``
 and at 1 in ``shift``, and carry no delay.
+
+5 Clock pin
+===========
+
+The top drives each partition's ``core_clk`` pin from a leaf of its H-tree,
+and the partition's timing views are characterized over the slew that the
+leaf gives. The table below gives the arrival window at the four clock pins,
+from the earliest early arrival to the latest late one, and their slew, at
+each corner. The figures come from the clock report of the top of run
+sooke_fgd_14 with the views of run channel_group_7 (the Sooke-FGD clock
+report, section 2).
+
+============== ================= ============ =================
+Corner         Pin arrival (ns)  Slew (ns)    Own tree (ns)
+============== ================= ============ =================
+ss_100C_1v60   2.942 to 3.260    0.138-0.141  2.170 to 2.317
+tt_025C_1v80   1.646 to 1.825    0.085-0.086  1.184 to 1.266
+ff_n40C_1v95   1.076 to 1.192    0.062-0.063  0.776 to 0.843
+============== ================= ============ =================
+
+The own tree is the partition's insertion from its pin to its earliest and
+latest flop, as its timing view gives it at that slew, without derate. The
+four pins lie within 8 ps of each other at every corner, so the partitions'
+flops, and with them the reference of every budget above, stand within 0.01
+ns of one another.
+
+6 Supply drop
+=============
+
+The static drop limit of 3% of the supply on each rail is shared as 2.0% at
+the top and 1.0% in each partition, which is 18 mV of the 1.80 V supply.
+The partition's met4 straps are joined by the top's met5 straps, and its
+share is counted from its met4 supply pins. Sign-off read 0.01% in the
+partition (run channel_group_7) and 0.03% on ``VDD`` and 0.02% on ``VSS`` at
+the top (run sooke_fgd_14), with 3 mW for each SRAM.
+
+7 Measured slack
+================
+
+Flat timing links both levels from their netlists on extracted wires and
+gives the worst slack of the paths through each group of the partition's
+ports, over all four instances (``make handoff-port-slack``). The table below
+gives the figures on the top of run sooke_fgd_14 and the partition of run
+channel_group_7 in ``func``, and in ``shift`` for the scan ports. The
+``core_rst_n`` figures are recovery and removal, since that port reaches only
+the partition's reset synchronizer.
+
+===================== ======= ========= ========= ========= =========
+Port group            Mode    ss setup  ss hold   ff setup  ff hold
+===================== ======= ========= ========= ========= =========
+``core_rst_n``        func    +3.781    +4.243    +8.911    +1.442
+``phase_``            func    +9.060    +0.869    +10.801   +0.236
+``bitstream``         func    +8.713    +1.249    +10.688   +0.364
+``cfg_`` inputs       func    +6.165    +1.536    +9.835    +0.450
+``cfg_`` outputs      func    +1.310    +2.193    +8.371    +0.588
+``rail_``             func    +3.497    +1.328    +8.958    +0.363
+``dac_code``          func    +2.425    +1.450    +4.570    +0.334
+``scan_in``           func    +4.513    +0.938    +6.881    +0.247
+``scan_in``           shift   +31.113   +0.938    +33.481   +0.247
+``scan_out``          func    +3.700    +1.416    +6.557    +0.334
+``scan_out``          shift   +30.300   +1.416    +33.157   +0.334
+===================== ======= ========= ========= ========= =========
+
+All figures are in ns, with 5% derates and the clocks' uncertainty. Every
+group has positive slack in both directions at both corners. The tightest
+is the ``cfg_`` answer to the register bridge, at +1.310 ns at the slow
+corner, whose wires cross the south SRAM row. These figures will be
+measured again on the final layouts.

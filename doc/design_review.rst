@@ -106,9 +106,11 @@ the top-level testbench (tb/README.rst) and of the run records in runs/.
        5.04 ns (with 5% OCV) had 0.60 ns left for the register, buffer and
        wire against the 6.0 ns output budget. Ideal clocks hid it.
      - serious
-     - Insertion budget derived from the output budget: at most about 4.4 ns
-       at the slow corner (trunk 2.2 ns, partition tree 2.2 ns); DAC output
-       registers in a 20 um band at the partition's south edge.
+     - Every port budget counts from the mean clock arrival at the port
+       registers, as the SDCs and sign-off time it, and the front end's clock
+       is given that arrival; the insertion is held to its 6.0 ns limit (the
+       specification, section 3). DAC output registers in a 20 um band at the
+       partition's south edge.
      - flat timing with propagated clocks after the clock trees (clock report
        and the flat timing script)
    * - R2-2
@@ -160,8 +162,9 @@ the top-level testbench (tb/README.rst) and of the run records in runs/.
        timing the ports from the clock pin, under which the 5.4 ns bitstream
        input budget fails whatever the insertion.
      - moderate
-     - None yet. The port budgets are timed from the mean clock arrival, as
-       the SDCs do, and the 4.4 ns figure stays listed as not met.
+     - Settled in the specification, section 3: every port budget counts
+       from the mean clock arrival at the port registers, no insertion budget
+       is derived from the clock pin, and the 6.0 ns limit stands.
      - signoff/pending ``top_clock_insertion_budget``
    * - R3-3
      - Sinks were given to taps by instance centre, so the south-row SRAMs'

@@ -10,73 +10,257 @@ Sooke-FGD integration notes
 =======
 
 Sooke-FGD is delivered as one hard block, ``sooke_fgd``, with the partition
-``channel_group`` hardened inside it four times. Its ports, registers and
-buses are given in the interface document, and its function and timing in
-the specification. The block routes on met1 to met5, with its supplies on met4
-and met5 straps.
+``channel_group`` hardened inside it four times as ``u_group0`` to
+``u_group3``, west to east, and six SRAMs (sky130_sram_2kbyte_1rw1r_32x512_8).
+The block is 2231.00 x 2072.64 um. It routes on met1 to met5 and takes its
+supplies on met5 straps. Its ports, registers and buses are given in
+Sooke-FGD interface, and its function and timing in the specification.
+
+The figures in these notes come from the top of run sooke_fgd_14 and the
+partition of run channel_group_7. The final layouts will be rebuilt, the
+top for a new floorplan, and every figure here will then be measured again
+with the targets of section 2.
 
 2 Views
 =======
 
-``make`` builds the hand-off views from the repository and the installed
-tools. The table below lists them and where they are written.
+2.1 Files
+---------
 
-=================== ===================================================== ===============================
-View                File                                                  Target
-=================== ===================================================== ===============================
-Netlist, partition  build/channel_group/6_final.v                         ``make channel_group-finish``
-GDS, partition      build/channel_group/6_final.gds                       ``make channel_group-finish``
-LEF, partition      build/channel_group/views/channel_group.lef           ``make channel_group-views``
-Liberty, partition  build/channel_group/views/channel_group_CORNER.lib     ``make channel_group-views``
-SPEF, partition     build/channel_group/6_final.view.CORNER.spef          ``make channel_group-views``
-Netlist, top        build/sooke_fgd/6_final.v                             ``make sooke_fgd-finish``
-GDS, top            build/sooke_fgd/6_final.gds                           ``make sooke_fgd-finish``
-SPEF, top           build/sooke_fgd/6_final.CORNER.spef                   ``make sooke_fgd-finish``
-SDC                 constraints/sooke_fgd_func.sdc, sooke_fgd_shift.sdc   committed
-Clock report        build/checks/clock_report_CORNER.rpt                  ``make check-clock-report``
-Partition budgets   doc/budgets.rst                                       committed
-=================== ===================================================== ===============================
+``make handoff`` writes every view of both levels into ``build/handoff/``,
+from the final databases and the committed files alone. The table below
+lists them, with the target that writes them and their source.
 
-The top's GDS holds the partition's own GDS and the kit's SRAM layout. Its
-open items are listed in signoff/pending.
+==================== ================================================ ========================= ==========================================================
+View                 File                                             Target                    Source
+==================== ================================================ ========================= ==========================================================
+GDS, partition       channel_group/channel_group.gds                  ``handoff-channel_group`` copy of the partition's final GDS
+LEF, partition       channel_group/channel_group.lef                  ``handoff-channel_group`` copy of the abstract made for the top
+Liberty, partition   channel_group/channel_group_CORNER.lib           ``handoff-channel_group`` copy of the timing views made for the top, one a corner
+SPEF, partition      channel_group/channel_group_CORNER.spef          ``handoff-channel_group`` copy of the wires that those views were timed on
+Netlist, partition   channel_group/channel_group.v                    ``handoff-channel_group`` written from the final database, for simulation
+LVS, partition       channel_group/channel_group.lvs.v                ``handoff-channel_group`` written from the final database, with supply pins
+SDC, partition       channel_group/channel_group_MODE.sdc             ``handoff-channel_group`` the committed SDC as timed on the final layout
+GDS, top             sooke_fgd/sooke_fgd.gds                          ``handoff-sooke_fgd``     copy of the top's final GDS, with partitions and SRAMs
+LEF, top             sooke_fgd/sooke_fgd.lef                          ``handoff-sooke_fgd``     written from the final database
+Liberty, top         sooke_fgd/sooke_fgd_CORNER.lib                   ``handoff-sooke_fgd``     written from the final database, one session a corner
+SPEF, top            sooke_fgd/sooke_fgd_CORNER.spef                  ``handoff-sooke_fgd``     copy of the wires extracted by the top's finish stage
+Netlist, top         sooke_fgd/sooke_fgd.v                            ``handoff-sooke_fgd``     written from the final database, for simulation
+LVS, top             sooke_fgd/sooke_fgd.lvs.v                        ``handoff-sooke_fgd``     written from the final database, with supply pins
+SDC, top             sooke_fgd/sooke_fgd_MODE.sdc                     ``handoff-sooke_fgd``     the committed SDC as timed on the final layout
+Clock report         doc/clock_report.rst                             ``handoff-clock-report``  clock report of the final top at every corner
+Pin list             doc/pins.rst                                     ``handoff-pins``          pins of the top's final DEF
+Port group slack     timing/flat_timing_CORNER.rpt                    ``handoff-port-slack``    flat timing of both levels at ss and ff
+Read-back            readback/read_handoff_CORNER.log                 ``handoff-readback``      the top's views read and timed at ss and ff
+==================== ================================================ ========================= ==========================================================
 
-The corners are ss_100C_1v60 (slow), tt_025C_1v80 (typical) and
-ff_n40C_1v95 (fast). Each Liberty view of the partition is written in a
-session with only its corner loaded. The SRAMs have a typical view only, so
-their timing carries a 10% derate and every figure that rests on it is an
-estimate.
+Files lie under ``build/handoff/`` but for the two in ``doc/``. CORNER is
+ss_100C_1v60 (slow), tt_025C_1v80 (typical) or ff_n40C_1v95 (fast), and MODE
+is ``func`` or ``shift``. The clock report and the pin list are committed
+documents that their targets write, and both targets need the runs named,
+for example ``make handoff-clock-report TOP_RUN=sooke_fgd_14
+PARTITION_RUN=channel_group_7``.
 
-3 Clocks and resets
+2.2 Content
+-----------
+
+Each Liberty view is written in a layout session with its corner alone
+loaded, since a session with several corners gives every view the slow
+corner's clock-to-output. The top's views are timed on its extracted wires
+with the partition's and the SRAMs' views loaded. Every timing view holds the
+scan arcs as well as the functional ones, because the scan enable and the
+reset bypass are freed from their case values, and no driver is set on a
+clock port, which the model would otherwise count into every arc. The views
+carry each clock's insertion as clock tree arcs.
+
+The simulation netlists leave out taps, fill and decaps. The LVS netlists
+connect ``VDD`` and ``VSS`` to every cell and macro and leave out only the
+plain fill cells, which hold no devices.
+
+The SDCs are written by the layout tool after it has read the committed SDC
+behind the clock tree at all three corners. Every port delay there names the
+reference register whose clock arrival lies nearest the mean (section 4),
+and no driver names a corner's library, so one file serves every corner.
+The partition's SDCs carry its port budgets (Channel group port budgets).
+
+2.3 Rebuilding
+--------------
+
+Each view is checked as it is written. A rule stops when its file is missing
+or empty or when its session's log holds an error, and ``make handoff-fault``
+shows a rule stopping on an emptied netlist. The views are rebuilt by
+
+* ``make handoff``, which takes both levels to their final layouts if they
+  are not there yet (``make channel_group-views`` and ``make
+  sooke_fgd-finish``) and then writes every view,
+* ``make handoff-clock-report TOP_RUN=... PARTITION_RUN=...`` and ``make
+  handoff-pins TOP_RUN=...``, which write the two generated documents,
+* ``make handoff-port-slack``, which reports the slack of each partition
+  port group (Channel group port budgets, section 7),
+* ``make handoff-readback``, which reads the top's netlist, SDCs and wires
+  with the partition's abstract and timing views in a session of their own
+  at ss and ff, as a chip would, stops on any warning from the SDCs and on
+  negative slack, and reads the top's own timing view of the corner.
+
+Every layout session logs to ``logs/`` beside its views.
+
+On runs sooke_fgd_14 and channel_group_7 every view was written and passed
+these checks. Read back, the top's views gave the slacks below, in ns,
+with the partition timed by its views.
+
+============== ======= ======== ========
+Corner         Mode    Setup    Hold
+============== ======= ======== ========
+ss_100C_1v60   func    +0.463   +0.298
+ss_100C_1v60   shift   +9.067   +0.298
+ff_n40C_1v95   func    +4.380   +0.094
+ff_n40C_1v95   shift   +11.424  +0.094
+============== ======= ======== ========
+
+Sign-off, which extracts the wires afresh, gave the same layout +0.728 ns
+of setup slack at ss, and the cause of the difference was not traced. The
+views were not tested further. No LVS was run on the LVS netlists, no
+simulation on the simulation netlists, and the top's timing views were read
+but not used to time a chip.
+
+3 Pins and supplies
 ===================
 
-``core_clk`` (83.33 MHz) enters at the north edge's east end, beside the
-chip's clock generator, and ``hclk`` (41.67 MHz) is asynchronous to it. In
-shift mode both run at 20 MHz. ``core_rst_n`` may be asserted at any time and
-must stay low for at least 16 core cycles. ``hresetn`` must be released
-synchronously to ``hclk`` and stay low for at least 16 ``hclk`` cycles. Either
-reset may be applied alone. ``scan_en`` and ``test_mode`` must be low in
-function mode.
+Sooke-FGD pins, a generated document, gives every signal pin of the block
+by edge, layer and position, from the final DEF. The north and south edges
+carry their pins on met2, and the west edge on met3. The analog front end's pins lie on the
+south edge, below the partition that serves them (``afe_dac_code``) and at
+the channel mouths between partitions (bitstreams, excitation and strobes).
+The AHB-Lite and scan pins lie on the west edge, and ``core_clk``,
+``core_rst_n`` and the packetizer stream at the east end of the north edge.
+The east edge has no signal pins.
 
-4 Timing budgets
-================
+The supply pins are the met5 straps, which run across the die from the west
+edge to the east edge. The table below gives them as Sooke-FGD pins does.
 
-The block's port budgets are those of the specification's limits. The AFE
-ports on the south edge take 5.4 ns in and 6.0 ns out, the AHB-Lite ports on
-the west edge 9.6 ns both ways, and the stream on the north edge 4.2 ns both
-ways. In shift mode every port takes 30% of the 50 ns period. Every port
-expects a sky130_fd_sc_hd__buf_4 driver and a 10 fF load.
-
-5 Power
-=======
+======= ====== ====== ========== ===================== ==========
+Net     Layer  Straps Width (um) Centres, y (um)       Pitch (um)
+======= ====== ====== ========== ===================== ==========
+``VDD`` met5   51     3.20       12.48 to 2052.48      40.80
+``VSS`` met5   51     3.20       6.08 to 2046.08       40.80
+======= ====== ====== ========== ===================== ==========
 
 The block is fed at the ends of its met5 straps on the west and east edges.
-The static drop limit of 3% per rail is shared as 2.0% in the top and 1.0% in
-each partition, with 3 mW for each SRAM.
+The met5 straps join the top's met4 straps, the partitions' met4 supply pins
+and the SRAMs' met4 rings. The static drop limit of 3% per rail is shared as
+2.0% at the top and 1.0% in each partition. Sign-off read 0.03% on ``VDD``
+and 0.02% on ``VSS`` at the top (run sooke_fgd_14) and 0.01% in the
+partition (run channel_group_7), with 3 mW for each SRAM.
 
-6 Test
+4 Clocks and port timing
+========================
+
+``core_clk`` (83.33 MHz) enters at the north edge's east end, and ``hclk``
+(41.67 MHz) on the west edge. The two are asynchronous. In shift mode both
+run at 20 MHz.
+
+Every port budget counts from the mean arrival of its clock at the registers
+on the port's paths, taken midway between early and late, as the
+specification (section 3) sets and the SDCs and sign-off time it. The clocks
+of the analog front end, the packetizer and the fabric must therefore reach
+their own registers at the arrival that the table below gives, from the
+clock report of run sooke_fgd_14 (the Sooke-FGD clock report, section 3).
+
+===================== ============ ========= ========= =========
+Interface             Clock        ss (ns)   tt (ns)   ff (ns)
+===================== ============ ========= ========= =========
+Analog front end      ``core_clk`` 5.355     2.977     1.970
+Packetizer            ``core_clk`` 5.259     2.899     1.931
+Fabric (AHB-Lite)     ``hclk``     1.234     0.684     0.460
+===================== ============ ========= ========= =========
+
+The arrivals are counted from the edge at the block's clock pin. A
+partition's DAC registers are counted at the middle of its flops, whose
+spread is 0.15 ns at the slow corner. The core clock's insertion is at most
+6.0 ns at every corner, and its skew across both levels at most 0.7 ns. Run
+sooke_fgd_14 gives 5.926, 3.258 and 2.152 ns of insertion and 0.504, 0.256
+and 0.186 ns of skew at ss, tt and ff.
+
+5 Timing budgets
+================
+
+The table below gives the port budgets, which the specification's limits
+set. Every port expects a sky130_fd_sc_hd__buf_4 driver and a 10 fF load.
+
+===================================== =========== ============ =============
+Ports                                 Clock       Input (ns)   Output (ns)
+===================================== =========== ============ =============
+``afe_`` (south edge)                 core_clk    0.0 to 5.4   0.0 to 6.0
+``pkt_`` (north edge)                 core_clk    0.0 to 4.2   0.0 to 4.2
+``h`` AHB-Lite ports (west edge)      hclk        0.0 to 9.6   0.0 to 9.6
+``scan_in``, ``scan_out`` 0 to 10     core_clk    0.0 to 3.6   0.0 to 3.6
+``scan_in``, ``scan_out`` 11          hclk        0.0 to 7.2   0.0 to 7.2
+Every port, ``shift``                 own clock   0.0 to 15.0  0.0 to 15.0
+===================================== =========== ============ =============
+
+``core_rst_n`` is bounded to 12.0 ns up to the core reset synchronizer and
+has no hold check, since it is asserted asynchronously.
+
+6 Resets
+========
+
+``core_rst_n`` is asserted asynchronously and released through a two-stage
+synchronizer, and each partition synchronizes the top's internal reset again
+in two stages. It must stay low for at least 16 core cycles (192 ns).
+``hresetn`` must be released synchronously to ``hclk`` and stay low for at
+least 16 ``hclk`` cycles (384 ns). Either reset may be applied alone.
+
+A fabric reset must outlast the longest core access and the return of its
+acknowledge, about 240 ns, which the minimum length covers. A core reset must
+last until the fabric has seen it, 3 ``hclk`` cycles, and has withdrawn its
+request, which the minimum length also covers. An AHB transfer that starts
+within 4 ``hclk`` cycles after ``core_rst_n`` rises may end in ERROR or
+complete, and one that starts later completes. A transfer in the first cycle
+after ``hresetn`` rises completes. The partitions may leave reset a cycle
+apart, and each takes register accesses from the cycle after its own reset
+ends. ``scan_en`` and ``test_mode`` must be low in function mode.
+
+7 Estimates
+===========
+
+The SRAMs have a typical Liberty view only, which serves at every corner
+with a derate of 10% in place of the cells' 5%. These figures rest on it and
+are therefore estimates:
+
+* the slack at ss and ff of every path into and out of the SRAMs, in the
+  top's sign-off and in flat timing,
+* the top's timing views at ss_100C_1v60 and ff_n40C_1v95 wherever a path
+  passes an SRAM,
+* the power of 3 mW for each SRAM and the drop that follows from it.
+
+The clock arrivals at the SRAMs' clock pins come from the top's own tree and
+wires and are not estimates.
+
+8 Test
 ======
 
 The block has twelve scan chains. Chains 0 to 7 run through the partitions
 (partition *g* on chains 2\ *g* and 2\ *g* + 1), chains 8 to 10 through the
 top's core logic and chain 11 through its fabric logic. Scan shift runs with
 ``scan_en`` and ``test_mode`` high, and no chain mixes clocks.
+
+9 Open items
+============
+
+The items below are open on runs sooke_fgd_14 and channel_group_7, as the
+sign-off's list of open items gives them.
+
+===================================== ==================================================================
+Item                                  State
+===================================== ==================================================================
+Placement check of the top            the sign-off command stops on this layout, and the layout tool's own legality check stands in
+Start utilization of the top          35.0% of the rows (30.2% of the free area) against 45%
+Core clock insertion budget           listed against the former budget from the clock pin, which the port timing reference withdraws; the 6.0 ns limit is met
+Partition clock insertion             listed against the partition's former share of that budget; no share is set now
+Surviving mutants                     eight mutants still lack a test (Sooke-FGD verification plan, section 4)
+Final layouts                         the top is rebuilt for a new floorplan, then every view and figure here
+===================================== ==================================================================
+
+The specification's floorplan, clock distribution and power sections still
+describe the former floorplan and the former insertion budget, and will be
+revised with the new floorplan.

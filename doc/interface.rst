@@ -10,20 +10,24 @@ Sooke-FGD interface
 =================
 
 The top level ``sooke_fgd`` has the ports below, listed by die edge. Every
-input is read. Outputs are driven from registers unless noted.
+input is read but ``htrans[0]``, since the slave answers SEQ and NONSEQ
+alike and treats BUSY as IDLE. Outputs are driven from registers unless
+noted. Each timing is the port's input or output delay in ``func``, counted
+from the mean arrival of its clock at the port registers (the specification,
+section 3).
 
 ======================== === ===== ==== ============================================== ========================
 Port                     Dir Width Edge Function                                       Timing
 ======================== === ===== ==== ============================================== ========================
 ``core_clk``             in  1     N    core clock, 83.33 MHz
-``core_rst_n``           in  1     N    core reset, active low, asynchronous assert
+``core_rst_n``           in  1     N    core reset, active low, asynchronous assert    at most 12.0 ns to its synchronizer
 ``afe_bitstream``        in  12    S    modulator bits, axis 3h+a at bit 3h+a          in 5.4 ns, ``core_clk``
 ``afe_dac_code``         out 192   S    DAC codes, axis i at [16i+15:16i]              out 6.0 ns, ``core_clk``
 ``afe_excitation``       out 4     S    excitation drive, head h at bit h              out 6.0 ns, ``core_clk``
 ``afe_modulator_strobe`` out 1     S    high in cycles with c mod 4 = 3                out 6.0 ns, ``core_clk``
 ``afe_refcoil_drive``    out 1     S    reference-coil tone                            out 6.0 ns, ``core_clk``
 ``hclk``                 in  1     W    fabric clock, 41.67 MHz
-``hresetn``              in  1     W    fabric reset, active low, released on ``hclk``
+``hresetn``              in  1     W    fabric reset, active low, released on ``hclk`` in 9.6 ns, ``hclk``
 ``hsel``                 in  1     W    AHB-Lite slave select                          in 9.6 ns, ``hclk``
 ``haddr``                in  12    W    byte address                                   in 9.6 ns, ``hclk``
 ``htrans``               in  2     W    transfer type                                  in 9.6 ns, ``hclk``
@@ -36,8 +40,8 @@ Port                     Dir Width Edge Function                                
 ``hrdata``               out 32    W    read data                                      out 9.6 ns, ``hclk``
 ``scan_en``              in  1     W    scan shift enable
 ``test_mode``            in  1     W    holds internal resets inactive
-``scan_in``              in  12    W    scan chain inputs                              30% of the shift period
-``scan_out``             out 12    W    scan chain outputs                             30% of the shift period
+``scan_in``              in  12    W    scan chain inputs                              in 3.6 ns, ``core_clk``; bit 11 7.2 ns, ``hclk``
+``scan_out``             out 12    W    scan chain outputs                             out 3.6 ns, ``core_clk``; bit 11 7.2 ns, ``hclk``
 ``pkt_ready``            in  1     N    packetizer ready                               in 4.2 ns, ``core_clk``
 ``pkt_data``             out 32    N    frame word                                     out 4.2 ns, ``core_clk``
 ``pkt_valid``            out 1     N    word valid                                     out 4.2 ns, ``core_clk``
@@ -45,7 +49,9 @@ Port                     Dir Width Edge Function                                
 ======================== === ===== ==== ============================================== ========================
 
 ``afe_dac_code`` is driven by the partitions' output registers through the
-top's wires and buffers.
+top's wires and buffers. Scan chains 0 to 10 are clocked by ``core_clk`` and
+chain 11 by ``hclk``. In ``shift`` every port takes 15.0 ns, 30% of the
+50 ns period, in and out.
 
 2 Partition ports
 =================
@@ -200,6 +206,11 @@ AHB access when ``hresetn`` falls during its wait  transfer abandoned; the core 
 Stream stall longer than one frame                 next completed frame dropped whole and counted
 Core reset during a frame transfer                 ``pkt_valid`` low at once, frame abandoned without ``pkt_last``
 W1C write and a new status event, same cycle       status bit set
+Group ``STATUS`` clear and a new event, same cycle sticky bit set
 ``DROP_COUNT`` write and a drop, same cycle        count cleared, then 1
+Trim changes of several axes waiting               pushed one at a time, lowest axis first
+Trim changed again while its push is under way     pushed again after the first push
+Group register access and a window's update        access waits; none starts in cycles with c mod 256 = 255 to 11
+Register read in the cycle that the register loads value before the load
 ================================================== ====================================================================
 

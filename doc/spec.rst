@@ -112,6 +112,20 @@ frame *f* holds the windows 16\ *f* to 16\ *f* + 15. Window *n* ends at the
 sample edge of bit period 64\ *n* + 63 (*c* mod 256 = 255), and frame *f* ends
 with window 16\ *f* + 15 (*c* = 4,095).
 
+Every port budget counts from the mean arrival of the port's clock at the
+registers on the port's paths, taken midway between the early and the late
+arrival. The SDCs of both levels and the sign-off timing set their port
+delays against that arrival, and the clocks of the analog front end, the
+packetizer and the fabric must reach their own registers at the same time.
+Sooke-FGD integration notes give that arrival at each corner.
+
+Timing the ports from the clock pin cannot hold. The bitstream inputs, whose
+early delay is 0.0 ns, would then fail hold at any insertion that the clock
+tree can give, and an output delay of 6.0 ns after an insertion of up to
+6.0 ns would fill the 12.0 ns period. The core clock's insertion is
+therefore bounded only by its limit of 6.0 ns at every corner, and no
+insertion budget is derived from the port budgets.
+
 4 Phase generation
 ==================
 

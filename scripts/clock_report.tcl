@@ -2,7 +2,8 @@
 # clock_report.tcl : core clock insertion and skew across both levels
 # ============================================================================
 # FLOW_BLOCK names the top, FLOW_STAGE its database and FLOW_CORNERS the one
-# corner of the session. FLOW_REPORT, if set, receives the table.
+# corner of the session. FLOW_REPORT, if set, receives the table, and
+# FLOW_TABLE its figures for the generated document.
 # FLOW_FAULT=skew holds the skew to 0.05 ns, so that the check is seen to fail.
 
 source flow/$::env(FLOW_BLOCK)/setup.tcl
@@ -75,7 +76,7 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
         set inside [flow::view_insertion $corner $slew]
         set inside_min [flow::view_insertion $corner $slew min]
         lappend groups [list [get_full_name $cell] $arrival $slew $inside_min $inside \
-            [expr {$arrival + $inside_min}] [expr {$arrival + $inside}]]
+            [expr {$arrival + $inside_min}] [expr {$arrival + $inside}] [get_property $pin arrival_min_rise]]
     } elseif {$master eq $flow::sram_master} {
         lappend srams [list [get_full_name $pin] $arrival]
     } else {
@@ -91,6 +92,67 @@ set sinks [concat $top [lmap entry $srams { lindex $entry 1 }] \
 set earliest [tcl::mathfunc::min {*}$sinks]
 set latest   [tcl::mathfunc::max {*}$sinks]
 set skew     [expr {$latest - $earliest}]
+
+# ----------------------------------------------------------------------------
+# Port registers of each interface
+# ----------------------------------------------------------------------------
+
+# A register's arrival is taken midway between early and late, as the port
+# budgets take their mean. A partition's registers stand at its pin's
+# arrival plus the middle of its view's two arcs, which carry no derate.
+proc register_arrival {clock_pin} {
+    set early [get_property $clock_pin arrival_min_rise]
+    set late  [get_property $clock_pin arrival_max_rise]
+    set middle [expr {($early + $late) / 2}]
+    set cell [get_cells -of_objects $clock_pin]
+    if {[get_property $cell ref_name] eq $flow::partition_master} {
+        set slew [get_property $clock_pin slew_max_rise]
+        set middle [expr {$middle + ([flow::view_insertion $::corner $slew] \
+            + [flow::view_insertion $::corner $slew min]) / 2}]
+    }
+    return $middle
+}
+
+foreach pin [all_registers -clock_pins] {
+    dict set clock_pin_of [get_full_name [get_cells -of_objects $pin]] $pin
+}
+
+# Registers that capture an interface's inputs or launch its outputs
+proc port_registers {inputs outputs} {
+    set scene [lindex [flow::scenes] 0]
+    set found {}
+    if {[llength $inputs]} {
+        foreach end [find_timing_paths -from [get_ports $inputs] -to [all_registers] -path_delay max \
+                -group_path_count 100000 -scenes $scene] {
+            lappend found [get_full_name [get_cells -of_objects [get_property $end endpoint]]]
+        }
+    }
+    if {[llength $outputs]} {
+        foreach end [find_timing_paths -to [get_ports $outputs] -path_delay max \
+                -group_path_count 100000 -scenes $scene] {
+            lappend found [get_full_name [get_cells -of_objects [get_property $end startpoint]]]
+        }
+    }
+    return [lsort -unique $found]
+}
+
+set interfaces {
+    afe        core_clk {afe_bitstream*} {afe_dac_code* afe_excitation* afe_modulator_strobe afe_refcoil_drive}
+    packetizer core_clk {pkt_ready} {pkt_data* pkt_valid pkt_last}
+    fabric     hclk     {hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready} {hreadyout hresp hrdata*}
+}
+set interface_rows {}
+foreach {name clock inputs outputs} $interfaces {
+    set times {}
+    foreach cell [port_registers $inputs $outputs] {
+        if {![dict exists $clock_pin_of $cell]} { error "clock_report: no clock pin on $cell" }
+        lappend times [register_arrival [dict get $clock_pin_of $cell]]
+    }
+    if {![llength $times]} { error "clock_report: no port registers on the $name interface" }
+    lappend interface_rows [list $name $clock [llength $times] \
+        [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
 
 # ----------------------------------------------------------------------------
 # Table
@@ -114,6 +176,14 @@ lappend lines [format "%-36s %9.3f %9s %15s %17.3f" "[llength $top] top register
 lappend lines [format "%-36s %9.3f %9s %15s %17.3f" "[llength $top] top registers, latest" \
     [tcl::mathfunc::max {*}$top] "" "" [tcl::mathfunc::max {*}$top]]
 lappend lines ""
+lappend lines "Port registers by interface, arrival midway between early and late"
+lappend lines ""
+lappend lines [format "%-12s %-9s %9s %9s %17s" Interface Clock Registers "Mean (ns)" "Range (ns)"]
+foreach row $interface_rows {
+    lassign $row name clock count mean first last
+    lappend lines [format "%-12s %-9s %9d %9.3f %7.3f to %6.3f" $name $clock $count $mean $first $last]
+}
+lappend lines ""
 lappend lines [format "%s: %d sinks from %.3f to %.3f ns, skew %.3f ns, %d register pins without an arrival" \
     $corner [llength $sinks] $earliest $latest $skew $unclocked]
 
@@ -128,6 +198,24 @@ puts [join $lines \n]
 if {[info exists ::env(FLOW_REPORT)] && $::env(FLOW_REPORT) ne ""} {
     set out [open $::env(FLOW_REPORT) w]
     puts $out [join $lines \n]
+    close $out
+}
+
+# Figures for the generated document, one tab-separated row a sink group
+if {[info exists ::env(FLOW_TABLE)] && $::env(FLOW_TABLE) ne ""} {
+    set rows [list [list corner $corner $stage]]
+    foreach entry [lsort -index 0 $groups] {
+        lassign $entry name arrival slew inside_min inside first last early
+        lappend rows [list partition $name $early $arrival $slew $inside_min $inside $first $last]
+    }
+    foreach entry [lsort -index 0 $srams] {
+        lappend rows [list sram {*}$entry]
+    }
+    lappend rows [list top [llength $top] [tcl::mathfunc::min {*}$top] [tcl::mathfunc::max {*}$top]]
+    foreach row $interface_rows { lappend rows [list interface {*}$row] }
+    lappend rows [list skew $earliest $latest $skew $max_insertion $max_skew]
+    set out [open $::env(FLOW_TABLE) w]
+    foreach row $rows { puts $out [join $row \t] }
     close $out
 }
 if {"FAIL" in $verdicts} { exit 1 }

@@ -205,6 +205,46 @@ foreach mode $flow::modes {
 }
 
 # ----------------------------------------------------------------------------
+# Slack through the partition port groups
+# ----------------------------------------------------------------------------
+
+# Worst paths through each group's pins on every partition instance, the
+# budgets' split of the partition boundary
+set port_groups {
+    core_rst_n   {core_rst_n}
+    phase        {phase_*}
+    bitstream    {bitstream*}
+    cfg_inputs   {cfg_valid cfg_write cfg_addr* cfg_wdata*}
+    cfg_outputs  {cfg_ready cfg_ack cfg_rdata*}
+    rail         {rail_*}
+    dac_code     {dac_code*}
+    scan_in      {scan_in*}
+    scan_out     {scan_out*}
+}
+
+proc group_slack {scene delay pins} {
+    set worst ""
+    foreach end [find_timing_paths -through $pins -path_delay $delay -scenes $scene -group_path_count 1] {
+        set slack [get_property $end slack]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+set group_slacks {}
+foreach {group patterns} $port_groups {
+    set pins {}
+    foreach instance $partitions {
+        foreach pattern $patterns { lappend pins {*}[get_pins -quiet $instance/$pattern] }
+    }
+    if {![llength $pins]} { stop "no pins of port group $group" }
+    foreach mode $flow::modes {
+        set scene ${mode}_$corner
+        dict set group_slacks $group $scene [list [group_slack $scene max $pins] [group_slack $scene min $pins]]
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Clock arrivals at every sink of core_clk
 # ----------------------------------------------------------------------------
 
@@ -289,6 +329,22 @@ dict for {scene values} $slacks {
         lassign $path slack start end
         lappend lines [format "%-20s %-8s %8s  %s -> %s" $scene $key [ns $slack] $start $end]
     }
+}
+lappend lines ""
+
+# Port groups
+lappend lines "Worst slack through the partition port groups (ns)"
+set header [list "Port group"]
+foreach mode $flow::modes { lappend header "$mode setup" "$mode hold" }
+lappend lines [format "%-14s [string repeat { %12s} [expr {[llength $header] - 1}]]" {*}$header]
+dict for {group scenes} $group_slacks {
+    set row [list $group]
+    dict for {scene pair} $scenes {
+        foreach slack $pair {
+            if {$slack eq ""} { lappend row none } else { lappend row [ns $slack] }
+        }
+    }
+    lappend lines [format "%-14s [string repeat { %12s} [expr {[llength $row] - 1}]]" {*}$row]
 }
 lappend lines ""
 

@@ -35,6 +35,11 @@ proc flow::refuse_warnings {sdc said} {
     }
 }
 
+# A session that times a view reads a run-time copy instead
+proc flow::sdc_file {mode} {
+    return constraints/${flow::block}_$mode.sdc
+}
+
 # Reads each mode's SDC and makes one scene for every mode and corner. A
 # warning while an SDC is read (a name that matches nothing, an exception
 # left empty) stops the run, because the timer would go on without it.
@@ -49,7 +54,7 @@ proc flow::read_constraints {} {
     }
     flow::set_wires
     foreach mode $modes {
-        set sdc constraints/${flow::block}_$mode.sdc
+        set sdc [flow::sdc_file $mode]
         tee -variable said -quiet [list read_sdc -mode $mode $sdc]
         puts -nonewline $said
         flow::refuse_warnings $sdc $said
@@ -63,9 +68,10 @@ proc flow::constrain_behind_tree {} {
     set ::clock_tree_built 1
     foreach mode $flow::modes {
         set_mode $mode
-        tee -variable said -quiet [list read_sdc constraints/${flow::block}_$mode.sdc]
+        set sdc [flow::sdc_file $mode]
+        tee -variable said -quiet [list read_sdc $sdc]
         puts -nonewline $said
-        flow::refuse_warnings constraints/${flow::block}_$mode.sdc $said
+        flow::refuse_warnings $sdc $said
     }
     set_mode [lindex $flow::modes 0]
 }

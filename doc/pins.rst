@@ -1,0 +1,98 @@
+.. ===========================================================================
+.. pins.rst : generated pin list of sooke_fgd, run sooke_fgd_14
+.. written by scripts/pin_table.py from the final DEF through make
+.. handoff-pins; not edited by hand
+.. ===========================================================================
+
+===============
+Sooke-FGD pins
+===============
+
+1 Signal pins
+=============
+
+The block ``sooke_fgd`` is 2231.00 x 2072.64 um, with its origin at the
+south-west corner. The tables below give its signal pins by edge, as the
+final DEF of run sooke_fgd_14 places them. Each row is a group of pins
+of one bus that stand together, and positions are the pin centres along the
+edge in um, x on the north and south edges and y on the east and west
+edges, from the lowest to the highest. The exact shapes are those of the
+block's LEF abstract.
+
+1.1 North edge
+--------------
+
+The north edge holds the pins below.
+
+================== === ==== ===== ================== ================ =========
+Pins               Dir Bits Layer Position (um)      Least pitch (um) Bit order
+================== === ==== ===== ================== ================ =========
+``pkt_data[31:0]`` out 32   met2  2182.47 to 2221.11 0.92             mixed
+``core_rst_n``     in  1    met2  2187.99
+``pkt_last``       out 1    met2  2200.87
+``pkt_ready``      in  1    met2  2201.79
+``pkt_valid``      out 1    met2  2202.71
+``core_clk``       in  1    met2  2223.41
+================== === ==== ===== ================== ================ =========
+
+1.2 South edge
+--------------
+
+The south edge holds the pins below.
+
+========================= === ==== ===== ================== ================ =========
+Pins                      Dir Bits Layer Position (um)      Least pitch (um) Bit order
+========================= === ==== ===== ================== ================ =========
+``afe_dac_code[47:0]``    out 48   met2  59.11 to 488.29    8.74             rising
+``afe_bitstream[2:0]``    in  3    met2  551.77 to 555.45   1.84             rising
+``afe_excitation[0]``     out 1    met2  557.29
+``afe_dac_code[95:48]``   out 48   met2  620.31 to 1049.49  8.74             rising
+``afe_bitstream[8:3]``    in  6    met2  1107.45 to 1116.65 1.84             rising
+``afe_excitation[2:1]``   out 2    met2  1118.49 to 1120.33 1.84             rising
+``afe_modulator_strobe``  out 1    met2  1122.17
+``afe_refcoil_drive``     out 1    met2  1124.01
+``afe_dac_code[143:96]``  out 48   met2  1181.51 to 1610.69 8.74             rising
+``afe_bitstream[11:9]``   in  3    met2  1674.17 to 1677.85 1.84             rising
+``afe_excitation[3]``     out 1    met2  1679.69
+``afe_dac_code[191:144]`` out 48   met2  1742.71 to 2171.89 8.74             rising
+========================= === ==== ===== ================== ================ =========
+
+1.3 West edge
+-------------
+
+The west edge holds the pins below.
+
+================== === ==== ===== ================== ================ =========
+Pins               Dir Bits Layer Position (um)      Least pitch (um) Bit order
+================== === ==== ===== ================== ================ =========
+``scan_in[11:0]``  in  12   met3  911.54 to 938.74   1.36             mixed
+``scan_out[11:0]`` out 12   met3  922.42 to 960.50   1.36             mixed
+``test_mode``      in  1    met3  933.30
+``scan_en``        in  1    met3  955.06
+``hrdata[31:0]``   out 32   met3  1455.54 to 1549.38 1.36             mixed
+``hwrite``         in  1    met3  1477.30
+``haddr[11:0]``    in  12   met3  1478.66 to 1493.62 1.36             mixed
+``hready``         in  1    met3  1496.34
+``hreadyout``      out 1    met3  1497.70
+``hresp``          out 1    met3  1499.06
+``hsel``           in  1    met3  1503.14
+``hsize[2:0]``     in  3    met3  1504.50 to 1507.22 1.36             rising
+``htrans[1]``      in  1    met3  1508.58
+``hwdata[31:0]``   in  32   met3  1509.94 to 1572.50 1.36             mixed
+``hresetn``        in  1    met3  1550.74
+``hclk``           in  1    met3  1561.62
+``htrans[0]``      in  1    met3  1573.86
+================== === ==== ===== ================== ================ =========
+
+2 Supply pins
+=============
+
+The supply pins are the straps that run across the die from edge to edge,
+as the table below gives. Positions are strap centres.
+
+======= ====== ===== ====== ========== ==================== ========== ==========
+Net     Use    Layer Straps Width (um) Position (um)        Pitch (um) Edges
+======= ====== ===== ====== ========== ==================== ========== ==========
+``VDD`` power  met5  51     3.20       y = 12.48 to 2052.48 40.80      east, west
+``VSS`` ground met5  51     3.20       y = 6.08 to 2046.08  40.80      east, west
+======= ====== ===== ====== ========== ==================== ========== ==========
