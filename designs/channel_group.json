@@ -71,9 +71,9 @@
       "+run=adapter16",
       "+run=stuck",
       "+run=stalls +seed=3",
-      "+run=resets",
+      "+run=resets +verilator+rand+reset+2 +verilator+seed+11",
       "+run=reset_sweep +verilator+rand+reset+2 +verilator+seed+7",
-      "+run=registers",
+      "+run=registers +verilator+rand+reset+2 +verilator+seed+13",
       "+run=loop +seed=5"
     ]
   },

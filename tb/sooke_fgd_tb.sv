@@ -548,11 +548,12 @@ module sooke_fgd_tb;
     // windows 12 to 15, where no config write falls after frame 0
     localparam int RESULTS_LOADED = 3110;
 
-    task automatic check_fir_outputs(int run_epoch);
+    task automatic check_fir_outputs(int run_epoch, int frames);
         logic [31:0] actual;
         logic [31:0] expected;
         int          mismatches = 0;
-        for (int frame = 0; frame < u_player.field_lines; frame++) begin
+        fir_frames_checked = 0;
+        for (int frame = 0; frame < frames && frame < u_player.field_lines; frame++) begin
             while (!(synced && cycle >= FRAME * (frame + 1) + RESULTS_LOADED)) begin
                 @(posedge core_clk);
                 if (epoch != run_epoch)
@@ -572,8 +573,8 @@ module sooke_fgd_tb;
             end
             if (cycle >= FRAME * (frame + 2))
                 fail($sformatf("FIR_OUT of frame %0d read until cycle %0d", frame, cycle));
+            fir_frames_checked = frame + 1;
         end
-        fir_frames_checked = u_player.field_lines;
     endtask
 
     task automatic finish_playback(int frames);
@@ -733,7 +734,7 @@ module sooke_fgd_tb;
         frames = u_player.frame_count();
         start_playback(u_player.code_lines);
         fork
-            check_fir_outputs(epoch);
+            check_fir_outputs(epoch, u_player.field_lines);
         join_none
         finish_playback(frames);
         check_run_end();
@@ -892,7 +893,7 @@ module sooke_fgd_tb;
         frames   = u_player.frame_count();
         replay   = frames < 3 ? frames : 3;
         watchdog = 4 * FRAME + WINDOW * u_player.code_lines + 3 * FRAME + 20000;
-        power_on(475.0, 469.0, -1);
+        power_on(193.0, 397.0, -1);
         start_playback(u_player.code_lines);
         fork
             check_frames(frames);
@@ -905,7 +906,7 @@ module sooke_fgd_tb;
             u_ahb.read(FRAME_COUNT_ADDRESS, data, first);
             begin
                 wait (u_ahb.data_phase);
-                fabric_reset_pulse(20);
+                fabric_reset_pulse(16);
                 u_ahb.transfer(1'b1, EXC_ENABLE_ADDRESS, 32'hA, 3'b010, 2'b10, 1'b1, data,
                                response);
                 if (response != OKAY)
@@ -923,7 +924,7 @@ module sooke_fgd_tb;
             u_ahb.read(axis_address(11, KP), data, first);
             begin
                 wait (u_ahb.data_phase);
-                fabric_reset_pulse(20);
+                fabric_reset_pulse(16);
                 u_ahb.transfer(1'b0, EXC_ENABLE_ADDRESS, 32'h0, 3'b010, 2'b10, 1'b1, data,
                                response);
                 if (response != OKAY || data !== 32'hA)
@@ -939,7 +940,7 @@ module sooke_fgd_tb;
         #3;
         core_rst_n = 1'b0;
         core_reset_asserted();
-        repeat (24) @(posedge core_clk);
+        repeat (16) @(posedge core_clk);
         @(posedge hclk);
         #1;
         core_rst_n     = 1'b1;
@@ -954,9 +955,15 @@ module sooke_fgd_tb;
         settle_after_core_reset();
         read_loop_state_after_reset(WINDOW - 16);
 
-        // Replay from an empty history
+        // Replay from an empty history, FIR outputs of all but the last frame
         start_playback(16 * replay + 1);
+        fork
+            check_fir_outputs(epoch, replay - 1);
+        join_none
         finish_playback(replay);
+        if (fir_frames_checked != replay - 1)
+            fail($sformatf("FIR_OUT checked in %0d of %0d frames after the core reset",
+                           fir_frames_checked, replay - 1));
     endtask
 
     // ------------------------------------------------------------------------
@@ -1114,6 +1121,155 @@ module sooke_fgd_tb;
         end
     endtask
 
+    // ------------------------------------------------------------------------
+    // Reset state after a random start
+    // ------------------------------------------------------------------------
+
+    // Nothing is written after the reset, so the loops stay off with KP at 0
+    // and their state is 0 after every update as well
+    task automatic check_reset_state(string label);
+        if (afe_dac_code !== '0 || afe_excitation !== 4'h0 || afe_refcoil_drive !== 1'b0)
+            fail($sformatf("%s: afe_dac_code 0x%h, afe_excitation %b, afe_refcoil_drive %b", label,
+                           afe_dac_code, afe_excitation, afe_refcoil_drive));
+        read_reset_values(label);
+        if (afe_dac_code !== '0)
+            fail($sformatf("%s: afe_dac_code 0x%h with every loop off", label, afe_dac_code));
+    endtask
+
+    // Every RW register away from its reset value. Full-scale fields hold
+    // each loop at the code rails with its integrator at the clamp, so that
+    // the last update before a reset leaves every status bit set.
+    task automatic load_state(bit with_frames);
+        int          start;
+        logic [31:0] data;
+        for (int axis = 0; axis < 12; axis++)
+            u_player.pattern[axis] = axis % 2 ? BITS_NEGATIVE : BITS_POSITIVE;
+
+        // Group registers
+        for (int axis = 0; axis < 12; axis++) begin
+            write_ok(axis_address(axis, ALIGN_DELAY), 32'h10 + axis);
+            write_ok(axis_address(axis, KP), 32'h4000);
+            write_ok(axis_address(axis, KI), 32'hFF00 + axis);
+            write_ok(axis_address(axis, ICLAMP), 32'h0100 + axis);
+        end
+
+        // Writes to the other offsets of group 0 change none of them
+        if (with_frames)
+            for (int x = 0; x < 64; x++)
+                case (access_of(group_address(0, x)))
+                    READ_ONLY, UNMAPPED:
+                        expect_error(1'b1, group_address(0, x), 32'hA500 + x, 3'b010);
+                    WRITE_ONE_CLEAR:
+                        write_ok(group_address(0, x), 32'h0);
+                    default: ;
+                endcase
+
+        // Top registers and trims
+        write_ok(CONTROL_ADDRESS, TONE_EN | STREAM_EN);
+        write_ok(EXC_ENABLE_ADDRESS, 32'hF);
+        write_ok(TONE_PERIOD_ADDRESS, 32'd5);
+        write_ok(TONE_DELAY_ADDRESS, 32'd9);
+        write_ok(ADAPT_PERIODS_ADDRESS, 32'd3);
+        write_ok(ADAPT_TARGET_ADDRESS, 32'h1234_5678);
+        write_ok(ADAPT_DEADBAND_ADDRESS, 32'h0FED_CBA9);
+        write_ok(ADAPT_FLOOR_ADDRESS, 32'h7654_3210);
+        write_ok(ADAPT_STEP_ADDRESS, 32'h321);
+        write_ok(ADAPT_SETTLE_ADDRESS, 32'h33);
+        write_ok(TRIM_MIN_ADDRESS, 32'h1111);
+        write_ok(TRIM_MAX_ADDRESS, 32'hEEEE);
+        for (int axis = 0; axis < 12; axis++)
+            write_ok(trim_address(axis), 32'h5000 + 32'h11 * axis);
+        for (int group = 0; group < 4; group++)
+            write_ok(group_address(group, GROUP_CONTROL), 32'h7);
+
+        // Stream held, so that one frame waits and the next is dropped
+        if (with_frames) begin
+            stream_hold = 1'b1;
+            start = cycle / FRAME;
+            wait_until(FRAME * (start + 2) + RESULTS_LOADED + 100);
+            if (pkt_valid !== 1'b1)
+                fail("no frame waiting with the stream held");
+            read_ok(DROP_COUNT_ADDRESS, data);
+            if (data == 32'h0)
+                fail("DROP_COUNT 0 after frames completed with the stream held");
+            shadow[DROP_COUNT_ADDRESS[11:2]] = data;
+            read_ok(FRAME_COUNT_ADDRESS, data);
+            if (data < 32'd2)
+                fail($sformatf("FRAME_COUNT %0d after two frame periods", data));
+            read_expect(LOOP_STATUS_ADDRESS, 32'hFFF, "LOOP_STATUS with every loop at a rail");
+        end else begin
+            wait_until((cycle / WINDOW + 2) * WINDOW + 40);
+        end
+
+        // Every loop at its rail and clamp
+        for (int axis = 0; axis < 12; axis++)
+            read_expect(axis_address(axis, STATUS), SAT | SAT_STICKY | CLAMP | CLAMP_STICKY,
+                        "STATUS with the loop at a rail");
+        for (int axis = 0; axis < 12; axis++)
+            if (afe_dac_code[16 * axis +: 16] !== (axis % 2 ? 16'h8000 : 16'h7FFF))
+                fail($sformatf("axis %0d: afe_dac_code 0x%04h with the loop at a rail", axis,
+                               afe_dac_code[16 * axis +: 16]));
+        verify_shadow("register before a reset");
+
+        // Step and offset last, early in a window, so that the loops are still
+        // clamped when the reset comes
+        wait_until((cycle / WINDOW + 1) * WINDOW + 40);
+        write_ok(EXC_STEP_ADDRESS, 32'h0080);
+        write_ok(REF_OFFSET_ADDRESS, 32'h0C00);
+        read_expect(EXC_STEP_ADDRESS, 32'h0080, "EXC_STEP before a reset");
+        read_expect(REF_OFFSET_ADDRESS, 32'h0C00, "REF_OFFSET before a reset");
+        if (cycle % WINDOW > 200)
+            fail($sformatf("state loaded until cycle %0d of a window", cycle % WINDOW));
+    endtask
+
+    // Group accesses that start in each hclk cycle after core_rst_n rises.
+    // One that starts more than 4 cycles after the rise must complete, an
+    // earlier one may end in ERROR, and a write that completes stands.
+    task automatic sweep_release(logic [11:0] address);
+        logic [31:0] data;
+        logic [31:0] value;
+        logic [31:0] expected;
+        response_t   response;
+        int          completed = 0;
+        for (int offset = 0; offset <= 8; offset++)
+            for (int write = 0; write < 2; write++) begin
+                string kind;
+                kind  = write ? "write" : "read";
+                value = (32'h0101 * (offset + 1)) & mask_of(address);
+                @(posedge core_clk);
+                #1;
+                core_rst_n = 1'b0;
+                core_reset_asserted();
+                repeat (16) @(posedge core_clk);
+                @(posedge hclk);
+                #1;
+                core_rst_n     = 1'b1;
+                core_rise_time = $realtime;
+                if (offset > 0) begin
+                    repeat (offset) @(posedge hclk);
+                    #1;
+                end
+                u_ahb.transfer(1'(write), address, value, 3'b010, 2'b10, 1'b1, data, response);
+                if (response == OKAY)
+                    completed++;
+                if (!(response == OKAY ||
+                      (response == ERROR && u_ahb.start_time - core_rise_time <= 4 * HCLK_PERIOD)))
+                    fail($sformatf("%s of 0x%03h %0d hclk cycles after core_rst_n rose ended %s",
+                                   kind, address, offset, response.name()));
+                else if (!write && response == OKAY && data !== reset_of(address))
+                    fail($sformatf("read of 0x%03h %0d hclk cycles after core_rst_n rose gave 0x%08h",
+                                   address, offset, data));
+                settle_after_core_reset();
+                if (write) begin
+                    expected = response == OKAY ? value : reset_of(address);
+                    read_expect(address, expected,
+                                $sformatf("write %0d hclk cycles after core_rst_n rose", offset));
+                end
+            end
+        note($sformatf("accesses to 0x%03h from 0 to 8 hclk cycles after core_rst_n rose: %0d of 18 completed",
+                       address, completed));
+    endtask
+
     task automatic run_reset_sweep();
         watchdog = 150000;
         foreach (u_player.pattern[axis])
@@ -1122,33 +1278,37 @@ module sooke_fgd_tb;
         // Both at minimum length from the start state
         power_on(193.0, 397.0, -1);
         settle_after_core_reset();
-        check_some_reset_values();
+        check_reset_state("after both resets from the start state");
 
-        // Core reset alone
-        write_ok(CONTROL_ADDRESS, 32'h3);
-        write_ok(axis_address(7, KP), 32'h1234);
+        // Core reset alone, with a frame waiting on the stream
+        load_state(1'b1);
         core_reset_pulse(16);
+        stream_hold = 1'b0;
         settle_after_core_reset();
-        check_some_reset_values();
+        check_reset_state("after core_rst_n alone");
 
-        // Fabric reset alone
-        write_ok(CONTROL_ADDRESS, 32'hB);
-        write_ok(axis_address(7, KP), 32'h4321);
+        // Fabric reset alone keeps the core's registers and loop state
+        load_state(1'b0);
         fabric_reset_pulse(16);
         begin
             logic [31:0] data;
             response_t   response;
-            u_ahb.transfer(1'b0, CONTROL_ADDRESS, 32'h0, 3'b010, 2'b10, 1'b1, data, response);
-            if (response != OKAY || data !== 32'hB)
-                fail($sformatf("CONTROL after hresetn: %s 0x%08h", response.name(), data));
+            u_ahb.transfer(1'b0, axis_address(0, KI), 32'h0, 3'b010, 2'b10, 1'b1, data, response);
+            if (response != OKAY || data !== shadow_of(axis_address(0, KI)))
+                fail($sformatf("KI after hresetn: %s 0x%08h", response.name(), data));
         end
-        read_expect(axis_address(7, KP), 32'h4321, "KP kept through hresetn");
+        for (int axis = 0; axis < 12; axis++) begin
+            logic [31:0] status;
+            read_ok(axis_address(axis, STATUS), status);
+            if ((status & (SAT_STICKY | CLAMP_STICKY)) != (SAT_STICKY | CLAMP_STICKY))
+                fail($sformatf("axis %0d: STATUS 0x%01h after hresetn alone", axis, status));
+        end
+        verify_shadow("register after hresetn alone");
 
         // Both together in mid-run
-        write_ok(CONTROL_ADDRESS, 32'h3);
         both_resets_pulse();
         settle_after_core_reset();
-        check_some_reset_values();
+        check_reset_state("after both resets");
 
         // Transfers while the fabric sees the core in reset end in ERROR
         @(posedge hclk);
@@ -1172,6 +1332,10 @@ module sooke_fgd_tb;
         sweep_core_reset(axis_address(7, KP));
         sweep_core_reset(ADAPT_TARGET_ADDRESS);
         sweep_both_resets(axis_address(7, KP));
+
+        // Partition accesses counted from the release of core_rst_n
+        sweep_release(axis_address(0, KP));
+        sweep_release(axis_address(11, ICLAMP));
     endtask
 
     // ------------------------------------------------------------------------
@@ -1190,22 +1354,26 @@ module sooke_fgd_tb;
             end
     endtask
 
-    task automatic read_reset_values();
+    // The results of frame 0 load from cycle 3,085 of frame 1, so the
+    // counters and results are read ahead of that
+    task automatic read_reset_values(string label);
         read_loop_state_after_reset(WINDOW);
-        read_expect(FRAME_COUNT_ADDRESS, 32'h0, "FRAME_COUNT reset value");
+        read_expect(FRAME_COUNT_ADDRESS, 32'h0, {"FRAME_COUNT ", label});
         for (int rail = 0; rail < 24; rail++)
-            read_expect(fir_out_address(rail), 32'h0, "FIR_OUT reset value");
+            read_expect(fir_out_address(rail), 32'h0, {"FIR_OUT ", label});
         for (int axis = 0; axis < 12; axis++)
-            read_expect(correlation_address(axis), 32'h0, "CORRELATION reset value");
+            read_expect(correlation_address(axis), 32'h0, {"CORRELATION ", label});
+        if (cycle >= FRAME + RESULTS_LOADED - 25)
+            fail($sformatf("%s: results read until cycle %0d, after frame 0 loaded", label, cycle));
         for (int address = 0; address <= 'h50; address += 4)
-            read_expect(12'(address), reset_of(12'(address)), "reset value");
+            read_expect(12'(address), reset_of(12'(address)), label);
         for (int axis = 0; axis < 12; axis++)
-            read_expect(trim_address(axis), 32'h4000, "TRIM reset value");
+            read_expect(trim_address(axis), 32'h4000, {"TRIM ", label});
         for (int group = 0; group < 4; group++)
             for (int x = 0; x < 64; x++)
                 if (access_of(group_address(group, x)) != UNMAPPED)
                     read_expect(group_address(group, x), reset_of(group_address(group, x)),
-                                "group register reset value");
+                                {"group register ", label});
     endtask
 
     // Every RW register against the values written to it
@@ -1542,11 +1710,11 @@ module sooke_fgd_tb;
         u_player.pattern[3] = BITS_NEGATIVE;
         u_player.pattern[4] = BITS_POSITIVE;
         u_player.pattern[5] = BITS_NEGATIVE;
-        power_on(475.0, 469.0, -1);
+        power_on(193.0, 397.0, -1);
         settle_after_core_reset();
 
         // Reset values
-        read_reset_values();
+        read_reset_values("reset value");
 
         // Saturation on axes 0 and 1, integrator clamps on axes 2 and 5 of
         // either sign, full-scale fields of opposite sign on heads 0 and 1.
