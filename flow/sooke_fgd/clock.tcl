@@ -131,15 +131,36 @@ set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double
 # 430 um down the column.
 set pin_buffer [flow::clock_buffer clock_pin $pin_x [expr {$core_top - 2 * $row_height}] $clock_net]
 set buffer_width [[$pin_buffer getMaster] getWidth]
+set target [expr {int(($core_top - 2 * $row_height) * $dbu)}]
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] > ($core_top - 2 * $row_height) * $dbu || [$box yMax] <= ($core_top - 2 * $row_height) * $dbu} continue
+    if {[$box yMin] > $target || [$box yMax] <= $target} continue
     if {[$box xMax] < $pin_x * $dbu} continue
+
+    # The row's taps are fixed, so the buffer takes the free site nearest
+    # the pin between them
+    set taken {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $flow::tap_master} continue
+        set other [$inst getBBox]
+        if {[$other yMin] == [$box yMin] && [$other xMax] > [$box xMin] && [$other xMin] < [$box xMax]} {
+            lappend taken [list [$other xMin] [$other xMax]]
+        }
+    }
     set site [[$row getSite] getWidth]
-    set x [expr {min([$box xMax] - $buffer_width, int($pin_x * $dbu) - $buffer_width / 2)}]
-    set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+    set best ""
+    for {set x [$box xMin]} {$x + $buffer_width <= [$box xMax]} {incr x $site} {
+        set free 1
+        foreach span $taken {
+            if {$x < [lindex $span 1] && $x + $buffer_width > [lindex $span 0]} { set free 0 }
+        }
+        if {!$free} continue
+        set distance [expr {abs($x + $buffer_width / 2 - $pin_x * $dbu)}]
+        if {$best eq "" || $distance < [lindex $best 1]} { set best [list $x $distance] }
+    }
+    if {$best eq ""} { error "clock: no free site for the pin buffer in [$row getName]" }
     $pin_buffer setOrient [$row getOrient]
-    $pin_buffer setLocation $x [$box yMin]
+    $pin_buffer setLocation [lindex $best 0] [$box yMin]
     $pin_buffer setPlacementStatus FIRM
     break
 }

@@ -27,6 +27,63 @@ proc flow::crowded_padded_cells {} {
     return $crowded
 }
 
+# Each cell's master, place and status, so that only new, resized and
+# moved cells are legalized and only their nets routed again
+proc flow::cell_states {} {
+    set states {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+    }
+    return $states
+}
+
+# Legalizes the new and resized cells, and the padded cells that abut
+# another cell, with every other cell held where it is
+proc flow::place_changed {before} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    foreach inst [flow::crowded_padded_cells] {
+        $inst setPlacementStatus NONE
+        puts "eco: [$inst getName] placed again away from its neighbours"
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus [lindex [dict get $before $name] 2]
+        }
+    }
+}
+
+# Nets on every new, resized or moved cell
+proc flow::changed_nets {before} {
+    set touched {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name]} {
+            lassign [dict get $before $name] master location
+            if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+        }
+    }
+    return $touched
+}
+
+proc flow::remove_fill {} {
+    set fill_masters [lmap name $flow::fillers { [ord::get_db] findMaster $name }]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getMaster] in $fill_masters} { odb::dbInst_destroy $inst }
+    }
+}
+
 set flow::corners $flow::tree_corners
 flow::open_top_stage 5_route
 
@@ -130,17 +187,8 @@ foreach inst $taps {
 # ----------------------------------------------------------------------------
 
 # Fill and decaps go, so that new and resized cells find room
-set fill_masters [lmap name $flow::fillers { [ord::get_db] findMaster $name }]
-foreach inst [$block getInsts] {
-    if {[$inst getMaster] in $fill_masters} { odb::dbInst_destroy $inst }
-}
-
-# Each cell's master and place before the repair, so that only new, resized
-# and moved cells are legalized and only their nets routed again
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-}
+flow::remove_fill
+set before [flow::cell_states]
 
 global_route -start_incremental
 set_placement_padding -masters $flow::padded_cells -left 1 -right 1
@@ -151,40 +199,10 @@ repair_clock_nets
 repair_design -slew_margin $flow::route_slew_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $flow::eco_hold_margin
-
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-
-# Padded cells that abut another cell are placed again with their padding
-foreach inst [flow::crowded_padded_cells] {
-    $inst setPlacementStatus NONE
-    puts "eco: [$inst getName] placed again away from its neighbours"
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus [lindex [dict get $before $name] 2]
-    }
-}
+flow::place_changed $before
 
 # Wires of every net on a new, resized or moved cell are taken up
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name]} {
-        lassign [dict get $before $name] master location
-        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-    }
-}
+set touched [flow::changed_nets $before]
 dict for {name net} $balance_nets { dict set touched $name $net }
 dict for {name net} $touched {
     set wire [$net getWire]
@@ -324,6 +342,38 @@ if {$index} {
 } else {
     global_route -end_incremental -allow_congestion
 }
+
+# ----------------------------------------------------------------------------
+# Slew on the extracted wires
+# ----------------------------------------------------------------------------
+
+# The diodes and the routes again after them left SRAM address pins up to
+# 0.69 ns at ss_100C_1v60 against the limit of 0.5 ns, where the repair above
+# had read the route stage's wires. The routed nets are extracted once more
+# and the slew alone is repaired on them.
+flow::extract_routed 5_eco_slew
+flow::remove_fill
+set before [flow::cell_states]
+global_route -start_incremental
+set_placement_padding -masters $flow::padded_cells -left 1 -right 1
+repair_design -slew_margin $flow::route_slew_margin
+flow::place_changed $before
+set touched [flow::changed_nets $before]
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $touched] nets routed again for slew"
+global_route -end_incremental -allow_congestion
+flow::pad_fill
+set_placement_padding -masters $flow::padded_cells -left 0 -right 0
+filler_placement [lreverse $flow::fillers]
+global_connect
+detailed_route -bottom_routing_layer [lindex $flow::signal_layers 0] \
+    -top_routing_layer [lindex $flow::signal_layers end] \
+    -output_drc $flow::build/reports/5_eco.drc.rpt -verbose 1
+check_antennas -report_file $flow::build/reports/5_eco.antenna.rpt
+puts "eco: [llength [flow::crowded_padded_cells]] padded cells abut another cell after the slew repair"
 
 flow::save_stage 5_eco
 

@@ -334,15 +334,17 @@ tapcell -distance $flow::tap_distance -tapcell_master $flow::tap_master
 # the rows span the core, but get hard blockages and lose their taps, so
 # that they stay routing channels. Logic placed there filled the vertical
 # tracks that the wires between the two bands need, and 427 repair buffers
-# behind a soft blockage left 51,112 router violations. Above the north
-# row's top edge the end columns stay open for the clock's pin buffer and
-# the stream pins' buffers.
+# behind a soft blockage left 51,112 router violations. Each blockage ends
+# on a row edge, so that no row is blocked in part. Above the north row's
+# top edge the end columns stay open for the clock's pin buffer and the
+# stream pins' buffers.
 if {$flow::sram_channels_only} {
     set channel_strips {}
     foreach y [list $south_y $north_y] top [list [expr {$south_top + $flow::sram_halo_um}] $north_top] {
-        set strip [flow::box $core_left [expr {$y - $flow::sram_halo_um}] $core_right $top]
-        create_blockage -region [list $core_left [expr {$y - $flow::sram_halo_um}] $core_right $top]
-        lappend channel_strips $strip
+        set y0 [expr {$core_bottom + [flow::down [expr {$y - $flow::sram_halo_um - $core_bottom}] $row_height]}]
+        set y1 [expr {$core_bottom + [flow::up [expr {$top - $core_bottom}] $row_height]}]
+        create_blockage -region [list $core_left $y0 $core_right $y1]
+        lappend channel_strips [flow::box $core_left $y0 $core_right $y1]
     }
     set removed 0
     foreach inst [$block getInsts] {
@@ -357,7 +359,51 @@ if {$flow::sram_channels_only} {
             }
         }
     }
-    puts "floorplan: $removed taps removed from the SRAM rows' channels"
+
+    # A row beside a blocked one has lost the taps of the row that shares
+    # its well, and the cells at the ends of its pieces were up to 27.6 um
+    # from a tap at sign-off (limit 15 um). Those rows, and any open piece
+    # without a tap, get a tap at least every tap step.
+    set tap [$db findMaster $flow::tap_master]
+    set step [expr {int(round($tap_step * $dbu))}]
+    set site [expr {int(round($site_width * $dbu))}]
+    set taps_at {}
+    foreach inst [$block getInsts] {
+        if {[$inst getMaster] ne $tap} continue
+        dict lappend taps_at [[$inst getBBox] yMin] [[$inst getBBox] xMin]
+    }
+    set added 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set blocked 0
+        set beside 0
+        foreach strip $channel_strips {
+            lassign $strip x0 y0 x1 y1
+            if {[$box yMin] >= $y0 && [$box yMax] <= $y1} { set blocked 1 }
+            if {[$box yMin] == $y1 || [$box yMax] == $y0} { set beside 1 }
+        }
+        if {$blocked} continue
+        set present [expr {[dict exists $taps_at [$box yMin]] ? [dict get $taps_at [$box yMin]] : {}}]
+        set mine [lmap x $present { expr {$x >= [$box xMin] && $x < [$box xMax] ? $x : [continue]} }]
+        if {!$beside && [llength $mine]} continue
+        set last [expr {[$box xMax] - [$tap getWidth]}]
+        for {set x [$box xMin]} {$x <= [$box xMax]} {incr x $step} {
+            set place [expr {min($x, $last)}]
+            set place [expr {[$box xMin] + (($place - [$box xMin]) / $site) * $site}]
+            set near 0
+            foreach other $mine {
+                if {abs($other - $place) <= $step / 2} { set near 1 }
+            }
+            if {$near} continue
+            set inst [odb::dbInst_create $block $tap TAP_OPEN_ROW_$added]
+            $inst setOrient [$row getOrient]
+            $inst setLocation $place [$box yMin]
+            $inst setPlacementStatus FIRM
+            lappend mine $place
+            incr added
+        }
+    }
+    puts "floorplan: $removed taps removed from the SRAM rows' channels, $added added in the open rows beside them"
 }
 
 # ----------------------------------------------------------------------------

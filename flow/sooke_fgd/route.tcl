@@ -18,6 +18,34 @@ set_placement_padding -masters $flow::padded_cells -left 1 -right 1
 set_routing_layers -signal [join $flow::signal_layers -]
 
 # ----------------------------------------------------------------------------
+# Diodes at the partition inputs
+# ----------------------------------------------------------------------------
+
+# Sign-off adds the partition's own wires behind an input pin to the top's
+# wires on that net, and read a met3 net into a partition input at 2.1
+# times its ratio where the layout tool's check passed. Every signal input
+# of a partition gets a diode beside its pin before the nets are routed.
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster $flow::diode_master]
+set index 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $flow::partition_master} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+        set box [$iterm getBBox]
+        set cell [odb::dbInst_create $block $diode partition_diode_$index]
+        $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] \
+            [expr {[$box yMax] + int($flow::partition_halo_um * [$block getDbUnitsPerMicron])}]
+        $cell setPlacementStatus PLACED
+        [$cell findITerm DIODE] connect $net
+        incr index
+    }
+}
+detailed_placement
+puts "route: $index diodes at the partition inputs"
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 
