@@ -9,13 +9,13 @@ Sooke-FGD top-level floorplan
 1 Design
 ========
 
-The top level ``sooke_fgd`` is a die of 2231.00 x 2072.64 um. The four
+The top level ``sooke_fgd`` is a die of 2231.00 x 2069.92 um. The four
 ``channel_group`` partitions stand in a row along the south edge, west to
 east, with plain channels between them. Above them lie the partition band,
 the south row of three SRAMs (orientation MX), the FIR band and the north row
 of three SRAMs (R0), so that port 0 of every SRAM faces the FIR band. The two
 bands hold the top's logic. The gaps and end columns beside the SRAM rows are
-routing channels without rows. The AFE pins lie on the south edge, the AHB
+routing channels, whose rows carry hard blockages and no taps. The AFE pins lie on the south edge, the AHB
 and test pins on the west edge, and the clock, reset and stream pins at the
 east end of the north edge. The picture below shows the routed top, without
 its supply nets.
@@ -48,10 +48,10 @@ Plain channel between partitions  at most 25 um     snapped down to the 0.92 um 
 Least SRAM gap, end column        60 um, 25 um      end column measured from the core edge
 Port strip under the partitions   10.88 um          four rows for the AFE port buffers
 Least partition band              50 um             registers beside the partitions' north pins
-Start utilization                 35% of the rows   top cells with scan and taps (section 2.5)
+Start utilization                 30% of free area  top cells with scan and taps (section 2.5)
 Tie-off strip                     10 um             north of the north row, free of cells
 SRAM top edge                     6.9 k + 0.8 um    routes port 1's pins cleanly
-Core margin                       5.44 / 5.52 um    two rows south and north, twelve sites west and east
+Core margin                       5.44 / 2.72 um    two rows south, one row north, twelve sites west and east
 ================================= ================= ================================================
 
 2.2 Width
@@ -69,23 +69,23 @@ the end columns 25.3 and 25.76 um.
 2.3 Band heights
 ----------------
 
-The gaps and end columns carry no rows. Logic placed there in runs 4 to 8
-filled the vertical tracks that the wires between the two bands need, and
-took a third of the rows away from the FIR band. The rows are therefore those
-of the port strip (24,153 um2) and of the two bands, which span the whole
-core width. With *h*\ :sub:`p` and *h*\ :sub:`f` the heights of the rows
-inside the partition band and the FIR band, the rows hold
+Rows span the whole core and are cut around the partitions with their halos,
+the plain channels and the SRAMs with their halos, so that the rows cover the
+free area as the specification defines it. The gaps and end columns beside
+the SRAM rows keep their rows but get hard blockages, from the row edge below
+each row's lower halo to the row edge above its upper halo (for the north
+row, above its top edge), and their taps are removed. Logic placed there in
+runs 4 to 8 filled the vertical tracks that the wires between the two bands
+need, and in run 19 repair buffers behind a soft blockage left 51,112 router
+violations. The rows beside a blockage get a tap at least every tap step,
+since they lose the taps of the rows that share their wells.
 
-    *R* = 24,153 + 2,219.96 (*h*\ :sub:`p` + *h*\ :sub:`f`) um2.
-
-The taps stand 27.6 um apart in every row, with alternate rows offset by half
-a step, and take 1.67% of the rows. The top cells with scan take 215,600 um2
-before the taps (run sooke_fgd_13). The partition band keeps its least height,
-50.40 um between its halos. The floorplan script raises the FIR band a row at
-a time until the cells with taps fill at most 35% of the rows. Because each
-SRAM row's top edge is snapped to the next 6.9 um step, the FIR band grows in
-steps of 6.9 um, and it stops at 232.76 um between its halos, which gives *R*
-= 646,097 um2 and a start of 35.0% (run sooke_fgd_13).
+The partition band keeps its least height, 50.40 um between its halos. The
+floorplan script raises the FIR band a row at a time until the top's cells
+with scan and taps start at the set share of the free area, to the nearest
+percent. Because each SRAM row's top edge is snapped to the next 6.9 um step,
+the FIR band grows in steps of 6.9 um, and at a start of 30% it stops at
+232.76 um between its halos, the band of runs 12 to 14.
 
 2.4 Height
 ----------
@@ -107,7 +107,7 @@ South SRAM row (MX)          971.16 - 1387.70  416.54
 FIR band with SRAM halos     1387.70 - 1640.46 252.76
 North SRAM row (R0)          1640.46 - 2057.00 416.54
 Tie-off strip                2057.00 - 2067.20 10.20
-Core margin                  2067.20 - 2072.64 5.44
+Core margin                  2067.20 - 2069.92 2.72
 ============================ ================= ===========
 
 The core is 2219.96 x 2061.76 um, or 758 rows of 4826 sites.
@@ -117,37 +117,39 @@ The core is 2219.96 x 2061.76 um, or 758 rows of 4826 sites.
 
 The specification starts the top's logic at 45% of the free area, which is
 the core less the partitions with their halos, the SRAMs with their halos and
-the plain channels. That target is missed, and signoff/pending lists it. The
-table below gives the starts that were tried, both on the rows and on the
-free area of the specification, with the outcome of each.
+the plain channels. That target is missed, and signoff/pending lists it with
+the die area goal that follows from it. The table below gives the starts
+that were tried, with the outcome of each. Runs 7 to 13 had rows only in the
+two bands, and their start on the free area is worked out afterwards.
 
-============ ============ =========== ============ ====================================================
-Run          FIR band     Rows        Free area    Outcome
-============ ============ =========== ============ ====================================================
-sooke_fgd_7  101.66 um    44.9%       42.8%        4,909 gcell edges short of tracks, not routed
-sooke_fgd_9  177.56 um    44.5%       36.0%        75,083 router violations in the band's western half
-sooke_fgd_11 198.26 um    39.4%       33.0%        10,546 router violations at the register file
-sooke_fgd_12 232.76 um    34.9%       30.0%        routed clean, 0.43 ns short of setup
-sooke_fgd_13 232.76 um    35.0%       30.2%        routed clean (section 5)
-============ ============ =========== ============ ====================================================
+============ ============ ============ ===============================================================
+Run          FIR band     Free area    Outcome
+============ ============ ============ ===============================================================
+sooke_fgd_7  101.66 um    42.8%        4,909 gcell edges short of tracks, not routed
+sooke_fgd_9  177.56 um    36.0%        75,083 router violations in the band's western half
+sooke_fgd_11 198.26 um    33.0%        10,546 router violations at the register file
+sooke_fgd_13 232.76 um    30.2%        routed clean
+sooke_fgd_15 115.46 um    45.4%        rows in the gaps, no kept placement buffers: 12,528 edges short
+sooke_fgd_16 115.46 um    45.4%        as run 15, room for routes in placement: 17,632 edges short
+sooke_fgd_17 115.46 um    45.4%        as run 15, units in regions by data flow: 242,324 edges short
+sooke_fgd_18 149.96 um    39.4%        19,855 edges short
+sooke_fgd_18 170.66 um    36.4%        5,520 edges short after the clock tree, not routed
+sooke_fgd_18 198.26 um    33.3%        detailed routing stopped at 19,470 violations after five passes
+sooke_fgd_19 232.76 um    30.3%        routed clean (section 5)
+============ ============ ============ ===============================================================
 
 The free area of the present outline is 4,577,025 um2 of core less 1,984,644
 um2 of partitions, halos and channels and 1,841,588 um2 of SRAMs with their
-halos, or 750,793 um2. At 45% of it the FIR band would be about 120 um tall,
-shorter than the band of run 9, which did not route. The cells that crowd the
-band most are those of the register file's read multiplexer (``u_regs``).
-In the worst window of run 11 (x = 800 to 1,050 um), 36% of the 1,513 cells
-were ``o22ai``, ``a22oi``, ``a221oi`` and ``nand2`` gates of that tree,
-against 17% over the whole band, beside 208 of the register file's flops.
-
-The table below gives the top's cells against the rows of 646,097 um2
-(run sooke_fgd_13).
-
-============================================= ============ ===========
-Stage                                         Cells (um2)  Rows
-============================================= ============ ===========
-Floorplan, with scan and taps                 226,395      35.0%
-============================================= ============ ===========
+halos, or 750,793 um2. The top's cells with scan and taps take 226,423 um2 at
+the floorplan stage of run sooke_fgd_19, 30.3% of it and 30.5% of the 742,387
+um2 of rows. At 45% the die would be 1952.96 um tall (run sooke_fgd_15). The trial routes of
+runs 15 to 17 asked for about 1,660 mm of horizontal wire on met1, met3 and
+met5 in bands that hold some 1,460 mm of tracks after the global router's
+adjustments, where run 14 routed with 1,281 mm in bands that hold some 2,290
+mm. The largest shares are the rail data from the partitions to the SRAMs,
+the register path from the AHB slave through the bridge, and the lane's and
+the adapter's own wires, so a start of 45% needs about a quarter less wire
+along the band than the present RTL and floorplan give.
 
 3 Keep-outs
 ===========
@@ -161,7 +163,7 @@ Keep-out                     Extent
 Partition halo               5 um round each partition, from the port strip to the band
 Plain channel                the full channel between two partitions, rows cut and a hard placement blockage
 SRAM halo                    10 um round each SRAM
-SRAM rows                    the full core width over each SRAM row with its halos, so that gaps and end columns carry no rows
+SRAM channels                hard blockages over the gaps and end columns beside each SRAM row with its halos, to the row edges, with the taps there removed
 Tie-off strip                the north SRAM row's halo, up to the core edge
 Port strip                   a soft blockage, so that only legalization and repair place cells there
 South gap mouths             at most 30% of cells in global placement, in 30 um of band rows beside each mouth

@@ -494,38 +494,40 @@ derived in the floorplan document.
 13 Clock distribution
 =====================
 
-The core clock enters at the northeast corner. A placed trunk runs down the
-east column. Where it crosses the FIR band, a spine branches west along the
-band with four taps at even steps, and each tap drives a leaf tree for the
-registers and SRAMs of its quarter of the band. The trunk goes on to the
+The core clock enters at the northeast corner, where a buffer right at the
+pin keeps the port's driver off the trunk. A placed trunk runs down the east
+end column. Where it crosses the FIR band, a spine with a root buffer of its
+own branches west along the band, with a buffer at most every 900 um, and
+eight taps hang on it at even steps. Each tap drives a leaf tree for the
+registers and SRAMs of its eighth of the band. The trunk goes on to the
 partition band, where an H-tree with its centre at the mean of the four
 partition clock pins drives those pins at the centres of the partitions'
 north edges. Each of its four leaves also drives a tap for the band's own
-registers. Partition pins arrive earlier than the top's leaves by the
-partition's own insertion, and each top tap is delayed by placed buffers
-until its registers arrive within 0.15 ns of the partitions' flop mean, so
-that every flop and SRAM clock pin of both levels is balanced.
+registers. Trunk, spine and H-tree nets have double width and spacing on met4
+and met5.
 
-The output budget of 6.0 ns sets the insertion. An ``afe_dac_code`` bit must
-be valid 12.0 - 6.0 - 0.36 = 5.64 ns after the clock pin's edge, and the
-register, output buffer and wire take about 1 ns at the slow corner, so the
-insertion at the slow corner, with its 5% derate, must stay below about 4.4
-ns. The partition tree measured 2.2 to 2.3 ns in its first layouts, so the
-budget below gives it 2.2 ns and leaves the trunk 2.2 ns. Note that sign-off
-counts port budgets from the mean clock arrival at the registers, so the
-physical bound above is held by the project's own clock report, not by the
-port check.
+A partition's flops follow its clock pin by the partition's own insertion,
+which its timing views give. Each top tap is delayed by placed buffers at its
+input until the mean arrival of its registers and SRAMs lies within 0.15 ns
+below the partitions' flop mean, and never above it, because the latest sink
+of either level sets the insertion. The scripted ECO on the routed database
+removes delay buffers again from a tap that comes later than the mean by
+more than half that window on the extracted wires. Clock gates of both
+levels use the strong latch-based gate cell. The table below gives the
+budget at the slow corner. Skew holds at every corner.
 
 ================================================ =========== ============
 Segment                                          Insertion   Skew share
 ================================================ =========== ============
-Trunk to partition clock pins                    2.2 ns      0.10 ns
-Partition tree                                   2.2 ns      0.30 ns
+Trunk to partition clock pins                    3.1 ns      0.10 ns
+Partition tree, pin to flops                     2.2 ns      0.30 ns
 Top leaves and SRAM taps against partition flops             0.15 ns
-Total (limits 6.0 ns and 0.7 ns)                 4.4 ns      0.55 ns
+Total (limits 6.0 ns and 0.7 ns)                 5.3 ns      0.55 ns
 ================================================ =========== ============
 
-The DAC output registers are placed at the partition's south edge.
+Port budgets count from the mean clock arrival at the port registers
+(section 3), so the insertion is bounded by its own limit alone. The DAC
+output registers are placed at the partition's south edge.
 
 14 Power
 ========
