@@ -44,8 +44,9 @@ the top-level testbench (tb/README.rst) and of the run records in runs/.
      - serious
      - Windows written since reset are counted and older taps fed as zero;
        the adapter waits 8 frames more after reset.
-     - run ``resets`` (frames after a mid-traffic core reset equal the model
-       from an empty history), gate simulation, four-state reset simulation
+     - run ``resets`` (from a random start, frames after a minimum-length
+       core reset in traffic equal the model from an empty history), gate
+       simulation, four-state reset simulation
    * - DR-3
      - A field beyond the feedback range held the code at full scale while the
        integrator grew, with a slow recovery or a wrap to -32,768.
@@ -74,7 +75,10 @@ the top-level testbench (tb/README.rst) and of the run records in runs/.
      - serious
      - The fabric domain uses ``hresetn`` directly; each reset clears its
        half; no request before the acknowledge is low.
-     - runs ``resets`` and ``reset_sweep``
+     - runs ``resets``, ``reset_sweep`` and ``registers``, each from a random
+       start of every register of both levels (seeds 11, 7 and 13), with both
+       resets together, ``core_rst_n`` alone and ``hresetn`` alone at their
+       minimum length, checked against the model and register by register
    * - DR-7
      - An adapter read-modify-write over ``cfg_`` could drop a host write to a
        trim.
@@ -151,11 +155,13 @@ the top-level testbench (tb/README.rst) and of the run records in runs/.
        the FIR band would be about 120 um tall, shorter than the 177.56 um
        band of run 9, which left 75,083 router violations.
      - serious
-     - None in the floorplan: the band cannot both route and start at 45%
-       while the register file's read multiplexer crowds it. The miss is
-       listed in signoff/pending with its figure, and the floorplan check
-       keeps the 45% target.
-     - check ``check-top-floorplan``; runs sooke_fgd_9, 11 and 12
+     - None found. Three attempts at 45% (rows in the gaps without kept
+       placement buffers, room for routes, units by data flow) and starts
+       down to 33.3% did not route: the bands' horizontal demand exceeds
+       their tracks. The miss and the die area goal are listed in
+       signoff/pending, and the floorplan check keeps the 45% target on the
+       free area.
+     - check ``check-top-floorplan``; runs sooke_fgd_9, 11, 12 and 15 to 18
    * - R3-2
      - The 4.4 ns insertion that the specification derives from the DAC
        output budget is missed (5.2 to 5.6 ns placed), and it rests on
@@ -165,7 +171,8 @@ the top-level testbench (tb/README.rst) and of the run records in runs/.
      - Settled in the specification, section 3: every port budget counts
        from the mean clock arrival at the port registers, no insertion budget
        is derived from the clock pin, and the 6.0 ns limit stands.
-     - signoff/pending ``top_clock_insertion_budget``
+     - checks ``check-clock-report`` and ``check-flat-timing`` (5.30 ns at
+       ss, run sooke_fgd_19)
    * - R3-3
      - Sinks were given to taps by instance centre, so the south-row SRAMs'
        clock pins, 41 um from the FIR band, went to partition band taps up to

@@ -201,28 +201,26 @@ on met1, 0.35 on met2 and 0.10 on met3 to met5, set after placement so that
 the placer does not inflate cells by them.
 
 The table below gives the busiest vertical cut through the FIR band in the
-placement stage's trial route of run sooke_fgd_13, which spans the band with
-its SRAM halos. A vertical cut is crossed by the horizontal layers met1, met3
-and met5 alone, tracks are counted before any adjustment, and met1 is also
-needed for the cells' own pins.
+placement stage's trial route, which spans the band with its SRAM halos,
+before (run sooke_fgd_13) and after the changes of run sooke_fgd_19. A
+vertical cut is crossed by the horizontal layers met1, met3 and met5 alone,
+tracks are counted before any adjustment, and met1 is also needed for the
+cells' own pins.
 
-============================= ========= ============================ ===================================
-Cut                           Span (um) Nets                         Tracks
-============================= ========= ============================ ===================================
-FIR band, x = 866 um          252.76    met1 537, met3 356, met5 33  met1 743, met3 371, met5 74
-============================= ========= ============================ ===================================
+============== ========= ============================ ===================================
+Run, cut       Span (um) Nets                         Tracks
+============== ========= ============================ ===================================
+13, x = 866 um 252.76    met1 537, met3 356, met5 33  met1 743, met3 371, met5 74
+19, x = 886 um 252.76    met1 517, met3 375, met5 42  met1 743, met3 371, met5 74
+============== ========= ============================ ===================================
 
-In run sooke_fgd_13 the trial route left 1,232 gcell edges over their
-adjusted capacity by 1,441 tracks and none short of free tracks. The route
-stage's detailed routing started at 5,999 violations and ended at none, and
-the ECO stage left none. Antenna repair and the ECO's
-reroute leave one net over its ratio in the layout tool's own check.
-
-Routing ran short in the FIR band's western half whenever the band was
-shorter, because the register file's read multiplexer packs its AOI and OAI
-gates there (section 2.5). Runs 4 to 8 record the earlier attempts on a
-101.66 um band: density limits in the gaps, and regions for the register
-file and the FIR results.
+In run sooke_fgd_19 the trial route left 3,778 gcell edges over their
+adjusted capacity by 5,158 tracks and none short of free tracks. The route
+stage's global route, after the clock tree, left 4,351 edges over, its
+detailed routing started at 3,626 violations and ended at none, and the ECO
+stage left none. ``scripts/cut_units.py`` groups the nets across the busiest
+cuts by the units that drive and receive them, and ``scripts/congestion_map.py``
+draws the trial route's overflow (runs sooke_fgd_15 to 17).
 
 6 Pins
 ======
@@ -294,56 +292,73 @@ chain ends on a synchronizer's first stage.
 
 Global placement runs timing-driven at a density of 0.65 and makes no room
 of its own for routes. That room raised its target density to 0.86 and packed
-the bands in run 4, and with the present outline it left 5,931 gcell edges
-short of tracks against none without it. A density of 0.50 spread the FIR
-band's logic into the partition band (run 9).
+the bands in run 4, and at a start of 45% it left 17,632 gcell edges short of
+tracks against 12,528 without it (runs 15 and 16). A density of 0.50 spread
+the FIR band's logic into the partition band (run 9). Global placement keeps
+the buffers that it adds while it times the paths. Without them, design
+repair after placement put 3,600 buffers into the placed rows, and the route
+stage's global route then left 9,112 edges over capacity against 5,017 with
+them (run 19).
 
 Regions for the banks' registers along their SRAM's pins and for each
-column's read stage, which the data flow suggests, pushed the other logic out
-of the band and were dropped (run 9).
+column's read stage pushed the other logic out of the band and were dropped
+(run 9), and so were regions for the lane, the results and the stream output
+(run 17). The placement stage deletes every region before it saves its
+database, since a region fails the placement check for every cell that it
+does not group.
+
+Before global routing, every signal input of a partition gets an antenna
+diode beside its pin. Sign-off adds the partition's own wires behind the pin
+to the top's wires on the net, which the layout tool's antenna check does
+not, and read one such net at 2.1 times its ratio.
 
 9 Clock
 =======
 
-``core_clk`` enters at the northeast corner. A trunk of placed buffers runs
-down the middle of the east end column. At the FIR band's middle height a
-spine branches west along the band, with a tap at the middle of each quarter
-of the core's width (x = 1942, 1387, 832 and 277 um). The trunk goes on to
-the middle of the partition band and along it to the mean of the four
-partition clock pins, which is the H-tree's centre. Two arms of equal length
-and four leaves drive the partition clock pins, each from a buffer straight
-above its pin, and beside each leaf a tap buffer drives the band's own
-registers. Trunk buffers stand at most 900 um apart.
+``core_clk`` enters at the northeast corner. A buffer is fixed on the first
+free site beside the pin, so that the port's driving cell sees no wire. Driven
+over the first 530 um by the port's cell, that stage took 0.89 ns at
+ss_100C_1v60. A trunk of placed buffers runs down the middle of the east end
+column. At the FIR band's middle height a spine with a root buffer of its own
+branches west along the band, with a buffer at most every 900 um, and eight
+taps hang on the spine net that passes their place, at the middle of each
+eighth of the core's width. With a buffer at every tap the western taps were
+seven stages down the spine. The trunk goes on to the middle of the partition
+band and along it to the mean of the four partition clock pins, which is the
+H-tree's centre. Two arms of equal length and four leaves drive the partition
+clock pins, each from a buffer straight above its pin, and beside each leaf a
+tap buffer drives the band's own registers. Trunk, spine and H-tree nets have
+a rule of double width and spacing on met4 and met5. The clock gates of both
+levels are swapped for the strong latch-based gate cell before the trees are
+built, which took 0.13 ns off the partition's own insertion.
 
 Every top register, clock gate and SRAM clock pin goes to the tap nearest its
 clock pin, and each tap's net gets a tree of its own from the tree builder,
 after the trees behind the clock gates, so that it can balance against them.
 A partition's flops are reached at its pin's arrival plus its own insertion,
-which its timing view gives as 2.17 to 2.32 ns at ss_100C_1v60 at the pin's
-slew of 0.14 ns. The stage then adds buffers at each tap's input until the
-mean arrival of every register and SRAM below the tap, through its gates, lies
-within 0.15 ns of the partitions' flop mean. Where a FIR tap comes later than
-that, the H-tree's arms take the buffers instead. A single leaf tree for all
-top sinks, as in runs 5 to 9, came 2.3 ns after the partition pins and set
-the insertion at 6.26 to 6.52 ns.
+which its timing view gives as 2.07 to 2.19 ns at ss_100C_1v60 at the pin's
+slew of 0.13 ns. The stage then adds buffers at each tap's input while the
+mean arrival of the registers and SRAMs below the tap, through its gates,
+stays at or below the partitions' flop mean, so that no tap comes later than
+the partitions. On the routed database the ECO stage takes delay buffers off
+any tap whose registers come later than that mean by more than 0.075 ns on
+the extracted wires, since the FIR band's middle taps came 0.3 ns later there
+than the clock stage's estimate.
 
 The table below gives the arrivals on the finished top's extracted wires at
-each corner, from the clock report of run sooke_fgd_13 (``make
-check-clock-report``). A partition's flops span the two arcs of its timing
-view.
+each corner, from the clock report of run sooke_fgd_19 (``make
+check-clock-report``), beside run sooke_fgd_14. A partition's flops span the
+two arcs of its timing view.
 
-======================== ============ ============ ============
-Sinks                    ss (ns)      tt (ns)      ff (ns)
-======================== ============ ============ ============
-Partition clock pins     3.252-3.260  1.819-1.823  1.189-1.191
-Partition flops          5.422-5.576  3.003-3.088  1.965-2.034
-SRAM clock pins          5.613-5.768  3.081-3.181  2.030-2.104
-Top registers            5.465-5.925  3.001-3.257  1.980-2.151
-Skew, both levels        0.503        0.256        0.186
-======================== ============ ============ ============
+======================== ============ ============ ============ ============
+Sinks                    ss, run 14   ss (ns)      tt (ns)      ff (ns)
+======================== ============ ============ ============ ============
+Partition clock pins     3.252-3.260  2.990-3.030  1.685-1.708  1.118-1.133
+Partition flops          5.422-5.576  5.058-5.223  2.811-2.914  1.859-1.937
+SRAM clock pins          5.613-5.768  5.051-5.293  2.781-2.926  1.838-1.958
+Top registers            5.465-5.925  4.874-5.297  2.711-2.922  1.801-1.952
+Skew, both levels        0.503        0.423        0.215        0.157
+======================== ============ ============ ============ ============
 
-Flat timing of both levels (``make check-flat-timing``) reads the latest sink
-at 5.925 ns and a skew of 0.460 ns at ss in run sooke_fgd_13, and 5.926 and
-0.458 ns after the ECO of run 14. The insertion meets the limit of
-6.0 ns, by 75 ps, but not the 4.4 ns that the specification derives from the
-DAC output budget.
+The insertion at ss_100C_1v60 is 5.297 ns, 0.70 ns below the limit of
+6.0 ns, against 5.925 ns in run sooke_fgd_14.

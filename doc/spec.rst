@@ -112,12 +112,13 @@ frame *f* holds the windows 16\ *f* to 16\ *f* + 15. Window *n* ends at the
 sample edge of bit period 64\ *n* + 63 (*c* mod 256 = 255), and frame *f* ends
 with window 16\ *f* + 15 (*c* = 4,095).
 
-Every port budget counts from the mean arrival of the port's clock at the
-registers on the port's paths, taken midway between the early and the late
+Every port budget counts from the mean arrival of the port's clock at all
+of that clock's registers, each taken midway between its early and late
 arrival. The SDCs of both levels and the sign-off timing set their port
-delays against that arrival, and the clocks of the analog front end, the
-packetizer and the fabric must reach their own registers at the same time.
-Sooke-FGD integration notes give that arrival at each corner.
+delays against the register whose arrival lies nearest that mean at every
+corner, and the clocks of the analog front end, the packetizer and the
+fabric must reach their own registers at the same time. Sooke-FGD clock
+report gives that arrival at each corner.
 
 Timing the ports from the clock pin cannot hold. The bitstream inputs, whose
 early delay is 0.0 ns, would then fail hold at any insertion that the clock
@@ -508,24 +509,26 @@ and met5.
 
 A partition's flops follow its clock pin by the partition's own insertion,
 which its timing views give. Each top tap is delayed by placed buffers at its
-input until the mean arrival of its registers and SRAMs lies within 0.15 ns
-below the partitions' flop mean, and never above it, because the latest sink
-of either level sets the insertion. The scripted ECO on the routed database
-removes delay buffers again from a tap that comes later than the mean by
-more than half that window on the extracted wires. Clock gates of both
-levels use the strong latch-based gate cell. The table below gives the
-budget at the slow corner. Skew holds at every corner.
+input, one stage of about 0.21 ns at the slow corner at a time, while the mean
+arrival of its registers and SRAMs stays at or below the partitions' flop
+mean, because the latest sink of either level sets the insertion. Each tap
+thus ends within one stage below that mean. The scripted ECO on the routed
+database removes a stage again from a tap that comes later than the mean by
+more than 0.075 ns on the extracted wires, so a tap may end that much above
+it. Clock gates of both levels use the strong latch-based gate cell. The
+table below gives the budget at the slow corner, with the margin above the
+measured figures that the clock report gives. Skew holds at every corner.
 
-================================================ =========== ============
+================================================ =========== =================
 Segment                                          Insertion   Skew share
-================================================ =========== ============
+================================================ =========== =================
 Trunk to partition clock pins                    3.1 ns      0.10 ns
-Partition tree, pin to flops                     2.2 ns      0.30 ns
-Top leaves and SRAM taps against partition flops             0.15 ns
-Total (limits 6.0 ns and 0.7 ns)                 5.3 ns      0.55 ns
-================================================ =========== ============
+Partition tree, pin to flops                     2.3 ns      0.30 ns
+Top taps against the partitions' flop mean                   -0.21 to +0.075 ns
+Total (limits 6.0 ns and 0.7 ns)                 5.4 ns      0.69 ns
+================================================ =========== =================
 
-Port budgets count from the mean clock arrival at the port registers
+Port budgets count from the mean clock arrival at the clock's registers
 (section 3), so the insertion is bounded by its own limit alone. The DAC
 output registers are placed at the partition's south edge.
 

@@ -154,6 +154,13 @@ foreach {name clock inputs outputs} $interfaces {
         [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 
+# The port budgets' reference: the mean arrival of each clock at its
+# registers, as the SDCs take it
+set reference_rows {}
+foreach clock {core_clk hclk} {
+    lappend reference_rows [list $clock [mean_clock_arrival $clock]]
+}
+
 # ----------------------------------------------------------------------------
 # Table
 # ----------------------------------------------------------------------------
@@ -175,6 +182,12 @@ lappend lines [format "%-36s %9.3f %9s %15s %17.3f" "[llength $top] top register
     [tcl::mathfunc::min {*}$top] "" "" [tcl::mathfunc::min {*}$top]]
 lappend lines [format "%-36s %9.3f %9s %15s %17.3f" "[llength $top] top registers, latest" \
     [tcl::mathfunc::max {*}$top] "" "" [tcl::mathfunc::max {*}$top]]
+lappend lines ""
+lappend lines "Port budget reference, mean arrival at the clock's registers"
+lappend lines ""
+foreach row $reference_rows {
+    lappend lines [format "%-12s %9.3f ns" {*}$row]
+}
 lappend lines ""
 lappend lines "Port registers by interface, arrival midway between early and late"
 lappend lines ""
@@ -213,6 +226,7 @@ if {[info exists ::env(FLOW_TABLE)] && $::env(FLOW_TABLE) ne ""} {
     }
     lappend rows [list top [llength $top] [tcl::mathfunc::min {*}$top] [tcl::mathfunc::max {*}$top]]
     foreach row $interface_rows { lappend rows [list interface {*}$row] }
+    foreach row $reference_rows { lappend rows [list reference {*}$row] }
     lappend rows [list skew $earliest $latest $skew $max_insertion $max_skew]
     set out [open $::env(FLOW_TABLE) w]
     foreach row $rows { puts $out [join $row \t] }

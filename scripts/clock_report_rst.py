@@ -9,7 +9,7 @@ INTERFACE_NAMES = {"afe": "Analog front end", "packetizer": "Packetizer", "fabri
 
 
 def read_table(path):
-    figures = {"partition": [], "sram": [], "interface": []}
+    figures = {"partition": [], "sram": [], "interface": [], "reference": []}
     with open(path) as table:
         for line in table:
             row = line.rstrip("\n").split("\t")
@@ -22,6 +22,8 @@ def read_table(path):
                 figures["sram"].append([values[0], float(values[1])])
             elif kind == "top":
                 figures["top"] = [int(values[0]), float(values[1]), float(values[2])]
+            elif kind == "reference":
+                figures["reference"].append([values[0], float(values[1])])
             elif kind == "interface":
                 figures["interface"].append(values[:2] + [int(values[2])] + [float(value) for value in values[3:]])
             elif kind == "skew":
@@ -125,13 +127,28 @@ for index, (pin, _) in enumerate(corners[0]["sram"]):
 lines += table(["SRAM clock pin"] + [f"{name} (ns)" for name in short], rows)
 lines.append("")
 
-# Interfaces
-lines += heading("3 Port registers", "=")
+# Port timing reference
+lines += heading("3 Port timing reference", "=")
 lines += [
-    "The table below gives the mean arrival of each interface's clock at the",
-    "registers that capture its inputs or launch its outputs, taken midway",
-    "between early and late as the port budgets take it. A partition's DAC",
-    "registers are counted at the middle of its flops.",
+    "Every port budget counts from the mean arrival of its clock at the clock's",
+    "registers, which the SDCs and the sign-off timing take as their reference.",
+    "The clocks of the analog front end and the packetizer must reach their own",
+    "registers at the core clock's reference, and the fabric's at that of",
+    "``hclk``. The table below gives the reference at each corner.",
+    "",
+]
+if not corners[0]["reference"]:
+    sys.exit("clock_report_rst: no reference rows in the first table")
+rows = []
+for index, (clock, _) in enumerate(corners[0]["reference"]):
+    rows.append([f"``{clock}``"] + [f"{figures['reference'][index][1]:.3f}" for figures in corners])
+lines += table(["Clock"] + [f"{name} (ns)" for name in short], rows)
+lines += [
+    "",
+    "The table below gives, for comparison, the mean arrival at the registers",
+    "that capture each interface's inputs or launch its outputs, taken midway",
+    "between early and late. A partition's DAC registers are counted at the",
+    "middle of its flops.",
     "",
 ]
 rows = []

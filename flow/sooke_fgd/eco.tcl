@@ -84,6 +84,41 @@ proc flow::remove_fill {} {
     }
 }
 
+# Padded cells that abut another cell after routing are placed again with
+# their padding, every other cell held, and their nets routed once more
+proc flow::place_crowded_again {step} {
+    set block [ord::get_db_block]
+    set crowded [flow::crowded_padded_cells]
+    puts "eco: [llength $crowded] padded cells abut another cell after $step"
+    if {![llength $crowded]} return
+    set relocked {}
+    flow::remove_fill
+    set_placement_padding -masters $flow::padded_cells -left 1 -right 1
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend relocked $inst
+        }
+    }
+    foreach inst $crowded {
+        $inst setPlacementStatus NONE
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+    }
+    detailed_placement
+    foreach inst $relocked { $inst setPlacementStatus PLACED }
+    flow::pad_fill
+    set_placement_padding -masters $flow::padded_cells -left 0 -right 0
+    filler_placement [lreverse $flow::fillers]
+    global_connect
+    detailed_route -bottom_routing_layer [lindex $flow::signal_layers 0] \
+        -top_routing_layer [lindex $flow::signal_layers end] \
+        -output_drc $flow::build/reports/5_eco.drc.rpt -verbose 1
+    puts "eco: [llength [flow::crowded_padded_cells]] padded cells abut another cell at the end of $step"
+}
+
 set flow::corners $flow::tree_corners
 flow::open_top_stage 5_route
 
@@ -238,37 +273,40 @@ detailed_route -bottom_routing_layer [lindex $flow::signal_layers 0] \
 # The router's antenna cure puts its loads in place of fill, also beside a
 # padded cell (npc.2 at sign-off in run 13). Such a cell is placed again
 # and its nets routed once more.
-set crowded [flow::crowded_padded_cells]
-puts "eco: [llength $crowded] padded cells abut another cell after routing"
-if {[llength $crowded]} {
-    set fill_masters [lmap name $flow::fillers { [ord::get_db] findMaster $name }]
-    set_placement_padding -masters $flow::padded_cells -left 1 -right 1
-    foreach inst [$block getInsts] {
-        if {[$inst getMaster] in $fill_masters} {
-            odb::dbInst_destroy $inst
-        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend relocked $inst
-        }
-    }
-    foreach inst $crowded {
-        $inst setPlacementStatus NONE
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        }
-    }
-    detailed_placement
-    foreach inst $relocked { $inst setPlacementStatus PLACED }
-    flow::pad_fill
-    set_placement_padding -masters $flow::padded_cells -left 0 -right 0
-    filler_placement [lreverse $flow::fillers]
-    global_connect
-    detailed_route -bottom_routing_layer [lindex $flow::signal_layers 0] \
-        -top_routing_layer [lindex $flow::signal_layers end] \
-        -output_drc $flow::build/reports/5_eco.drc.rpt -verbose 1
-    puts "eco: [llength [flow::crowded_padded_cells]] padded cells abut another cell at the end"
+flow::place_crowded_again routing
+check_antennas -report_file $flow::build/reports/5_eco.antenna.rpt
+
+# ----------------------------------------------------------------------------
+# Slew on the extracted wires
+# ----------------------------------------------------------------------------
+
+# The antenna repair and the routes again after it left SRAM address pins
+# up to 0.69 ns at ss_100C_1v60 against the limit of 0.5 ns, where the repair
+# above had read the route stage's wires. The routed nets are extracted once
+# more and the slew alone is repaired on them, ahead of the diodes, so that
+# the antenna check after it sees the final wires.
+flow::extract_routed 5_eco_slew
+flow::remove_fill
+set before [flow::cell_states]
+global_route -start_incremental
+set_placement_padding -masters $flow::padded_cells -left 1 -right 1
+repair_design -slew_margin $flow::route_slew_margin
+flow::place_changed $before
+set touched [flow::changed_nets $before]
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
+puts "eco: [dict size $touched] nets routed again for slew"
+global_route -end_incremental -allow_congestion
+flow::pad_fill
+set_placement_padding -masters $flow::padded_cells -left 0 -right 0
+filler_placement [lreverse $flow::fillers]
+global_connect
+detailed_route -bottom_routing_layer [lindex $flow::signal_layers 0] \
+    -top_routing_layer [lindex $flow::signal_layers end] \
+    -output_drc $flow::build/reports/5_eco.drc.rpt -verbose 1
+flow::place_crowded_again "the slew repair"
 check_antennas -report_file $flow::build/reports/5_eco.antenna.rpt
 
 # ----------------------------------------------------------------------------
@@ -343,37 +381,8 @@ if {$index} {
     global_route -end_incremental -allow_congestion
 }
 
-# ----------------------------------------------------------------------------
-# Slew on the extracted wires
-# ----------------------------------------------------------------------------
-
-# The diodes and the routes again after them left SRAM address pins up to
-# 0.69 ns at ss_100C_1v60 against the limit of 0.5 ns, where the repair above
-# had read the route stage's wires. The routed nets are extracted once more
-# and the slew alone is repaired on them.
-flow::extract_routed 5_eco_slew
-flow::remove_fill
-set before [flow::cell_states]
-global_route -start_incremental
-set_placement_padding -masters $flow::padded_cells -left 1 -right 1
-repair_design -slew_margin $flow::route_slew_margin
-flow::place_changed $before
-set touched [flow::changed_nets $before]
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: [dict size $touched] nets routed again for slew"
-global_route -end_incremental -allow_congestion
-flow::pad_fill
-set_placement_padding -masters $flow::padded_cells -left 0 -right 0
-filler_placement [lreverse $flow::fillers]
-global_connect
-detailed_route -bottom_routing_layer [lindex $flow::signal_layers 0] \
-    -top_routing_layer [lindex $flow::signal_layers end] \
-    -output_drc $flow::build/reports/5_eco.drc.rpt -verbose 1
+flow::place_crowded_again "the diodes"
 check_antennas -report_file $flow::build/reports/5_eco.antenna.rpt
-puts "eco: [llength [flow::crowded_padded_cells]] padded cells abut another cell after the slew repair"
 
 flow::save_stage 5_eco
 
