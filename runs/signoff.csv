@@ -1,18 +1,18 @@
 name,figure,value
 channel_group,bench_frame_cycles,4096
 channel_group,bench_loop_latency_cycles,20
-channel_group,cell_area_um2,244790
-channel_group,core_area_um2,458670
-channel_group,die_area_um2,474140
+channel_group,cell_area_um2,244027
+channel_group,core_area_um2,458667
+channel_group,die_area_um2,474142
 channel_group,excepted_endpoints,0
 channel_group,exceptions,4
-channel_group,hold_slack_ns,0.11434
+channel_group,hold_slack_ns,0.105662
 channel_group,period_ns,12
-channel_group,power_mw,7.0363
-channel_group,setup_slack_ns,0.59215
+channel_group,power_mw,7.1125
+channel_group,setup_slack_ns,0.346884
 channel_group,synth_cells,17546
 channel_group,timed_endpoints,21403
-channel_group,wire_length_um,698800
+channel_group,wire_length_um,705296
 sooke_fgd,bench_frame_cycles,4096
 sooke_fgd,bench_loop_latency_cycles,20
 sooke_fgd,cell_area_um2,297802

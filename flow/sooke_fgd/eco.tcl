@@ -315,38 +315,34 @@ check_antennas -report_file $flow::build/reports/5_eco.antenna.rpt
 
 # Repair gave up on a met5 net, and sign-off read the nets into the
 # router's own antenna loads over their ratio (run 13), so a diode goes
-# beside every such pin and its net is routed again.
-set pins {}
-set in [open $flow::build/reports/5_eco.antenna.rpt]
-foreach line [split [read $in] \n] {
-    if {[regexp {^\s*Pin:\s+(\S+)/(\S+)} $line -> inst_name pin_name]} { lappend pins [list $inst_name $pin_name] }
-}
-close $in
-foreach inst [$block getInsts] {
-    if {[string match antload* [$inst getName]]} { lappend pins [list [$inst getName] A] }
-}
-set diode [[ord::get_db] findMaster $flow::diode_master]
-set fill_masters [lmap name $flow::fillers { [ord::get_db] findMaster $name }]
-set nets {}
-set index 0
-global_route -start_incremental
-foreach entry [lsort -unique $pins] {
-    lassign $entry inst_name pin_name
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} { error "eco: no cell $inst_name from the antenna report" }
-    set net [[$inst findITerm $pin_name] getNet]
-    set cell [odb::dbInst_create $block $diode eco_diode_$index]
-    $cell setLocation {*}[$inst getLocation]
-    $cell setPlacementStatus NONE
-    [$cell findITerm DIODE] connect $net
-    dict set nets [$net getName] $net
-    incr index
-}
-puts "eco: $index diodes on [dict size $nets] nets"
-if {$index} {
-    foreach inst [$block getInsts] {
-        if {[$inst getMaster] in $fill_masters} { odb::dbInst_destroy $inst }
+# beside every such pin and its net is routed again. The routes after the
+# diodes can leave a net over its ratio once more (run 19 ended one at 1.03
+# times its ratio), so the pass repeats, on the pins that the check still
+# names, until none is left or after three passes.
+proc flow::diodes_at {pins round} {
+    set block [ord::get_db_block]
+    set diode [[ord::get_db] findMaster $flow::diode_master]
+    set nets {}
+    set index 0
+    global_route -start_incremental
+    foreach entry [lsort -unique $pins] {
+        lassign $entry inst_name pin_name
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} { error "eco: no cell $inst_name from the antenna report" }
+        set net [[$inst findITerm $pin_name] getNet]
+        set cell [odb::dbInst_create $block $diode eco_diode_${round}_$index]
+        $cell setLocation {*}[$inst getLocation]
+        $cell setPlacementStatus NONE
+        [$cell findITerm DIODE] connect $net
+        dict set nets [$net getName] $net
+        incr index
     }
+    puts "eco: $index diodes on [dict size $nets] nets in pass $round"
+    if {!$index} {
+        global_route -end_incremental -allow_congestion
+        return
+    }
+    flow::remove_fill
     set relocked {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -375,14 +371,29 @@ if {$index} {
     detailed_route -bottom_routing_layer [lindex $flow::signal_layers 0] \
         -top_routing_layer [lindex $flow::signal_layers end] \
         -output_drc $flow::build/reports/5_eco.drc.rpt -verbose 1
-    check_antennas -report_file $flow::build/reports/5_eco.antenna.rpt
-    puts "eco: [llength [flow::crowded_padded_cells]] padded cells abut another cell after the diodes"
-} else {
-    global_route -end_incremental -allow_congestion
+    flow::place_crowded_again "the diodes of pass $round"
 }
 
-flow::place_crowded_again "the diodes"
-check_antennas -report_file $flow::build/reports/5_eco.antenna.rpt
+proc flow::antenna_pins {} {
+    set pins {}
+    check_antennas -report_file $flow::build/reports/5_eco.antenna.rpt
+    set in [open $flow::build/reports/5_eco.antenna.rpt]
+    foreach line [split [read $in] \n] {
+        if {[regexp {^\s*Pin:\s+(\S+)/(\S+)} $line -> inst_name pin_name]} { lappend pins [list $inst_name $pin_name] }
+    }
+    close $in
+    return $pins
+}
+
+set pins [flow::antenna_pins]
+foreach inst [$block getInsts] {
+    if {[string match antload* [$inst getName]]} { lappend pins [list [$inst getName] A] }
+}
+for {set round 1} {$round <= 3 && [llength $pins]} {incr round} {
+    flow::diodes_at $pins $round
+    set pins [flow::antenna_pins]
+}
+puts "eco: [llength $pins] pins over their antenna ratio at the end"
 
 flow::save_stage 5_eco
 

@@ -128,6 +128,11 @@ namespace eval flow {
     # took 989 buffers for 9 endpoints
     variable eco_hold_margin    0.0
     variable route_slew_margin  20
+    # Reroutes after the ECO's diodes lengthened SRAM address nets past the
+    # SDC's slew limit of 0.5 ns (run 19), and a margin of 50% on every net
+    # took 24,862 buffers, so the repairs hold the SRAM's address and mask
+    # pins alone lower, through its run-time Liberty
+    variable sram_pin_slew      0.35
     variable diode_master       sky130_fd_sc_hd__diode_2
     variable antenna_margin     30
 
@@ -167,9 +172,10 @@ namespace eval flow {
 
 # Run-time copies of the SRAM views. Every input pin of the LEF gets a gate
 # area, which the kit leaves out, so that antenna repair sees the nets into
-# the macro. The Liberty loses the 0.04 ns limit on the address and mask
-# pins, which stops design repair at the slow corner; the SDC holds those
-# pins to the design's limit instead.
+# the macro. The Liberty's 0.04 ns limit on the address and mask pins, which
+# no cell meets and which stops design repair at the slow corner, becomes
+# the repairs' own limit below the SDC's 0.5 ns, so that the routes after
+# the last repair leave those pins within the SDC's limit.
 proc flow::sram_views {} {
     variable sram_master
     variable sram_kit
@@ -190,7 +196,7 @@ proc flow::sram_views {} {
     set in [open $sram_kit/lib/${sram_master}_$sram_corner.lib]
     set text [read $in]
     close $in
-    regsub -all {\n\s*max_transition\s*:\s*0\.04\s*;} $text "" text
+    regsub -all {(\n\s*max_transition\s*:\s*)0\.04(\s*;)} $text "\\1$flow::sram_pin_slew\\2" text
     set out [open $lib w]
     puts -nonewline $out $text
     close $out
