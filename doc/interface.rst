@@ -86,6 +86,10 @@ Port               Dir Width Function
 ``dac_code``       out 48    DAC codes, axis a at [16a+15:16a]
 ================== === ===== ==================================================================
 
+A fall of ``core_rst_n`` acts at once, without a clock edge. From then until
+``cfg_ready`` rises every output is 0, and an access in progress is abandoned
+without ``cfg_ack``.
+
 3 Register map
 ==============
 
@@ -158,7 +162,9 @@ x     Name              Access Reset  Fields
 ``CLAMP`` is set when the integrator was at a clamp limit after the last
 update. The top writes ``TRIM_COPY`` over the ``cfg_`` bus; the partition
 accepts that write from ``cfg_``, and AHB writes to it end in ERROR at the
-top.
+top. A ``cfg_`` write to ``DAC_CODE``, ``INTEGRATOR``, ``FIELD`` or an address
+that the table does not list changes no register, and a read of an unlisted
+address returns 0.
 
 4 Internal buses
 ================
@@ -170,13 +176,21 @@ top.
 register at edge *n*, pass the broadcast register beside each partition at
 *n* + 1 and reach the partition's input register at *n* + 2.
 
+After a reset the partition takes the broadcast from the last cycle in which
+``cfg_ready`` is low, the third cycle with ``core_rst_n`` high. A strobe at its
+port in an earlier cycle has no effect, so the first rail words after a reset
+follow the first window strobe of that cycle or later.
+
 4.2 Rail bus
 ------------
 
 Each window the partition sends six words on consecutive cycles with
 ``rail_valid`` high, in ``rail_index`` order 0 to 5. ``rail_saturated`` is
 constant over the six words and gives the saturation of the previous window's
-updates, because the first word leaves before the current update is done. The top's collector writes each word into its
+updates, because the first word leaves before the current update is done.
+Between words ``rail_index``, ``rail_data`` and ``rail_saturated`` hold the
+values of the last word, and from a reset until the first word every ``rail_``
+output is 0. The top's collector writes each word into its
 SRAM (section 6.1 of the specification gives the address) within
 31 cycles of the top's window strobe. The four partitions send in the same
 cycles, and in each cycle their four words go to four different SRAMs.

@@ -119,11 +119,11 @@ Run           Mutant     Change                                                 
 sooke_fgd     28         ``u_group0.u_reset_sync.stage1`` stuck at 1             survives, changes no output of the top
 sooke_fgd     31         ``g_axis[0].kp_value`` never reset                      survives, cleared through its gate in reset
 channel_group 12         ``g_integrator[0].at_limit_value`` never reset          caught by reset_sweep
-channel_group 16         ``offset[2]`` stuck at 0 in the KI gate's enable        survives, no such write reaches a partition
-channel_group 92 (ctrl)  ``phase_window_q`` never reset                          survives, cleared by the clock in reset
-channel_group 97 (ctrl)  ``response_valid`` never reset                          survives, cleared by the clock in reset
-channel_group 100 (ctrl) ``rst_n`` stuck at 0 in the rail sender's gate enable   survives, rail words are read only while valid
-channel_group 102 (ctrl) ``cfg_ack`` never reset                                 survives, cleared by the clock in reset
+channel_group 16         ``offset[2]`` stuck at 0 in the KI gate's enable        caught by the partition's registers run
+channel_group 92 (ctrl)  ``phase_window_q`` never reset                          caught by the partition's resets run
+channel_group 97 (ctrl)  ``response_valid`` never reset                          survives, reaches no port while test_mode is low
+channel_group 100 (ctrl) ``rst_n`` stuck at 0 in the rail sender's gate enable   caught by the partition's loop run
+channel_group 102 (ctrl) ``cfg_ack`` never reset                                 caught by the partition's resets run
 ============= ========== ======================================================= ==============================================
 
 Mutant 12 is caught after the core reset alone in reset_sweep. Every loop is
@@ -132,26 +132,53 @@ the clamp of axis 2 from the last update. The update gate of each axis is
 open during a reset, so a clamp flag without its reset loads that state, and
 ``STATUS`` of axis 0 reads ``CLAMP`` until the first update.
 
-The other seven survive every run, and no test through the top's ports can
-catch them. Each reset lasts at least 16 clock edges, and the partition's
-own reset two more, so a register that has lost its reset is still cleared
-wherever its clock runs during the reset and its input is held at its reset
-value. ``KP`` of axis 0 (31) loads the request data through its gate, which
-is open in reset, and the ``cfg_`` master clears that data. The window strobe
-(92) follows the broadcast register, which the same reset clears and which
-stays low for 255 cycles after it. The response flags (97, 102) follow the
-request flag, which has its reset. A partition that leaves reset a cycle
-early (28) differs only in ``cfg_ready``, since all its inputs still hold
-their reset values, and the ``cfg_`` master starts no access before cycle 12.
-A ``cfg_`` write to offset 6 (16) is never sent, because the register bridge
-answers an AHB write to a read-only offset with ERROR and the master's own
-writes go to ``TRIM_COPY``. The rail sender's registers (100) load zeros
-between the six words of a window, and the FIR engine reads them only with
-``rail_valid``. Mutants 16, 92, 100 and 102 change a port of the partition
-under inputs that the top never gives it, so only a bench of the partition
-alone could catch them. Mutant 97 changes no port at either level while the
-clock runs.
+No test through the top's ports can catch the other seven. Each reset lasts
+at least 16 clock edges, and the partition's own reset two more, so a
+register that has lost its reset is still cleared wherever its clock runs
+during the reset and its input is held at its reset value. ``KP`` of axis 0
+(31) loads the request data through its gate, which is open in reset, and the
+``cfg_`` master clears that data. The window strobe (92) follows the
+broadcast register, which the same reset clears and which stays low for 255
+cycles after it. The response flags (97, 102) follow the request flag, which
+has its reset. A partition that leaves reset a cycle early (28) differs only
+in ``cfg_ready``, since all its inputs still hold their reset values, and the
+``cfg_`` master starts no access before cycle 12. A ``cfg_`` write to offset 6
+(16) is never sent, because the register bridge answers an AHB write to a
+read-only offset with ERROR and the master's own writes go to ``TRIM_COPY``.
+The rail sender's registers (100) load zeros between the six words of a
+window, and the FIR engine reads them only with ``rail_valid``.
 
-The mutant checks pass at both levels with these survivors. The partition
-catches 29 of 30 mutants over all modules and 16 of 20 in control logic,
-and the top 28 of 30 and 20 of 20.
+The partition's own testbench (Sooke-FGD testbench, section 7) drives the
+partition alone against the rules of Sooke-FGD interface, sections 2 to 4,
+and catches four of them. Mutant 16 lets a write to offset 6 load ``KI``,
+which the registers run finds by writing every address with its own value
+and reading all back. Mutant 92 takes a window strobe that reaches the port
+in the last cycle of the partition's reset. The resets run releases the
+reset at five positions around a strobe, and the extra rail words after one
+of them fail. Mutant 100 clocks the rail registers between words, so the
+held word falls to 0 in the cycle after the last word of the first window,
+in every run. Mutant 102 keeps ``cfg_ack`` high until the next edge when
+``core_rst_n`` falls in the cycle of an acknowledge, and the resets run
+checks every output 0.5 ns after that fall.
+
+Mutant 97 changes no port while ``test_mode`` is low. ``response_valid`` is
+seen only through ``cfg_ack``, which stays in reset until the partition's
+reset synchronizer has taken two clock edges, and at the first of these
+``response_valid`` loads ``request_valid``, which is still held at 0. Only
+``test_mode``, which releases the internal reset without a clock edge, could
+carry the stale value to ``cfg_ack``, and it is held low in ``func``.
+
+The registers run also catches mutant 94, ``!rst_n`` stuck at 0 in the clock
+gate enable of the first CIC integrator stage. The check had set it aside as
+equivalent while only the top-level testbench ran, and it now takes the place
+of mutant 110 in the control draw. It fails only from a random start, where
+the simulator clears a flop whose reset starts low at its first clock edge.
+The mutant closes that stage's clock gate during reset, so the integrator
+keeps its random start value. Silicon, whose reset acts as a level, would not
+show it.
+
+The partition's mutant check passes with 30 of 30 mutants caught over all
+modules and 19 of 20 in control logic. With the top-level testbench alone,
+which is what counts at a release, it catches 29 of 30 and 15 of 20, above
+the bars of 26 and 14. The top's mutant check was not run again, since its
+RTL and bench are unchanged, and stands at 28 of 30 and 20 of 20.

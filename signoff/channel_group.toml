@@ -26,6 +26,16 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chained by location after placement"
 
+# Bench of the partition alone, for the rules that the top never exercises
+[[extra_bench]]
+top      = "channel_group_tb"
+files    = ["tb/bench_pkg.sv", "tb/group_model_pkg.sv", "tb/channel_group_tb.sv"]
+plusargs = [
+    "+run=registers +seed=3 +verilator+rand+reset+2 +verilator+seed+17",
+    "+run=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+19",
+    "+run=loop +seed=7",
+]
+
 # SRAM model for the top-level bench that tests the partition in place
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
