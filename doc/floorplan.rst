@@ -353,12 +353,15 @@ two arcs of its timing view.
 ======================== ============ ============ ============ ============
 Sinks                    ss, run 14   ss (ns)      tt (ns)      ff (ns)
 ======================== ============ ============ ============ ============
-Partition clock pins     3.252-3.260  2.990-3.030  1.685-1.708  1.118-1.133
-Partition flops          5.422-5.576  5.058-5.223  2.811-2.914  1.859-1.937
-SRAM clock pins          5.613-5.768  5.051-5.293  2.781-2.926  1.838-1.958
-Top registers            5.465-5.925  4.874-5.297  2.711-2.922  1.801-1.952
-Skew, both levels        0.503        0.423        0.215        0.157
+Partition clock pins     3.252-3.260  3.029-3.050  1.715-1.726  1.130-1.138
+Partition flops          5.422-5.576  5.096-5.243  2.841-2.931  1.871-1.941
+SRAM clock pins          5.613-5.768  5.003-5.159  2.791-2.865  1.859-1.899
+Top registers            5.465-5.925  4.987-5.301  2.760-2.944  1.823-1.965
+Skew, both levels        0.503        0.313        0.184        0.141
 ======================== ============ ============ ============ ============
 
-The insertion at ss_100C_1v60 is 5.297 ns, 0.70 ns below the limit of
-6.0 ns, against 5.925 ns in run sooke_fgd_14.
+The insertion at ss_100C_1v60 is 5.301 ns, 0.70 ns below the limit of
+6.0 ns, against 5.925 ns in run sooke_fgd_14. Flat timing of both levels
+(``make check-flat-timing``) reads 5.351 ns and a skew of 0.364 ns at ss,
+and 1.981 and 0.158 ns at ff. Sooke-FGD clock report gives every sink group
+at each corner.

@@ -12,14 +12,12 @@ Sooke-FGD integration notes
 Sooke-FGD is delivered as one hard block, ``sooke_fgd``, with the partition
 ``channel_group`` hardened inside it four times as ``u_group0`` to
 ``u_group3``, west to east, and six SRAMs (sky130_sram_2kbyte_1rw1r_32x512_8).
-The block is 2231.00 x 2072.64 um. It routes on met1 to met5 and takes its
+The block is 2231.00 x 2069.92 um. It routes on met1 to met5 and takes its
 supplies on met5 straps. Its ports, registers and buses are given in
 Sooke-FGD interface, and its function and timing in the specification.
 
-The figures in these notes come from the top of run sooke_fgd_14 and the
-partition of run channel_group_7. The final layouts will be rebuilt, the
-top for a new floorplan, and every figure here will then be measured again
-with the targets of section 2.
+The figures in these notes come from the top of run sooke_fgd_19 and the
+partition of run channel_group_8, the layouts of release 1.0.
 
 2 Views
 =======
@@ -58,8 +56,8 @@ Files lie under ``build/handoff/`` but for the two in ``doc/``. CORNER is
 ss_100C_1v60 (slow), tt_025C_1v80 (typical) or ff_n40C_1v95 (fast), and MODE
 is ``func`` or ``shift``. The clock report and the pin list are committed
 documents that their targets write, and both targets need the runs named,
-for example ``make handoff-clock-report TOP_RUN=sooke_fgd_14
-PARTITION_RUN=channel_group_7``.
+for example ``make handoff-clock-report TOP_RUN=sooke_fgd_19
+PARTITION_RUN=channel_group_8``.
 
 2.2 Content
 -----------
@@ -148,9 +146,9 @@ Net     Layer  Straps Width (um) Centres, y (um)       Pitch (um)
 The block is fed at the ends of its met5 straps on the west and east edges.
 The met5 straps join the top's met4 straps, the partitions' met4 supply pins
 and the SRAMs' met4 rings. The static drop limit of 3% per rail is shared as
-2.0% at the top and 1.0% in each partition. Sign-off read 0.03% on ``VDD``
-and 0.02% on ``VSS`` at the top (run sooke_fgd_14) and 0.01% in the
-partition (run channel_group_7), with 3 mW for each SRAM.
+2.0% at the top and 1.0% in each partition. Sign-off read at most 0.03% at
+the top (run sooke_fgd_19) and 0.01% in the partition (run
+channel_group_8), with 3 mW for each SRAM.
 
 4 Clocks and port timing
 ========================
@@ -159,27 +157,25 @@ partition (run channel_group_7), with 3 mW for each SRAM.
 (41.67 MHz) on the west edge. The two are asynchronous. In shift mode both
 run at 20 MHz.
 
-Every port budget counts from the mean arrival of its clock at the registers
-on the port's paths, taken midway between early and late, as the
+Every port budget counts from the mean arrival of its clock at all of that
+clock's registers, each taken midway between early and late, as the
 specification (section 3) sets and the SDCs and sign-off time it. The clocks
-of the analog front end, the packetizer and the fabric must therefore reach
-their own registers at the arrival that the table below gives, from the
-clock report of run sooke_fgd_14 (the Sooke-FGD clock report, section 3).
+of the analog front end and the packetizer must therefore reach their own
+registers at the core clock's arrival in the table below, and the fabric's
+at that of ``hclk``, from the clock report of run sooke_fgd_19 (the
+Sooke-FGD clock report, section 3).
 
-===================== ============ ========= ========= =========
-Interface             Clock        ss (ns)   tt (ns)   ff (ns)
-===================== ============ ========= ========= =========
-Analog front end      ``core_clk`` 5.355     2.977     1.970
-Packetizer            ``core_clk`` 5.259     2.899     1.931
-Fabric (AHB-Lite)     ``hclk``     1.234     0.684     0.460
-===================== ============ ========= ========= =========
+============ ========= ========= =========
+Clock        ss (ns)   tt (ns)   ff (ns)
+============ ========= ========= =========
+``core_clk`` 4.871     2.699     1.796
+``hclk``     1.198     0.665     0.448
+============ ========= ========= =========
 
-The arrivals are counted from the edge at the block's clock pin. A
-partition's DAC registers are counted at the middle of its flops, whose
-spread is 0.15 ns at the slow corner. The core clock's insertion is at most
-6.0 ns at every corner, and its skew across both levels at most 0.7 ns. Run
-sooke_fgd_14 gives 5.926, 3.258 and 2.152 ns of insertion and 0.504, 0.256
-and 0.186 ns of skew at ss, tt and ff.
+The arrivals are counted from the edge at the block's clock pin. The core
+clock's insertion is at most 6.0 ns at every corner, and its skew across
+both levels at most 0.7 ns. Run sooke_fgd_19 gives 5.301, 2.944 and 1.965 ns
+of insertion and 0.313, 0.184 and 0.141 ns of skew at ss, tt and ff.
 
 5 Timing budgets
 ================
@@ -247,20 +243,14 @@ top's core logic and chain 11 through its fabric logic. Scan shift runs with
 9 Open items
 ============
 
-The items below are open on runs sooke_fgd_14 and channel_group_7, as the
-sign-off's list of open items gives them.
+The items below are open on runs sooke_fgd_19 and channel_group_8. The
+first two stand in the sign-off's list of open items, and the mutant checks
+pass with the survivors.
 
 ===================================== ==================================================================
 Item                                  State
 ===================================== ==================================================================
-Placement check of the top            the sign-off command stops on this layout, and the layout tool's own legality check stands in
-Start utilization of the top          35.0% of the rows (30.2% of the free area) against 45%
-Core clock insertion budget           listed against the former budget from the clock pin, which the port timing reference withdraws; the 6.0 ns limit is met
-Partition clock insertion             listed against the partition's former share of that budget; no share is set now
-Surviving mutants                     eight mutants still lack a test (Sooke-FGD verification plan, section 4)
-Final layouts                         the top is rebuilt for a new floorplan, then every view and figure here
+Start utilization of the top          30.3% of the free area against 45%; three attempts at 45% and starts down to 33.3% did not route
+Die area of the top                   4,617,992 um2 against the goal of at most 4,375,100 um2, which follows from the 45% start
+Surviving mutants                     top 28 and 31, partition 97 reach no port (Sooke-FGD verification plan, section 4)
 ===================================== ==================================================================
-
-The specification's floorplan, clock distribution and power sections still
-describe the former floorplan and the former insertion budget, and will be
-revised with the new floorplan.

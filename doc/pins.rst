@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. pins.rst : generated pin list of sooke_fgd, run sooke_fgd_14
+.. pins.rst : generated pin list of sooke_fgd, run sooke_fgd_19
 .. written by scripts/pin_table.py from the final DEF through make
 .. handoff-pins; not edited by hand
 .. ===========================================================================
@@ -11,9 +11,9 @@ Sooke-FGD pins
 1 Signal pins
 =============
 
-The block ``sooke_fgd`` is 2231.00 x 2072.64 um, with its origin at the
+The block ``sooke_fgd`` is 2231.00 x 2069.92 um, with its origin at the
 south-west corner. The tables below give its signal pins by edge, as the
-final DEF of run sooke_fgd_14 places them. Each row is a group of pins
+final DEF of run sooke_fgd_19 places them. Each row is a group of pins
 of one bus that stand together, and positions are the pin centres along the
 edge in um, x on the north and south edges and y on the east and west
 edges, from the lowest to the highest. The exact shapes are those of the
@@ -27,11 +27,11 @@ The north edge holds the pins below.
 ================== === ==== ===== ================== ================ =========
 Pins               Dir Bits Layer Position (um)      Least pitch (um) Bit order
 ================== === ==== ===== ================== ================ =========
-``pkt_data[31:0]`` out 32   met2  2182.47 to 2221.11 0.92             mixed
-``core_rst_n``     in  1    met2  2187.99
-``pkt_last``       out 1    met2  2200.87
-``pkt_ready``      in  1    met2  2201.79
-``pkt_valid``      out 1    met2  2202.71
+``core_rst_n``     in  1    met2  2182.47
+``pkt_data[31:0]`` out 32   met2  2183.39 to 2221.11 0.92             mixed
+``pkt_last``       out 1    met2  2204.55
+``pkt_ready``      in  1    met2  2205.47
+``pkt_valid``      out 1    met2  2206.39
 ``core_clk``       in  1    met2  2223.41
 ================== === ==== ===== ================== ================ =========
 
@@ -69,19 +69,19 @@ Pins               Dir Bits Layer Position (um)      Least pitch (um) Bit order
 ``scan_out[11:0]`` out 12   met3  922.42 to 960.50   1.36             mixed
 ``test_mode``      in  1    met3  933.30
 ``scan_en``        in  1    met3  955.06
-``hrdata[31:0]``   out 32   met3  1455.54 to 1549.38 1.36             mixed
-``hwrite``         in  1    met3  1477.30
-``haddr[11:0]``    in  12   met3  1478.66 to 1493.62 1.36             mixed
-``hready``         in  1    met3  1496.34
-``hreadyout``      out 1    met3  1497.70
-``hresp``          out 1    met3  1499.06
-``hsel``           in  1    met3  1503.14
-``hsize[2:0]``     in  3    met3  1504.50 to 1507.22 1.36             rising
-``htrans[1]``      in  1    met3  1508.58
-``hwdata[31:0]``   in  32   met3  1509.94 to 1572.50 1.36             mixed
-``hresetn``        in  1    met3  1550.74
-``hclk``           in  1    met3  1561.62
-``htrans[0]``      in  1    met3  1573.86
+``hrdata[31:0]``   out 32   met3  1455.54 to 1562.98 1.36             mixed
+``haddr[11:0]``    in  12   met3  1475.94 to 1490.90 1.36             mixed
+``hready``         in  1    met3  1493.62
+``hreadyout``      out 1    met3  1494.98
+``hresp``          out 1    met3  1496.34
+``hsel``           in  1    met3  1497.70
+``hsize[2:0]``     in  3    met3  1499.06 to 1501.78 1.36             rising
+``htrans[1]``      in  1    met3  1503.14
+``hwdata[31:0]``   in  32   met3  1504.50 to 1573.86 1.36             mixed
+``hwrite``         in  1    met3  1546.66
+``hresetn``        in  1    met3  1549.38
+``hclk``           in  1    met3  1550.74
+``htrans[0]``      in  1    met3  1552.10
 ================== === ==== ===== ================== ================ =========
 
 2 Supply pins

@@ -43,4 +43,10 @@ sooke_fgd_11          5_route        not read  n/a      n/a       0          10,
 sooke_fgd_12          5_route        -0.428    -5.45    +0.084    0 (3,744)  0      n/a
 sooke_fgd_13          sign-off       +0.730    0.00     +0.077    0 (1,232)  0      297,780
 sooke_fgd_14          sign-off       +0.728    0.00     +0.077    0 (1,232)  0      297,830
+sooke_fgd_15          3_place        +0.826    0.00     n/a       12,528     n/a    n/a
+sooke_fgd_16          3_place        +0.321    0.00     n/a       17,632     n/a    n/a
+sooke_fgd_17          3_place        -22.106   -3565.94 n/a       242,324    n/a    n/a
+sooke_fgd_18          5_route        not read  n/a      n/a       0 (5,295)  19,470 n/a
+channel_group_8       sign-off       +0.347    0.00     +0.106    0          0      244,027
+sooke_fgd_19          sign-off       +0.338    0.00     +0.081    0 (3,778)  0      298,231
 ===================== ============== ========= ======== ========= ========== ====== ===========

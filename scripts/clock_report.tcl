@@ -158,7 +158,7 @@ foreach {name clock inputs outputs} $interfaces {
 # registers, as the SDCs take it
 set reference_rows {}
 foreach clock {core_clk hclk} {
-    lappend reference_rows [list $clock [mean_clock_arrival $clock]]
+    lappend reference_rows [list $clock [mean_clock_arrival $clock func_$corner]]
 }
 
 # ----------------------------------------------------------------------------
