@@ -143,21 +143,21 @@ and the partition's timing views are characterized over the slew that the
 leaf gives. The table below gives the arrival window at the four clock pins,
 from the earliest early arrival to the latest late one, and their slew, at
 each corner. The figures come from the clock report of the top of run
-sooke_fgd_14 with the views of run channel_group_7 (the Sooke-FGD clock
+sooke_fgd_19 with the views of run channel_group_8 (the Sooke-FGD clock
 report, section 2).
 
 ============== ================= ============ =================
 Corner         Pin arrival (ns)  Slew (ns)    Own tree (ns)
 ============== ================= ============ =================
-ss_100C_1v60   2.942 to 3.260    0.138-0.141  2.170 to 2.317
-tt_025C_1v80   1.646 to 1.825    0.085-0.086  1.184 to 1.266
-ff_n40C_1v95   1.076 to 1.192    0.062-0.063  0.776 to 0.843
+ss_100C_1v60   2.741 to 3.050    0.123-0.126  2.067 to 2.193
+tt_025C_1v80   1.552 to 1.726    0.075-0.077  1.126 to 1.206
+ff_n40C_1v95   1.023 to 1.138    0.055-0.057  0.741 to 0.804
 ============== ================= ============ =================
 
 The own tree is the partition's insertion from its pin to its earliest and
 latest flop, as its timing view gives it at that slew, without derate. The
-four pins lie within 8 ps of each other at every corner, so the partitions'
-flops, and with them the reference of every budget above, stand within 0.01
+four pins lie within 21 ps of each other at every corner, so the partitions'
+flops, and with them the reference of every budget above, stand within 0.03
 ns of one another.
 
 6 Supply drop
@@ -167,8 +167,8 @@ The static drop limit of 3% of the supply on each rail is shared as 2.0% at
 the top and 1.0% in each partition, which is 18 mV of the 1.80 V supply.
 The partition's met4 straps are joined by the top's met5 straps, and its
 share is counted from its met4 supply pins. Sign-off read 0.01% in the
-partition (run channel_group_7) and 0.03% on ``VDD`` and 0.02% on ``VSS`` at
-the top (run sooke_fgd_14), with 3 mW for each SRAM.
+partition (run channel_group_8) and at most 0.03% at the top (run
+sooke_fgd_19), with 3 mW for each SRAM.
 
 7 Measured slack
 ================
@@ -176,25 +176,25 @@ the top (run sooke_fgd_14), with 3 mW for each SRAM.
 Flat timing links both levels from their netlists on extracted wires and
 gives the worst slack of the paths through each group of the partition's
 ports, over all four instances (``make handoff-port-slack``). The table below
-gives the figures on the top of run sooke_fgd_14 and the partition of run
-channel_group_7 in ``func``, and in ``shift`` for the scan ports. The
+gives the figures on the top of run sooke_fgd_19 and the partition of run
+channel_group_8 in ``func``, and in ``shift`` for the scan ports. The
 ``core_rst_n`` figures are recovery and removal, since that port reaches only
 the partition's reset synchronizer.
 
 ===================== ======= ========= ========= ========= =========
 Port group            Mode    ss setup  ss hold   ff setup  ff hold
 ===================== ======= ========= ========= ========= =========
-``core_rst_n``        func    +3.781    +4.243    +8.911    +1.442
-``phase_``            func    +9.060    +0.869    +10.801   +0.236
-``bitstream``         func    +8.713    +1.249    +10.688   +0.364
-``cfg_`` inputs       func    +6.165    +1.536    +9.835    +0.450
-``cfg_`` outputs      func    +1.310    +2.193    +8.371    +0.588
-``rail_``             func    +3.497    +1.328    +8.958    +0.363
-``dac_code``          func    +2.425    +1.450    +4.570    +0.334
-``scan_in``           func    +4.513    +0.938    +6.881    +0.247
-``scan_in``           shift   +31.113   +0.938    +33.481   +0.247
-``scan_out``          func    +3.700    +1.416    +6.557    +0.334
-``scan_out``          shift   +30.300   +1.416    +33.157   +0.334
+``core_rst_n``        func    +4.211    +3.570    +9.017    +1.222
+``phase_``            func    +8.967    +0.756    +10.801   +0.183
+``bitstream``         func    +9.061    +1.317    +10.793   +0.355
+``cfg_`` inputs       func    +5.892    +1.231    +9.689    +0.326
+``cfg_`` outputs      func    +1.640    +2.499    +8.482    +0.683
+``rail_``             func    +4.070    +1.621    +9.076    +0.475
+``dac_code``          func    +3.081    +1.230    +4.831    +0.319
+``scan_in``           func    +4.828    +0.996    +6.989    +0.284
+``scan_in``           shift   +31.428   +0.996    +33.589   +0.284
+``scan_out``          func    +3.653    +1.629    +6.655    +0.421
+``scan_out``          shift   +30.253   +1.629    +33.255   +0.421
 ===================== ======= ========= ========= ========= =========
 
 All figures are in ns, with 5% derates and the clocks' uncertainty. Every

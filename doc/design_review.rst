@@ -15,6 +15,8 @@ Each finding below was shown with a concrete failing case. A second review of
 the plan added findings R2-1 to R2-5, and a review of the changed floorplan
 and clock distribution (SRAM rows as routing channels, a taller FIR band, the
 clock spine and taps, and the crossings' hold exception) added R3-1 to R3-4.
+A review of the rows over the whole core, the faster clock distribution, the
+strong clock gates and the ECO's order of repairs added R4-1 to R4-5.
 The table gives each case, its severity, the fix now in the specification,
 and the testbench run or flow run that covers it. The run names are those of
 the top-level testbench (tb/README.rst) and of the run records in runs/.
@@ -190,6 +192,53 @@ the top-level testbench (tb/README.rst) and of the run records in runs/.
        it through its gates (commit 1577230).
      - check ``check-clock-report``, ``check-flat-timing``
 
+   * - R4-1
+     - The ECO's slew round, run last, left two tie cells abutting an antenna
+       load (the npc.2 case of run 13) and an SRAM address net at 1.63 times
+       its antenna ratio in the layout tool's check; run ahead of the diodes
+       instead, the diodes' reroutes took SRAM address pins to 0.57 ns
+       against 0.5 ns.
+     - moderate
+     - The slew round comes ahead of the diodes, a crowded-cell pass follows
+       every route, the diode pass repeats while the check names pins, and
+       the repairs hold the SRAM address and mask pins to 0.35 ns.
+     - run sooke_fgd_19 ECO log; sign-off ``drc``, ``antenna``,
+       ``electrical``
+   * - R4-2
+     - A tap delay stage adds 0.209 ns at ss, more than the 0.15 ns window,
+       so band tap 0 ended 0.233 ns below the partitions' flop mean, and the
+       phase broadcast into ``u_group0`` had the least top-to-partition hold
+       at ff (+0.146 ns).
+     - moderate
+     - The window is stated as one stage below the mean (specification,
+       section 13); hold at ff is held by sign-off and flat timing.
+     - sign-off ``slack``; ``check-flat-timing`` port groups (``phase_``
+       +0.183 ns at ff, run sooke_fgd_19)
+   * - R4-3
+     - The specification said no tap comes above the partitions' mean, but
+       the ECO leaves taps up to 0.075 ns above it, and the 5.3 ns budget and
+       the partition's 2.2 ns share had 3 and 7 ps of margin.
+     - minor
+     - Window stated as one stage below to 0.075 ns above, and the budget
+       set at 3.1 + 2.3 = 5.4 ns with a total skew share of 0.69 ns.
+     - ``check-clock-report`` (5.301 ns, 0.313 ns at ss)
+   * - R4-4
+     - The integration notes gave port-register arrivals of run 14, up to
+       0.48 ns later than the reference that the SDCs take (the mean arrival
+       at all of a clock's registers), so a packetizer clocked by them lost
+       0.13 ns of output hold at ff.
+     - moderate
+     - The specification defines the reference as the mean arrival at all of
+       the clock's registers, and the clock report gives it at each corner
+       for the integration notes.
+     - ``check-clock-report``; Sooke-FGD clock report, section 3
+   * - R4-5
+     - Runs 15 to 19 and the partition's run with strong gates had no row in
+       the table of runs, and runs 19 and channel_group_8 no record.
+     - minor
+     - Rows and records added.
+     - runs/README.rst
+
 2 Cases that held
 =================
 
@@ -211,3 +260,13 @@ buffers' places (all in band rows), the H-tree's balance, and the crossings'
 hold exception. Every payload use is gated by the synchronized request or
 acknowledge at least two destination edges after launch, so no payload path
 needs a hold check.
+
+The review of the faster clock distribution worked these cases on run
+sooke_fgd_19, which held: top-to-partition hold at ff (``phase_window``
++0.146, ``scan_in`` +0.175, ``cfg_valid`` +0.253, ``bitstream`` +0.317 ns),
+partition-to-top hold at ff (+0.500 ns), the ECO's removal of delay stages
+(no dangling net, no tap below the clock stage's floor), the gate swap
+(same pins, the scan enable still on ``scan_en``, equivalence and LVS pass),
+the 15 um tap rule (worst 14.03 um), the trunk rule's widths and buffer
+spacing (at most 686 um), the diodes at the 168 partition inputs, and the
+insertion and skew at every corner.

@@ -102,24 +102,24 @@ shows a rule stopping on an emptied netlist. The views are rebuilt by
 
 Every layout session logs to ``logs/`` beside its views.
 
-On runs sooke_fgd_14 and channel_group_7 every view was written and passed
+On runs sooke_fgd_19 and channel_group_8 every view was written and passed
 these checks. Read back, the top's views gave the slacks below, in ns,
 with the partition timed by its views.
 
 ============== ======= ======== ========
 Corner         Mode    Setup    Hold
 ============== ======= ======== ========
-ss_100C_1v60   func    +0.463   +0.298
-ss_100C_1v60   shift   +9.067   +0.298
-ff_n40C_1v95   func    +4.380   +0.094
-ff_n40C_1v95   shift   +11.424  +0.094
+ss_100C_1v60   func    +0.106   +0.359
+ss_100C_1v60   shift   +8.545   +0.359
+ff_n40C_1v95   func    +4.268   +0.079
+ff_n40C_1v95   shift   +11.135  +0.079
 ============== ======= ======== ========
 
-Sign-off, which extracts the wires afresh, gave the same layout +0.728 ns
-of setup slack at ss, and the cause of the difference was not traced. The
-views were not tested further. No LVS was run on the LVS netlists, no
-simulation on the simulation netlists, and the top's timing views were read
-but not used to time a chip.
+Sign-off, which extracts the wires afresh with its own rules, gave the same
+layout +0.338 ns of setup slack at ss, and the cause of the difference was
+not traced. The views were not tested further. No LVS was run on the LVS
+netlists, no simulation on the simulation netlists, and the top's timing
+views were read but not used to time a chip.
 
 3 Pins and supplies
 ===================

@@ -73,21 +73,21 @@ Equivalence of the placed partition with the RTL    logic                       
 Four-state reset simulation                         no unknown control output     built, passes
 Phase broadcast latency on RTL and netlists         exactly 2 cycles              built, passes
 Scan shift through every chain                      scan stitching                built, passes
-Flat timing across both levels, every mode/corner   setup, hold, insertion, skew  built, passes (run 14)
-Clock report: insertion per partition and macro     insertion and skew            built, passes, 5.93 ns (ss)
-Hold buffers as a share of cell area                8% limit                      built, 1.9% top, 0.005% group
+Flat timing across both levels, every mode/corner   setup, hold, insertion, skew  built, passes (run 19)
+Clock report: insertion per partition and macro     insertion and skew            built, passes, 5.30 ns (ss)
+Hold buffers as a share of cell area                8% limit                      built, passes (run 19)
 Floorplan and scan targets of the top               floorplan, top chains 8-11    built, fails on the 45% start
 =================================================== ============================= ==============================
 
 The clock report times ``core_clk`` to every top register, every SRAM clock
 pin and every partition's flops at each corner in a session of its own, on
 the finished top's extracted wires. A partition's flops follow its pin by
-the two insertion arcs of its timing view. On run sooke_fgd_14 the latest
-sink is a top register at 5.93 ns at ss_100C_1v60, against the limit of 6.0
-ns, with 0.50 ns of skew, and the typical and fast corners give 3.26 and
-2.15 ns. The report also gives the mean arrival at the port registers of
-the analog front end, the packetizer and the fabric, and writes its tables
-into Sooke-FGD clock report. Flat timing links both levels from their netlists, reads each
+the two insertion arcs of its timing view. On run sooke_fgd_19 the latest
+sink is a top register at 5.30 ns at ss_100C_1v60, against the limit of 6.0
+ns, with 0.31 ns of skew, and the typical and fast corners give 2.94 and
+1.97 ns. The report also gives the port budgets' reference, the mean
+arrival of each clock at its registers, and writes its tables into
+Sooke-FGD clock report. Flat timing links both levels from their netlists, reads each
 partition's SPEF under its instance and the top's own, and times both modes
 at ss_100C_1v60 and ff_n40C_1v95, one corner a session. It fails on negative
 setup, hold, recovery or removal slack, on an insertion over 6.0 ns, a skew
@@ -97,7 +97,8 @@ partition's ports (Channel group port budgets, section 7). Hold buffers are
 the cells that the hold repair names ``hold``\ *n*, whatever their master, and
 the share counts them against every cell but taps, decaps, diodes and fill.
 The top floorplan check reads the start utilization from the floorplan stage
-and the scan chains from the placed stage, and fails on the start of 35%.
+and the scan chains from the placed stage, and fails on the start of 30.3%
+of the free area against 45%.
 
 The design review's cases R2-1 and R3-2 are settled by the specification's
 port timing reference (section 3). Every port budget counts from the mean
