@@ -135,13 +135,13 @@ sooke_fgd_17 115.46 um    45.4%        as run 15, units in regions by data flow:
 sooke_fgd_18 149.96 um    39.4%        19,855 edges short
 sooke_fgd_18 170.66 um    36.4%        5,520 edges short after the clock tree, not routed
 sooke_fgd_18 198.26 um    33.3%        detailed routing stopped at 19,470 violations after five passes
-sooke_fgd_19 232.76 um    30.3%        routed clean (section 5)
+sooke_fgd_19 232.76 um    30.2%        routed clean (section 5)
 ============ ============ ============ ===============================================================
 
 The free area of the present outline is 4,577,025 um2 of core less 1,984,644
 um2 of partitions, halos and channels and 1,841,588 um2 of SRAMs with their
 halos, or 750,793 um2. The top's cells with scan and taps take 226,423 um2 at
-the floorplan stage of run sooke_fgd_19, 30.3% of it and 30.5% of the 742,387
+the floorplan stage of run sooke_fgd_19, 30.2% of it and 30.5% of the 742,387
 um2 of rows. At 45% the die would be 1952.96 um tall (run sooke_fgd_15). The trial routes of
 runs 15 to 17 asked for about 1,660 mm of horizontal wire on met1, met3 and
 met5 in bands that hold some 1,460 mm of tracks after the global router's
@@ -340,10 +340,11 @@ which its timing view gives as 2.07 to 2.19 ns at ss_100C_1v60 at the pin's
 slew of 0.13 ns. The stage then adds buffers at each tap's input while the
 mean arrival of the registers and SRAMs below the tap, through its gates,
 stays at or below the partitions' flop mean, so that no tap comes later than
-the partitions. On the routed database the ECO stage takes delay buffers off
-any tap whose registers come later than that mean by more than 0.075 ns on
-the extracted wires, since the FIR band's middle taps came 0.3 ns later there
-than the clock stage's estimate.
+the partitions at the clock stage. Since a stage adds about 0.21 ns at ss, a
+tap ends up to one stage below that mean. On the routed database the ECO
+stage takes delay buffers off any tap whose registers come later than that
+mean by more than 0.075 ns on the extracted wires, since the FIR band's
+middle taps came 0.3 ns later there than the clock stage's estimate.
 
 The table below gives the arrivals on the finished top's extracted wires at
 each corner, from the clock report of run sooke_fgd_19 (``make

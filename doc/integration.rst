@@ -250,7 +250,7 @@ pass with the survivors.
 ===================================== ==================================================================
 Item                                  State
 ===================================== ==================================================================
-Start utilization of the top          30.3% of the free area against 45%; three attempts at 45% and starts down to 33.3% did not route
+Start utilization of the top          30.2% of the free area against 45%; three attempts at 45% and starts down to 33.3% did not route
 Die area of the top                   4,617,992 um2 against the goal of at most 4,375,100 um2, which follows from the 45% start
 Surviving mutants                     top 28 and 31, partition 97 reach no port (Sooke-FGD verification plan, section 4)
 ===================================== ==================================================================

@@ -97,7 +97,7 @@ partition's ports (Channel group port budgets, section 7). Hold buffers are
 the cells that the hold repair names ``hold``\ *n*, whatever their master, and
 the share counts them against every cell but taps, decaps, diodes and fill.
 The top floorplan check reads the start utilization from the floorplan stage
-and the scan chains from the placed stage, and fails on the start of 30.3%
+and the scan chains from the placed stage, and fails on the start of 30.2%
 of the free area against 45%.
 
 The design review's cases R2-1 and R3-2 are settled by the specification's

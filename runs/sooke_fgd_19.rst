@@ -10,7 +10,7 @@ sooke_fgd run 19: rows over the core, faster clock
 =========
 
 After runs 15 to 18, the outline of run 14 was kept (FIR band 232.76 um,
-start 30.3% of the free area) and the changes below were made, each against
+start 30.2% of the free area) and the changes below were made, each against
 a fault that a run or the sign-off command showed.
 
 - Rows span the core, cut around the macros, halos and channels, so that the
@@ -87,10 +87,44 @@ Skew, tt and ff (ns)                  0.256, 0.186   0.184, 0.141
 Flat setup at ss (ns)                 +0.258         +0.046
 Flat hold at ff (ns)                  +0.094         +0.079
 Die (um)                              2231.00 x 2072.64  2231.00 x 2069.92
-Start, free area                      30.2%          30.3%
+Start, free area                      30.2%          30.2%
 ===================================== ============== ==============
 
 The top's own sign-off slacks and verdict are in the README and in
 runs/signoff.csv. Flat setup at ss dropped to +0.046 ns, on the
 partition's integrator paths, whose launch and capture branches now part
 nearer the partition's pin (run channel_group_8).
+
+4 Release run
+=============
+
+``make signoff`` on a fresh clone of commit 65e5ae7, with an empty build
+folder, rebuilt both levels from synthesis in 49 minutes. Both final DEFs
+equal those of the development builds byte for byte. The top's whole
+sign-off gave::
+
+    PASS  placement    4 of 4 items passed, 228 s
+    PASS  slack        48 of 48 items passed, 232 s
+    PASS  antenna      1 of 1 items passed, 279 s
+    PASS  clocks       16 of 16 items passed, 427 s
+    PASS  ir           2 of 2 items passed, 601 s
+    PASS  lvs          11 of 11 items passed, 836 s
+    PASS  mutants      2 of 2 items passed, 1083 s
+    PASS  drc          3 of 3 items passed, 1336 s
+    PASS  levels       1 of 1 items passed, 0 s
+    OPEN  goals        2 of 3 items passed, 0 s
+            fail die_area_um2: 4.618e+06 (at most 4.3751e+06) [open: ...]
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN sooke_fgd (not signed off): 30 passed; open: goals
+
+and the partition's ``SIGNOFF PASS channel_group: 29 passed``. The own checks
+that followed passed (four-state reset, broadcast latency on RTL and both
+netlists, scan shift through 2 and 12 chains, clock report at three corners,
+hold buffers, flat timing at ss and ff) but for the top floorplan check,
+which fails on the start of 30.2% against 45%. ``make handoff`` then wrote all
+24 views, and ``make handoff-readback`` passed at ss and ff.
+
+The top's sign-off slacks at ss_100C_1v60 are +0.338 ns of setup and +0.354
+ns of hold in ``func``, and at ff_n40C_1v95 +4.399 and +0.081 ns; its
+workload power is 78.9 mW (an estimate, with 3 mW per SRAM) and its static
+drop at most 0.03%.

@@ -16,44 +16,42 @@ placed four times, and a top, `sooke_fgd`.
 
 ## Status
 
-The design is **not signed off**. The partition `channel_group` is routed to
-GDS and gives **SIGNOFF PASS** at its level (run channel_group_7, 28 checks
-passed, the rest not applicable). The top `sooke_fgd` is routed to GDS with
-its own clock distribution and gives **SIGNOFF OPEN** (run sooke_fgd_14, 30
-checks passed): every check passes but the placement check, whose tool stops
-on this layout, so that item stays open as a fault of the command and the
-layout tool's own legality check in the finish stage stands in. Flat timing
-across both levels on extracted wires, the clock report, the hold-buffer
-share, scan shift, the four-state reset simulation and the broadcast latency
-pass. A full `make signoff` from a clean checkout of commit a400ee7 rebuilt
-both levels in 50 minutes with the same verdicts and a byte-equal top layout.
-Eight mutants survive the testbench and still lack better tests
-(doc/verification.rst, section 4). The top starts at 35% of its rows, not at
-the specification's 45%, because the FIR band did not route at 44.5% or 39.4%.
-`signoff/pending` lists every open item with its figure, and
-doc/design_review.rst the review of these changes.
+Release 1.0 is commit 65e5ae7. The design is **not signed off**. The partition
+`channel_group` gives **SIGNOFF PASS** at its level (run channel_group_8).
+The top `sooke_fgd` gives **SIGNOFF OPEN** (run sooke_fgd_19): every check
+passes but the goal on the die area, which follows from the specification's
+start of the top's logic at 45% of its free area. The top starts at 30.2%,
+because three attempts at 45% and starts down to 33.3% did not route (runs
+sooke_fgd_15 to 18, doc/floorplan.rst section 2.5), and the own floorplan
+check fails on that start. Flat timing across both levels on extracted
+wires, the clock report, the hold-buffer share, scan shift, the four-state
+reset simulation and the broadcast latency pass. `signoff/pending` lists the
+two open items with their figures, and doc/design_review.rst the reviews of
+these changes. A full `make signoff` from a clean checkout of commit 65e5ae7
+rebuilt both levels from synthesis, ran both sign-offs and the own checks in
+49 minutes, and gave the verdicts above with both final layouts equal byte
+for byte to those of the development runs.
 
 RTL freeze is declared at commit 0a034b2, the last RTL change. The die is
-2231.00 x 2072.64 um and the core 2219.96 x 2061.76 um, which give the top's
-cells 35.0% of their rows and 30.2% of the free area as the specification
-defines it (doc/floorplan.rst, section 2). The partition's abstract is 536.36
-x 884.00 um, with a core of 525.32 x 873.12 um at 50%.
+2231.00 x 2069.92 um (4,617,992 um2) and the core 2219.96 x 2061.76 um. The
+partition's abstract is 536.36 x 884.00 um (474,142 um2), with a core of
+525.32 x 873.12 um at 50%.
 
 The table below gives the targets of the specification against the measured
-results. The partition's figures come from its whole sign-off run
-channel_group_7, the top's from the whole sign-off run sooke_fgd_14 and the
-own checks on that layout, all built from commit d4bf216. runs/README.rst
-lists every run.
+results, from the whole sign-off runs channel_group_8 and sooke_fgd_19 and
+the own checks on those layouts, all built by `make signoff` from a clean
+checkout of commit 65e5ae7. runs/README.rst lists every run.
 
 | Target | Limit | Partition | Top and both levels | State |
 |---|---|---|---|---|
-| Setup, all modes, ss_100C_1v60 with 5% OCV | >= 0 ns | +0.592 ns | +0.728 ns top; +0.258 ns flat | met |
-| Hold, ss and ff | >= 0 ns | +0.114 ns | +0.077 ns top; +0.094 ns flat | met |
-| Core clock insertion, flat, ss | <= 6.0 ns | 2.17 to 2.32 ns own tree | 5.926 ns (flat timing and clock report) | met |
-| Core clock skew, both levels | <= 0.7 ns | | 0.458 ns flat, 0.504 ns clock report | met |
-| Hold buffers | < 8% of cell area | 0.005% | 1.9% (1,012 buffers) | met |
-| Static IR drop per rail | 1.0% / 2.0% | 0.01% | 0.03% VDD, 0.02% VSS | met |
-| Start utilization | 50% / 45% | 50% with scan | 35.0% of rows, 30.2% of free area | open |
+| Setup, all modes, ss_100C_1v60 with 5% OCV | >= 0 ns | +0.347 ns | +0.338 ns top; +0.046 ns flat | met |
+| Hold, ss and ff | >= 0 ns | +0.106 ns | +0.081 ns top; +0.079 ns flat | met |
+| Core clock insertion, flat, ss | <= 6.0 ns | 2.07 to 2.19 ns own tree | 5.301 ns clock report, 5.351 ns flat | met |
+| Core clock skew, both levels | <= 0.7 ns | | 0.313 ns clock report, 0.364 ns flat | met |
+| Hold buffers | < 8% of cell area | 0.002% | 1.4% (853 buffers) | met |
+| Static IR drop per rail | 1.0% / 2.0% | 0.01% | 0.03% | met |
+| Start utilization | 50% / 45% | 50% with scan | 30.2% of free area (226,423 of 750,793 um2) | open |
+| Die area goal | <= 474,150 / 4,375,100 um2 | 474,142 um2 | 4,617,992 um2 | open |
 | Channels between partitions | <= 25 um | | 24.84 um | met |
 | Router, DRC, LVS | 0 | 0, 0, clean | 0, 0, clean | met |
 | Antenna | 0 | 0 | 0 | met |
@@ -61,15 +59,21 @@ lists every run.
 | Nulling loop latency | <= 28 cycles | | 20 cycles (bench) | met |
 | Frame period | <= 4,096 cycles | | 4,096 cycles (bench) | met |
 | Cells | 17,000 / 14,000 planned | 17,546 | 13,553 | |
-| Power, workload | | 7.04 mW | 78.2 mW with four partitions and 3 mW per SRAM | estimate |
-| Sign-off verdict | PASS | SIGNOFF PASS | SIGNOFF OPEN (placement: tool fault) | open |
+| Power, workload | | 7.11 mW | 78.9 mW with four partitions and 3 mW per SRAM | estimate |
+| Mutants caught | the bars of sign-off | 30 of 30, control 19 of 20 | 28 of 30, control 20 of 20 | met |
 | Coverage, lines and branches | >= 90% | 100%, 100% | 100%, 100% | met |
+| Sign-off verdict | PASS | SIGNOFF PASS | SIGNOFF OPEN (die area goal) | open |
 
 Figures that rest on the SRAMs' typical-only view (paths into and out of the
-macros, their power and drop) are estimates. The placement check of the
-sign-off command stops on this layout (a fault of the command, listed under
-`tool:`), and the layout tool's own legality check in the finish stage
-stands in.
+macros, their power and drop) are estimates. Three mutants still survive
+every test, because no port of either level shows them (doc/verification.rst,
+section 4). The partition's mutant figures count its own bench, which
+sign-off does not count at a release, beside the top-level testbench.
+
+The hand-off views of both levels (GDS, LEF, Liberty at three corners, the
+simulation and LVS netlists, SPEF at three corners and the SDC of each mode)
+are built by `make handoff` from the final layouts into `build/handoff/`,
+and doc/integration.rst lists them with their sources.
 
 ## Repository
 
@@ -108,5 +112,5 @@ then:
 | `make pictures` | layout pictures in `doc/images/` |
 
 `.ci/run` installs what the test command needs and runs `make ci`, which
-passed on a fresh clone of commit 140b430 with an empty HOME in 24 minutes,
-beside a full sign-off run on the same machine.
+passed on a fresh clone of commit 65e5ae7 with an empty HOME in 25 minutes,
+beside the release's full sign-off run on the same machine.
