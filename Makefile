@@ -469,7 +469,8 @@ CHECK_SIM = --simulate '$(call simulate,{filelist},{top},{seed})'
 
 .PHONY: checks check-reset-x check-broadcast check-scan check-clock-report \
         check-clock-report-fault check-hold-buffers check-hold-buffers-fault \
-        check-top-floorplan check-top-floorplan-fault check-flat-timing check-flat-timing-fault
+        check-top-floorplan check-top-floorplan-fault check-flat-timing check-flat-timing-fault \
+        wire-budget
 
 # The floorplan check comes last, since it fails on the start utilization
 # and make would skip the checks behind it
@@ -531,6 +532,18 @@ check-top-floorplan: $(TOP)/2_floorplan.odb $(TOP)/3_place.odb
 	FLOW_STAGE=3_place \
 	    $(call lay_out,scripts/check_top_floorplan.tcl,$(CHECKS)/top_floorplan_3_place.log)
 	@tail -n 1 $(CHECKS)/top_floorplan_3_place.log
+
+# Band wire of the placement stage's trial route by unit group, against the
+# budget in the floorplan document
+TOP_ADJUSTMENT = $(shell sed -n 's/.*variable route_adjustment *{\(.*\)}/\1/p' $(TOP_FLOW)/setup.tcl)
+
+wire-budget: $(TOP)/3_place.def scripts/wire_budget.py scripts/cut_units.py
+	@mkdir -p $(CHECKS)
+	python3 scripts/wire_budget.py --def $(TOP)/3_place.def --guide $(TOP)/reports/3_place.guide \
+	    --lef $(KIT_CELL_LEF) --lef $(TOP)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+	    --lef $(CG)/views/channel_group.lef --adjustment "$(TOP_ADJUSTMENT)" \
+	    > $(CHECKS)/wire_budget.txt || { cat $(CHECKS)/wire_budget.txt; exit 1; }
+	@cat $(CHECKS)/wire_budget.txt
 
 check-top-floorplan-fault: $(TOP)/3_place.odb
 	@mkdir -p $(CHECKS)
