@@ -126,7 +126,7 @@ module fir_engine (
     );
 
     // ------------------------------------------------------------------------
-    // SRAM banks, north row 0 to 2 and south row 3 to 5
+    // SRAM banks, column c holding banks 2c (north) and 2c + 1 (south)
     // ------------------------------------------------------------------------
 
     fir_bank u_bank0 (
@@ -229,7 +229,7 @@ module fir_engine (
         .enable      (column_enable[0]),
         .south       (column_south),
         .north_data  (bank_data[0]),
-        .south_data  (bank_data[3]),
+        .south_data  (bank_data[1]),
         .column_data (column_data[0])
     );
 
@@ -238,8 +238,8 @@ module fir_engine (
         .scan_en     (scan_en),
         .enable      (column_enable[1]),
         .south       (column_south),
-        .north_data  (bank_data[1]),
-        .south_data  (bank_data[4]),
+        .north_data  (bank_data[2]),
+        .south_data  (bank_data[3]),
         .column_data (column_data[1])
     );
 
@@ -248,7 +248,7 @@ module fir_engine (
         .scan_en     (scan_en),
         .enable      (column_enable[2]),
         .south       (column_south),
-        .north_data  (bank_data[2]),
+        .north_data  (bank_data[4]),
         .south_data  (bank_data[5]),
         .column_data (column_data[2])
     );

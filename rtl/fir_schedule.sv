@@ -140,8 +140,10 @@ module fir_schedule (
             last_delay     <= 6'd0;
         end else begin
             capture_enable <= read_enable;
-            column_enable  <= capture_enable[2:0] | capture_enable[5:3];
-            column_south   <= |capture_enable[5:3];
+            column_enable  <= {capture_enable[5] | capture_enable[4],
+                               capture_enable[3] | capture_enable[2],
+                               capture_enable[1] | capture_enable[0]};
+            column_south   <= capture_enable[1] | capture_enable[3] | capture_enable[5];
             lane_select    <= column_enable;
             first_delay    <= {first_delay[3:0], pass_active && (read_tap == 7'd0)};
             last_delay     <= {last_delay[4:0], pass_active && (read_tap == 7'd127)};

@@ -105,17 +105,21 @@ for {set m 0} {$m < 6} {incr m} {
     lappend banks $inst
 }
 
+# Column c holds bank 2c in the north row and bank 2c + 1 in the south row
 set north_y [[[lindex $banks 0] getBBox] yMin]
-set south_y [[[lindex $banks 3] getBBox] yMin]
+set south_y [[[lindex $banks 1] getBBox] yMin]
 set faults {}
 foreach inst $banks m {0 1 2 3 4 5} {
     set box [$inst getBBox]
-    set wanted [expr {$m < 3 ? "R0" : "MX"}]
-    set bank_y [expr {$m < 3 ? $north_y : $south_y}]
+    set wanted [expr {$m % 2 == 0 ? "R0" : "MX"}]
+    set bank_y [expr {$m % 2 == 0 ? $north_y : $south_y}]
     if {[$inst getOrient] ne $wanted} { lappend faults "bank $m [$inst getOrient]" }
     if {[$box yMin] != $bank_y} { lappend faults "bank $m off its row" }
-    if {$m % 3 > 0 && [$box xMin] <= [[[lindex $banks [expr {$m - 1}]] getBBox] xMax]} {
-        lappend faults "bank $m not east of bank [expr {$m - 1}]"
+    if {$m % 2 == 1 && [$box xMin] != [[[lindex $banks [expr {$m - 1}]] getBBox] xMin]} {
+        lappend faults "bank $m not below bank [expr {$m - 1}]"
+    }
+    if {$m >= 2 && [$box xMin] <= [[[lindex $banks [expr {$m - 2}]] getBBox] xMax]} {
+        lappend faults "bank $m not east of bank [expr {$m - 2}]"
     }
 }
 set lowest_bank [tcl::mathfunc::min {*}[lmap inst $banks { [$inst getBBox] yMin }]]
@@ -123,7 +127,7 @@ set highest_group [tcl::mathfunc::max {*}[lmap inst $groups { [$inst getBBox] yM
 if {$north_y <= $south_y} { lappend faults "north row not above the south row" }
 if {$lowest_bank <= $highest_group} { lappend faults "SRAMs not above the partitions" }
 verdict sram_rows [expr {[llength $faults] == 0}] \
-    [format "banks 0-2 at y = %.2f um, banks 3-5 at y = %.2f um %s" [um $north_y] [um $south_y] [join $faults {, }]]
+    [format "banks 0, 2, 4 at y = %.2f um, banks 1, 3, 5 at y = %.2f um %s" [um $north_y] [um $south_y] [join $faults {, }]]
 
 # ----------------------------------------------------------------------------
 # Keep-outs

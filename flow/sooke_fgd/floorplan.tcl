@@ -269,12 +269,13 @@ foreach name $partitions {
 # SRAMs
 # ----------------------------------------------------------------------------
 
-# Banks 0 to 2 in the north row, banks 3 to 5 in the south row, west to east.
-# The south row is mirrored so that port 0 of every SRAM faces the FIR band.
+# Column c holds banks 2c (north row) and 2c + 1 (south row), so that each
+# partition's rail words go to the columns nearest it. The south row is
+# mirrored so that port 0 of every SRAM faces the FIR band.
 dict for {bank name} $banks {
-    set column [expr {$bank % 3}]
+    set column [expr {$bank / 2}]
     set x [expr {$sram_left + $column * ($sram_width + $sram_gap)}]
-    if {$bank < 3} {
+    if {$bank % 2 == 0} {
         place_macro -macro_name $name -location [list $x $north_y] -orientation R0 -exact
     } else {
         place_macro -macro_name $name -location [list $x $south_y] -orientation MX -exact
