@@ -2,6 +2,7 @@
   "top": "sooke_fgd",
   "files": [
     "rtl/fir_coefficients_pkg.sv",
+    "rtl/adapter_registers.sv",
     "rtl/afe_input.sv",
     "rtl/ahb_slave.sv",
     "rtl/bitstream_align.sv",
@@ -17,20 +18,24 @@
     "rtl/fir_results.sv",
     "rtl/fir_schedule.sv",
     "rtl/fir_sram.sv",
+    "rtl/frame_registers.sv",
     "rtl/gain_adapter.sv",
     "rtl/gradient_former.sv",
     "rtl/group_registers.sv",
     "rtl/nulling_loop.sv",
     "rtl/phase_broadcast.sv",
     "rtl/phase_generator.sv",
+    "rtl/phase_registers.sv",
     "rtl/rail_sender.sv",
     "rtl/register_bridge.sv",
+    "rtl/register_stage.sv",
     "rtl/reset_sync.sv",
     "rtl/sine_table.sv",
     "rtl/sooke_fgd.sv",
     "rtl/stream_output.sv",
+    "rtl/stream_registers.sv",
     "rtl/sync_2ff.sv",
-    "rtl/top_registers.sv"
+    "rtl/trim_registers.sv"
   ],
   "inc": [],
   "clocks": [

@@ -30,6 +30,7 @@
     "top": "sooke_fgd_tb",
     "files": [
       "rtl/fir_coefficients_pkg.sv",
+      "rtl/adapter_registers.sv",
       "rtl/afe_input.sv",
       "rtl/ahb_slave.sv",
       "rtl/cfg_master.sv",
@@ -40,14 +41,18 @@
       "rtl/fir_results.sv",
       "rtl/fir_schedule.sv",
       "rtl/fir_sram.sv",
+      "rtl/frame_registers.sv",
       "rtl/gain_adapter.sv",
       "rtl/gradient_former.sv",
       "rtl/phase_broadcast.sv",
       "rtl/phase_generator.sv",
+      "rtl/phase_registers.sv",
       "rtl/register_bridge.sv",
+      "rtl/register_stage.sv",
       "rtl/sooke_fgd.sv",
       "rtl/stream_output.sv",
-      "rtl/top_registers.sv",
+      "rtl/stream_registers.sv",
+      "rtl/trim_registers.sv",
       "tb/bench_pkg.sv",
       "tb/ahb_master.sv",
       "tb/stream_receiver.sv",

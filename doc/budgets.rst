@@ -68,11 +68,11 @@ top needs no hold buffers on these nets.
 2.2 North outputs
 -----------------
 
-The ``cfg_`` answers go to the register bridge and the ``rail_`` words to the
-FIR engine's collector, both across the south SRAM row from the partition
-band. Their wires run up to about 900 um and take up to 2.5 ns with their
-buffers at the slow corner, and the capturing register needs some 0.15 ns of
-setup. The output delay of 6.0 ns covers both with margin and leaves the
+The ``cfg_`` answers go to the trim registers beside the ``cfg_`` master and
+the ``rail_`` words to the FIR engine's collector, both across the south SRAM
+row from the partition band. Their wires run up to about 900 um and take up
+to 2.5 ns with their buffers at the slow corner, and the capturing register
+needs some 0.15 ns of setup. The output delay of 6.0 ns covers both with margin and leaves the
 partition 12.0 - 6.0 - 0.36 = 5.64 ns from its registers to the pins. The
 early output delay is 0.0 ns, since the receiving registers' hold is met by
 the top's own wire.

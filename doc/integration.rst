@@ -206,8 +206,10 @@ in two stages. It must stay low for at least 16 core cycles (192 ns).
 ``hresetn`` must be released synchronously to ``hclk`` and stay low for at
 least 16 ``hclk`` cycles (384 ns). Either reset may be applied alone.
 
-A fabric reset must outlast the longest core access and the return of its
-acknowledge, about 240 ns, which the minimum length covers. A core reset must
+A fabric reset that cuts an access leaves that access to complete in the
+core domain without a reply, so it need not outlast the access. It must
+last until the core has seen the request fall and a pending acknowledge has
+fallen in turn, about 120 ns, which the minimum length covers. A core reset must
 last until the fabric has seen it, 3 ``hclk`` cycles, and has withdrawn its
 request, which the minimum length also covers. An AHB transfer that starts
 within 4 ``hclk`` cycles after ``core_rst_n`` rises may end in ERROR or

@@ -98,6 +98,25 @@ Unused bits read 0 and are ignored on write. Addresses not listed give ERROR.
 RW registers can be read back; RO registers give ERROR on write; W1C bits
 clear where 1 is written.
 
+Each top register lies in one register block of the top register bus (the
+specification, section 9.5). A write takes effect a fixed number of core
+cycles after the edge at which the synchronized request rises, and a read
+returns the value held in the cycle before that edge. The table below gives
+that number for each block.
+
+===== ===================== ================================================ ======
+Block Module                Addresses                                        Cycles
+===== ===================== ================================================ ======
+1     ``phase_registers``   0x000 to 0x018                                   2
+2     ``frame_registers``   0x03C, 0x048, 0x04C, 0x054, 0x100 to 0x15C       3
+3     ``trim_registers``    0x02C, 0x034, 0x038, 0x040, 0x080 to 0x0AC       4
+4     ``adapter_registers`` 0x01C to 0x028, 0x030, 0x044, 0x180 to 0x1AC     5
+5     ``stream_registers``  0x050                                            6
+===== ===================== ================================================ ======
+
+Partition registers pass the trim registers and the ``cfg_`` master, so
+their writes follow the specification, sections 9.4 and 9.5.
+
 3.1 Top registers
 -----------------
 
@@ -195,10 +214,15 @@ SRAM (section 6.1 of the specification gives the address) within
 31 cycles of the top's window strobe. The four partitions send in the same
 cycles, and in each cycle their four words go to four different SRAMs.
 
-4.3 Register bus
-----------------
+4.3 Partition register bus
+--------------------------
 
 See the specification, section 9.4.
+
+4.4 Top register bus
+--------------------
+
+See the specification, section 9.5.
 
 5 Collisions and ordering
 =========================

@@ -71,8 +71,14 @@ Phase generator        ``phase_generator``   cycle count, bit and window strobes
 Phase broadcast        ``phase_broadcast``   one register stage per partition, placed beside it
 AFE input              ``afe_input``         the 12 bitstream input registers
 AHB slave              ``ahb_slave``         AHB-Lite in the fabric domain, request half of the handshake
-Register bridge        ``register_bridge``   acknowledge half of the handshake, access decode in the core domain
-Top registers          ``top_registers``     core-domain registers, the 12 trims, master of the ``cfg_`` bus
+Register bridge        ``register_bridge``   acknowledge half of the handshake, access decode, head of the register bus
+Register bus stage     ``register_stage``    request and reply register of the register bus in each block
+Phase registers        ``phase_registers``   identifier, ``CONTROL`` and the phase generator's registers
+Frame registers        ``frame_registers``   FIR outputs, frame status flags, frame count
+Trim registers         ``trim_registers``    the 12 trims, their limits, step and clamp, partition register access
+``cfg_`` master        ``cfg_master``        master of the ``cfg_`` bus, trim pushes
+Adapter registers      ``adapter_registers`` adapter settings, freeze flags, correlations
+Stream registers       ``stream_registers``  access to the drop counter
 FIR engine             ``fir_engine``        rail collection, SRAM banks, schedule, MAC lane, 24 accumulators, rounding
 Gain adapter           ``gain_adapter``      tone correlation and trim steps
 Gradient former        ``gradient_former``   adjacent-head differences with saturation
@@ -380,16 +386,17 @@ trim copy, and any transfer while the core domain is seen in reset.
 The fabric half raises a request level with address, write flag and write
 data in registers that have no reset and load only while the handshake is
 idle. The core half synchronizes the request in two stages, performs the
-access, loads its read-data register (which has no reset) and raises the
-acknowledge. The fabric half synchronizes the acknowledge, completes the
-transfer and lowers the request; the core half then lowers the acknowledge.
+access over the top register bus (section 9.5), loads its read-data register
+(which has no reset) and raises the acknowledge. The fabric half
+synchronizes the acknowledge, completes the transfer and lowers the request;
+the core half then lowers the acknowledge.
 The fabric half raises no request until it sees the acknowledge low. Each
 reset clears only its own half. The core's reset state is synchronized into
 the fabric domain from the core's internal reset, so the fabric sees the core
 out of reset only after its logic is.
 
 The longest core access is a partition register over the ``cfg_`` bus. It
-takes at most 12 core cycles from the synchronized request to the
+takes at most 15 core cycles from the synchronized request to the
 acknowledge, plus up to 13 cycles while a window's update enters the
 partitions and 5 cycles for each waiting trim push. The ``cfg_`` master starts
 no access in the cycles with *c* mod 256 = 255 to 11, so a register write
@@ -415,10 +422,15 @@ Reset           Minimum length                 Effect when asserted alone
 ``hresetn``     16 ``hclk`` cycles (384 ns)     AHB slave idle, request low; the core completes an access it has already seen
 =============== ============================== ==========================================================
 
-The fabric reset must outlast the longest core access, 3 cycles of request
-synchronization, the fall of the acknowledge and its synchronization back:
-about 12 core cycles plus 6 ``hclk`` cycles, or 240 ns, so that the
-acknowledge is low and final when the fabric leaves reset. The core reset
+The core half withholds the acknowledge of an access whose request fell
+while it was on the register bus, and it takes the next request as a new
+access. An access that a fabric reset cuts therefore completes in the core
+domain without a reply, and a transfer that starts after the reset never
+takes its read data, however long the access waits for the ``cfg_`` bus. The
+fabric reset must only last until the core has seen the request low (3 core
+cycles) and, where the acknowledge was already high, until it has fallen and
+its fall has been synchronized back (3 core cycles and 2 ``hclk`` cycles),
+about 120 ns in all, which the minimum length covers. The core reset
 must last until the fabric has seen it (3 ``hclk`` cycles) and has withdrawn
 its request. A transfer that starts within 4 ``hclk`` cycles after
 ``core_rst_n`` rises may end in ERROR or complete, and one that starts later
@@ -434,6 +446,55 @@ after ``cfg_valid`` at its port. The master starts an access only while the
 partition's ``cfg_ready`` is high, which it is from the cycle after its
 local reset is released. The master sends every trim change to its partition, lowest axis
 first, ahead of a waiting AHB access.
+
+9.5 Top register bus
+--------------------
+
+Every top register lies in one of five register blocks, each beside the
+unit that uses its registers. The blocks form a chain from the bridge at the
+west end to the stream output at the east end. The bridge decodes every
+access, and an unmapped address or a write to a read-only register ends in
+ERROR at once. Any other access is sent once on the bus as a one-cycle
+request with write flag, word address and write data. The first block
+registers the payload, which then holds until the next access, and every
+block registers the one-cycle valid pulse, decodes it with the held payload
+and passes the pulse on to the next block. Exactly one block answers, in the
+cycle after its valid pulse, with a reply flag and its read data. The
+replies of all blocks merge by OR on their way west, and the bridge
+registers the result and raises the acknowledge at the same edge. The
+bridge sends no new access before that, so the held payload stays valid
+while a block works on it. The cycles that an access spends on the bus show
+at AHB as wait states.
+
+The table below gives the blocks in chain order, with edges of the core
+clock counted from the edge at which the synchronized request rises. A write
+takes effect at the write edge, a read returns the value held in the cycle
+before that edge, and the acknowledge rises at the edge in the last column.
+
+===== ===================== ============================================================ ====== ===========
+Block Module                Registers                                                    Write  Acknowledge
+===== ===================== ============================================================ ====== ===========
+1     ``phase_registers``   ``ID``, ``CONTROL``, ``EXC_ENABLE``, ``EXC_STEP``,           2      2
+                            ``REF_OFFSET``, ``TONE_PERIOD``, ``TONE_DELAY``
+2     ``frame_registers``   ``FIR_OUT``, ``LOOP_STATUS``, ``GRAD_STATUS``,               3      3
+                            ``ROUND_STATUS``, ``FRAME_COUNT``
+3     ``trim_registers``    ``TRIM``, ``TRIM_MIN``, ``TRIM_MAX``, ``ADAPT_STEP``,        4      4
+                            ``CLAMP_STATUS``
+4     ``adapter_registers`` ``ADAPT_PERIODS``, ``ADAPT_TARGET``, ``ADAPT_DEADBAND``,     5      5
+                            ``ADAPT_FLOOR``, ``ADAPT_SETTLE``, ``FREEZE_STATUS``,
+                            ``CORRELATION``
+5     ``stream_registers``  ``DROP_COUNT``                                               6      6
+===== ===================== ============================================================ ====== ===========
+
+The trim registers also take the partition registers. Such an access is
+offered to the ``cfg_`` master in the cycle after edge 3 and follows
+section 9.4 from there. Its acknowledge rises at the edge that ends the
+cycle in which the master completes it.
+
+The enables of ``CONTROL``, ``TONE_PERIOD`` and ``TONE_DELAY`` leave the
+phase registers as plain wires to the units that use them. Each block keeps
+the same-cycle rules of its own registers (Sooke-FGD interface, section 5).
+A core reset clears every valid bit of the bus together with the bridge.
 
 10 Latencies
 ============

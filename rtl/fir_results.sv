@@ -146,7 +146,7 @@ module fir_results (
     // ------------------------------------------------------------------------
 
     // The register read is left combinational. Its select comes from the
-    // handshake payload, which holds still while the access waits.
+    // frame registers' bus stage, which holds still until the next access.
     always_comb begin
         read_word = '0;
         for (int rail = 0; rail < 24; rail++) begin

@@ -358,7 +358,7 @@ module gain_adapter (
         assign correlation[axis] = value;
     end
 
-    // Register read, combinational from the handshake payload
+    // Register read, combinational from the adapter registers' bus stage
     always_comb begin
         correlation_word = '0;
         for (int axis = 0; axis < 12; axis++) begin

@@ -15,33 +15,32 @@ module register_bridge (
     output logic [31:0] response_rdata,
     output logic        response_error,
 
-    // Top registers
-    output logic        register_access,
-    output logic        register_write,
-    output logic [6:0]  register_index,
-    output logic [31:0] register_wdata,
-    input  logic [31:0] register_rdata,
-    input  logic        register_error,
-
-    // Partition registers over the cfg_ master
-    output logic        group_request,
-    output logic        group_write,
-    output logic [1:0]  group_index,
-    output logic [5:0]  group_address,
-    output logic [15:0] group_wdata,
-    input  logic        group_done,
-    input  logic [15:0] group_rdata
+    // Register bus
+    output logic        bus_valid,
+    output logic        bus_write,
+    output logic [9:0]  bus_address,
+    output logic [31:0] bus_wdata,
+    input  logic        reply_valid,
+    input  logic [31:0] reply_rdata
 );
 
     logic       request_seen;
     logic       start;
+    logic       waiting;
     logic       top_space;
+    logic [1:0] top_region;
+    logic [4:0] top_slot;
+    logic       top_mapped;
+    logic       top_read_only;
+    logic       top_access;
     logic       group_space;
     logic [1:0] group_axis;
     logic [3:0] group_offset;
     logic       group_mapped;
     logic       group_read_only;
     logic       group_access;
+    logic       accepted;
+    logic       abandoned;
 
     sync_2ff u_request_sync (
         .clk      (clk),
@@ -50,10 +49,26 @@ module register_bridge (
         .data_out (request_seen)
     );
 
+    // ========================================================================
     // Address decode
+    // ========================================================================
+
     // The payload registers in the fabric domain hold still from before the
     // request rose until the acknowledge is seen, so they are read directly.
-    assign top_space       = request_address[9:7] == 3'b000;
+    assign top_space     = request_address[9:7] == 3'b000;
+    assign top_region    = request_address[6:5];
+    assign top_slot      = request_address[4:0];
+    assign top_read_only = top_region[1] || (top_region == 2'd0 && (top_slot == 5'd0 || top_slot == 5'd17 || top_slot == 5'd21));
+    assign top_access    = top_space && top_mapped && !(request_write && top_read_only);
+
+    always_comb begin
+        case (top_region)
+            2'd0:    top_mapped = top_slot < 5'd22;
+            2'd2:    top_mapped = top_slot < 5'd24;
+            default: top_mapped = top_slot < 5'd12;
+        endcase
+    end
+
     assign group_space     = request_address[9:8] == 2'b10;
     assign group_axis      = request_address[5:4];
     assign group_offset    = request_address[3:0];
@@ -61,31 +76,48 @@ module register_bridge (
     assign group_read_only = group_axis != 2'd3 && (group_offset == 4'd4 || group_offset >= 4'd6);
     assign group_access    = group_space && group_mapped && !(request_write && group_read_only);
 
-    assign start = request_seen && !acknowledge && !group_request;
+    assign accepted = top_access || group_access;
 
-    // Top register access, one cycle
-    assign register_access = start && top_space;
-    assign register_write  = request_write;
-    assign register_index  = request_address[6:0];
-    assign register_wdata  = request_wdata;
+    // ========================================================================
+    // Register bus
+    // ========================================================================
 
-    // Partition access
-    assign group_write   = request_write;
-    assign group_index   = request_address[7:6];
-    assign group_address = request_address[5:0];
-    assign group_wdata   = request_wdata[15:0];
+    // One access at a time. Anything the decode refuses ends at once in
+    // ERROR and never reaches the bus.
+    assign start = request_seen && !acknowledge && !waiting;
 
+    assign bus_valid   = start && accepted;
+    assign bus_write   = request_write;
+    assign bus_address = request_address;
+    assign bus_wdata   = request_wdata;
+
+    // ========================================================================
     // Handshake
+    // ========================================================================
+
+    // A fabric reset drops the request while an access is on the bus. The
+    // access still completes, but its acknowledge is withheld, because a
+    // request raised after the reset would otherwise take the old reply.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            acknowledge   <= 1'b0;
-            group_request <= 1'b0;
+            abandoned <= 1'b0;
         end else if (start) begin
-            group_request <= group_access;
-            acknowledge   <= !group_access;
-        end else if (group_request && group_done) begin
-            group_request <= 1'b0;
-            acknowledge   <= 1'b1;
+            abandoned <= 1'b0;
+        end else if (waiting && !request_seen) begin
+            abandoned <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            acknowledge <= 1'b0;
+            waiting     <= 1'b0;
+        end else if (start) begin
+            waiting     <= accepted;
+            acknowledge <= !accepted;
+        end else if (waiting && reply_valid) begin
+            waiting     <= 1'b0;
+            acknowledge <= request_seen && !abandoned;
         end else if (acknowledge && !request_seen) begin
             acknowledge <= 1'b0;
         end
@@ -93,11 +125,10 @@ module register_bridge (
 
     // Response payload, loaded with the acknowledge
     always_ff @(posedge clk) begin
-        if (start && !group_access) begin
-            response_rdata <= register_rdata;
-            response_error <= !top_space || register_error;
-        end else if (group_request && group_done) begin
-            response_rdata <= {16'd0, group_rdata};
+        if (start && !accepted) begin
+            response_error <= 1'b1;
+        end else if (waiting && reply_valid) begin
+            response_rdata <= reply_rdata;
             response_error <= 1'b0;
         end
     end

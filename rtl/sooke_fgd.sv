@@ -273,7 +273,7 @@ module sooke_fgd (
     // FIR engine
     // ========================================================================
 
-    logic [6:0]   register_index;
+    logic [4:0]   fir_select;
     logic [31:0]  fir_word;
     logic [3:0]   field_select;
     logic [31:0]  field_word;
@@ -291,7 +291,7 @@ module sooke_fgd (
         .rail_index            (rail_index),
         .rail_data             (rail_data),
         .rail_saturated        (rail_saturated),
-        .read_select           (register_index[4:0]),
+        .read_select           (fir_select),
         .read_word             (fir_word),
         .field_select          (field_select),
         .field_word            (field_word),
@@ -342,18 +342,14 @@ module sooke_fgd (
         .response_error  (response_error)
     );
 
-    logic        register_access;
-    logic        register_write;
-    logic [31:0] register_wdata;
-    logic [31:0] register_rdata;
-    logic        register_error;
-    logic        group_request;
-    logic        group_write;
-    logic [1:0]  group_index;
-    logic [5:0]  group_address;
-    logic [15:0] group_wdata;
-    logic        group_done;
-    logic [15:0] group_rdata;
+    // Register bus, hop k entering block k + 1 from the west and its
+    // reply leaving block k + 1 to the west
+    logic [4:0]       bus_valid;
+    logic [4:0]       bus_write;
+    logic [4:0][9:0]  bus_address;
+    logic [3:0][31:0] bus_wdata;
+    logic [4:0]       reply_valid;
+    logic [4:0][31:0] reply_rdata;
 
     register_bridge u_bridge (
         .clk             (core_clk),
@@ -365,82 +361,117 @@ module sooke_fgd (
         .acknowledge     (acknowledge),
         .response_rdata  (response_rdata),
         .response_error  (response_error),
-        .register_access (register_access),
-        .register_write  (register_write),
-        .register_index  (register_index),
-        .register_wdata  (register_wdata),
-        .register_rdata  (register_rdata),
-        .register_error  (register_error),
-        .group_request   (group_request),
-        .group_write     (group_write),
-        .group_index     (group_index),
-        .group_address   (group_address),
-        .group_wdata     (group_wdata),
-        .group_done      (group_done),
-        .group_rdata     (group_rdata)
+        .bus_valid       (bus_valid[0]),
+        .bus_write       (bus_write[0]),
+        .bus_address     (bus_address[0]),
+        .bus_wdata       (bus_wdata[0]),
+        .reply_valid     (reply_valid[0]),
+        .reply_rdata     (reply_rdata[0])
     );
 
     logic         adapt_enable;
-    logic [2:0]   adapt_periods;
-    logic [31:0]  adapt_target;
-    logic [31:0]  adapt_deadband;
-    logic [31:0]  adapt_floor;
-    logic [7:0]   adapt_settle;
-    logic         step_valid;
-    logic [3:0]   step_axis;
-    logic         step_up;
-    logic [31:0]  correlation_word;
-    logic [11:0]  freeze_status;
-    logic [11:0]  trim_changed;
-    logic [3:0]   push_axis;
-    logic [15:0]  push_trim;
+    logic         stream_enable;
+
+    phase_registers u_phase_regs (
+        .clk               (core_clk),
+        .rst_n             (core_reset_n),
+        .scan_en           (scan_en),
+        .bus_valid_in      (bus_valid[0]),
+        .bus_write_in      (bus_write[0]),
+        .bus_address_in    (bus_address[0]),
+        .bus_wdata_in      (bus_wdata[0]),
+        .reply_valid       (reply_valid[0]),
+        .reply_rdata       (reply_rdata[0]),
+        .bus_valid         (bus_valid[1]),
+        .bus_write         (bus_write[1]),
+        .bus_address       (bus_address[1]),
+        .bus_wdata         (bus_wdata[1]),
+        .reply_valid_in    (reply_valid[1]),
+        .reply_rdata_in    (reply_rdata[1]),
+        .excitation_enable (excitation_enable),
+        .excitation_step   (excitation_step),
+        .reference_offset  (reference_offset),
+        .tone_period       (tone_period),
+        .tone_restart      (tone_restart),
+        .tone_delay        (tone_delay),
+        .tone_enable       (tone_enable),
+        .adapt_enable      (adapt_enable),
+        .stream_enable     (stream_enable)
+    );
+
     logic         frame_done;
     logic [8:0]   gradient_flags;
-    logic         stream_enable;
     logic [7:0]   frame_number;
-    logic         drop_clear;
-    logic [15:0]  drop_count;
 
-    top_registers u_regs (
+    frame_registers u_frame_regs (
         .clk                (core_clk),
         .rst_n              (core_reset_n),
         .scan_en            (scan_en),
-        .access             (register_access),
-        .write              (register_write),
-        .index              (register_index),
-        .wdata              (register_wdata),
-        .rdata              (register_rdata),
-        .error              (register_error),
-        .excitation_enable  (excitation_enable),
-        .excitation_step    (excitation_step),
-        .reference_offset   (reference_offset),
-        .tone_enable        (tone_enable),
-        .tone_period        (tone_period),
-        .tone_restart       (tone_restart),
-        .tone_delay         (tone_delay),
-        .adapt_enable       (adapt_enable),
-        .adapt_periods      (adapt_periods),
-        .adapt_target       (adapt_target),
-        .adapt_deadband     (adapt_deadband),
-        .adapt_floor        (adapt_floor),
-        .adapt_settle       (adapt_settle),
-        .step_valid         (step_valid),
-        .step_axis          (step_axis),
-        .step_up            (step_up),
-        .correlation_word   (correlation_word),
-        .freeze_status      (freeze_status),
-        .trim_changed       (trim_changed),
-        .push_axis          (push_axis),
-        .push_trim          (push_trim),
+        .bus_valid_in       (bus_valid[1]),
+        .bus_write_in       (bus_write[1]),
+        .bus_address_in     (bus_address[1]),
+        .bus_wdata_in       (bus_wdata[1]),
+        .reply_valid        (reply_valid[1]),
+        .reply_rdata        (reply_rdata[1]),
+        .bus_valid          (bus_valid[2]),
+        .bus_write          (bus_write[2]),
+        .bus_address        (bus_address[2]),
+        .bus_wdata          (bus_wdata[2]),
+        .reply_valid_in     (reply_valid[2]),
+        .reply_rdata_in     (reply_rdata[2]),
+        .fir_select         (fir_select),
         .fir_word           (fir_word),
+        .stream_enable      (stream_enable),
         .frame_done         (frame_done),
         .loop_saturated     (fir_loop_saturated),
         .rounded            (fir_rounded),
         .gradient_saturated (gradient_flags),
-        .stream_enable      (stream_enable),
-        .frame_number       (frame_number),
-        .drop_clear         (drop_clear),
-        .drop_count         (drop_count)
+        .frame_number       (frame_number)
+    );
+
+    logic         step_valid;
+    logic [3:0]   step_axis;
+    logic         step_up;
+    logic [11:0]  trim_changed;
+    logic [3:0]   push_axis;
+    logic [15:0]  push_trim;
+    logic         group_request;
+    logic         group_write;
+    logic [1:0]   group_index;
+    logic [5:0]   group_address;
+    logic [15:0]  group_wdata;
+    logic         group_done;
+    logic [15:0]  group_rdata;
+
+    trim_registers u_trim_regs (
+        .clk            (core_clk),
+        .rst_n          (core_reset_n),
+        .scan_en        (scan_en),
+        .bus_valid_in   (bus_valid[2]),
+        .bus_write_in   (bus_write[2]),
+        .bus_address_in (bus_address[2]),
+        .bus_wdata_in   (bus_wdata[2]),
+        .reply_valid    (reply_valid[2]),
+        .reply_rdata    (reply_rdata[2]),
+        .bus_valid      (bus_valid[3]),
+        .bus_write      (bus_write[3]),
+        .bus_address    (bus_address[3]),
+        .bus_wdata      (bus_wdata[3]),
+        .reply_valid_in (reply_valid[3]),
+        .reply_rdata_in (reply_rdata[3]),
+        .step_valid     (step_valid),
+        .step_axis      (step_axis),
+        .step_up        (step_up),
+        .trim_changed   (trim_changed),
+        .push_axis      (push_axis),
+        .push_trim      (push_trim),
+        .group_request  (group_request),
+        .group_write    (group_write),
+        .group_index    (group_index),
+        .group_address  (group_address),
+        .group_wdata    (group_wdata),
+        .group_done     (group_done),
+        .group_rdata    (group_rdata)
     );
 
     cfg_master u_cfg (
@@ -465,6 +496,57 @@ module sooke_fgd (
         .cfg_ack       (cfg_ack),
         .cfg_rdata     (cfg_rdata)
     );
+
+    logic [2:0]   adapt_periods;
+    logic [31:0]  adapt_target;
+    logic [31:0]  adapt_deadband;
+    logic [31:0]  adapt_floor;
+    logic [7:0]   adapt_settle;
+    logic [3:0]   correlation_select;
+    logic [31:0]  correlation_word;
+    logic [11:0]  freeze_status;
+
+    adapter_registers u_adapter_regs (
+        .clk                (core_clk),
+        .rst_n              (core_reset_n),
+        .scan_en            (scan_en),
+        .bus_valid_in       (bus_valid[3]),
+        .bus_write_in       (bus_write[3]),
+        .bus_address_in     (bus_address[3]),
+        .bus_wdata_in       (bus_wdata[3]),
+        .reply_valid        (reply_valid[3]),
+        .reply_rdata        (reply_rdata[3]),
+        .bus_valid          (bus_valid[4]),
+        .bus_write          (bus_write[4]),
+        .bus_address        (bus_address[4]),
+        .reply_valid_in     (reply_valid[4]),
+        .reply_rdata_in     (reply_rdata[4][15:0]),
+        .adapt_periods      (adapt_periods),
+        .adapt_target       (adapt_target),
+        .adapt_deadband     (adapt_deadband),
+        .adapt_floor        (adapt_floor),
+        .adapt_settle       (adapt_settle),
+        .correlation_select (correlation_select),
+        .correlation_word   (correlation_word),
+        .freeze_status      (freeze_status)
+    );
+
+    logic         drop_clear;
+    logic [15:0]  drop_count;
+
+    stream_registers u_stream_regs (
+        .clk            (core_clk),
+        .rst_n          (core_reset_n),
+        .bus_valid_in   (bus_valid[4]),
+        .bus_write_in   (bus_write[4]),
+        .bus_address_in (bus_address[4]),
+        .reply_valid    (reply_valid[4]),
+        .reply_rdata    (reply_rdata[4][15:0]),
+        .drop_clear     (drop_clear),
+        .drop_count     (drop_count)
+    );
+
+    assign reply_rdata[4][31:16] = '0;
 
     // ========================================================================
     // Frame results: adapter, gradients and stream
@@ -517,7 +599,7 @@ module sooke_fgd (
         .step_valid         (step_valid),
         .step_axis          (step_axis),
         .step_up            (step_up),
-        .correlation_select (register_index[3:0]),
+        .correlation_select (correlation_select),
         .correlation_word   (correlation_word),
         .freeze_status      (freeze_status)
     );

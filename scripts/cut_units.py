@@ -8,9 +8,9 @@ and groups them by the units of the registers that drive and receive them.
     python3 scripts/cut_units.py --def build/sooke_fgd/3_place.def \\
         --guide build/sooke_fgd/reports/3_place.guide --lef A.lef --lef B.lef
 
-A cell keeps the unit of its instance name (u_regs, u_fir.u_lane and so on).
-Combinational cells without a name take the units of the registers, macros
-and ports that their cone reaches, backwards for the driving side and
+A cell keeps the unit of its instance name (u_trim_regs, u_fir.u_lane and so
+on). Combinational cells without a name take the units of the registers,
+macros and ports that their cone reaches, backwards for the driving side and
 forwards for the receiving side.
 """
 
