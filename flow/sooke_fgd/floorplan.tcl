@@ -85,12 +85,17 @@ set partition_row   [expr {3 * $partition_pitch + $partition_width}]
 # The SRAM rows keep their gaps, and any width that the partitions add goes
 # into the two end columns. Rows there are free area that the FIR band,
 # short of horizontal tracks, would otherwise get.
-set sram_row_least [expr {3 * $sram_width + 2 * $flow::sram_gap_um + 2 * $flow::sram_column_um}]
+set sram_gaps   [lmap gap $flow::sram_gaps_um { flow::down $gap $site_width }]
+set sram_row_least [expr {3 * $sram_width + [tcl::mathop::+ {*}$flow::sram_gaps_um] + 2 * $flow::sram_column_um}]
 set core_width  [flow::up [expr {max($partition_row, $sram_row_least)}] $site_width]
 set core_right  [expr {$core_left + $core_width}]
-set sram_gap    [flow::down $flow::sram_gap_um $site_width]
-set sram_row    [expr {3 * $sram_width + 2 * $sram_gap}]
+set sram_row    [expr {3 * $sram_width + [tcl::mathop::+ {*}$sram_gaps]}]
 set sram_left   [flow::down [expr {$core_left + ($core_width - $sram_row) / 2}] $site_width]
+
+proc flow::sram_column_x {column} {
+    global sram_left sram_width sram_gaps
+    return [expr {$sram_left + $column * $sram_width + [tcl::mathop::+ 0.0 {*}[lrange $sram_gaps 0 [expr {$column - 1}]]]}]
+}
 
 set partition_y   [flow::up [expr {$core_bottom + $flow::port_strip_um + $flow::partition_halo_um}] $row_height]
 set partition_top [expr {$partition_y + $partition_height}]
@@ -128,7 +133,7 @@ proc flow::box {x0 y0 x1 y1} {
 # its halo
 proc flow::keep_outs {south_y north_y} {
     global core_left core_right partition_pitch partition_width partition_y partition_top channel
-    global sram_left sram_width sram_gap sram_height
+    global sram_width sram_height
     set halo $flow::partition_halo_um
     set boxes {}
     for {set index 0} {$index < 4} {incr index} {
@@ -142,7 +147,7 @@ proc flow::keep_outs {south_y north_y} {
     }
     set halo $flow::sram_halo_um
     for {set column 0} {$column < 3} {incr column} {
-        set x [expr {$sram_left + $column * ($sram_width + $sram_gap)}]
+        set x [flow::sram_column_x $column]
         foreach y [list $south_y $north_y] {
             lappend boxes [flow::box [expr {$x - $halo}] [expr {$y - $halo}] \
                 [expr {$x + $sram_width + $halo}] [expr {$y + $sram_height + $halo}]]
@@ -212,6 +217,23 @@ proc flow::free_area {keep_outs core_top} {
     return [expr {$kept / $dbu / $dbu}]
 }
 
+# Routing channels beside the SRAM rows, in database units: the south row's
+# gaps and end columns, from its south halo to its north one, and the north
+# row's end columns. With sram_channels_only they keep no cells and no taps.
+# The north row's gaps lead only to the tie-off strip, so they keep their
+# cells, which reach the FIR band on their own vertical tracks.
+proc flow::channel_boxes {south_y north_y} {
+    global core_bottom core_left core_right row_height sram_height sram_left sram_row
+    set y0 [expr {$core_bottom + [flow::down [expr {$south_y - $flow::sram_halo_um - $core_bottom}] $row_height]}]
+    set y1 [expr {$core_bottom + [flow::up [expr {$south_y + $sram_height + $flow::sram_halo_um - $core_bottom}] $row_height]}]
+    set boxes [list [flow::box $core_left $y0 $core_right $y1]]
+    set y0 [expr {$core_bottom + [flow::down [expr {$north_y - $flow::sram_halo_um - $core_bottom}] $row_height]}]
+    set y1 [expr {$core_bottom + [flow::up [expr {$north_y + $sram_height - $core_bottom}] $row_height]}]
+    lappend boxes [flow::box $core_left $y0 $sram_left $y1]
+    lappend boxes [flow::box [expr {$sram_left + $sram_row}] $y0 $core_right $y1]
+    return $boxes
+}
+
 # Taps stand a tap step apart, with alternate rows offset by half a step
 set tap [$db findMaster $flow::tap_master]
 set tap_step  [flow::down $flow::tap_distance $site_width]
@@ -224,7 +246,11 @@ while 1 {
     set keep_outs [flow::keep_outs $south_y $north_y]
     set rows  [flow::row_area $keep_outs $core_top]
     set free  [flow::free_area $keep_outs $core_top]
-    set start [expr {($cells + $tap_share * $rows) / $free}]
+    set tapped $rows
+    if {$flow::sram_channels_only} {
+        set tapped [flow::row_area [concat $keep_outs [flow::channel_boxes $south_y $north_y]] $core_top]
+    }
+    set start [expr {($cells + $tap_share * $tapped) / $free}]
     puts [format "floorplan: FIR band %.2f um, rows %.0f um2, free area %.0f um2, start %.1f%%" \
         $fir_band $rows $free [expr {100 * $start}]]
     if {round(100 * $start) <= round(100 * $flow::start_utilization)} break
@@ -247,8 +273,8 @@ initialize_floorplan -site $flow::site \
 source $flow::platform/make_tracks.tcl
 set_routing_layers -signal [join $flow::signal_layers -]
 
-puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, channels %.2f um, SRAM gaps %.2f um" \
-    $die_right $die_top $core_width $core_height $channel $sram_gap]
+puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, channels %.2f um, SRAM gaps %s um" \
+    $die_right $die_top $core_width $core_height $channel [join $sram_gaps " and "]]
 puts [format "floorplan: partition band %.2f um, FIR band %.2f um between halos" \
     [expr {$south_y - $flow::sram_halo_um - $partition_top - $flow::partition_halo_um}] \
     [expr {$north_y - $south_top - 2 * $flow::sram_halo_um}]]
@@ -274,7 +300,7 @@ foreach name $partitions {
 # mirrored so that port 0 of every SRAM faces the FIR band.
 dict for {bank name} $banks {
     set column [expr {$bank / 2}]
-    set x [expr {$sram_left + $column * ($sram_width + $sram_gap)}]
+    set x [flow::sram_column_x $column]
     if {$bank % 2 == 0} {
         place_macro -macro_name $name -location [list $x $north_y] -orientation R0 -exact
     } else {
@@ -331,29 +357,26 @@ for {set index 0} {$index < 3} {incr index} {
 
 tapcell -distance $flow::tap_distance -tapcell_master $flow::tap_master
 
-# The gaps and end columns beside the SRAM rows keep their rows, so that
-# the rows span the core, but get hard blockages and lose their taps, so
-# that they stay routing channels. Logic placed there filled the vertical
+# The channels beside the SRAM rows keep their rows, so that the rows span
+# the core, but get hard blockages and lose their taps, so that they stay
+# routing channels. Logic placed there filled the vertical
 # tracks that the wires between the two bands need, and 427 repair buffers
 # behind a soft blockage left 51,112 router violations. Each blockage ends
 # on a row edge, so that no row is blocked in part. Above the north row's
 # top edge the end columns stay open for the clock's pin buffer and the
 # stream pins' buffers.
 if {$flow::sram_channels_only} {
-    set channel_strips {}
-    foreach y [list $south_y $north_y] top [list [expr {$south_top + $flow::sram_halo_um}] $north_top] {
-        set y0 [expr {$core_bottom + [flow::down [expr {$y - $flow::sram_halo_um - $core_bottom}] $row_height]}]
-        set y1 [expr {$core_bottom + [flow::up [expr {$top - $core_bottom}] $row_height]}]
-        create_blockage -region [list $core_left $y0 $core_right $y1]
-        lappend channel_strips [flow::box $core_left $y0 $core_right $y1]
+    set channel_boxes [flow::channel_boxes $south_y $north_y]
+    foreach channel_box $channel_boxes {
+        create_blockage -region [lmap value $channel_box { expr {$value / double($dbu)} }]
     }
     set removed 0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $flow::tap_master} continue
         set box [$inst getBBox]
-        foreach strip $channel_strips {
-            lassign $strip x0 y0 x1 y1
-            if {[$box yMax] > $y0 && [$box yMin] < $y1} {
+        foreach channel_box $channel_boxes {
+            lassign $channel_box x0 y0 x1 y1
+            if {[$box yMax] > $y0 && [$box yMin] < $y1 && [$box xMax] > $x0 && [$box xMin] < $x1} {
                 odb::dbInst_destroy $inst
                 incr removed
                 break
@@ -378,10 +401,11 @@ if {$flow::sram_channels_only} {
         set box [$row getBBox]
         set blocked 0
         set beside 0
-        foreach strip $channel_strips {
-            lassign $strip x0 y0 x1 y1
-            if {[$box yMin] >= $y0 && [$box yMax] <= $y1} { set blocked 1 }
-            if {[$box yMin] == $y1 || [$box yMax] == $y0} { set beside 1 }
+        foreach channel_box $channel_boxes {
+            lassign $channel_box x0 y0 x1 y1
+            set across [expr {[$box xMax] > $x0 && [$box xMin] < $x1}]
+            if {$across && [$box yMin] >= $y0 && [$box yMax] <= $y1} { set blocked 1 }
+            if {$across && ([$box yMin] == $y1 || [$box yMax] == $y0)} { set beside 1 }
         }
         if {$blocked} continue
         set present [expr {[dict exists $taps_at [$box yMin]] ? [dict get $taps_at [$box yMin]] : {}}]

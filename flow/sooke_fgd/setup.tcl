@@ -38,19 +38,20 @@ namespace eval flow {
     variable partition_channel  25.0
 
     variable sram_halo_um       10.0
-    variable sram_gap_um        60.0
+    variable sram_gaps_um       {60.0 60.0}
     variable sram_column_um     25.0
     variable sram_channels_only 1
     variable tie_strip_um       10.0
 
     # The partition band holds the registers beside the partitions' north
-    # pins and keeps its least height. The FIR band grows from its least
-    # height until the top cells with scan and taps start at this share of
-    # the free area, to the nearest percent. The specification's 45% did not
-    # route (runs 15 to 18).
-    variable partition_band_um  50.0
+    # pins and the cfg_ and rail_ wires along it, and keeps its least height,
+    # set from its wire (run 26). The FIR band grows from its least height
+    # until the top cells with scan and taps start at this share of the free
+    # area, to the nearest percent. The specification's 45% did not route
+    # (runs 15 to 18 and 20 to 27).
+    variable partition_band_um  66.0
     variable fir_band_least_um  60.0
-    variable start_utilization  0.30
+    variable start_utilization  0.35
 
     # SRAM top edges sit this far above a multiple of the step, which routed
     # cleanly to port 1's north-edge pins; other offsets overflowed.
@@ -76,9 +77,12 @@ namespace eval flow {
     variable ground_net         VSS
     variable rail_width         0.48
 
+    # met4 straps every 81.6 um: the drop was 0.03% of the top's 2.0% share
+    # at 40.8 um (run 19), and each strap's via stacks down to the rails
+    # take met2 and met3 tracks along the bands
     variable band_strap_width   1.60
     variable band_strap_spacing 3.20
-    variable band_strap_pitch   40.80
+    variable band_strap_pitch   81.60
     variable band_strap_offset  2.00
 
     variable die_strap_width    3.20
