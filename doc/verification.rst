@@ -58,6 +58,22 @@ responses after each against the specification. The sign-off bench takes at
 most twelve entries, so the random start is given to these runs rather than
 to runs of their own.
 
+The extra bench ``fabric_reset_tb`` of the top level's sign-off
+configuration cuts group register writes with ``hresetn`` at its minimum
+length, 0 to 60 ``hclk`` edges after the address phase. Its two entries
+drive address phases in even and in odd core cycles. Window trials start at
+every phase of the window, and burst trials just after the adapter has
+stepped all twelve trims, so that the write waits behind twelve trim pushes
+and outlasts the reset. A read of ``ID`` or ``EXC_STEP`` in the first
+``hclk`` cycle after the release must return its own value with OKAY. The
+written register must hold its old or new value, and no other register may
+change (specification, sections 9.2 and 9.3). On a register bridge that
+raises the acknowledge of an access whose request fell while the access was
+on the bus, the even entry fails at every burst offset from 2 to 16 and
+the odd one at all but 15, where the read returns the old value of the cut
+write's register (review R5-1). The sign-off runs it with coverage and
+mutants, not with the bench check.
+
 3 Own checks
 ============
 

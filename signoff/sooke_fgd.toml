@@ -85,6 +85,16 @@ scheme = "qualified"
 from   = ["u_bridge.response_error", "u_bridge.response_rdata"]
 reason = "response payload, loaded as the acknowledge rises and held until the next request; the fabric samples it only after the acknowledge's synchronizer"
 
+# Fabric reset across group writes that wait for a window's update or
+# behind the adapter's trim pushes, address phases in even and odd cycles
+[[extra_bench]]
+top      = "fabric_reset_tb"
+files    = ["tb/bench_pkg.sv", "tb/ahb_master.sv", "tb/fabric_reset_tb.sv"]
+plusargs = [
+    "+run=sweep +parity=0",
+    "+run=sweep +parity=1",
+]
+
 # AHB-Lite transfer type
 [[allow]]
 what   = "unread_input"
