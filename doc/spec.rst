@@ -284,7 +284,9 @@ overwritten no earlier than 225 + 256\ *j* cycles after the pass starts.
 
 Read data is valid after the falling edge. It is captured in 32 registers
 beside each SRAM, then passes a registered 2:1 stage at each SRAM column and
-a registered 3:1 stage at the lane.
+a registered 3:1 stage at the lane. Column *c* holds SRAMs 2\ *c* (north
+row) and 2\ *c* + 1 (south row), which are read in consecutive cycles, so
+that each partition writes only the one or two columns above it.
 
 The 24 results load one per cycle in cycles 3,085 to 3,108 of the next
 frame, and the result valid pulse follows in cycle 3,109 (window 12). The
@@ -455,15 +457,14 @@ unit that uses its registers. The blocks form a chain from the bridge at the
 west end to the stream output at the east end. The bridge decodes every
 access, and an unmapped address or a write to a read-only register ends in
 ERROR at once. Any other access is sent once on the bus as a one-cycle
-request with write flag, word address and write data. The first block
-registers the payload, which then holds until the next access, and every
-block registers the one-cycle valid pulse, decodes it with the held payload
-and passes the pulse on to the next block. Exactly one block answers, in the
+request with write flag, word address and write data. Each block registers
+the request, which then holds until the next access, decodes its own copy
+and passes it on to the next block. Exactly one block answers, in the
 cycle after its valid pulse, with a reply flag and its read data. The
 replies of all blocks merge by OR on their way west, and the bridge
 registers the result and raises the acknowledge at the same edge. The
-bridge sends no new access before that, so the held payload stays valid
-while a block works on it. The cycles that an access spends on the bus show
+bridge sends no new access before that, so each block's copy stays valid
+while the block works on it. The cycles that an access spends on the bus show
 at AHB as wait states.
 
 The table below gives the blocks in chain order, with edges of the core
@@ -546,7 +547,9 @@ In shift mode every internal reset is held inactive through ``test_mode``.
 The four partitions stand in a row along the south edge with 25 um plain
 channels between them. Above them lies a partition band, then the south row
 of three SRAMs (MX), the FIR band, and the north row of three SRAMs (R0), so
-that every SRAM's port 0 faces the FIR band. A 10 um strip north of the north
+that every SRAM's port 0 faces the FIR band. SRAM columns are numbered west
+to east, and column *c* holds SRAM 2\ *c* in the north row and 2\ *c* + 1 in
+the south row. A 10 um strip north of the north
 row is kept free of cells for port 1's tie-offs. The AHB slave sits at the
 FIR band's west end and the stream output at its east end. The AFE pins lie
 on the south edge below their partition, with the bitstream, excitation and

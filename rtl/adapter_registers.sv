@@ -41,9 +41,7 @@ module adapter_registers (
     logic [31:0] own_rdata;
     logic [31:0] bus_wdata;
 
-    register_stage #(
-        .HOLD_REQUEST (1'b0)
-    ) u_stage (
+    register_stage u_stage (
         .clk            (clk),
         .rst_n          (rst_n),
         .scan_en        (scan_en),

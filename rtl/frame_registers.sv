@@ -43,9 +43,7 @@ module frame_registers (
     logic        own_valid;
     logic [31:0] own_rdata;
 
-    register_stage #(
-        .HOLD_REQUEST (1'b0)
-    ) u_stage (
+    register_stage u_stage (
         .clk            (clk),
         .rst_n          (rst_n),
         .scan_en        (scan_en),

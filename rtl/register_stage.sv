@@ -2,9 +2,7 @@
 // register_stage.sv : one request and reply stage of the register bus
 // ============================================================================
 
-module register_stage #(
-    parameter logic HOLD_REQUEST = 1'b1
-) (
+module register_stage (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_en,
@@ -42,28 +40,22 @@ module register_stage #(
     end
 
     // The payload holds from one request to the next, and the block reads
-    // it only while valid is high, so it needs no reset. Past the first
-    // stage it is already held, so later stages pass it straight on and
-    // stage only the valid pulse.
-    if (HOLD_REQUEST) begin : g_hold
-        logic payload_clk;
+    // it only while valid is high, so it needs no reset. Each block keeps
+    // its own copy, so that its decode and read data never wait on a wire
+    // from the block before it.
+    logic payload_clk;
 
-        clock_gate u_payload_gate (
-            .clk       (clk),
-            .enable    (valid_in),
-            .scan_en   (scan_en),
-            .gated_clk (payload_clk)
-        );
+    clock_gate u_payload_gate (
+        .clk       (clk),
+        .enable    (valid_in),
+        .scan_en   (scan_en),
+        .gated_clk (payload_clk)
+    );
 
-        always_ff @(posedge payload_clk) begin
-            write   <= write_in;
-            address <= address_in;
-            wdata   <= wdata_in;
-        end
-    end else begin : g_pass
-        assign write   = write_in;
-        assign address = address_in;
-        assign wdata   = wdata_in;
+    always_ff @(posedge payload_clk) begin
+        write   <= write_in;
+        address <= address_in;
+        wdata   <= wdata_in;
     end
 
     // Reply

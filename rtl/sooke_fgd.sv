@@ -537,6 +537,7 @@ module sooke_fgd (
     stream_registers u_stream_regs (
         .clk            (core_clk),
         .rst_n          (core_reset_n),
+        .scan_en        (scan_en),
         .bus_valid_in   (bus_valid[4]),
         .bus_write_in   (bus_write[4]),
         .bus_address_in (bus_address[4]),
