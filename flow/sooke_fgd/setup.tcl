@@ -51,7 +51,7 @@ namespace eval flow {
     # (runs 15 to 18 and 20 to 27).
     variable partition_band_um  66.0
     variable fir_band_least_um  60.0
-    variable start_utilization  0.35
+    variable start_utilization  0.33
 
     # SRAM top edges sit this far above a multiple of the step, which routed
     # cleanly to port 1's north-edge pins; other offsets overflowed.
