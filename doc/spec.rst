@@ -323,9 +323,9 @@ window the axis is frozen when any frame of the window carried its axis flag
 
 The field rail is taken before the trim, so a larger trim lowers the
 response. The trim therefore rises when the response is above target. The
-trim register applies a step of ``ADAPT_STEP`` and the clamp to
-[``TRIM_MIN``, ``TRIM_MAX``] in the cycle that it takes the request, and sets
-the axis's clamp flag when the clamp acts.
+trim register block registers the adapter's request and, in the next cycle,
+applies a step of ``ADAPT_STEP`` and the clamp to [``TRIM_MIN``,
+``TRIM_MAX``], and sets the axis's clamp flag when the clamp acts.
 
 After any change of its trim, by the adapter or by AHB, an axis discards the
 next ``ADAPT_SETTLE`` frame results that it receives and opens a new window
@@ -334,8 +334,8 @@ are not used and the next ``ADAPT_SETTLE`` are discarded, so the first window
 sees only samples taken after reset. The results of frame *f* arrive during
 frame *f* + 1, and a step taken then reaches the loop from the update of
 window 16(*f* + 1) + 12. The adapter never holds a copy of
-a trim. An AHB write and a step request in the same cycle leave the AHB value,
-and the step is dropped.
+a trim. An AHB write and a step that reach the trim register block in the
+same cycle leave the AHB value, and the step is dropped.
 
 8 Gradients and stream
 ======================

@@ -170,11 +170,30 @@ module trim_registers (
     logic [11:0] step_hit;
     logic [11:0] step_clamped;
 
-    // Step and clamp, applied in the cycle of the request
+    // The adapter's step is registered here and applied in the next cycle.
+    // Taken straight from the adapter, across the bands, through the trim
+    // select, sum and clamp, it missed the period at ss (run 29).
+    logic       request_valid;
+    logic [3:0] request_axis;
+    logic       request_up;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            request_valid <= 1'b0;
+            request_axis  <= '0;
+            request_up    <= 1'b0;
+        end else begin
+            request_valid <= step_valid;
+            request_axis  <= step_axis;
+            request_up    <= step_up;
+        end
+    end
+
+    // Step and clamp
     always_comb begin
         step_current = '0;
         for (int axis = 0; axis < 12; axis++) begin
-            step_current |= trim[axis] & {16{step_axis == 4'(axis)}};
+            step_current |= trim[axis] & {16{request_axis == 4'(axis)}};
         end
     end
 
@@ -182,7 +201,7 @@ module trim_registers (
     // two limits cross. Both limits are tested on the sum side by side,
     // since floor, ceiling and clamp test in a row missed the period at the
     // slow corner. Any result other than the sum is a clamp.
-    assign step_sum       = step_up ? {2'b00, step_current} + {6'd0, adapt_step} : {2'b00, step_current} - {6'd0, adapt_step};
+    assign step_sum       = request_up ? {2'b00, step_current} + {6'd0, adapt_step} : {2'b00, step_current} - {6'd0, adapt_step};
     assign limits_crossed = trim_min > trim_max;
     assign step_below     = $signed(step_sum) < $signed({2'b00, trim_min});
     assign sum_above      = step_sum[15:0] > trim_max;
@@ -194,7 +213,7 @@ module trim_registers (
     // A bus write to the same trim in the same cycle wins
     always_comb begin
         for (int axis = 0; axis < 12; axis++) begin
-            step_hit[axis]     = step_valid && step_axis == 4'(axis) && !write_trim[axis];
+            step_hit[axis]     = request_valid && request_axis == 4'(axis) && !write_trim[axis];
             step_clamped[axis] = step_hit[axis] && step_clamp;
         end
     end

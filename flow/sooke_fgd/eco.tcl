@@ -283,21 +283,24 @@ check_antennas -report_file $flow::build/reports/5_eco.antenna.rpt
 # The antenna repair and the routes again after it left SRAM address pins
 # up to 0.69 ns at ss_100C_1v60 against the limit of 0.5 ns, where the repair
 # above had read the route stage's wires. The routed nets are extracted once
-# more and the slew alone is repaired on them, ahead of the diodes, so that
-# the antenna check after it sees the final wires.
+# more and the slew is repaired on them, ahead of the diodes, so that the
+# antenna check after it sees the final wires. Setup is repaired in the same
+# round, since a path of +0.56 ns on the route stage's wires missed by
+# 0.34 ns on the final ones (run 29).
 flow::extract_routed 5_eco_slew
 flow::remove_fill
 set before [flow::cell_states]
 global_route -start_incremental
 set_placement_padding -masters $flow::padded_cells -left 1 -right 1
 repair_design -slew_margin $flow::route_slew_margin
+repair_timing -setup
 flow::place_changed $before
 set touched [flow::changed_nets $before]
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "eco: [dict size $touched] nets routed again for slew"
+puts "eco: [dict size $touched] nets routed again for slew and setup"
 global_route -end_incremental -allow_congestion
 flow::pad_fill
 set_placement_padding -masters $flow::padded_cells -left 0 -right 0
@@ -329,9 +332,13 @@ proc flow::diodes_at {pins round} {
         lassign $entry inst_name pin_name
         set inst [$block findInst $inst_name]
         if {$inst eq "NULL"} { error "eco: no cell $inst_name from the antenna report" }
-        set net [[$inst findITerm $pin_name] getNet]
+        set iterm [$inst findITerm $pin_name]
+        set net [$iterm getNet]
         set cell [odb::dbInst_create $block $diode eco_diode_${round}_$index]
-        $cell setLocation {*}[$inst getLocation]
+        # At the pin, not at the cell's origin, which for an SRAM lies up
+        # to 530 um from its address pins
+        set pin_box [$iterm getBBox]
+        $cell setLocation [$pin_box xMin] [$pin_box yMin]
         $cell setPlacementStatus NONE
         [$cell findITerm DIODE] connect $net
         dict set nets [$net getName] $net
