@@ -237,9 +237,13 @@ repair_timing -hold -hold_margin $flow::eco_hold_margin
 flow::place_changed $before
 
 # Wires of every net on a new, resized or moved cell are taken up
+# A net of a removed delay stage that the repair has since removed as well
+# is looked up by name and skipped.
 set touched [flow::changed_nets $before]
 dict for {name net} $balance_nets { dict set touched $name $net }
 dict for {name net} $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
