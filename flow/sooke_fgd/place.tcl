@@ -145,7 +145,7 @@ foreach blockage $gap_blockages { odb::dbBlockage_destroy $blockage }
 # clocks. Each chain walks its band of rows from north to south in stripes
 # that turn at the band's ends, and never ends on a synchronizer's first
 # stage.
-proc flow::stitch_chains {flops first count stripe_um last_not} {
+proc flow::stitch_chains {flops first count stripe_um last_not pockets} {
     set block [ord::get_db_block]
     set stripe [expr {int($stripe_um * [$block getDbUnitsPerMicron])}]
     set entries [lmap inst $flops { list $inst {*}[flow::inst_centre $inst] }]
@@ -154,10 +154,27 @@ proc flow::stitch_chains {flops first count stripe_um last_not} {
 
     for {set chain 0} {$chain < $count} {incr chain} {
         set band [lrange $entries [expr {$chain * $share}] [expr {($chain + 1) * $share - 1}]]
-        set top [lindex $band 0 2]
-        set stripes {}
+
+        # Flops in a gap of the north SRAM row stay out of the stripes,
+        # which would link the two gaps over the middle SRAM on met5
+        set rest {}
+        set walks {}
         foreach entry $band {
-            dict lappend stripes [expr {($top - [lindex $entry 2]) / $stripe}] $entry
+            lassign $entry inst x y
+            set inside -1
+            for {set index 0} {$index < [llength $pockets]} {incr index} {
+                lassign [lindex $pockets $index] x0 y0 x1 y1
+                if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} { set inside $index }
+            }
+            if {$inside < 0} { lappend rest $entry } else { dict lappend walks $inside $entry }
+        }
+
+        set stripes {}
+        if {[llength $rest]} {
+            set top [lindex $rest 0 2]
+            foreach entry $rest {
+                dict lappend stripes [expr {($top - [lindex $entry 2]) / $stripe}] $entry
+            }
         }
         set order {}
         set turn 0
@@ -166,6 +183,31 @@ proc flow::stitch_chains {flops first count stripe_um last_not} {
             if {$turn} { set row [lreverse $row] }
             set turn [expr {!$turn}]
             lappend order {*}[lmap entry $row { lindex $entry 0 }]
+        }
+
+        # Each gap's flops are walked up its west half and down its east
+        # half, from the stripe flop nearest the gap's mouth
+        dict for {index members} $walks {
+            lassign [lindex $pockets $index] x0 y0 x1 y1
+            set middle [expr {($x0 + $x1) / 2}]
+            set up {}
+            set down {}
+            foreach entry $members {
+                if {[lindex $entry 1] < $middle} { lappend up $entry } else { lappend down $entry }
+            }
+            set walk [concat [lsort -integer -index 2 $up] [lsort -integer -decreasing -index 2 $down]]
+            set walk [lmap entry $walk { lindex $entry 0 }]
+            set best -1
+            set least Inf
+            for {set position 0} {$position < [llength $order]} {incr position} {
+                lassign [flow::inst_centre [lindex $order $position]] x y
+                set distance [expr {abs($x - $middle) + abs($y - $y0)}]
+                if {$distance < $least} {
+                    set least $distance
+                    set best $position
+                }
+            }
+            set order [linsert $order [expr {$best + 1}] {*}$walk]
         }
 
         set last [expr {[llength $order] - 1}]
@@ -202,9 +244,24 @@ proc flow::domain_flops {clock} {
     return $flops
 }
 
+# Gaps of the north SRAM row, by query of the macros
+set north {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $flow::sram_master && [$inst getOrient] eq "R0"} {
+        lappend north [list [[$inst getBBox] xMin] [$inst getBBox]]
+    }
+}
+set north [lsort -integer -index 0 $north]
+set pockets {}
+for {set index 1} {$index < [llength $north]} {incr index} {
+    set west [lindex $north [expr {$index - 1}] 1]
+    set east [lindex $north $index 1]
+    lappend pockets [list [$west xMax] [$west yMin] [$east xMin] [$west yMax]]
+}
+
 flow::stitch_chains [flow::domain_flops core_clk] $flow::core_chain_first $flow::core_chains \
-    $flow::scan_stripe $flow::sync_first
-flow::stitch_chains [flow::domain_flops hclk] $flow::fabric_chain 1 $flow::scan_stripe $flow::sync_first
+    $flow::scan_stripe $flow::sync_first $pockets
+flow::stitch_chains [flow::domain_flops hclk] $flow::fabric_chain 1 $flow::scan_stripe $flow::sync_first $pockets
 
 # ----------------------------------------------------------------------------
 # Port buffers, repair and legalization
