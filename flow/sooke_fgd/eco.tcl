@@ -400,7 +400,9 @@ set pins [flow::antenna_pins]
 foreach inst [$block getInsts] {
     if {[string match antload* [$inst getName]]} { lappend pins [list [$inst getName] A] }
 }
-for {set round 1} {$round <= 3 && [llength $pins]} {incr round} {
+# A scan wire over an SRAM row, all on met5, needed more than three diodes
+# (run 30)
+for {set round 1} {$round <= 6 && [llength $pins]} {incr round} {
     flow::diodes_at $pins $round
     set pins [flow::antenna_pins]
 }
