@@ -52,10 +52,12 @@ if {!$cells} { error "$flow::block $::env(FLOW_STAGE) holds no standard cells" }
 # ----------------------------------------------------------------------------
 
 # The logs must show the repair, and the database may hold no more of its
-# buffers than it inserted; a later stage may remove some.
+# buffers than it inserted; a later stage may remove some. The placement
+# stage's repair can add them too (one in run sooke_fgd_30).
 set inserted 0
 set repairs 0
-foreach log [lsort [glob -nocomplain $flow::build/logs/4_cts.log $flow::build/logs/5_route.log $flow::build/logs/5_eco.log]] {
+foreach log [lsort [glob -nocomplain $flow::build/logs/3_place.log $flow::build/logs/4_cts.log \
+        $flow::build/logs/5_route.log $flow::build/logs/5_eco.log]] {
     if {[scan [file tail $log] %d] > [scan $::env(FLOW_STAGE) %d]} continue
     set file [open $log]
     foreach line [split [read $file] \n] {
