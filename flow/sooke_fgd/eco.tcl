@@ -400,8 +400,9 @@ set pins [flow::antenna_pins]
 foreach inst [$block getInsts] {
     if {[string match antload* [$inst getName]]} { lappend pins [list [$inst getName] A] }
 }
-# A scan wire over an SRAM row, all on met5, needed more than three diodes
-# (run 30)
+# Up to six passes. A diode more on each pass did not clear four scan links
+# over an SRAM on met5 in run 30, which the scan stitching now avoids, and
+# the SRAM address pins that this check reads over their ratio stay so.
 for {set round 1} {$round <= 6 && [llength $pins]} {incr round} {
     flow::diodes_at $pins $round
     set pins [flow::antenna_pins]
