@@ -16,7 +16,15 @@ the plan added findings R2-1 to R2-5, and a review of the changed floorplan
 and clock distribution (SRAM rows as routing channels, a taller FIR band, the
 clock spine and taps, and the crossings' hold exception) added R3-1 to R3-4.
 A review of the rows over the whole core, the faster clock distribution, the
-strong clock gates and the ECO's order of repairs added R4-1 to R4-5.
+strong clock gates and the ECO's order of repairs added R4-1 to R4-5. A
+review of the three changes aimed at the band wire (SRAM columns by
+partition, the register bus with registers beside their units, and anchored
+FIR datapath registers) added R5-1 to R5-3. It was made after the trial
+placement of the column map (run sooke_fgd_21) and before any of the changes
+was taken beyond a trial placement. The later settings taken from the wire
+table (the partition band's height, the met4 strap pitch and the start of
+33%), the payload copy in every register block and the registered trim step
+(runs 26 to 31) had no review of their own.
 The table gives each case, its severity, the fix now in the specification,
 and the testbench run or flow run that covers it. The run names are those of
 the top-level testbench (tb/README.rst) and of the run records in runs/.
@@ -238,6 +246,43 @@ the top-level testbench (tb/README.rst) and of the run records in runs/.
      - minor
      - Rows and records added.
      - runs/README.rst
+   * - R5-1
+     - A fabric reset of the minimum 16 ``hclk`` cycles (384 ns) that cuts a
+       partition register access waiting for a window's update (13 cycles)
+       and for trim pushes (5 cycles each) ends before the core raises the
+       old acknowledge, so a read started in the first cycle after the reset
+       completes with the old access's data. The plan's 240 ns left out the
+       waits, and the register bus adds cycles.
+     - serious
+     - The core half withholds the acknowledge of an access whose request
+       fell while it was on the bus and takes the next request as a new
+       access (specification, section 9.3), so the reset length no longer
+       depends on the access.
+     - bench ``fabric_reset_tb``, seen to fail on the bridge without the
+       withheld acknowledge; top bench ``resets``, ``reset_sweep``
+   * - R5-2
+     - A register bus of 77 wires staged in every block and running the
+       band's full 2.1 mm would take about 162 mm of FIR band wire, about
+       as much as the register path there before.
+     - moderate
+     - The replies merge by OR into one register at the bridge, which
+       saves 132 flops, and the 16-bit beats were not taken. The bus's wire
+       is measured instead: the register path took 414 to 433 mm of band
+       wire in runs 23 to 25, against 517 mm in run 20. A payload held in
+       the first block alone (run 25) made the path from it through the
+       farthest block's read data back to the bridge miss setup by 0.84 ns
+       on the route stage's wires (run 28), so every block keeps its own
+       copy of the payload.
+     - runs sooke_fgd_23 to 25 and 28, wire table
+   * - R5-3
+     - The proposal quoted run 15's table (1,056 mm) as the base, while run
+       20 on the release flow gave 1,123 mm, so a change's saving could not
+       be read from the two tables.
+     - moderate
+     - Run 20 is the one base, every attempt is judged by the busiest cuts
+       and the short gcell edges as well as the wire, and only a change's
+       own group is credited to it.
+     - runs sooke_fgd_20 to 28
 
 2 Cases that held
 =================
@@ -270,3 +315,12 @@ partition-to-top hold at ff (+0.500 ns), the ECO's removal of delay stages
 the 15 um tap rule (worst 14.03 um), the trunk rule's widths and buffer
 spacing (at most 686 um), the diodes at the 168 partition inputs, and the
 insertion and skew at every corner.
+
+The review of the band-wire changes worked these cases, which held: the
+column selects (read *t* is captured at pass start + *t* + 1, the column
+register loads at + *t* + 2 and the lane at + *t* + 3, and each value is
+taken before the next load), the rail words of each index going to four
+different banks, every top address decoding to exactly one block, the core
+reset of 192 ns against the 72 ns that the fabric needs to see it, a bus hop
+of at most 2,220 um within the 12.0 ns cycle, and the anchors clear of the
+gap mouths.

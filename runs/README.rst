@@ -49,4 +49,12 @@ sooke_fgd_17          3_place        -22.106   -3565.94 n/a       242,324    n/a
 sooke_fgd_18          5_route        not read  n/a      n/a       0 (5,295)  19,470 n/a
 channel_group_8       sign-off       +0.347    0.00     +0.106    0          0      244,027
 sooke_fgd_19          sign-off       +0.338    0.00     +0.081    0 (3,778)  0      298,231
+sooke_fgd_20          3_place        +1.055    0.00     n/a       7,141      n/a    n/a
+sooke_fgd_21          3_place        +1.362    0.00     n/a       2,437      n/a    n/a
+sooke_fgd_22          3_place        +1.154    0.00     n/a       8,568      n/a    n/a
+sooke_fgd_23          3_place        +1.883    0.00     n/a       186        n/a    n/a
+sooke_fgd_24          3_place        +2.161    0.00     n/a       1,305      n/a    n/a
+sooke_fgd_25          3_place        +1.797    0.00     n/a       4,910      n/a    n/a
+sooke_fgd_26          5_grt          not read  n/a      n/a       410        n/a    n/a
+sooke_fgd_27          5_grt          -1.674    -14.44   +0.325    156        n/a    n/a
 ===================== ============== ========= ======== ========= ========== ====== ===========
