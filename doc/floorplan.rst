@@ -9,13 +9,15 @@ Sooke-FGD top-level floorplan
 1 Design
 ========
 
-The top level ``sooke_fgd`` is a die of 2231.00 x 2069.92 um. The four
+The top level ``sooke_fgd`` is a die of 2231.00 x 2042.72 um. The four
 ``channel_group`` partitions stand in a row along the south edge, west to
 east, with plain channels between them. Above them lie the partition band,
 the south row of three SRAMs (orientation MX), the FIR band and the north row
 of three SRAMs (R0), so that port 0 of every SRAM faces the FIR band. The two
-bands hold the top's logic. The gaps and end columns beside the SRAM rows are
-routing channels, whose rows carry hard blockages and no taps. The AFE pins lie on the south edge, the AHB
+bands hold the top's logic. The gaps and end columns beside the south SRAM
+row and the end columns beside the north row are routing channels, whose
+rows carry hard blockages and no taps, and the north row's gaps hold logic.
+The AFE pins lie on the south edge, the AHB
 and test pins on the west edge, and the clock, reset and stream pins at the
 east end of the north edge. The picture below shows the routed top, without
 its supply nets.
@@ -45,10 +47,10 @@ SRAM outline                      683.1 x 416.54    sky130_sram_2kbyte_1rw1r_32x
 Partition halo                    5 um              all sides
 SRAM halo                         10 um             all sides
 Plain channel between partitions  at most 25 um     snapped down to the 0.92 um track step
-Least SRAM gap, end column        60 um, 25 um      end column measured from the core edge
+Least SRAM gaps, end column       60 um, 25 um      end column measured from the core edge
 Port strip under the partitions   10.88 um          four rows for the AFE port buffers
-Least partition band              50 um             registers beside the partitions' north pins
-Start utilization                 30% of free area  top cells with scan and taps (section 2.5)
+Least partition band              66 um             from its wire (section 2.5, run sooke_fgd_26)
+Start utilization                 33% of free area  top cells with scan and taps (section 2.5)
 Tie-off strip                     10 um             north of the north row, free of cells
 SRAM top edge                     6.9 k + 0.8 um    routes port 1's pins cleanly
 Core margin                       5.44 / 2.72 um    two rows south, one row north, twelve sites west and east
@@ -72,20 +74,23 @@ the end columns 25.3 and 25.76 um.
 Rows span the whole core and are cut around the partitions with their halos,
 the plain channels and the SRAMs with their halos, so that the rows cover the
 free area as the specification defines it. The gaps and end columns beside
-the SRAM rows keep their rows but get hard blockages, from the row edge below
-each row's lower halo to the row edge above its upper halo (for the north
-row, above its top edge), and their taps are removed. Logic placed there in
+the south SRAM row, and the end columns beside the north row, keep their rows
+but get hard blockages, from the row edge below the row's lower halo to the
+row edge above its upper halo (for the north row, above its top edge), and
+their taps are removed. The north row's gaps lead only to the tie-off strip
+and carried 14 mm of vertical wire in run sooke_fgd_20, so they keep their
+rows and taps and hold logic. Logic placed there in
 runs 4 to 8 filled the vertical tracks that the wires between the two bands
 need, and in run 19 repair buffers behind a soft blockage left 51,112 router
 violations. The rows beside a blockage get a tap at least every tap step,
 since they lose the taps of the rows that share their wells.
 
-The partition band keeps its least height, 50.40 um between its halos. The
+The partition band keeps its least height, 71.10 um between its halos. The
 floorplan script raises the FIR band a row at a time until the top's cells
 with scan and taps start at the set share of the free area, to the nearest
-percent. Because each SRAM row's top edge is snapped to the next 6.9 um step,
-the FIR band grows in steps of 6.9 um, and at a start of 30% it stops at
-232.76 um between its halos, the band of runs 12 to 14.
+percent, counting taps only in rows that keep them. Because each SRAM row's
+top edge is snapped to the next 6.9 um step, the FIR band grows in steps of
+6.9 um, and at a start of 33% it stops at 184.46 um between its halos.
 
 2.4 Height
 ----------
@@ -101,16 +106,16 @@ Port strip                   5.44 - 16.32      10.88
 Partition halo               16.76 - 21.76     5.00
 Partitions                   21.76 - 905.76    884.00
 Partition halo               905.76 - 910.76   5.00
-Partition band               910.76 - 961.16   50.40
-South SRAM halo              961.16 - 971.16   10.00
-South SRAM row (MX)          971.16 - 1387.70  416.54
-FIR band with SRAM halos     1387.70 - 1640.46 252.76
-North SRAM row (R0)          1640.46 - 2057.00 416.54
-Tie-off strip                2057.00 - 2067.20 10.20
-Core margin                  2067.20 - 2069.92 2.72
+Partition band               910.76 - 981.86   71.10
+South SRAM halo              981.86 - 991.86   10.00
+South SRAM row (MX)          991.86 - 1408.40  416.54
+FIR band with SRAM halos     1408.40 - 1612.86 204.46
+North SRAM row (R0)          1612.86 - 2029.40 416.54
+Tie-off strip                2029.40 - 2040.00 10.60
+Core margin                  2040.00 - 2042.72 2.72
 ============================ ================= ===========
 
-The core is 2219.96 x 2061.76 um, or 758 rows of 4826 sites.
+The core is 2219.96 x 2034.56 um, or 748 rows of 4826 sites.
 
 2.5 Utilization
 ---------------
@@ -118,38 +123,63 @@ The core is 2219.96 x 2061.76 um, or 758 rows of 4826 sites.
 The specification starts the top's logic at 45% of the free area, which is
 the core less the partitions with their halos, the SRAMs with their halos and
 the plain channels. That target is missed, and signoff/pending lists it with
-the die area goal that follows from it. The table below gives the starts
-that were tried, with the outcome of each. Runs 7 to 13 had rows only in the
-two bands, and their start on the free area is worked out afterwards.
+the die area goal that follows from it. The present outline starts at 33.3%
+(230,223 um2 of cells with scan and taps on 690,410 um2 of free area, run
+sooke_fgd_30), against 30.2% in release 1.0.
 
-============ ============ ============ ===============================================================
-Run          FIR band     Free area    Outcome
-============ ============ ============ ===============================================================
-sooke_fgd_7  101.66 um    42.8%        4,909 gcell edges short of tracks, not routed
-sooke_fgd_9  177.56 um    36.0%        75,083 router violations in the band's western half
-sooke_fgd_11 198.26 um    33.0%        10,546 router violations at the register file
-sooke_fgd_13 232.76 um    30.2%        routed clean
-sooke_fgd_15 115.46 um    45.4%        rows in the gaps, no kept placement buffers: 12,528 edges short
-sooke_fgd_16 115.46 um    45.4%        as run 15, room for routes in placement: 17,632 edges short
-sooke_fgd_17 115.46 um    45.4%        as run 15, units in regions by data flow: 242,324 edges short
-sooke_fgd_18 149.96 um    39.4%        19,855 edges short
-sooke_fgd_18 170.66 um    36.4%        5,520 edges short after the clock tree, not routed
-sooke_fgd_18 198.26 um    33.3%        detailed routing stopped at 19,470 violations after five passes
-sooke_fgd_19 232.76 um    30.2%        routed clean (section 5)
-============ ============ ============ ===============================================================
+The band wire is measured at the placement stage's trial route by
+``scripts/wire_budget.py`` (``make wire-budget``). It sums the route guides
+by unit group, as horizontal wire in the FIR band and the partition band and
+as vertical wire through the south row's gaps and end columns, and counts
+the tracks that the bands hold after the global router's adjustments, less
+the met5 straps. The table below gives it for the release 1.0 RTL and flow
+at a start of 45% (run sooke_fgd_20), with the budget of each group. The
+budgets add up to 920 mm, 66% of the 1,387 mm of tracks, and the script also
+requires every 200 um stretch of a band to use at most 90% of its tracks.
 
-The free area of the present outline is 4,577,025 um2 of core less 1,984,644
-um2 of partitions, halos and channels and 1,841,588 um2 of SRAMs with their
-halos, or 750,793 um2. The top's cells with scan and taps take 226,423 um2 at
-the floorplan stage of run sooke_fgd_19, 30.2% of it and 30.5% of the 742,387
-um2 of rows. At 45% the die would be 1952.96 um tall (run sooke_fgd_15). The trial routes of
-runs 15 to 17 asked for about 1,660 mm of horizontal wire on met1, met3 and
-met5 in bands that hold some 1,460 mm of tracks after the global router's
-adjustments, where run 14 routed with 1,281 mm in bands that hold some 2,290
-mm. The largest shares are the rail data from the partitions to the SRAMs,
-the register path from the AHB slave through the bridge, and the lane's and
-the adapter's own wires, so a start of 45% needs about a quarter less wire
-along the band than the present RTL and floorplan give.
+=================== ========== ========== ========== ======
+Group               FIR band   Part. band South gaps Budget
+                    (mm)       (mm)       (mm)       (mm)
+=================== ========== ========== ========== ======
+Register path       244.6      272.7      86.8       250
+Rail data           131.2      28.8       53.4       110
+SRAM read data      112.7      0.0        3.2        140
+Schedule            11.1       4.1        3.2        40
+Lane                82.0       19.7       12.4       100
+Results             87.6       11.2       11.5       140
+Adapter             61.3       20.4       10.6       90
+Phase and heads     0.0        35.7       0.0        40
+Tracks              934.7      452.2
+=================== ========== ========== ========== ======
+
+Three attempts aimed at named shares of this table, each judged at the trial
+route at 45%, and are recorded in runs/. The table below gives their outcome.
+
+============================= ================= =========== ================ =============
+Attempt                       Runs              Band wire   Short edges      Aimed at
+============================= ================= =========== ================ =============
+Release 1.0 at 45%            sooke_fgd_20      1,123 mm    7,141            base
+SRAM columns by partition     sooke_fgd_21      1,072 mm    2,437            rail data, 160 to 104 mm
+Register bus                  sooke_fgd_23-25   1,005 mm    186 to 4,910     register path, 517 to 433 mm
+Band heights by demand        sooke_fgd_26-27   1,012 mm    120 to 74,874    partition band, 133% to 116%
+============================= ================= =========== ================ =============
+
+The anchors of the FIR datapath's registers (run sooke_fgd_22) held the lane
+together but did not shorten the band wire and were dropped. After the three
+attempts the band wire at 45% is about 1,010 mm on 1,391 mm of tracks (73%),
+but two places stay over their tracks in every layout: the vertical crossing
+between the bands through the south row's gaps, where the write data of the
+six SRAMs (about 190 nets) and the register bus meet about 190 tracks a gap,
+and the partition band west of x = 1,650 um, where the register blocks, the
+``cfg_`` buses and FIR band logic that spills into the band meet (116% to
+120% of its tracks at the busiest cut). Between 38% and 45% the short edges
+move by more than an order of magnitude with the placer's arrangement of the
+largest units, and a lower start widens only the FIR band. The trial route
+was free of warnings at 30%, 32% and 33%, left edges over capacity at 34%,
+and none short but a warning at 35%, where detailed routing did not close
+(run sooke_fgd_28), so 33% is the released start. One shared rail write path
+with a word buffer at each SRAM column would take about 100 of the gap
+crossings, and it is the next change to try.
 
 3 Keep-outs
 ===========
@@ -163,7 +193,7 @@ Keep-out                     Extent
 Partition halo               5 um round each partition, from the port strip to the band
 Plain channel                the full channel between two partitions, rows cut and a hard placement blockage
 SRAM halo                    10 um round each SRAM
-SRAM channels                hard blockages over the gaps and end columns beside each SRAM row with its halos, to the row edges, with the taps there removed
+SRAM channels                hard blockages over the gaps and end columns beside the south SRAM row with its halos and over the end columns beside the north row, to the row edges, with the taps there removed
 Tie-off strip                the north SRAM row's halo, up to the core edge
 Port strip                   a soft blockage, so that only legalization and repair place cells there
 South gap mouths             at most 30% of cells in global placement, in 30 um of band rows beside each mouth
@@ -174,15 +204,20 @@ South gap mouths             at most 30% of cells in global placement, in 30 um 
 
 The partitions are placed west to east by instance name. SRAM bank *m* of
 ``u_fir`` holds axes 2\ *m* and 2\ *m* + 1, and the banks are placed as the
-table below shows. Column *c* holds banks *c* and *c* + 3, which share the
-column's 2:1 read stage.
+table below shows. Column *c* holds banks 2\ *c* and 2\ *c* + 1, which share
+the column's 2:1 read stage, so that partition 0 writes the west column,
+partition 1 the west and middle ones, partition 2 the middle and east ones,
+and partition 3 the east one. With banks *c* and *c* + 3 in a column (up to
+run sooke_fgd_20), partition 2 wrote the west column and partition 1 the
+east one, and the rail data took 160 mm of band wire, against 104 mm after
+the change (run sooke_fgd_21).
 
 =============================== ====== ======== ====================
 Instance                        Row    Orient   Lower left (um)
 =============================== ====== ======== ====================
 ``u_group0`` to ``u_group3``    south  R0       5.52 + 561.2 g, 21.76
-``u_fir.u_bank0`` to ``bank2``  north  R0       30.82 + 742.9 c, 1640.46
-``u_fir.u_bank3`` to ``bank5``  south  MX       30.82 + 742.9 c, 971.16
+``u_fir.u_bank0``, 2, 4         north  R0       30.82 + 742.9 c, 1612.86
+``u_fir.u_bank1``, 3, 5         south  MX       30.82 + 742.9 c, 991.86
 =============================== ====== ======== ====================
 
 The SRAMs' unused port 1 has its clock, address and select pins on the
@@ -260,7 +295,7 @@ reach every cell, every SRAM (``vccd1``, ``vssd1``) and every partition.
 Layer          Width (um)   Pitch     Spacing   Extent
 ============== ============ ========= ========= ===================================================
 met1 rails     0.48         2.72      rows      every row
-met4 straps    1.60         40.80     3.20      bands, gaps and end columns, one pair in every gap and column
+met4 straps    1.60         81.60     3.20      bands, gaps and end columns
 met5 straps    3.20         40.80     3.20      whole die, west to east edge
 ============== ============ ========= ========= ===================================================
 
@@ -288,7 +323,12 @@ because the placer keeps other cells out of a region.
 
 Each top scan chain is stitched by location after global placement. The
 core flops share chains 8 to 10 and the fabric flops take chain 11, and no
-chain ends on a synchronizer's first stage.
+chain ends on a synchronizer's first stage. A chain walks its rows in
+stripes, but the flops in each gap of the north SRAM row are walked apart,
+up the gap's west half and down its east half, from the stripe flop nearest
+the gap's mouth. Stripes through the gaps linked them over the middle SRAM
+on met5, and four such links broke the antenna rule at sign-off (run
+sooke_fgd_30).
 
 Global placement runs timing-driven at a density of 0.65 and makes no room
 of its own for routes. That room raised its target density to 0.86 and packed
@@ -303,7 +343,10 @@ them (run 19).
 Regions for the banks' registers along their SRAM's pins and for each
 column's read stage pushed the other logic out of the band and were dropped
 (run 9), and so were regions for the lane, the results and the stream output
-(run 17). The placement stage deletes every region before it saves its
+(run 17). Anchors, which hold some registers in place during global
+placement only, kept the lane's accumulator ring and the adapter where they
+were put, but did not shorten the band wire (runs 22 and 27), and a density
+limit on the partition band broke timing (run 27), so none is in the flow. The placement stage deletes every region before it saves its
 database, since a region fails the placement check for every cell that it
 does not group.
 
