@@ -143,22 +143,22 @@ and the partition's timing views are characterized over the slew that the
 leaf gives. The table below gives the arrival window at the four clock pins,
 from the earliest early arrival to the latest late one, and their slew, at
 each corner. The figures come from the clock report of the top of run
-sooke_fgd_19 with the views of run channel_group_8 (the Sooke-FGD clock
+sooke_fgd_31 with the views of run channel_group_8 (the Sooke-FGD clock
 report, section 2).
 
 ============== ================= ============ =================
 Corner         Pin arrival (ns)  Slew (ns)    Own tree (ns)
 ============== ================= ============ =================
-ss_100C_1v60   2.741 to 3.050    0.123-0.126  2.067 to 2.193
-tt_025C_1v80   1.552 to 1.726    0.075-0.077  1.126 to 1.206
-ff_n40C_1v95   1.023 to 1.138    0.055-0.057  0.741 to 0.804
+ss_100C_1v60   2.657 to 3.023    0.126-0.131  2.068 to 2.196
+tt_025C_1v80   1.503 to 1.705    0.077-0.080  1.127 to 1.207
+ff_n40C_1v95   0.996 to 1.129    0.057-0.059  0.741 to 0.804
 ============== ================= ============ =================
 
 The own tree is the partition's insertion from its pin to its earliest and
 latest flop, as its timing view gives it at that slew, without derate. The
-four pins lie within 21 ps of each other at every corner, so the partitions'
-flops, and with them the reference of every budget above, stand within 0.03
-ns of one another.
+four pins lie within 86 ps of each other at ss, so the partitions' flops,
+and with them the reference of every budget above, stand within 0.09 ns of
+one another.
 
 6 Supply drop
 =============
@@ -168,7 +168,7 @@ the top and 1.0% in each partition, which is 18 mV of the 1.80 V supply.
 The partition's met4 straps are joined by the top's met5 straps, and its
 share is counted from its met4 supply pins. Sign-off read 0.01% in the
 partition (run channel_group_8) and at most 0.03% at the top (run
-sooke_fgd_19), with 3 mW for each SRAM.
+sooke_fgd_31), with 3 mW for each SRAM.
 
 7 Measured slack
 ================
@@ -176,7 +176,7 @@ sooke_fgd_19), with 3 mW for each SRAM.
 Flat timing links both levels from their netlists on extracted wires and
 gives the worst slack of the paths through each group of the partition's
 ports, over all four instances (``make handoff-port-slack``). The table below
-gives the figures on the top of run sooke_fgd_19 and the partition of run
+gives the figures on the top of run sooke_fgd_31 and the partition of run
 channel_group_8 in ``func``, and in ``shift`` for the scan ports. The
 ``core_rst_n`` figures are recovery and removal, since that port reaches only
 the partition's reset synchronizer.
@@ -184,21 +184,20 @@ the partition's reset synchronizer.
 ===================== ======= ========= ========= ========= =========
 Port group            Mode    ss setup  ss hold   ff setup  ff hold
 ===================== ======= ========= ========= ========= =========
-``core_rst_n``        func    +4.211    +3.570    +9.017    +1.222
-``phase_``            func    +8.967    +0.756    +10.801   +0.183
-``bitstream``         func    +9.061    +1.317    +10.793   +0.355
-``cfg_`` inputs       func    +5.892    +1.231    +9.689    +0.326
-``cfg_`` outputs      func    +1.640    +2.499    +8.482    +0.683
-``rail_``             func    +4.070    +1.621    +9.076    +0.475
-``dac_code``          func    +3.081    +1.230    +4.831    +0.319
-``scan_in``           func    +4.828    +0.996    +6.989    +0.284
-``scan_in``           shift   +31.428   +0.996    +33.589   +0.284
-``scan_out``          func    +3.653    +1.629    +6.655    +0.421
-``scan_out``          shift   +30.253   +1.629    +33.255   +0.421
+``core_rst_n``        func    +2.826    +4.569    +8.548    +1.553
+``phase_``            func    +9.163    +0.699    +10.844   +0.182
+``bitstream``         func    +8.948    +1.320    +10.745   +0.379
+``cfg_`` inputs       func    +4.839    +1.219    +9.345    +0.327
+``cfg_`` outputs      func    +1.332    +2.363    +8.285    +0.663
+``rail_``             func    +2.939    +1.379    +8.786    +0.396
+``dac_code``          func    +2.189    +1.468    +4.569    +0.431
+``scan_in``           func    +4.208    +0.731    +6.793    +0.168
+``scan_in``           shift   +30.807   +0.732    +33.393   +0.168
+``scan_out``          func    +3.526    +1.381    +6.582    +0.504
+``scan_out``          shift   +30.404   +1.506    +33.199   +0.423
 ===================== ======= ========= ========= ========= =========
 
 All figures are in ns, with 5% derates and the clocks' uncertainty. Every
 group has positive slack in both directions at both corners. The tightest
-is the ``cfg_`` answer to the register bridge, at +1.310 ns at the slow
-corner, whose wires cross the south SRAM row. These figures will be
-measured again on the final layouts.
+is the ``cfg_`` answer to the trim registers, at +1.332 ns at the slow
+corner, whose wires cross the south SRAM row.

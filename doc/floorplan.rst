@@ -125,7 +125,7 @@ the core less the partitions with their halos, the SRAMs with their halos and
 the plain channels. That target is missed, and signoff/pending lists it with
 the die area goal that follows from it. The present outline starts at 33.3%
 (230,223 um2 of cells with scan and taps on 690,410 um2 of free area, run
-sooke_fgd_30), against 30.2% in release 1.0.
+sooke_fgd_31), against 30.2% in release 1.0.
 
 The band wire is measured at the placement stage's trial route by
 ``scripts/wire_budget.py`` (``make wire-budget``). It sums the route guides
@@ -176,8 +176,8 @@ and the partition band west of x = 1,650 um, where the register blocks, the
 move by more than an order of magnitude with the placer's arrangement of the
 largest units, and a lower start widens only the FIR band. The trial route
 was free of warnings at 30%, 32% and 33%, left edges over capacity at 34%,
-and none short but a warning at 35%, where detailed routing did not close
-(run sooke_fgd_28), so 33% is the released start. One shared rail write path
+and none short but a warning at 35% (the RTL of run 29), where detailed
+routing did not close (run sooke_fgd_28), so 33% is the released start. One shared rail write path
 with a word buffer at each SRAM column would take about 100 of the gap
 crossings, and it is the next change to try.
 
@@ -236,8 +236,8 @@ on met1, 0.35 on met2 and 0.10 on met3 to met5, set after placement so that
 the placer does not inflate cells by them.
 
 The table below gives the busiest vertical cut through the FIR band in the
-placement stage's trial route, which spans the band with its SRAM halos,
-before (run sooke_fgd_13) and after the changes of run sooke_fgd_19. A
+placement stage's trial route, which spans the band with its SRAM halos, in
+release 1.0 (run sooke_fgd_19) and release 1.1 (run sooke_fgd_31). A
 vertical cut is crossed by the horizontal layers met1, met3 and met5 alone,
 tracks are counted before any adjustment, and met1 is also needed for the
 cells' own pins.
@@ -245,17 +245,20 @@ cells' own pins.
 ============== ========= ============================ ===================================
 Run, cut       Span (um) Nets                         Tracks
 ============== ========= ============================ ===================================
-13, x = 866 um 252.76    met1 537, met3 356, met5 33  met1 743, met3 371, met5 74
 19, x = 886 um 252.76    met1 517, met3 375, met5 42  met1 743, met3 371, met5 74
+31, x = 816 um 204.46    met1 464, met3 333, met5 38  met1 601, met3 300, met5 60
 ============== ========= ============================ ===================================
 
-In run sooke_fgd_19 the trial route left 3,778 gcell edges over their
-adjusted capacity by 5,158 tracks and none short of free tracks. The route
-stage's global route, after the clock tree, left 4,351 edges over, its
-detailed routing started at 3,626 violations and ended at none, and the ECO
-stage left none. ``scripts/cut_units.py`` groups the nets across the busiest
-cuts by the units that drive and receive them, and ``scripts/congestion_map.py``
-draws the trial route's overflow (runs sooke_fgd_15 to 17).
+In run sooke_fgd_31 the trial route left no gcell edge short of free
+tracks and gave no warning. The route stage's global route, after the clock
+tree, left none short either, but warned of a crowded spot in the west gap
+of the north SRAM row. Its detailed routing started at 16,437 violations and
+ended at none in seven passes, and the ECO stage left none.
+``scripts/wire_budget.py`` sums the trial route's wire by unit group and
+against the tracks (section 2.5), ``scripts/cut_units.py`` groups the nets
+across the busiest cuts by the units that drive and receive them, and
+``scripts/congestion_map.py`` draws the trial route's overflow (runs
+sooke_fgd_15 to 27).
 
 6 Pins
 ======
@@ -390,22 +393,28 @@ mean by more than 0.075 ns on the extracted wires, since the FIR band's
 middle taps came 0.3 ns later there than the clock stage's estimate.
 
 The table below gives the arrivals on the finished top's extracted wires at
-each corner, from the clock report of run sooke_fgd_19 (``make
-check-clock-report``), beside run sooke_fgd_14. A partition's flops span the
-two arcs of its timing view.
+each corner, from the clock report of run sooke_fgd_31 (``make
+check-clock-report``), beside run sooke_fgd_19 of release 1.0. A
+partition's flops span the two arcs of its timing view, and its clock pins
+are given by their late arrival.
 
 ======================== ============ ============ ============ ============
-Sinks                    ss, run 14   ss (ns)      tt (ns)      ff (ns)
+Sinks                    ss, run 19   ss (ns)      tt (ns)      ff (ns)
 ======================== ============ ============ ============ ============
-Partition clock pins     3.252-3.260  3.029-3.050  1.715-1.726  1.130-1.138
-Partition flops          5.422-5.576  5.096-5.243  2.841-2.931  1.871-1.941
-SRAM clock pins          5.613-5.768  5.003-5.159  2.791-2.865  1.859-1.899
-Top registers            5.465-5.925  4.987-5.301  2.760-2.944  1.823-1.965
-Skew, both levels        0.503        0.313        0.184        0.141
+Partition clock pins     3.029-3.050  2.937-3.023  1.661-1.705  1.101-1.129
+Partition flops          5.096-5.243  5.006-5.219  2.788-2.912  1.842-1.933
+SRAM clock pins          5.003-5.159  4.901-5.141  2.716-2.837  1.816-1.869
+Top registers            4.987-5.301  4.897-5.903  2.705-3.210  1.783-2.093
+Skew, both levels        0.313        1.007        0.505        0.309
 ======================== ============ ============ ============ ============
 
-The insertion at ss_100C_1v60 is 5.301 ns, 0.70 ns below the limit of
-6.0 ns, against 5.925 ns in run sooke_fgd_14. Flat timing of both levels
-(``make check-flat-timing``) reads 5.351 ns and a skew of 0.364 ns at ss,
-and 1.981 and 0.158 ns at ff. Sooke-FGD clock report gives every sink group
-at each corner.
+The insertion at ss_100C_1v60 is 5.903 ns, 0.10 ns below the limit of
+6.0 ns, and the skew of 1.007 ns misses its limit of 0.7 ns. The latest
+registers lie behind two clock gates of the adapter's accumulator ring. The
+adapter spreads over both bands, and the first wire of each gate's tree runs
+from the gate in the FIR band through the west SRAM gap to buffers in the
+partition band, with a slew of up to 0.986 ns at ss, where the limit is
+0.5 ns (signoff/pending). A repair of the longer clock wires in the ECO
+stage buffered that wire, but the hold repair after it left hold missed by
+0.33 ns at ss (run sooke_fgd_31), so it is not in the flow. Sooke-FGD clock
+report gives every sink group at each corner.

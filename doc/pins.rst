@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. pins.rst : generated pin list of sooke_fgd, run sooke_fgd_19
+.. pins.rst : generated pin list of sooke_fgd, run sooke_fgd_31
 .. written by scripts/pin_table.py from the final DEF through make
 .. handoff-pins; not edited by hand
 .. ===========================================================================
@@ -11,9 +11,9 @@ Sooke-FGD pins
 1 Signal pins
 =============
 
-The block ``sooke_fgd`` is 2231.00 x 2069.92 um, with its origin at the
+The block ``sooke_fgd`` is 2231.00 x 2042.72 um, with its origin at the
 south-west corner. The tables below give its signal pins by edge, as the
-final DEF of run sooke_fgd_19 places them. Each row is a group of pins
+final DEF of run sooke_fgd_31 places them. Each row is a group of pins
 of one bus that stand together, and positions are the pin centres along the
 edge in um, x on the north and south edges and y on the east and west
 edges, from the lowest to the highest. The exact shapes are those of the
@@ -28,10 +28,10 @@ The north edge holds the pins below.
 Pins               Dir Bits Layer Position (um)      Least pitch (um) Bit order
 ================== === ==== ===== ================== ================ =========
 ``core_rst_n``     in  1    met2  2182.47
-``pkt_data[31:0]`` out 32   met2  2183.39 to 2221.11 0.92             mixed
-``pkt_last``       out 1    met2  2204.55
-``pkt_ready``      in  1    met2  2205.47
-``pkt_valid``      out 1    met2  2206.39
+``pkt_data[31:0]`` out 32   met2  2183.39 to 2214.67 0.92             mixed
+``pkt_last``       out 1    met2  2211.91
+``pkt_ready``      in  1    met2  2212.83
+``pkt_valid``      out 1    met2  2213.75
 ``core_clk``       in  1    met2  2223.41
 ================== === ==== ===== ================== ================ =========
 
@@ -62,27 +62,29 @@ Pins                      Dir Bits Layer Position (um)      Least pitch (um) Bit
 
 The west edge holds the pins below.
 
-================== === ==== ===== ================== ================ =========
-Pins               Dir Bits Layer Position (um)      Least pitch (um) Bit order
-================== === ==== ===== ================== ================ =========
-``scan_in[11:0]``  in  12   met3  911.54 to 938.74   1.36             mixed
-``scan_out[11:0]`` out 12   met3  922.42 to 960.50   1.36             mixed
-``test_mode``      in  1    met3  933.30
-``scan_en``        in  1    met3  955.06
-``hrdata[31:0]``   out 32   met3  1455.54 to 1562.98 1.36             mixed
-``haddr[11:0]``    in  12   met3  1475.94 to 1490.90 1.36             mixed
-``hready``         in  1    met3  1493.62
-``hreadyout``      out 1    met3  1494.98
-``hresp``          out 1    met3  1496.34
-``hsel``           in  1    met3  1497.70
-``hsize[2:0]``     in  3    met3  1499.06 to 1501.78 1.36             rising
-``htrans[1]``      in  1    met3  1503.14
-``hwdata[31:0]``   in  32   met3  1504.50 to 1573.86 1.36             mixed
-``hwrite``         in  1    met3  1546.66
-``hresetn``        in  1    met3  1549.38
-``hclk``           in  1    met3  1550.74
-``htrans[0]``      in  1    met3  1552.10
-================== === ==== ===== ================== ================ =========
+================================ === ==== ===== ================== ================ =========
+Pins                             Dir Bits Layer Position (um)      Least pitch (um) Bit order
+================================ === ==== ===== ================== ================ =========
+``scan_in[11:0]``                in  12   met3  911.54 to 941.46   1.36             mixed
+``scan_out[7:0]``                out 8    met3  922.42 to 931.94   1.36             rising
+``scan_en``                      in  1    met3  974.10
+``test_mode``                    in  1    met3  975.46
+``scan_out[11:8]``               out 4    met3  976.82 to 980.90   1.36             mixed
+``hrdata[31:0]``                 out 32   met3  1451.46 to 1534.42 1.36             mixed
+``hwdata``, 12 bits from 0 to 19 in  12   met3  1470.50 to 1509.94 1.36             mixed
+``haddr[11:0]``                  in  12   met3  1482.74 to 1526.26 1.36             mixed
+``hready``                       in  1    met3  1512.66
+``hresp``                        out 1    met3  1515.38
+``hreadyout``                    out 1    met3  1518.10
+``hsel``                         in  1    met3  1519.46
+``htrans[1]``                    in  1    met3  1520.82
+``hclk``                         in  1    met3  1523.54
+``hresetn``                      in  1    met3  1535.78
+``hsize[2:0]``                   in  3    met3  1537.14 to 1539.86 1.36             rising
+``hwdata``, 20 bits from 2 to 31 in  20   met3  1541.22 to 1567.06 1.36             mixed
+``hwrite``                       in  1    met3  1568.42
+``htrans[0]``                    in  1    met3  1569.78
+================================ === ==== ===== ================== ================ =========
 
 2 Supply pins
 =============
@@ -93,6 +95,6 @@ as the table below gives. Positions are strap centres.
 ======= ====== ===== ====== ========== ==================== ========== ==========
 Net     Use    Layer Straps Width (um) Position (um)        Pitch (um) Edges
 ======= ====== ===== ====== ========== ==================== ========== ==========
-``VDD`` power  met5  51     3.20       y = 12.48 to 2052.48 40.80      east, west
-``VSS`` ground met5  51     3.20       y = 6.08 to 2046.08  40.80      east, west
+``VDD`` power  met5  50     3.20       y = 12.48 to 2011.68 40.80      east, west
+``VSS`` ground met5  50     3.20       y = 6.08 to 2005.28  40.80      east, west
 ======= ====== ===== ====== ========== ==================== ========== ==========

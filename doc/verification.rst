@@ -89,19 +89,19 @@ Equivalence of the placed partition with the RTL    logic                       
 Four-state reset simulation                         no unknown control output     built, passes
 Phase broadcast latency on RTL and netlists         exactly 2 cycles              built, passes
 Scan shift through every chain                      scan stitching                built, passes
-Flat timing across both levels, every mode/corner   setup, hold, insertion, skew  built, passes (run 19)
-Clock report: insertion per partition and macro     insertion and skew            built, passes, 5.30 ns (ss)
-Hold buffers as a share of cell area                8% limit                      built, passes (run 19)
+Flat timing across both levels, every mode/corner   setup, hold, insertion, skew  built, fails on skew (run 31)
+Clock report: insertion per partition and macro     insertion and skew            built, fails on skew (run 31)
+Hold buffers as a share of cell area                8% limit                      built, passes (run 31)
 Floorplan and scan targets of the top               floorplan, top chains 8-11    built, fails on the 45% start
 =================================================== ============================= ==============================
 
 The clock report times ``core_clk`` to every top register, every SRAM clock
 pin and every partition's flops at each corner in a session of its own, on
 the finished top's extracted wires. A partition's flops follow its pin by
-the two insertion arcs of its timing view. On run sooke_fgd_19 the latest
-sink is a top register at 5.30 ns at ss_100C_1v60, against the limit of 6.0
-ns, with 0.31 ns of skew, and the typical and fast corners give 2.94 and
-1.97 ns. The report also gives the port budgets' reference, the mean
+the two insertion arcs of its timing view. On run sooke_fgd_31 the latest
+sink is a top register at 5.903 ns at ss_100C_1v60, against the limit of 6.0
+ns, and the skew of 1.007 ns misses its limit of 0.7 ns, while the typical
+and fast corners give 3.210 and 2.093 ns with 0.505 and 0.309 ns of skew. The report also gives the port budgets' reference, the mean
 arrival of each clock at its registers, and writes its tables into
 Sooke-FGD clock report. Flat timing links both levels from their netlists, reads each
 partition's SPEF under its instance and the top's own, and times both modes
@@ -113,7 +113,7 @@ partition's ports (Channel group port budgets, section 7). Hold buffers are
 the cells that the hold repair names ``hold``\ *n*, whatever their master, and
 the share counts them against every cell but taps, decaps, diodes and fill.
 The top floorplan check reads the start utilization from the floorplan stage
-and the scan chains from the placed stage, and fails on the start of 30.2%
+and the scan chains from the placed stage, and fails on the start of 33.3%
 of the free area against 45%.
 
 The design review's cases R2-1 and R3-2 are settled by the specification's
@@ -133,8 +133,8 @@ survives, from the mutant checks of both levels on the runs of section 2.
 ============= ========== ======================================================= ==============================================
 Run           Mutant     Change                                                  State
 ============= ========== ======================================================= ==============================================
-sooke_fgd     28         ``u_group0.u_reset_sync.stage1`` stuck at 1             survives, changes no output of the top
-sooke_fgd     31         ``g_axis[0].kp_value`` never reset                      survives, cleared through its gate in reset
+sooke_fgd     28         ``u_group0.u_reset_sync.stage1`` stuck at 1             not drawn on the RTL of release 1.1
+sooke_fgd     31         ``g_axis[0].kp_value`` never reset                      not drawn on the RTL of release 1.1
 channel_group 12         ``g_integrator[0].at_limit_value`` never reset          caught by reset_sweep
 channel_group 16         ``offset[2]`` stuck at 0 in the KI gate's enable        caught by the partition's registers run
 channel_group 92 (ctrl)  ``phase_window_q`` never reset                          caught by the partition's resets run
@@ -197,5 +197,10 @@ show it.
 The partition's mutant check passes with 30 of 30 mutants caught over all
 modules and 19 of 20 in control logic. With the top-level testbench alone,
 which is what counts at a release, it catches 29 of 30 and 15 of 20, above
-the bars of 26 and 14. The top's mutant check was not run again, since its
-RTL and bench are unchanged, and stands at 28 of 30 and 20 of 20.
+the bars of 26 and 14. The top's RTL changed in release 1.1, so its mutants
+were drawn afresh. On run sooke_fgd_31 the check caught 30 of 30 and 20 of
+20, after it had set aside mutants 20 and 22 by its own rule (each changes
+only a RAM's idle pins, unused reads, the order of words or scan mode) and
+drawn others in their place. Mutants 28 and 31 of the earlier draw were not
+drawn again, and what is said of them below still holds, since the
+partition and its reset are unchanged.

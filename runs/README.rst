@@ -57,4 +57,8 @@ sooke_fgd_24          3_place        +2.161    0.00     n/a       1,305      n/a
 sooke_fgd_25          3_place        +1.797    0.00     n/a       4,910      n/a    n/a
 sooke_fgd_26          5_grt          not read  n/a      n/a       410        n/a    n/a
 sooke_fgd_27          5_grt          -1.674    -14.44   +0.325    156        n/a    n/a
+sooke_fgd_28          5_route        -0.838    -7.50    +0.100    0 (1,964)  7,452  n/a
+sooke_fgd_29          5_eco          -0.337    -1.21    +0.102    0          0      n/a
+sooke_fgd_30          sign-off part  +0.452    0.00     +0.090    0          0      n/a
+sooke_fgd_31          sign-off       +0.538    0.00     +0.070    0          0      332,212
 ===================== ============== ========= ======== ========= ========== ====== ===========

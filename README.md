@@ -16,64 +16,89 @@ placed four times, and a top, `sooke_fgd`.
 
 ## Status
 
-Release 1.0 is commit 65e5ae7. The design is **not signed off**. The partition
-`channel_group` gives **SIGNOFF PASS** at its level (run channel_group_8).
-The top `sooke_fgd` gives **SIGNOFF OPEN** (run sooke_fgd_19): every check
-passes but the goal on the die area, which follows from the specification's
-start of the top's logic at 45% of its free area. The top starts at 30.2%,
-because three attempts at 45% and starts down to 33.3% did not route (runs
-sooke_fgd_15 to 18, doc/floorplan.rst section 2.5), and the own floorplan
-check fails on that start. Flat timing across both levels on extracted
-wires, the clock report, the hold-buffer share, scan shift, the four-state
-reset simulation and the broadcast latency pass. `signoff/pending` lists the
-two open items with their figures, and doc/design_review.rst the reviews of
-these changes. A full `make signoff` from a clean checkout of commit 65e5ae7
-rebuilt both levels from synthesis, ran both sign-offs and the own checks in
-49 minutes, and gave the verdicts above with both final layouts equal byte
-for byte to those of the development runs.
+Release 1.1 is commit 7034062. The design is **not signed off**. The
+partition `channel_group` gives **SIGNOFF PASS** at its level (run
+channel_group_8, unchanged since release 1.0). The top `sooke_fgd` gives
+**SIGNOFF OPEN** (run sooke_fgd_31): every check passes but two, which
+`signoff/pending` lists with their figures. The die area goal, which follows
+from the specification's start of the top's logic at 45% of its free area,
+is missed, and so is the 0.5 ns slew limit on 21 clock pins of the trees
+behind two clock gates of the adapter. Those trees also give the latest
+registers, so the own clock report and flat timing read a skew of 1.007 ns
+at ss against 0.7 ns (0.313 ns in release 1.0), and the own floorplan check
+fails on the start. Flat setup and hold of both levels pass, and so do the
+hold-buffer share, scan shift, the four-state reset simulation and the
+broadcast latency.
 
-RTL freeze is declared at commit 0a034b2, the last RTL change. The die is
-2231.00 x 2069.92 um (4,617,992 um2) and the core 2219.96 x 2061.76 um. The
-partition's abstract is 536.36 x 884.00 um (474,142 um2), with a core of
-525.32 x 873.12 um at 50%.
+Release 1.1 changes the top in three ways aimed at the wire along its
+bands, each measured by the band wire table (`make wire-budget`,
+doc/floorplan.rst section 2.5) and recorded in runs/:
+
+- SRAM column *c* holds banks 2*c* and 2*c* + 1, so that every partition
+  writes the columns above it (rail data 160 to 104 mm of band wire).
+- The central register file is replaced by five register blocks beside the
+  units that use them, on a register bus from the bridge; addresses, reset
+  values and AHB outcomes are unchanged, and accesses take 1 to 5 more core
+  cycles (register path 517 to 433 mm). The bridge now withholds the
+  acknowledge of an access cut by a fabric reset (review R5-1), and the
+  adapter's trim step takes effect one cycle later.
+- The partition band is 66 um from its wire, the north SRAM row's gaps hold
+  logic, and the met4 straps stand every 81.6 um.
+
+At 45% the trial routes still left 120 to 74,874 gcell edges short, since
+the crossing between the bands and the partition band stay over their
+tracks, so the top starts at 33.3% of its free area, against 30.2% in
+release 1.0. The die is 2231.00 x 2042.72 um (4,557,308 um2)
+and the core 2219.96 x 2034.56 um. The partition's abstract is 536.36 x
+884.00 um (474,142 um2), with a core of 525.32 x 873.12 um at 50%. The RTL
+was frozen again at commit 86cb120, its last change. A full `make signoff` from a clean checkout of commit
+7034062 rebuilt both levels from synthesis and ran both sign-offs in 53
+minutes, and both final layouts equal byte for byte those of the
+development runs. Its own checks stopped at the clock report's skew, and
+the rest were run on the same build: the hold-buffer share passes, the top
+floorplan check fails on the start alone, and flat timing fails on the skew
+at ss alone.
 
 The table below gives the targets of the specification against the measured
-results, from the whole sign-off runs channel_group_8 and sooke_fgd_19 and
+results, from the whole sign-off runs channel_group_8 and sooke_fgd_31 and
 the own checks on those layouts, all built by `make signoff` from a clean
-checkout of commit 65e5ae7. runs/README.rst lists every run.
+checkout of commit 7034062. runs/README.rst lists every run.
 
 | Target | Limit | Partition | Top and both levels | State |
 |---|---|---|---|---|
-| Setup, all modes, ss_100C_1v60 with 5% OCV | >= 0 ns | +0.347 ns | +0.338 ns top; +0.046 ns flat | met |
-| Hold, ss and ff | >= 0 ns | +0.106 ns | +0.081 ns top; +0.079 ns flat | met |
-| Core clock insertion, flat, ss | <= 6.0 ns | 2.07 to 2.19 ns own tree | 5.301 ns clock report, 5.351 ns flat | met |
-| Core clock skew, both levels | <= 0.7 ns | | 0.313 ns clock report, 0.364 ns flat | met |
-| Hold buffers | < 8% of cell area | 0.002% | 1.4% (853 buffers) | met |
+| Setup, all modes, ss_100C_1v60 with 5% OCV | >= 0 ns | +0.347 ns | +0.538 ns top; +0.046 ns flat | met |
+| Hold, ss and ff | >= 0 ns | +0.106 ns | +0.070 ns top; +0.094 ns flat | met |
+| Core clock insertion, flat, ss | <= 6.0 ns | 2.07 to 2.20 ns own tree | 5.903 ns clock report and flat | met, 0.10 ns to spare |
+| Core clock skew, both levels | <= 0.7 ns | | 1.007 ns at ss, 0.505 at tt, 0.309 at ff, clock report and flat | open |
+| Clock slew | <= 0.5 ns | met | 0.986 ns at 21 pins behind two of the adapter's clock gates (ss) | open |
+| Hold buffers | < 8% of cell area | 0.002% | 3.8% | met |
 | Static IR drop per rail | 1.0% / 2.0% | 0.01% | 0.03% | met |
-| Start utilization | 50% / 45% | 50% with scan | 30.2% of free area (226,423 of 750,793 um2) | open |
-| Die area goal | <= 474,150 / 4,375,100 um2 | 474,142 um2 | 4,617,992 um2 | open |
+| Start utilization | 50% / 45% | 50% with scan | 33.3% of free area (230,223 of 690,410 um2) | open |
+| Die area goal | <= 474,150 / 4,375,100 um2 | 474,142 um2 | 4,557,308 um2 | open |
 | Channels between partitions | <= 25 um | | 24.84 um | met |
 | Router, DRC, LVS | 0 | 0, 0, clean | 0, 0, clean | met |
 | Antenna | 0 | 0 | 0 | met |
 | Phase broadcast latency | exactly 2 cycles | | 2 cycles, RTL and netlists | met |
 | Nulling loop latency | <= 28 cycles | | 20 cycles (bench) | met |
 | Frame period | <= 4,096 cycles | | 4,096 cycles (bench) | met |
-| Cells | 17,000 / 14,000 planned | 17,546 | 13,553 | |
-| Power, workload | | 7.11 mW | 78.9 mW with four partitions and 3 mW per SRAM | estimate |
-| Mutants caught | the bars of sign-off | 30 of 30, control 19 of 20 | 28 of 30, control 20 of 20 | met |
+| Cells | 17,000 / 14,000 planned | 17,546 | 13,446 | |
+| Power, workload | | 7.04 mW | 81.2 mW with four partitions and 3 mW per SRAM | estimate |
+| Mutants caught | the bars of sign-off | 30 of 30, control 19 of 20 | 30 of 30, control 20 of 20 | met |
 | Coverage, lines and branches | >= 90% | 100%, 100% | 100%, 100% | met |
-| Sign-off verdict | PASS | SIGNOFF PASS | SIGNOFF OPEN (die area goal) | open |
+| Sign-off verdict | PASS | SIGNOFF PASS | SIGNOFF OPEN (die area goal, clock slew) | open |
 
 Figures that rest on the SRAMs' typical-only view (paths into and out of the
-macros, their power and drop) are estimates. Three mutants still survive
-every test, because no port of either level shows them (doc/verification.rst,
-section 4). The partition's mutant figures count its own bench, which
+macros, their power and drop) are estimates. The layout tool's antenna
+check reads two address pins of one SRAM over their ratio, with a gate area
+that the macro's LEF does not give; sign-off does not check the SRAM inputs
+for that reason. The partition's mutant figures count its own bench, which
 sign-off does not count at a release, beside the top-level testbench.
 
 The hand-off views of both levels (GDS, LEF, Liberty at three corners, the
 simulation and LVS netlists, SPEF at three corners and the SDC of each mode)
 are built by `make handoff` from the final layouts into `build/handoff/`,
-and doc/integration.rst lists them with their sources.
+and doc/integration.rst lists them with their sources. Release 1.0 is
+commit 65e5ae7, with its figures in runs/README.rst.
 
 ## Repository
 
@@ -108,9 +133,11 @@ then:
 | `make sooke_fgd-finish` | top to its final layout and GDS, through the scripted ECO stage |
 | `make handoff` | every hand-off view of both levels into `build/handoff/` (doc/integration.rst lists them) |
 | `make checks` | the own checks: reset in four states, broadcast latency, scan shift, clock report, hold buffers, top floorplan, flat timing |
+| `make wire-budget` | the band wire of the top's trial route by unit group, against its budget and the tracks |
 | `make signoff` | every level to its final layout, the sign-off command at each level, then the own checks |
 | `make pictures` | layout pictures in `doc/images/` |
 
 `.ci/run` installs what the test command needs and runs `make ci`, which
-passed on a fresh clone of commit 65e5ae7 with an empty HOME in 25 minutes,
-beside the release's full sign-off run on the same machine.
+passed on a fresh clone of commit 7034062 with an empty HOME in about 39
+minutes on three cores, beside the release's full sign-off run on the same
+machine.
