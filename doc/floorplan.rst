@@ -415,6 +415,9 @@ adapter spreads over both bands, and the first wire of each gate's tree runs
 from the gate in the FIR band through the west SRAM gap to buffers in the
 partition band, with a slew of up to 0.986 ns at ss, where the limit is
 0.5 ns (signoff/pending). A repair of the longer clock wires in the ECO
-stage buffered that wire, but the hold repair after it left hold missed by
-0.33 ns at ss (run sooke_fgd_31), so it is not in the flow. Sooke-FGD clock
+stage buffered that wire, but left hold missed by 0.33 ns at ss, and with
+hold repaired as well it made those trees later still, to 6.845 ns of
+insertion and 2.092 ns of skew (run sooke_fgd_31), so it is not in the
+flow. The gates' trees need building so that no first wire crosses between
+the bands. Sooke-FGD clock
 report gives every sink group at each corner.

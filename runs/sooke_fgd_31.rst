@@ -41,8 +41,11 @@ The gate of ring group 0 sits in the FIR band and its first buffers in the
 partition band, and the wire between them runs through the west SRAM gap.
 Two ECO variants that repair clock wires longer than 700 um and 400 um
 buffered that wire, but left hold missed by 0.33 and 0.58 ns at ss (-0.17
-and -0.21 ns at ff) after 255 and 968 hold buffers, and were dropped. The
-item stays in signoff/pending.
+and -0.21 ns at ff) after 255 and 968 hold buffers. With hold also repaired
+in the round on the extracted wires, the 700 um variant met setup (+0.407
+ns) and hold (+0.090 ns at ff), but its new buffers made the trees behind
+those gates later, to 6.845 ns of insertion and 2.092 ns of skew at ss. Both
+variants were dropped, and the item stays in signoff/pending.
 
 The same trees give the latest top registers, so the own clock report reads
 5.903 ns of insertion and a skew of 1.007 ns at ss (limit 0.7 ns), 0.505
