@@ -82,7 +82,7 @@ checkout of commit 7034062. runs/README.rst lists every run.
 | Nulling loop latency | <= 28 cycles | | 20 cycles (bench) | met |
 | Frame period | <= 4,096 cycles | | 4,096 cycles (bench) | met |
 | Cells | 17,000 / 14,000 planned | 17,546 | 13,446 | |
-| Power, workload | | 7.04 mW | 81.2 mW with four partitions and 3 mW per SRAM | estimate |
+| Power, workload | | 7.11 mW | 81.5 mW with four partitions and 3 mW per SRAM | estimate |
 | Mutants caught | the bars of sign-off | 30 of 30, control 19 of 20 | 30 of 30, control 20 of 20 | met |
 | Coverage, lines and branches | >= 90% | 100%, 100% | 100%, 100% | met |
 | Sign-off verdict | PASS | SIGNOFF PASS | SIGNOFF OPEN (die area goal, clock slew) | open |
