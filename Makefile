@@ -468,13 +468,13 @@ CHECKS    = build/checks
 CHECK_SIM = --simulate '$(call simulate,{filelist},{top},{seed})'
 
 .PHONY: checks check-reset-x check-broadcast check-scan check-clock-report \
-        check-clock-report-fault check-hold-buffers check-hold-buffers-fault \
+        check-clock-report-fault check-gated-trees check-gated-trees-fault check-hold-buffers check-hold-buffers-fault \
         check-top-floorplan check-top-floorplan-fault check-flat-timing check-flat-timing-fault \
         wire-budget
 
 # The floorplan check comes last, since it fails on the start utilization
 # and make would skip the checks behind it
-checks: check-reset-x check-broadcast check-scan check-clock-report check-hold-buffers \
+checks: check-reset-x check-broadcast check-scan check-clock-report check-gated-trees check-hold-buffers \
         check-flat-timing check-top-floorplan
 
 check-reset-x:
@@ -506,6 +506,23 @@ check-clock-report-fault: $(TOP)/6_final.odb $(CG_VIEWS)
 	! FLOW_BLOCK=sooke_fgd FLOW_STAGE=6_final FLOW_CORNERS=tt_025C_1v80 FLOW_FAULT=skew \
 	    $(call lay_out,scripts/clock_report.tcl,$(CHECKS)/clock_report_fault.log)
 	@grep -m1 "FAIL skew" $(CHECKS)/clock_report_fault.log
+
+# Clock gate trees of the top: registers in one band, no net across the
+# bands and no wire beyond its driver's slew limit. GATED_STAGE=4_cts
+# judges the clock stage on estimated wires.
+GATED_STAGE ?= 6_final
+
+check-gated-trees: $(TOP)/$(GATED_STAGE).odb
+	@mkdir -p $(CHECKS)
+	FLOW_STAGE=$(GATED_STAGE) FLOW_REPORT=$(CHECKS)/gated_trees_$(GATED_STAGE).rpt \
+	    $(call lay_out,scripts/check_gated_trees.tcl,$(CHECKS)/gated_trees_$(GATED_STAGE).log)
+	@tail -n 1 $(CHECKS)/gated_trees_$(GATED_STAGE).rpt
+
+check-gated-trees-fault: $(TOP)/4_cts.odb
+	@mkdir -p $(CHECKS)
+	! FLOW_STAGE=4_cts FLOW_FAULT=limit \
+	    $(call lay_out,scripts/check_gated_trees.tcl,$(CHECKS)/gated_trees_fault.log)
+	@grep -m1 "FAIL" $(CHECKS)/gated_trees_fault.log
 
 # Hold buffers against standard-cell area, at the top and the partition
 check-hold-buffers: $(TOP)/6_final.odb $(CG)/6_final.odb
