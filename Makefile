@@ -485,9 +485,11 @@ check-broadcast: $(TOP)/1_synth.v $(CG)/1_synth.v
 	python3 scripts/check_broadcast.py --netlist $(TOP)/1_synth.v $(CG)/1_synth.v \
 	    --out $(CHECKS)/broadcast_gates $(CHECK_SIM)
 
-check-scan: $(TOP)/3_place.v $(CG)/3_place.v
-	python3 scripts/check_scan.py --netlist $(CG)/3_place.v --out $(CHECKS)/scan_channel_group $(CHECK_SIM)
-	python3 scripts/check_scan.py --netlist $(TOP)/3_place.v --partition $(CG)/3_place.v \
+# The top's chains are ordered again at the clock stage, so the finished
+# netlists are shifted
+check-scan: $(TOP)/6_final.v $(CG)/6_final.v
+	python3 scripts/check_scan.py --netlist $(CG)/6_final.v --out $(CHECKS)/scan_channel_group $(CHECK_SIM)
+	python3 scripts/check_scan.py --netlist $(TOP)/6_final.v --partition $(CG)/6_final.v \
 	    --out $(CHECKS)/scan_sooke_fgd $(CHECK_SIM)
 
 # Clock insertion and skew of the finished top on its extracted wires at

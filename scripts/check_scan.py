@@ -1,16 +1,16 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_scan.py : scan shift through every chain of a placed netlist
+# check_scan.py : scan shift through every chain of a finished netlist
 # ============================================================================
 """Traces the chains of a scan-stitched netlist (scripts/scan_chains.py) and
 runs tb/scan_shift_tb.sv on it, which shifts a pattern through each chain in
 shift mode and expects it at scan_out after exactly the chain's length.
 Make calls it with the simulator command of tools/tools.mk:
 
-    python3 scripts/check_scan.py --netlist build/channel_group/3_place.v \\
+    python3 scripts/check_scan.py --netlist build/channel_group/6_final.v \\
         --simulate '$(call simulate,{filelist},{top},{seed})'
-    python3 scripts/check_scan.py --netlist build/sooke_fgd/3_place.v \\
-        --partition build/channel_group/3_place.v \\
+    python3 scripts/check_scan.py --netlist build/sooke_fgd/6_final.v \\
+        --partition build/channel_group/6_final.v \\
         --simulate '$(call simulate,{filelist},{top},{seed})'
 
 The partition's netlist has its two chains on pin bits 0 and 1. The top's has
@@ -44,8 +44,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__,
                                      formatter_class=argparse.RawDescriptionHelpFormatter)
     simulation.add_arguments(parser, "build/checks/scan")
-    parser.add_argument("--netlist", required=True, help="placed netlist with the chains stitched")
-    parser.add_argument("--partition", help="the partition's placed netlist, for a top netlist")
+    parser.add_argument("--netlist", required=True, help="finished netlist with the chains stitched")
+    parser.add_argument("--partition", help="the partition's finished netlist, for a top netlist")
     parser.add_argument("--bad", action="store_true", help="leave scan_en low")
     args = parser.parse_args()
 

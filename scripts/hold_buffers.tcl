@@ -53,9 +53,9 @@ if {!$cells} { error "$flow::block $::env(FLOW_STAGE) holds no standard cells" }
 # Count from the logs of the stages that repair hold
 # ----------------------------------------------------------------------------
 
-# The logs must show the repair; a later stage may remove some of its
-# buffers. The placement
-# stage's repair can add them too (one in run sooke_fgd_30).
+# The logs must show the repair, and a later stage may remove some of its
+# buffers. The placement stage's repair can add them too (one in run
+# sooke_fgd_30).
 set inserted 0
 set repairs 0
 foreach log [lsort [glob -nocomplain $flow::build/logs/3_place.log $flow::build/logs/4_cts.log \

@@ -76,6 +76,91 @@ puts [format "clock: column at x = %.1f um, bands at y = %.1f and %.1f um, H-tre
     $column_x $band_y $fir_y $centre_x]
 
 # ----------------------------------------------------------------------------
+# Clock gates by band
+# ----------------------------------------------------------------------------
+
+# A gate whose registers lie on both sides of the south SRAM row drove its
+# tree through an SRAM gap, and that wire broke the 0.5 ns clock slew limit
+# (run 31). Such a gate gets a twin with the same inputs for the registers
+# on its other side, and both then stand at the mean of their registers, so
+# that each tree starts among them and is reached from the nearest tap.
+# Other gates stay where placement put them: moved to their registers'
+# mean, the lane's six ring gates left the spot that they shared, their
+# trees' arrivals spread, and the shift paths between them took 1,052 hold
+# buffers instead of 731 (run 32).
+set row_middle [expr {($fir_bottom + $sram_south) / 2}]
+proc flow::band_of {iterm} {
+    set box [$iterm getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+    return [expr {$y < $::row_middle ? "partition" : "fir"}]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+    set output [$inst findITerm GCLK]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend gates $inst }
+}
+
+set twins {}
+set split {}
+foreach gate $gates {
+    set output [[$gate findITerm GCLK] getNet]
+    set by_band {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        dict lappend by_band [flow::band_of $iterm] $iterm
+    }
+    if {[dict size $by_band] < 2} continue
+
+    # The band with more registers keeps the gate
+    set ranked [lmap band [dict keys $by_band] { list $band [llength [dict get $by_band $band]] }]
+    set bands [lmap entry [lsort -integer -decreasing -index 1 $ranked] { lindex $entry 0 }]
+    foreach band [lrange $bands 1 end] {
+        set twin [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$band"]
+        foreach pin {CLK GATE SCE} {
+            [$twin findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "[$output getName]_$band"]
+        [$twin findITerm GCLK] connect $net
+        foreach iterm [dict get $by_band $band] {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lappend twins $twin
+        lappend split $gate
+        puts [format "clock: %s keeps %d registers in the %s band, its twin takes %d in the %s band" \
+            [$gate getName] [llength [dict get $by_band [lindex $bands 0]]] [lindex $bands 0] \
+            [llength [dict get $by_band $band]] $band]
+    }
+}
+
+set moved 0
+set longest 0
+foreach gate [concat [lsort -unique $split] $twins] {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set box [$iterm getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr count
+    }
+    set x [expr {int($sum_x / $count - [[$gate getMaster] getWidth] / 2)}]
+    set y [expr {int($sum_y / $count - [[$gate getMaster] getHeight] / 2)}]
+    if {[$gate getPlacementStatus] ne "NONE"} {
+        lassign [$gate getLocation] old_x old_y
+        set longest [expr {max($longest, (abs($x - $old_x) + abs($y - $old_y)) / double($dbu))}]
+    }
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    incr moved
+}
+puts [format "clock: %d clock gates, %d twins, %d gates at their registers' mean, moved up to %.1f um" \
+    [llength $gates] [llength $twins] $moved $longest]
+
+# ----------------------------------------------------------------------------
 # Placed buffers
 # ----------------------------------------------------------------------------
 
@@ -419,6 +504,174 @@ puts [format "clock: %d delay buffers on the taps" $added]
 detailed_placement
 estimate_parasitics -placement
 flow::clock_arrivals 1
+
+# ----------------------------------------------------------------------------
+# Scan order by clock leaf
+# ----------------------------------------------------------------------------
+
+# Placement stitched the top's chains by place alone, so that neighbours
+# on a chain often hang on different gated trees. In shift mode at
+# ff_n40C_1v95 the shift links of the FIR lane's accumulator ring then took
+# 492 hold buffers at the route stage (run 33). Each chain now walks its
+# own flops leaf net by leaf net, always to the nearest flop left on the
+# leaf and then to the nearest flop left anywhere, which took the leaf
+# changes along the core chains from about 1,100 to 270 each for 17% more
+# link length. A chain keeps its flops, its ports and its length.
+proc flow::clock_leaf {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in {CLK CLK_N} && [$iterm getNet] ne "NULL"} {
+            return [[$iterm getNet] getName]
+        }
+    }
+    error "clock: no clock net on [$inst getName]"
+}
+
+proc flow::leaf_changes {flops} {
+    set changes 0
+    set previous ""
+    foreach inst $flops {
+        set leaf [flow::clock_leaf $inst]
+        if {$previous ne "" && $leaf ne $previous} { incr changes }
+        set previous $leaf
+    }
+    return $changes
+}
+
+proc flow::chain_length_mm {flops} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set length 0.0
+    foreach from [lrange $flops 0 end-1] to [lrange $flops 1 end] {
+        lassign [flow::inst_centre $from] x0 y0
+        lassign [flow::inst_centre $to] x1 y1
+        set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    return [expr {$length / $dbu / 1000.0}]
+}
+
+# From the chain's first flop, the nearest flop left on the same leaf net,
+# or the nearest of all once the leaf has none left
+proc flow::walk_by_leaf {flops} {
+    if {![llength $flops]} { return {} }
+    set left {}
+    foreach inst $flops {
+        dict lappend left [flow::clock_leaf $inst] [list $inst {*}[flow::inst_centre $inst]]
+    }
+    set current [list [lindex $flops 0] {*}[flow::inst_centre [lindex $flops 0]]]
+    set leaf [flow::clock_leaf [lindex $flops 0]]
+    set order {}
+    while {1} {
+        set entries [dict get $left $leaf]
+        set entries [lsearch -all -inline -not -exact -index 0 $entries [lindex $current 0]]
+        if {[llength $entries]} { dict set left $leaf $entries } else { dict unset left $leaf }
+        lappend order [lindex $current 0]
+        if {![dict size $left]} break
+
+        lassign $current inst x y
+        set candidates [expr {[dict exists $left $leaf] ? [list $leaf] : [dict keys $left]}]
+        set best Inf
+        foreach key $candidates {
+            foreach entry [dict get $left $key] {
+                set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+                if {$distance < $best} {
+                    set best $distance
+                    set next $entry
+                    set next_leaf $key
+                }
+            }
+        }
+        set current $next
+        set leaf $next_leaf
+    }
+    return $order
+}
+
+# Flops of a chain from scan_in to scan_out, traced back from scan_out
+# through buffers, with the pin or port that reads the last flop
+proc flow::trace_chain {port} {
+    set block [ord::get_db_block]
+    set output [$block findBTerm "scan_out\[$port\]"]
+    set net [$output getNet]
+    set reader [list port $output]
+    set tail ""
+    set flops {}
+    set inverted 0
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} {
+            set ports [lmap bterm [$net getBTerms] { $bterm getName }]
+            if {"scan_in\[$port\]" ni $ports} { error "clock: chain $port reaches [$net getName] without a driver" }
+            break
+        }
+        set inst [$driver getInst]
+        set scan_input [$inst findITerm SCD]
+        if {$scan_input ne "NULL"} {
+            if {$inverted} { error "clock: chain $port inverts after [$inst getName]" }
+            if {![llength $flops]} { set tail $reader }
+            lappend flops $inst
+            set net [$scan_input getNet]
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        if {[regexp {__(inv|clkinv)_\d+$} $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![regexp {__(buf|clkbuf|dlygate\w*|clkdlybuf\w*)_\d+$} $master]} {
+            error "clock: chain $port passes [$inst getName] of $master"
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} { error "clock: chain $port passes [$inst getName] with no input A" }
+        set reader [list pin $input]
+        set net [$input getNet]
+    }
+    return [list [lreverse $flops] $tail]
+}
+
+for {set port $flow::core_chain_first} {$port <= $flow::fabric_chain} {incr port} {
+    lassign [flow::trace_chain $port] flops tail
+    set head [[[lindex $flops 0] findITerm SCD] getNet]
+
+    # Falling-edge flops still lead, so that no lockup is needed
+    set order {}
+    foreach falling {1 0} {
+        set members {}
+        foreach inst $flops {
+            if {[regexp {__s[a-z]*n_[0-9]+$} [[$inst getMaster] getName]] == $falling} { lappend members $inst }
+        }
+        lappend order {*}[flow::walk_by_leaf $members]
+    }
+
+    # A synchronizer's first stage must not end the chain
+    set last [expr {[llength $order] - 1}]
+    while {$last > 0 && [flow::matches_any [[lindex $order $last] getName] $flow::sync_first]} { incr last -1 }
+    if {$last < [llength $order] - 1} {
+        set keep [lindex $order $last]
+        set order [lreplace $order $last $last]
+        lappend order $keep
+    }
+
+    set links {}
+    foreach inst $flops {
+        set iterm [$inst findITerm SCD]
+        lappend links [$iterm getNet]
+        $iterm disconnect
+    }
+    set previous $head
+    foreach inst $order {
+        [$inst findITerm SCD] connect $previous
+        set previous [flow::output_net $inst Q]
+    }
+    lassign $tail kind reader
+    $reader disconnect
+    $reader connect $previous
+    foreach net [lsort -unique $links] {
+        if {$net ne $head} { flow::remove_dead_drivers $net }
+    }
+    puts [format "clock: chain %d holds %d flops, %d leaf changes along it instead of %d, links %.1f mm instead of %.1f mm" \
+        $port [llength $order] [flow::leaf_changes $order] [flow::leaf_changes $flops] \
+        [flow::chain_length_mm $order] [flow::chain_length_mm $flops]]
+}
 
 # ----------------------------------------------------------------------------
 # Repair
