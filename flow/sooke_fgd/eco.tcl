@@ -407,6 +407,93 @@ for {set round 1} {$round <= 6 && [llength $pins]} {incr round} {
     flow::diodes_at $pins $round
     set pins [flow::antenna_pins]
 }
+puts "eco: [llength $pins] pins over their antenna ratio after the diodes"
+
+# ----------------------------------------------------------------------------
+# Drive of the nets still over their slew limit
+# ----------------------------------------------------------------------------
+
+# A net that the rounds above routed again can come out longer than the
+# estimate that sized its driver. Run 34 ended with a 424 um wire between
+# pins 143 um apart at 0.77 ns, and scan links at 0.53 ns. Such a net's
+# driver takes the strongest cell of its kind up to four times its drive,
+# in its place, so that no net is split, and only the resized cells' nets
+# are routed again. SRAM pins are left out, since the run-time view holds
+# them to a lower limit than sign-off does.
+proc flow::stronger {master} {
+    if {![regexp {^(.*)_([0-9]+)$} $master -> base drive]} { return "" }
+    set best ""
+    foreach size {2 3 4 6 8 12 16} {
+        if {$size <= $drive || $size > 4 * $drive} continue
+        if {[[ord::get_db] findMaster ${base}_$size] ne "NULL"} { set best ${base}_$size }
+    }
+    return $best
+}
+
+proc flow::slew_drivers {} {
+    set block [ord::get_db_block]
+    report_check_types -max_slew -violators > $flow::build/reports/5_eco_drive.rpt
+    set in [open $flow::build/reports/5_eco_drive.rpt]
+    set drivers {}
+    foreach line [split [read $in] \n] {
+        if {![regexp {^\s*(\S+)/([^/\s]+)\s.*\(VIOLATED\)} $line -> name pin]} continue
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+        if {$inst eq "NULL"} { error "eco: no cell $name from the slew report" }
+        if {[[$inst getMaster] getName] eq $flow::sram_master} continue
+        set net [[$inst findITerm $pin] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { dict set drivers [[$iterm getInst] getName] [$iterm getInst] }
+        }
+    }
+    close $in
+    return [dict values $drivers]
+}
+
+for {set pass 1} {$pass <= 2} {incr pass} {
+    flow::extract_routed 5_eco_drive
+    set drivers [flow::slew_drivers]
+    puts "eco: [llength $drivers] drivers of nets over their slew limit before drive pass $pass"
+    if {![llength $drivers]} break
+
+    flow::remove_fill
+    set before [flow::cell_states]
+    global_route -start_incremental
+    set_placement_padding -masters $flow::padded_cells -left 1 -right 1
+    foreach inst $drivers {
+        set master [[$inst getMaster] getName]
+        set stronger [flow::stronger $master]
+        if {$stronger eq ""} {
+            puts "eco: no stronger cell than $master for [$inst getName]"
+            continue
+        }
+        set dont_touch [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        replace_cell [$inst getName] $stronger
+        $inst setDoNotTouch $dont_touch
+        puts "eco: [$inst getName] $master now $stronger"
+    }
+    flow::place_changed $before
+    set touched [flow::changed_nets $before]
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental -allow_congestion
+    flow::pad_fill
+    set_placement_padding -masters $flow::padded_cells -left 0 -right 0
+    filler_placement [lreverse $flow::fillers]
+    global_connect
+    detailed_route -bottom_routing_layer [lindex $flow::signal_layers 0] \
+        -top_routing_layer [lindex $flow::signal_layers end] \
+        -output_drc $flow::build/reports/5_eco.drc.rpt -verbose 1
+    flow::place_crowded_again "drive pass $pass"
+
+    set pins [flow::antenna_pins]
+    for {set diode_round 1} {$diode_round <= 2 && [llength $pins]} {incr diode_round} {
+        flow::diodes_at $pins drive${pass}_$diode_round
+        set pins [flow::antenna_pins]
+    }
+}
 puts "eco: [llength $pins] pins over their antenna ratio at the end"
 
 flow::save_stage 5_eco
