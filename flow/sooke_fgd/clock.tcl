@@ -398,6 +398,63 @@ clock_tree_synthesis -clk_nets [lmap tap $taps { [lindex $tap 2] getName }] \
     -root_buf $flow::tree_root -buf_list $flow::tree_buffers -max_skew $flow::tree_max_skew
 
 flow::constrain_behind_tree
+
+# A leaf whose four registers stood in two pairs 316 um apart took 552 um
+# of routed wire, and its clock pins reached 154 ps at tt_025C_1v80 against
+# sign-off's 150 ps (run 34). A limit on the tree builder's cluster span
+# changed every tree and left other wide leaves (runs 35 and 36). A leaf
+# wider than the limit below is split instead at the widest gap between
+# its sinks, along its longer side, and the far part gets a buffer of the
+# same cell on the same parent net, at the middle of its sinks.
+set leaf_span_um 200
+set split_leaves 0
+foreach net [$block getNets] {
+    if {![string match clknet_leaf_* [$net getName]]} continue
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+        set box [$iterm getBBox]
+        lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL" || [llength $sinks] < 2} continue
+    set box [$net getTermBBox]
+    set axis [expr {[$box dx] >= [$box dy] ? 1 : 2}]
+    if {max([$box dx], [$box dy]) <= $leaf_span_um * $dbu} continue
+
+    set sinks [lsort -integer -index $axis $sinks]
+    set widest 0
+    set cut 1
+    for {set index 1} {$index < [llength $sinks]} {incr index} {
+        set gap [expr {[lindex $sinks $index $axis] - [lindex $sinks [expr {$index - 1}] $axis]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set cut $index
+        }
+    }
+    set far [lrange $sinks $cut end]
+    set input [[$driver findITerm A] getNet]
+    set twin [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split"]
+    set twin_net [odb::dbNet_create $block "[$net getName]_split"]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect $input
+    [$twin findITerm X] connect $twin_net
+    set sum_x 0
+    set sum_y 0
+    foreach entry $far {
+        lassign $entry iterm x y
+        $iterm disconnect
+        $iterm connect $twin_net
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $twin setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $twin setPlacementStatus PLACED
+    incr split_leaves
+    puts [format "clock: leaf %s spans %.1f um, %d of its %d sinks go to %s" [$net getName] \
+        [expr {max([$box dx], [$box dy]) / double($dbu)}] [llength $far] [llength $sinks] [$twin getName]]
+}
+puts "clock: $split_leaves leaves split"
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

@@ -408,6 +408,7 @@ for {set round 1} {$round <= 6 && [llength $pins]} {incr round} {
     set pins [flow::antenna_pins]
 }
 puts "eco: [llength $pins] pins over their antenna ratio after the diodes"
+set left $pins
 
 # ----------------------------------------------------------------------------
 # Drive of the nets still over their slew limit
@@ -488,12 +489,21 @@ for {set pass 1} {$pass <= 2} {incr pass} {
         -output_drc $flow::build/reports/5_eco.drc.rpt -verbose 1
     flow::place_crowded_again "drive pass $pass"
 
-    set pins [flow::antenna_pins]
+    # Only pins that the drive pass put over their ratio get diodes; the
+    # SRAM address pins that the diodes above left stay so
+    set pins {}
+    foreach pin [flow::antenna_pins] {
+        if {$pin ni $left} { lappend pins $pin }
+    }
     for {set diode_round 1} {$diode_round <= 2 && [llength $pins]} {incr diode_round} {
         flow::diodes_at $pins drive${pass}_$diode_round
-        set pins [flow::antenna_pins]
+        set pins {}
+        foreach pin [flow::antenna_pins] {
+            if {$pin ni $left} { lappend pins $pin }
+        }
     }
 }
+set pins [flow::antenna_pins]
 puts "eco: [llength $pins] pins over their antenna ratio at the end"
 
 flow::save_stage 5_eco
