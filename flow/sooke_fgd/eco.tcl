@@ -396,7 +396,28 @@ proc flow::antenna_pins {} {
     return $pins
 }
 
-set pins [flow::antenna_pins]
+# The router's antenna loads are gates. On a net into an SRAM, whose inputs
+# the macro's LEF gives no gate area, such a load is the only gate that
+# sign-off judges, and one read 5,343 against 4,895 on met5 where the layout
+# tool's check passed it (run 37). These loads go, and the passes below put
+# diodes at the SRAM pin instead.
+set sram_loads {}
+foreach inst [$block getInsts] {
+    if {![string match antload* [$inst getName]]} continue
+    set net [[$inst findITerm A] getNet]
+    set sram_pin ""
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq $flow::sram_master} {
+            set sram_pin [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        }
+    }
+    if {$sram_pin eq ""} continue
+    puts "eco: [$inst getName] taken off [$net getName] into [join $sram_pin /]"
+    odb::dbInst_destroy $inst
+    lappend sram_loads $sram_pin
+}
+
+set pins [concat [flow::antenna_pins] $sram_loads]
 foreach inst [$block getInsts] {
     if {[string match antload* [$inst getName]]} { lappend pins [list [$inst getName] A] }
 }
@@ -411,7 +432,7 @@ puts "eco: [llength $pins] pins over their antenna ratio after the diodes"
 set left $pins
 
 # ----------------------------------------------------------------------------
-# Drive of the nets still over their slew limit
+# Drive of the nets still over their slew or capacitance limit
 # ----------------------------------------------------------------------------
 
 # A net that the rounds above routed again can come out longer than the
@@ -419,7 +440,7 @@ set left $pins
 # pins 143 um apart at 0.77 ns, and scan links at 0.53 ns. Such a net's
 # driver takes the strongest cell of its kind up to four times its drive,
 # in its place, so that no net is split, and only the resized cells' nets
-# are routed again. SRAM pins are left out, since the run-time view holds
+# are routed again. SRAM inputs are left out, since the run-time view holds
 # them to a lower limit than sign-off does.
 proc flow::stronger {master} {
     if {![regexp {^(.*)_([0-9]+)$} $master -> base drive]} { return "" }
@@ -431,36 +452,55 @@ proc flow::stronger {master} {
     return $best
 }
 
+# Drivers of the nets with a pin over its slew or capacitance limit, and
+# the SRAM outputs among those pins
 proc flow::slew_drivers {} {
     set block [ord::get_db_block]
-    report_check_types -max_slew -violators > $flow::build/reports/5_eco_drive.rpt
+    report_check_types -max_slew -max_capacitance -violators > $flow::build/reports/5_eco_drive.rpt
     set in [open $flow::build/reports/5_eco_drive.rpt]
     set drivers {}
+    set outputs {}
     foreach line [split [read $in] \n] {
         if {![regexp {^\s*(\S+)/([^/\s]+)\s.*\(VIOLATED\)} $line -> name pin]} continue
         set inst [$block findInst $name]
         if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
         if {$inst eq "NULL"} { error "eco: no cell $name from the slew report" }
-        if {[[$inst getMaster] getName] eq $flow::sram_master} continue
-        set net [[$inst findITerm $pin] getNet]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { dict set drivers [[$iterm getInst] getName] [$iterm getInst] }
+        set iterm [$inst findITerm $pin]
+        if {[[$inst getMaster] getName] eq $flow::sram_master} {
+            if {[$iterm isOutputSignal]} { dict set outputs "$name/$pin" $iterm }
+            continue
+        }
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} { dict set drivers [[$other getInst] getName] [$other getInst] }
         }
     }
     close $in
-    return [dict values $drivers]
+    return [list [dict values $drivers] [dict values $outputs]]
 }
+
+# An SRAM output whose wire grew past the macro's capacitance limit drives
+# its load through this buffer beside the pin, since the read data has
+# over 4 ns to spare
+set sram_output_buffer sky130_fd_sc_hd__buf_4
+set dbu [$block getDbUnitsPerMicron]
 
 for {set pass 1} {$pass <= 2} {incr pass} {
     flow::extract_routed 5_eco_drive
-    set drivers [flow::slew_drivers]
-    puts "eco: [llength $drivers] drivers of nets over their slew limit before drive pass $pass"
-    if {![llength $drivers]} break
+    lassign [flow::slew_drivers] drivers outputs
+    puts "eco: [llength $drivers] drivers and [llength $outputs] SRAM outputs over their limits before drive pass $pass"
+    if {![llength $drivers] && ![llength $outputs]} break
 
     flow::remove_fill
     set before [flow::cell_states]
     global_route -start_incremental
     set_placement_padding -masters $flow::padded_cells -left 1 -right 1
+    foreach iterm $outputs {
+        set box [$iterm getBBox]
+        set net [sta::db_net_to_sta [$iterm getNet]]
+        insert_buffer -buffer_cell $sram_output_buffer -net $net -buffer_name eco_sram_buffer \
+            -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+        puts "eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] drives through a buffer"
+    }
     foreach inst $drivers {
         set master [[$inst getMaster] getName]
         set stronger [flow::stronger $master]
