@@ -333,6 +333,29 @@ the gap's mouth. Stripes through the gaps linked them over the middle SRAM
 on met5, and four such links broke the antenna rule at sign-off (run
 sooke_fgd_30).
 
+The clock stage orders each top chain again once the leaf trees stand. A
+chain keeps its flops and ports, and walks from its first flop to the
+nearest flop left on the same leaf net, or to the nearest flop left on any
+leaf once its leaf is done. Placed by stripes alone, neighbours on a chain
+often hung on different gated trees, and the hold repair in shift mode at
+ff_n40C_1v95 padded 716 scan links of the FIR lane's accumulator ring (run
+sooke_fgd_32). The table below gives the leaf changes and the link length
+of each chain in run sooke_fgd_38.
+
+========= ====== ======================= =======================
+Chain     Flops  Leaf changes            Links (mm)
+                 stripes / by leaf       stripes / by leaf
+========= ====== ======================= =======================
+8         1,899  1,280 / 269             23.8 / 36.1
+9         1,899  1,160 / 273             23.0 / 31.0
+10        1,898  997 / 269               41.9 / 36.3
+11        95     22 / 3                  1.2 / 1.1
+========= ====== ======================= =======================
+
+The top's hold buffers fell from 2,458 in run 32 to 942 in run 34, which
+first ordered the chains so, and the lane's scan links took 84 of them
+instead of 716. Run 38 has 1,018.
+
 Global placement runs timing-driven at a density of 0.65 and makes no room
 of its own for routes. That room raised its target density to 0.86 and packed
 the bands in run 4, and at a start of 45% it left 17,632 gcell edges short of
@@ -378,6 +401,20 @@ a rule of double width and spacing on met4 and met5. The clock gates of both
 levels are swapped for the strong latch-based gate cell before the trees are
 built, which took 0.13 ns off the partition's own insertion.
 
+Before the taps are chosen, each clock gate of the top is held to one band.
+A gate whose registers lie on both sides of the south SRAM row gets a twin
+with the same clock, enable and scan enable, which takes the registers on
+the side with fewer, and the gate and its twin then stand at the mean of
+their own registers. Six gates are split so: the four of the adapter's
+accumulator ring (96 registers in the FIR band, 81 in the partition band
+each) and the hold gates of SRAM banks 3 and 5 (24 and 10, 29 and 5). In run
+sooke_fgd_31 the ring gates drove their trees through the west SRAM gap,
+with 3,280 um of wire on one root net, slews up to 0.986 ns and the latest
+registers at 5.903 ns. The other gates stay where placement put them. Moved
+to their registers' means as well, the lane's six ring gates left the spot
+that they shared, their trees' arrivals spread, and the hold buffers rose
+by a third (run 32).
+
 Every top register, clock gate and SRAM clock pin goes to the tap nearest its
 clock pin, and each tap's net gets a tree of its own from the tree builder,
 after the trees behind the clock gates, so that it can balance against them.
@@ -392,32 +429,49 @@ stage takes delay buffers off any tap whose registers come later than that
 mean by more than 0.075 ns on the extracted wires, since the FIR band's
 middle taps came 0.3 ns later there than the clock stage's estimate.
 
+Once the trees stand, a leaf whose sinks span more than 200 um is split at
+the widest gap between them along its longer side, and the far part gets a
+buffer of the same cell on the same parent net, at the middle of its sinks.
+A leaf of four registers in two pairs 316 um apart took 552 um of routed
+wire and 154 ps of clock slew at tt_025C_1v80, where sign-off allows 150 ps
+(run sooke_fgd_34). The tree builder's own limit on a cluster's span changed
+every tree, left two leaves of over 300 um at 250 um, and at 150 um gave
+one gate's root 30 leaves to drive over 603 um (runs 35 and 36).
+
+The gated-tree check (``make check-gated-trees``, also on the clock stage
+with ``GATED_STAGE=4_cts``) holds every gate's tree to three rules: its
+registers lie in one band, no net of the tree has pins on both sides of the
+south SRAM row, and no net is longer than the wire that its driver can
+carry within the clock slew limit of 0.5 ns at ss_100C_1v60. That length is
+the load at which the driver's rise transition reaches 0.5 ns at an input
+slew of 0.22 ns, less its loads' pin capacitance, at 0.215 fF/um, the most
+capacitive routing layer (met3). For the gate cell it is 106.6 fF, or 431 um
+with one buffer as its load. On run 31's layout the check fails the six
+gates with 15 findings, and on run 38 it passes all 96. The nearest to its
+limit is the FIR-band gate of ring group 3 of the adapter, whose first wire
+is 417.7 um long against 431.1 um (97% of its limit). In run 35 it failed
+the root of a tree that drove 30 leaves over 603 um.
+
 The table below gives the arrivals on the finished top's extracted wires at
-each corner, from the clock report of run sooke_fgd_31 (``make
-check-clock-report``), beside run sooke_fgd_19 of release 1.0. A
+each corner, from the clock report of run sooke_fgd_38 (``make
+check-clock-report``), beside run sooke_fgd_31 of release 1.1. A
 partition's flops span the two arcs of its timing view, and its clock pins
 are given by their late arrival.
 
 ======================== ============ ============ ============ ============
-Sinks                    ss, run 19   ss (ns)      tt (ns)      ff (ns)
+Sinks                    ss, run 31   ss (ns)      tt (ns)      ff (ns)
 ======================== ============ ============ ============ ============
-Partition clock pins     3.029-3.050  2.937-3.023  1.661-1.705  1.101-1.129
-Partition flops          5.096-5.243  5.006-5.219  2.788-2.912  1.842-1.933
-SRAM clock pins          5.003-5.159  4.901-5.141  2.716-2.837  1.816-1.869
-Top registers            4.987-5.301  4.897-5.903  2.705-3.210  1.783-2.093
-Skew, both levels        0.313        1.007        0.505        0.309
+Partition clock pins     2.937-3.023  2.894-2.946  1.631-1.662  1.083-1.104
+Partition flops          5.006-5.219  4.962-5.141  2.758-2.869  1.824-1.908
+SRAM clock pins          4.901-5.141  4.902-4.981  2.714-2.785  1.816-1.850
+Top registers            4.897-5.903  4.767-5.187  2.631-2.865  1.735-1.893
+Skew, both levels        1.007        0.421        0.238        0.173
 ======================== ============ ============ ============ ============
 
-The insertion at ss_100C_1v60 is 5.903 ns, 0.10 ns below the limit of
-6.0 ns, and the skew of 1.007 ns misses its limit of 0.7 ns. The latest
-registers lie behind two clock gates of the adapter's accumulator ring. The
-adapter spreads over both bands, and the first wire of each gate's tree runs
-from the gate in the FIR band through the west SRAM gap to buffers in the
-partition band, with a slew of up to 0.986 ns at ss, where the limit is
-0.5 ns (signoff/pending). A repair of the longer clock wires in the ECO
-stage buffered that wire, but left hold missed by 0.33 ns at ss, and with
-hold repaired as well it made those trees later still, to 6.845 ns of
-insertion and 2.092 ns of skew (run sooke_fgd_31), so it is not in the
-flow. The gates' trees need building so that no first wire crosses between
-the bands. Sooke-FGD clock
-report gives every sink group at each corner.
+The insertion at ss_100C_1v60 is 5.187 ns, 0.81 ns below the limit of
+6.0 ns, and the skew of 0.421 ns is within its limit of 0.7 ns at every
+corner (flat timing reads 0.482 ns at ss and 0.212 ns at ff, with the
+partitions' flops from their extracted wires). Sign-off reads no clock pin
+over the 0.5 ns slew limit at any corner, and none over its 150 ps at
+tt_025C_1v80. The Sooke-FGD clock report gives every sink group at each
+corner.

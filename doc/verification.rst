@@ -23,7 +23,7 @@ the command does not make are the project's own scripts.
 ================
 
 The runs below are those of tb/README.rst, with the cases of the design
-review (doc/design_review.rst) that each covers.
+review (Sooke-FGD design review) that each covers.
 
 ============== ==================================================== ====================
 Run            Checks                                               Review cases
@@ -88,21 +88,24 @@ Floorplan and scan targets of the placed partition  DR-1, DR-10                 
 Equivalence of the placed partition with the RTL    logic                         built, in CI
 Four-state reset simulation                         no unknown control output     built, passes
 Phase broadcast latency on RTL and netlists         exactly 2 cycles              built, passes
-Scan shift through every chain                      scan stitching                built, passes
-Flat timing across both levels, every mode/corner   setup, hold, insertion, skew  built, fails on skew (run 31)
-Clock report: insertion per partition and macro     insertion and skew            built, fails on skew (run 31)
-Hold buffers as a share of cell area                8% limit                      built, passes (run 31)
+Scan shift through every chain                      scan stitching and order      built, passes
+Flat timing across both levels, every mode/corner   setup, hold, insertion, skew  built, passes (run 38)
+Clock report: insertion per partition and macro     insertion and skew            built, passes (run 38)
+Gated clock trees by band and wire length           clock slew, skew              built, passes (run 38)
+Hold buffers as a share of cell area                8% limit                      built, passes (run 38)
 Floorplan and scan targets of the top               floorplan, top chains 8-11    built, fails on the 45% start
 =================================================== ============================= ==============================
 
 The clock report times ``core_clk`` to every top register, every SRAM clock
 pin and every partition's flops at each corner in a session of its own, on
 the finished top's extracted wires. A partition's flops follow its pin by
-the two insertion arcs of its timing view. On run sooke_fgd_31 the latest
-sink is a top register at 5.903 ns at ss_100C_1v60, against the limit of 6.0
-ns, and the skew of 1.007 ns misses its limit of 0.7 ns, while the typical
-and fast corners give 3.210 and 2.093 ns with 0.505 and 0.309 ns of skew. The report also gives the port budgets' reference, the mean
-arrival of each clock at its registers, and writes its tables into
+the two insertion arcs of its timing view. On run sooke_fgd_38 the latest
+sink is a top register at 5.187 ns at ss_100C_1v60, against the limit of
+6.0 ns, with a skew of 0.421 ns against 0.7 ns, while the typical and fast
+corners give 2.869 and 1.908 ns with 0.238 and 0.173 ns of skew. On
+run 31 the skew of 1.007 ns failed. The report also gives the port
+budgets' reference, the mean arrival of each clock at its registers, and
+writes its tables into
 Sooke-FGD clock report. Flat timing links both levels from their netlists, reads each
 partition's SPEF under its instance and the top's own, and times both modes
 at ss_100C_1v60 and ff_n40C_1v95, one corner a session. It fails on negative
@@ -112,6 +115,19 @@ the worst setup and hold slack of the paths through each group of the
 partition's ports (Channel group port budgets, section 7). Hold buffers are
 the cells that the hold repair names ``hold``\ *n*, whatever their master, and
 the share counts them against every cell but taps, decaps, diodes and fill.
+The check also lists them by the unit of the registers that they feed and
+by band, and counts every such cell where a stage's log reports fewer.
+
+The gated-tree check reads every clock gate of the top, at the clock stage
+on estimated wires (``GATED_STAGE=4_cts``) or on the finished layout. It
+fails where a gate's registers lie in both the FIR band and the partition
+band, where a net of its tree has pins on both sides of the south SRAM row,
+or where a net is longer than the wire that its driver can carry within
+0.5 ns of slew at ss_100C_1v60 (Sooke-FGD top-level floorplan, section 9).
+It failed run 31's layout with 15 findings on six gates, and fails any
+layout with ``FLOW_FAULT=limit``, which holds every wire to a twentieth of
+its limit (``make check-gated-trees-fault``). The scan shift check reads the
+finished netlists, since the clock stage orders the top's chains again.
 The top floorplan check reads the start utilization from the floorplan stage
 and the scan chains from the placed stage, and fails on the start of 33.3%
 of the free area against 45%.

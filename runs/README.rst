@@ -61,4 +61,11 @@ sooke_fgd_28          5_route        -0.838    -7.50    +0.100    0 (1,964)  7,4
 sooke_fgd_29          5_eco          -0.337    -1.21    +0.102    0          0      n/a
 sooke_fgd_30          sign-off part  +0.452    0.00     +0.090    0          0      n/a
 sooke_fgd_31          sign-off       +0.538    0.00     +0.070    0          0      332,212
+sooke_fgd_32          sign-off       +0.143    0.00     +0.063    0          0      320,077
+sooke_fgd_33          5_eco          -2.272    -27.74   +0.097    0          0      n/a
+sooke_fgd_34          sign-off       +1.184    0.00     +0.087    0          0      313,593
+sooke_fgd_35          6_final        +0.820    0.00     +0.083    0          0      n/a
+sooke_fgd_36          4_cts          +1.431    0.00     +0.059    not run    n/a    n/a
+sooke_fgd_37          sign-off part  +0.433    0.00     +0.084    0          n/a    n/a
+sooke_fgd_38          sign-off       +0.571    0.00     +0.094    0          0      314,001
 ===================== ============== ========= ======== ========= ========== ====== ===========

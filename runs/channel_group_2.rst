@@ -21,7 +21,7 @@ partition's port budgets are stated in its sign-off configuration:
     SIGNOFF PARTIAL channel_group (not signed off): 5 passed
 
 The run used a scratch copy of the configuration with a design description
-of the partition and the port entries of ``doc/budgets.rst``, since neither
+of the partition and the port entries of Channel group port budgets, since neither
 is in the project yet.
 
 2 Cause and fix

@@ -103,4 +103,4 @@ figures above. The floorplan check now runs last (commit 89e09fd).
 The placement check stays open as a fault of the command. The 45% start,
 the 4.4 ns insertion budget and the partition's 2.2 ns share of it are
 missed and listed in signoff/pending. Eight surviving mutants still lack
-better tests (doc/verification.rst, section 4).
+better tests (Sooke-FGD verification plan, section 4).
