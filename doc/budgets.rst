@@ -143,21 +143,21 @@ and the partition's timing views are characterized over the slew that the
 leaf gives. The table below gives the arrival window at the four clock pins,
 from the earliest early arrival to the latest late one, and their slew, at
 each corner. The figures come from the clock report of the top of run
-sooke_fgd_31 with the views of run channel_group_8 (the Sooke-FGD clock
+sooke_fgd_38 with the views of run channel_group_8 (the Sooke-FGD clock
 report, section 2).
 
 ============== ================= ============ =================
 Corner         Pin arrival (ns)  Slew (ns)    Own tree (ns)
 ============== ================= ============ =================
-ss_100C_1v60   2.657 to 3.023    0.126-0.131  2.068 to 2.196
-tt_025C_1v80   1.503 to 1.705    0.077-0.080  1.127 to 1.207
-ff_n40C_1v95   0.996 to 1.129    0.057-0.059  0.741 to 0.804
+ss_100C_1v60   2.618 to 2.946    0.126-0.130  2.068 to 2.195
+tt_025C_1v80   1.476 to 1.662    0.077-0.080  1.126 to 1.206
+ff_n40C_1v95   0.980 to 1.104    0.057-0.058  0.741 to 0.804
 ============== ================= ============ =================
 
 The own tree is the partition's insertion from its pin to its earliest and
 latest flop, as its timing view gives it at that slew, without derate. The
-four pins lie within 86 ps of each other at ss, so the partitions' flops,
-and with them the reference of every budget above, stand within 0.09 ns of
+four pins lie within 52 ps of each other at ss, so the partitions' flops,
+and with them the reference of every budget above, stand within 0.06 ns of
 one another.
 
 6 Supply drop
@@ -168,7 +168,7 @@ the top and 1.0% in each partition, which is 18 mV of the 1.80 V supply.
 The partition's met4 straps are joined by the top's met5 straps, and its
 share is counted from its met4 supply pins. Sign-off read 0.01% in the
 partition (run channel_group_8) and at most 0.03% at the top (run
-sooke_fgd_31), with 3 mW for each SRAM.
+sooke_fgd_38), with 3 mW for each SRAM.
 
 7 Measured slack
 ================
@@ -176,7 +176,7 @@ sooke_fgd_31), with 3 mW for each SRAM.
 Flat timing links both levels from their netlists on extracted wires and
 gives the worst slack of the paths through each group of the partition's
 ports, over all four instances (``make handoff-port-slack``). The table below
-gives the figures on the top of run sooke_fgd_31 and the partition of run
+gives the figures on the top of run sooke_fgd_38 and the partition of run
 channel_group_8 in ``func``, and in ``shift`` for the scan ports. The
 ``core_rst_n`` figures are recovery and removal, since that port reaches only
 the partition's reset synchronizer.
@@ -184,20 +184,20 @@ the partition's reset synchronizer.
 ===================== ======= ========= ========= ========= =========
 Port group            Mode    ss setup  ss hold   ff setup  ff hold
 ===================== ======= ========= ========= ========= =========
-``core_rst_n``        func    +2.826    +4.569    +8.548    +1.553
-``phase_``            func    +9.163    +0.699    +10.844   +0.182
-``bitstream``         func    +8.948    +1.320    +10.745   +0.379
-``cfg_`` inputs       func    +4.839    +1.219    +9.345    +0.327
-``cfg_`` outputs      func    +1.332    +2.363    +8.285    +0.663
-``rail_``             func    +2.939    +1.379    +8.786    +0.396
-``dac_code``          func    +2.189    +1.468    +4.569    +0.431
-``scan_in``           func    +4.208    +0.731    +6.793    +0.168
-``scan_in``           shift   +30.807   +0.732    +33.393   +0.168
-``scan_out``          func    +3.526    +1.381    +6.582    +0.504
-``scan_out``          shift   +30.404   +1.506    +33.199   +0.423
+``core_rst_n``        func    +2.276    +5.037    +8.346    +1.703
+``phase_``            func    +9.153    +0.732    +10.867   +0.183
+``bitstream``         func    +9.038    +1.290    +10.779   +0.358
+``cfg_`` inputs       func    +6.265    +1.220    +9.858    +0.330
+``cfg_`` outputs      func    +2.034    +2.530    +8.512    +0.697
+``rail_``             func    +3.119    +1.436    +8.871    +0.407
+``dac_code``          func    +2.465    +1.583    +4.644    +0.444
+``scan_in``           func    +4.401    +0.889    +6.842    +0.237
+``scan_in``           shift   +31.001   +0.889    +33.442   +0.237
+``scan_out``          func    +3.830    +1.529    +6.650    +0.431
+``scan_out``          shift   +30.430   +1.529    +33.250   +0.431
 ===================== ======= ========= ========= ========= =========
 
 All figures are in ns, with 5% derates and the clocks' uncertainty. Every
 group has positive slack in both directions at both corners. The tightest
-is the ``cfg_`` answer to the trim registers, at +1.332 ns at the slow
-corner, whose wires cross the south SRAM row.
+is the ``cfg_`` answer, at +2.034 ns at the slow corner, whose wires cross
+the south SRAM row.

@@ -16,8 +16,8 @@ The block is 2231.00 x 2042.72 um. It routes on met1 to met5 and takes its
 supplies on met5 straps. Its ports, registers and buses are given in
 Sooke-FGD interface, and its function and timing in the specification.
 
-The figures in these notes come from the top of run sooke_fgd_31 and the
-partition of run channel_group_8, the layouts of release 1.1.
+The figures in these notes come from the top of run sooke_fgd_38 and the
+partition of run channel_group_8, the layouts of release 1.2.
 
 2 Views
 =======
@@ -56,7 +56,7 @@ Files lie under ``build/handoff/`` but for the two in ``doc/``. CORNER is
 ss_100C_1v60 (slow), tt_025C_1v80 (typical) or ff_n40C_1v95 (fast), and MODE
 is ``func`` or ``shift``. The clock report and the pin list are committed
 documents that their targets write, and both targets need the runs named,
-for example ``make handoff-clock-report TOP_RUN=sooke_fgd_31
+for example ``make handoff-clock-report TOP_RUN=sooke_fgd_38
 PARTITION_RUN=channel_group_8``.
 
 2.2 Content
@@ -102,22 +102,22 @@ shows a rule stopping on an emptied netlist. The views are rebuilt by
 
 Every layout session logs to ``logs/`` beside its views.
 
-On runs sooke_fgd_31 and channel_group_8 every view was written and passed
+On runs sooke_fgd_38 and channel_group_8 every view was written and passed
 these checks. Read back, the top's views gave the slacks below, in ns,
 with the partition timed by its views.
 
 ============== ======= ======== ========
 Corner         Mode    Setup    Hold
 ============== ======= ======== ========
-ss_100C_1v60   func    +0.410   +0.261
-ss_100C_1v60   shift   +11.414  +0.261
-ff_n40C_1v95   func    +4.337   +0.094
-ff_n40C_1v95   shift   +11.768  +0.094
+ss_100C_1v60   func    +0.431   +0.464
+ss_100C_1v60   shift   +8.491   +0.464
+ff_n40C_1v95   func    +4.319   +0.084
+ff_n40C_1v95   shift   +10.709  +0.084
 ============== ======= ======== ========
 
 Sign-off, which extracts the wires afresh with its own rules, gave the same
-layout +0.538 ns of setup slack at ss, and the cause of the difference was
-not traced. The views were not tested further. No LVS was run on the LVS
+layout +0.571 ns of setup slack at ss and +0.094 ns of hold at ff, and the
+cause of the difference was not traced. The views were not tested further. No LVS was run on the LVS
 netlists, no simulation on the simulation netlists, and the top's timing
 views were read but not used to time a chip.
 
@@ -147,7 +147,7 @@ The block is fed at the ends of its met5 straps on the west and east edges.
 The met5 straps join the top's met4 straps, the partitions' met4 supply pins
 and the SRAMs' met4 rings. The static drop limit of 3% per rail is shared as
 2.0% at the top and 1.0% in each partition. Sign-off read at most 0.03% at
-the top (run sooke_fgd_31) and 0.01% in the partition (run
+the top (run sooke_fgd_38) and 0.01% in the partition (run
 channel_group_8), with 3 mW for each SRAM.
 
 4 Clocks and port timing
@@ -162,21 +162,20 @@ clock's registers, each taken midway between early and late, as the
 specification (section 3) sets and the SDCs and sign-off time it. The clocks
 of the analog front end and the packetizer must therefore reach their own
 registers at the core clock's arrival in the table below, and the fabric's
-at that of ``hclk``, from the clock report of run sooke_fgd_31 (the
+at that of ``hclk``, from the clock report of run sooke_fgd_38 (the
 Sooke-FGD clock report, section 3).
 
 ============ ========= ========= =========
 Clock        ss (ns)   tt (ns)   ff (ns)
 ============ ========= ========= =========
-``core_clk`` 4.911     2.713     1.796
-``hclk``     0.659     0.374     0.257
+``core_clk`` 4.759     2.636     1.749
+``hclk``     0.656     0.373     0.256
 ============ ========= ========= =========
 
 The arrivals are counted from the edge at the block's clock pin. The core
 clock's insertion is at most 6.0 ns at every corner, and its skew across
-both levels at most 0.7 ns. Run sooke_fgd_31 gives 5.903, 3.210 and 2.093 ns
-of insertion and 1.007, 0.505 and 0.309 ns of skew at ss, tt and ff, so the
-skew misses its limit at ss (section 9).
+both levels at most 0.7 ns. Run sooke_fgd_38 gives 5.187, 2.869 and 1.908 ns
+of insertion and 0.421, 0.238 and 0.173 ns of skew at ss, tt and ff.
 
 5 Timing budgets
 ================
@@ -246,15 +245,14 @@ top's core logic and chain 11 through its fabric logic. Scan shift runs with
 9 Open items
 ============
 
-The items below are open on runs sooke_fgd_31 and channel_group_8, and the
-first four stand in the sign-off's list of open items.
+The items below are open on runs sooke_fgd_38 and channel_group_8, and the
+first two stand in the sign-off's list of open items.
 
 ===================================== ==================================================================
 Item                                  State
 ===================================== ==================================================================
 Start utilization of the top          33.3% of the free area against 45%; three attempts at 45% did not route (floorplan, section 2.5)
 Die area of the top                   4,557,308 um2 against the goal of at most 4,375,100 um2, which follows from the 45% start
-Clock slew in the top                 21 clock pins behind two of the adapter's clock gates at up to 0.986 ns against 0.5 ns at ss
-Clock skew, both levels               1.007 ns at ss against 0.7 ns, from the same trees, with 5.903 ns of insertion against 6.0 ns
-SRAM address pin antennas             two address pins of one SRAM over the layout tool's ratio; the macro's LEF gives no gate area and sign-off does not check them
+SRAM address pin antennas             address pins of SRAMs over the layout tool's ratio; the macro's LEF gives no gate area and sign-off does not check them
+Gated tree margin                     the first wire of the adapter's ring group 3 gate is at 97% of the gated-tree check's limit
 ===================================== ==================================================================

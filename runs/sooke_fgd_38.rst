@@ -57,6 +57,20 @@ feed the FIR engine, 285 stand in the partition band on the short paths
 into the partitions, and the rest spread over the other units. Scan shift
 passed through every chain of the finished netlists.
 
+``make signoff`` from a clean checkout of commit 8a30955 rebuilt the same
+layouts of both levels, byte for byte, in 45 minutes, and gave::
+
+    SIGNOFF PASS channel_group: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF OPEN sooke_fgd (not signed off): 30 passed; open: goals; not applicable: frozen, rebuilt, faults
+    check_reset_x: RESET X PASS 335 cycles checked
+    check_broadcast: BROADCAST PASS latency 2 at 4 partitions, 1096 cycles
+    check_scan: SCAN PASS 12 chains
+    PASS gated trees: 96 gates, 0 findings
+    PASS hold_buffers: 1.681% of standard-cell area, limit 8.0%
+    flat_timing: ss_100C_1v60 PASS setup 0.046 ns, hold 0.464 ns, insertion 5.249 ns, skew 0.482 ns
+    flat_timing: ff_n40C_1v95 PASS setup 4.421 ns, hold 0.084 ns, insertion 1.948 ns, skew 0.212 ns
+    FAIL start_utilization: 230223 um2 of cells over 690410 um2 of free area, 33.3% (34.0% of 676265 um2 of rows), target 44 to 46%
+
 3 Outcome
 =========
 
