@@ -24,7 +24,10 @@ placement of the column map (run sooke_fgd_21) and before any of the changes
 was taken beyond a trial placement. The later settings taken from the wire
 table (the partition band's height, the met4 strap pitch and the start of
 33%), the payload copy in every register block and the registered trim step
-(runs 26 to 31) had no review of their own.
+(runs 26 to 31) had no review of their own, and neither had the clock and
+ECO stage changes of release 1.2 (clock gate twins, scan order by clock
+leaf, split leaves, the ECO's drive pass and the SRAM nets without antenna
+loads; runs 32 to 38), which change no function, port or floorplan.
 The table gives each case, its severity, the fix now in the specification,
 and the testbench run or flow run that covers it. The run names are those of
 the top-level testbench (tb/README.rst) and of the run records in runs/.
