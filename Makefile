@@ -554,13 +554,16 @@ check-top-floorplan: $(TOP)/2_floorplan.odb $(TOP)/3_place.odb
 
 # Band wire of the placement stage's trial route by unit group, against the
 # budget in the floorplan document
-TOP_ADJUSTMENT = $(shell sed -n 's/.*variable route_adjustment *{\(.*\)}/\1/p' $(TOP_FLOW)/setup.tcl)
+TOP_ADJUSTMENT     = $(shell sed -n 's/.*variable route_adjustment *{\(.*\)}/\1/p' $(TOP_FLOW)/setup.tcl)
+TOP_PARTITION_HALO = $(shell sed -n 's/.*variable partition_halo_um *\([0-9.]*\).*/\1/p' $(TOP_FLOW)/setup.tcl)
+TOP_SRAM_HALO      = $(shell sed -n 's/.*variable sram_halo_um *\([0-9.]*\).*/\1/p' $(TOP_FLOW)/setup.tcl)
 
 wire-budget: $(TOP)/3_place.def scripts/wire_budget.py scripts/cut_units.py
 	@mkdir -p $(CHECKS)
 	python3 scripts/wire_budget.py --def $(TOP)/3_place.def --guide $(TOP)/reports/3_place.guide \
 	    --lef $(KIT_CELL_LEF) --lef $(TOP)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
 	    --lef $(CG)/views/channel_group.lef --adjustment "$(TOP_ADJUSTMENT)" \
+	    --partition-halo "$(TOP_PARTITION_HALO)" --sram-halo "$(TOP_SRAM_HALO)" \
 	    > $(CHECKS)/wire_budget.txt || { cat $(CHECKS)/wire_budget.txt; exit 1; }
 	@cat $(CHECKS)/wire_budget.txt
 
