@@ -127,7 +127,12 @@ or where a net is longer than the wire that its driver can carry within
 It failed run 31's layout with 15 findings on six gates, and fails any
 layout with ``FLOW_FAULT=limit``, which holds every wire to a twentieth of
 its limit (``make check-gated-trees-fault``). The scan shift check reads the
-finished netlists, since the clock stage orders the top's chains again.
+finished netlists, since the clock stage orders the top's chains again. It
+also requires every scan flop of a netlist to lie in exactly one of that
+netlist's chains, since a flop dropped from the order, or linked twice,
+still leaves a chain that shifts at its traced length. A copy of the
+partition's release 1.2 netlist with one flop taken out of its chain failed
+with "1 scan flops in no chain".
 The top floorplan check reads the start utilization from the floorplan stage
 and the scan chains from the placed stage, and fails on the start of 33.3%
 of the free area against 45%.

@@ -32,11 +32,22 @@ TOP_CHAINS = [8, 9, 10, 11]
 PARTITION_CHAINS = [0, 1]
 
 
+# Every scan flop of the netlist must sit in exactly one of its chains, since
+# a flop dropped from the order or linked twice still gives a chain that
+# shifts at its traced length
 def lengths(path, chains):
     netlist = scan_chains.Netlist(path)
     found = {}
+    members = []
     for bit in chains:
-        found[bit] = netlist.trace(bit)
+        found[bit] = netlist.trace(bit, members=members)
+    flops = netlist.scan_flops()
+    missing = sorted(flops - set(members))
+    repeated = sorted({name for name in members if members.count(name) > 1}) if len(members) != len(set(members)) else []
+    if missing or repeated:
+        raise ValueError(f"{path}: {len(missing)} scan flops in no chain ({', '.join(missing[:3])}) "
+                         f"and {len(repeated)} in more than one ({', '.join(repeated[:3])})")
+    print(f"check_scan: {path}, each of its {len(flops)} scan flops in exactly one chain")
     return found
 
 

@@ -53,7 +53,10 @@ class Netlist:
         for target, source in ASSIGN.findall(text):
             self.aliases[net_name(target)] = net_name(source)
 
-    def trace(self, bit, limit=100000):
+    def scan_flops(self):
+        return {name for name, (kind, _) in self.cells.items() if SCAN_FLOP.match(kind)}
+
+    def trace(self, bit, limit=100000, members=None):
         # Walks from scan_out[bit] to scan_in[bit]; returns (flops, inverted)
         net = f"scan_out[{bit}]"
         target = f"scan_in[{bit}]"
@@ -71,6 +74,8 @@ class Netlist:
             kind, pins = self.cells[name]
             if SCAN_FLOP.match(kind):
                 flops += 1
+                if members is not None:
+                    members.append(name)
                 net = pins["SCD"]
             elif BUFFER.match(kind):
                 net = pins["A"]
