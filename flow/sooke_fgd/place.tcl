@@ -57,6 +57,20 @@ proc flow::region {name box expressions} {
     puts [format "place: region %s holds %d cells" $name [llength [$group getInsts]]]
 }
 
+proc flow::region_of {name boxes members} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    foreach box $boxes {
+        lassign [lmap value $box { expr {int(round($value * $dbu))} }] x0 y0 x1 y1
+        odb::dbBox_create $region $x0 $y0 $x1 $y1
+    }
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $members { $group addInst $inst }
+    puts [format "place: region %s holds %d cells in %d boxes" $name [llength $members] [llength $boxes]]
+}
+
 # Broadcast and bitstream registers of each head sit just above the
 # partition's north pins, which they feed directly.
 set head_width  60.0
@@ -73,6 +87,144 @@ foreach name $partitions {
     flow::region head$head [list [expr {$centre - $head_width / 2}] $bottom \
         [expr {$centre + $head_width / 2}] [expr {$bottom + $head_height}]] $expressions
     incr head
+}
+
+# ----------------------------------------------------------------------------
+# Band regions
+# ----------------------------------------------------------------------------
+
+# A cell without a unit in its name joins the unit of every register, macro
+# or port it reaches through its small nets, when they all agree.
+proc flow::unit_of {name} {
+    set parts [split [string map {\\ {}} $name] .]
+    if {[llength $parts] < 2} { return "" }
+    set first [lindex $parts 0]
+    if {$first eq "u_fir"} { return "u_fir.[regsub {[0-9]+$} [lindex $parts 1] {}]" }
+    return [regsub {[0-9]+$} $first {}]
+}
+
+proc flow::unit_cells {} {
+    set block [ord::get_db_block]
+    set units [dict create]
+    set open {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE" || [$master isFiller]} continue
+        set unit [flow::unit_of [$inst getName]]
+        if {$unit ne "" && [$master isSequential]} {
+            dict set units $inst $unit
+        } else {
+            lappend open $inst
+        }
+    }
+
+    # A cell between two units of the partition band is marked as the
+    # band's, and counts so for its neighbours, so that a collector's region
+    # takes only the cells that reach that collector alone
+    while 1 {
+        set rest {}
+        foreach inst $open {
+            set seen {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > $flow::band_net_pins} continue
+                foreach other [$net getITerms] {
+                    set neighbour [$other getInst]
+                    if {$neighbour ne $inst && [dict exists $units $neighbour]} {
+                        set unit [dict get $units $neighbour]
+                        if {$unit ni $seen} { lappend seen $unit }
+                    }
+                }
+            }
+            set bands [lsort -unique [lmap unit $seen { expr {$unit in $flow::partition_band_units || $unit eq "partition band"} }]]
+            if {[llength $seen] == 1} {
+                dict set units $inst [lindex $seen 0]
+            } elseif {[llength $seen] > 1 && $bands eq "1"} {
+                dict set units $inst "partition band"
+            } else {
+                lappend rest $inst
+            }
+        }
+        if {[llength $rest] == [llength $open]} break
+        set open $rest
+    }
+    return $units
+}
+
+set units [flow::unit_cells]
+
+# Each rail collector stands in the partition band beside the mouth of the
+# south gap that its write bus takes, on the side of the group it delays.
+set south_gaps {}
+set south {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $flow::sram_master && [$inst getOrient] eq "MX"} {
+        lappend south [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+    }
+}
+set south [lsort -integer $south]
+for {set index 1} {$index < [llength $south] - 1} {incr index 2} {
+    lappend south_gaps [list [expr {[lindex $south $index] / double($dbu)}] \
+                             [expr {[lindex $south [expr {$index + 1}]] / double($dbu)}]]
+}
+
+lassign $partition_band band_bottom band_top
+set band_height [expr {$band_top - $band_bottom}]
+foreach name {u_fir.u_rail_west u_fir.u_rail_east} side {-1 1} gap $south_gaps {
+    set area 0.0
+    set members {}
+    dict for {inst unit} $units {
+        if {$unit ne $name} continue
+        lappend members $inst
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    }
+    set width [expr {$area / $flow::collector_density / $band_height}]
+    lassign $gap x0 x1
+    if {$side < 0} {
+        set box [list [expr {$x0 - $flow::gap_mouth_um - $width}] $band_bottom [expr {$x0 - $flow::gap_mouth_um}] $band_top]
+    } else {
+        set box [list [expr {$x1 + $flow::gap_mouth_um}] $band_bottom [expr {$x1 + $flow::gap_mouth_um + $width}] $band_top]
+    }
+    flow::region_of [string map {u_fir. {}} $name] [list $box] $members
+}
+
+# Each word buffer stands in the FIR band under the data pins of the SRAM
+# column that it writes, which the macro's view gives.
+set din_low Inf
+set din_high -Inf
+foreach mterm [[[ord::get_db] findMaster $flow::sram_master] getMTerms] {
+    if {![string match {din0*} [$mterm getName]]} continue
+    set box [$mterm getBBox]
+    set din_low  [expr {min($din_low, [$box xMin] / double($dbu))}]
+    set din_high [expr {max($din_high, [$box xMax] / double($dbu))}]
+}
+set north_low Inf
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $flow::sram_master && [$inst getOrient] eq "R0"} {
+        set north_low [expr {min($north_low, [[$inst getBBox] yMin] / double($dbu))}]
+    }
+}
+set fir_middle [expr {($south_y + [[[$block findInst u_fir.u_bank1.u_sram.u_macro] getBBox] dy] / double($dbu) + $north_low) / 2}]
+foreach index {0 1 2 3} column {0 1 1 2} {
+    set name u_fir.u_word_buffer$index
+    set area 0.0
+    set members {}
+    foreach inst [$block getInsts] {
+        if {![string match "$name.*" [string map {\\ {}} [$inst getName]]]} continue
+        lappend members $inst
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    }
+    set sram [$block findInst u_fir.u_bank[expr {2 * $column}].u_sram.u_macro]
+    set x0 [expr {[[$sram getBBox] xMin] / double($dbu) + $din_low}]
+    set x1 [expr {[[$sram getBBox] xMin] / double($dbu) + $din_high}]
+    set middle [expr {($x0 + $x1) / 2}]
+    if {$index == 1} { set x1 $middle }
+    if {$index == 2} { set x0 $middle }
+    set height [expr {$area / $flow::collector_density / ($x1 - $x0)}]
+    set box [list $x0 [expr {$fir_middle - $height / 2}] $x1 [expr {$fir_middle + $height / 2}]]
+    flow::region_of [string map {u_fir. {}} $name] [list $box] $members
 }
 
 # ----------------------------------------------------------------------------
