@@ -104,6 +104,21 @@ flow::check_legal
 detailed_route -bottom_routing_layer [lindex $flow::signal_layers 0] \
     -top_routing_layer [lindex $flow::signal_layers end] \
     -output_drc $flow::build/reports/5_route.drc.rpt -verbose 1
+
+# At a 40% start the router stopped its passes with 32 violations left
+# (run 44), so it starts again on its own wires while any is left
+proc flow::route_violations {report} {
+    set in [open $report]
+    set count [regexp -all -line {^violation type:} [read $in]]
+    close $in
+    return $count
+}
+for {set round 1} {$round <= 3 && [flow::route_violations $flow::build/reports/5_route.drc.rpt]} {incr round} {
+    puts "route: [flow::route_violations $flow::build/reports/5_route.drc.rpt] violations left, detailed route again ($round)"
+    detailed_route -bottom_routing_layer [lindex $flow::signal_layers 0] \
+        -top_routing_layer [lindex $flow::signal_layers end] \
+        -output_drc $flow::build/reports/5_route.drc.rpt -verbose 1
+}
 check_antennas -report_file $flow::build/reports/5_route.antenna.rpt
 
 flow::save_stage 5_route
