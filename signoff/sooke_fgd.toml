@@ -21,9 +21,12 @@ name = "shift"
 sdc  = ["constraints/sooke_fgd_shift.sdc"]
 
 # Macros
+# The layout's run-time copy of the SRAM's LEF, which gives each input a
+# gate area, so that the antenna check judges the nets into the SRAMs
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+lef   = "build/sooke_fgd/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "channel_group"

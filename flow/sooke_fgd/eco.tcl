@@ -484,11 +484,29 @@ proc flow::slew_drivers {} {
 set sram_output_buffer sky130_fd_sc_hd__buf_4
 set dbu [$block getDbUnitsPerMicron]
 
+# An SRAM input that the diodes left over its antenna ratio is fed through
+# a buffer beside the pin, so that the long wire ends at the buffer's gate,
+# which the diodes and the check can see. More diodes at the pin itself did
+# not lower the ratio (two address pins kept six each in release 1.2).
+proc flow::sram_input_pins {pins} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach pin $pins {
+        lassign $pin inst_name pin_name
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne $flow::sram_master} continue
+        set iterm [$inst findITerm $pin_name]
+        if {[$iterm isInputSignal]} { lappend found $iterm }
+    }
+    return $found
+}
+set sram_inputs [flow::sram_input_pins $left]
+
 for {set pass 1} {$pass <= 2} {incr pass} {
     flow::extract_routed 5_eco_drive
     lassign [flow::slew_drivers] drivers outputs
     puts "eco: [llength $drivers] drivers and [llength $outputs] SRAM outputs over their limits before drive pass $pass"
-    if {![llength $drivers] && ![llength $outputs]} break
+    if {![llength $drivers] && ![llength $outputs] && ![llength $sram_inputs]} break
 
     flow::remove_fill
     set before [flow::cell_states]
@@ -501,6 +519,15 @@ for {set pass 1} {$pass <= 2} {incr pass} {
             -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
         puts "eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] drives through a buffer"
     }
+    foreach iterm $sram_inputs {
+        set box [$iterm getBBox]
+        set pin_name [string map {[ \\[ ] \\]} [[$iterm getMTerm] getName]]
+        set pin [get_pins -of_objects [sta::db_inst_to_sta [$iterm getInst]] -filter "name == $pin_name"]
+        insert_buffer -buffer_cell $sram_output_buffer -load_pins [list $pin] -buffer_name eco_sram_input \
+            -net_name eco_sram_input -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+        puts "eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] over its antenna ratio takes a buffer"
+    }
+    set sram_inputs {}
     foreach inst $drivers {
         set master [[$inst getMaster] getName]
         set stronger [flow::stronger $master]
@@ -529,22 +556,15 @@ for {set pass 1} {$pass <= 2} {incr pass} {
         -output_drc $flow::build/reports/5_eco.drc.rpt -verbose 1
     flow::place_crowded_again "drive pass $pass"
 
-    # Only pins that the drive pass put over their ratio get diodes; the
-    # SRAM address pins that the diodes above left stay so
-    set pins {}
-    foreach pin [flow::antenna_pins] {
-        if {$pin ni $left} { lappend pins $pin }
-    }
+    set pins [flow::antenna_pins]
     for {set diode_round 1} {$diode_round <= 2 && [llength $pins]} {incr diode_round} {
         flow::diodes_at $pins drive${pass}_$diode_round
-        set pins {}
-        foreach pin [flow::antenna_pins] {
-            if {$pin ni $left} { lappend pins $pin }
-        }
+        set pins [flow::antenna_pins]
     }
 }
 set pins [flow::antenna_pins]
 puts "eco: [llength $pins] pins over their antenna ratio at the end"
+if {[llength $pins]} { error "eco: [llength $pins] pins over their antenna ratio at the end: $pins" }
 
 flow::save_stage 5_eco
 
