@@ -77,6 +77,25 @@ proc flow::changed_nets {before} {
     return $touched
 }
 
+# Detailed route, started again on its own wires while violations are
+# left: at a 40% start one pass of the ECO left 1,195 shorts, which stop
+# the extraction (run 45)
+proc flow::route_clean {} {
+    set report $flow::build/reports/5_eco.drc.rpt
+    for {set round 0} {$round <= 3} {incr round} {
+        if {$round > 0} {
+            set in [open $report]
+            set left [regexp -all -line {^violation type:} [read $in]]
+            close $in
+            if {!$left} return
+            puts "eco: $left violations left, detailed route again ($round)"
+        }
+        detailed_route -bottom_routing_layer [lindex $flow::signal_layers 0] \
+            -top_routing_layer [lindex $flow::signal_layers end] \
+            -output_drc $report -verbose 1
+    }
+}
+
 proc flow::remove_fill {} {
     set fill_masters [lmap name $flow::fillers { [ord::get_db] findMaster $name }]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -113,9 +132,7 @@ proc flow::place_crowded_again {step} {
     set_placement_padding -masters $flow::padded_cells -left 0 -right 0
     filler_placement [lreverse $flow::fillers]
     global_connect
-    detailed_route -bottom_routing_layer [lindex $flow::signal_layers 0] \
-        -top_routing_layer [lindex $flow::signal_layers end] \
-        -output_drc $flow::build/reports/5_eco.drc.rpt -verbose 1
+    flow::route_clean
     puts "eco: [llength [flow::crowded_padded_cells]] padded cells abut another cell at the end of $step"
 }
 
@@ -261,18 +278,14 @@ filler_placement [lreverse $flow::fillers]
 global_connect
 flow::check_legal
 
-detailed_route -bottom_routing_layer [lindex $flow::signal_layers 0] \
-    -top_routing_layer [lindex $flow::signal_layers end] \
-    -output_drc $flow::build/reports/5_eco.drc.rpt -verbose 1
+flow::route_clean
 
 # Sign-off read five met4 nets up to 1% over their antenna ratio where this
 # check found one, so the routed nets are repaired with a margin and the
 # diodes' nets routed again
 set antenna_margin 20
 repair_antennas $flow::diode_master -ratio_margin $antenna_margin
-detailed_route -bottom_routing_layer [lindex $flow::signal_layers 0] \
-    -top_routing_layer [lindex $flow::signal_layers end] \
-    -output_drc $flow::build/reports/5_eco.drc.rpt -verbose 1
+flow::route_clean
 
 # The router's antenna cure puts its loads in place of fill, also beside a
 # padded cell (npc.2 at sign-off in run 13). Such a cell is placed again
@@ -310,9 +323,7 @@ flow::pad_fill
 set_placement_padding -masters $flow::padded_cells -left 0 -right 0
 filler_placement [lreverse $flow::fillers]
 global_connect
-detailed_route -bottom_routing_layer [lindex $flow::signal_layers 0] \
-    -top_routing_layer [lindex $flow::signal_layers end] \
-    -output_drc $flow::build/reports/5_eco.drc.rpt -verbose 1
+flow::route_clean
 flow::place_crowded_again "the slew repair"
 check_antennas -report_file $flow::build/reports/5_eco.antenna.rpt
 
@@ -379,9 +390,7 @@ proc flow::diodes_at {pins round} {
     set_placement_padding -masters $flow::padded_cells -left 0 -right 0
     filler_placement [lreverse $flow::fillers]
     global_connect
-    detailed_route -bottom_routing_layer [lindex $flow::signal_layers 0] \
-        -top_routing_layer [lindex $flow::signal_layers end] \
-        -output_drc $flow::build/reports/5_eco.drc.rpt -verbose 1
+    flow::route_clean
     flow::place_crowded_again "the diodes of pass $round"
 }
 
@@ -551,9 +560,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     set_placement_padding -masters $flow::padded_cells -left 0 -right 0
     filler_placement [lreverse $flow::fillers]
     global_connect
-    detailed_route -bottom_routing_layer [lindex $flow::signal_layers 0] \
-        -top_routing_layer [lindex $flow::signal_layers end] \
-        -output_drc $flow::build/reports/5_eco.drc.rpt -verbose 1
+    flow::route_clean
     flow::place_crowded_again "drive pass $pass"
 
     set pins [flow::antenna_pins]
