@@ -4,6 +4,9 @@
 
 source flow/sooke_fgd/setup.tcl
 
+# Wall time of each restart of the detailed route
+set flow::eco_route_seconds 900
+
 # Padded cells with another cell, fill aside, right beside them
 proc flow::crowded_padded_cells {} {
     set block [ord::get_db_block]
@@ -78,21 +81,25 @@ proc flow::changed_nets {before} {
 }
 
 # Detailed route, started again on its own wires while violations are
-# left: at a 40% start one pass of the ECO left 1,195 shorts, which stop
-# the extraction (run 45)
+# left. At a 40% start one pass of the ECO left 1,195 shorts, which stop
+# the extraction, and the router gave up after its first rounds because
+# the count fell slowly (run 45), so a restart gets a time of its own, in
+# which the router goes on making new starts while they gain.
 proc flow::route_clean {} {
     set report $flow::build/reports/5_eco.drc.rpt
     for {set round 0} {$round <= 3} {incr round} {
+        set limit {}
         if {$round > 0} {
             set in [open $report]
             set left [regexp -all -line {^violation type:} [read $in]]
             close $in
             if {!$left} return
             puts "eco: $left violations left, detailed route again ($round)"
+            set limit [list -droute_time_limit $flow::eco_route_seconds]
         }
         detailed_route -bottom_routing_layer [lindex $flow::signal_layers 0] \
             -top_routing_layer [lindex $flow::signal_layers end] \
-            -output_drc $report -verbose 1
+            -output_drc $report -verbose 1 {*}$limit
     }
 }
 
