@@ -18,7 +18,6 @@
     "rtl/fir_results.sv",
     "rtl/fir_schedule.sv",
     "rtl/fir_sram.sv",
-    "rtl/fir_word_buffer.sv",
     "rtl/frame_registers.sv",
     "rtl/gain_adapter.sv",
     "rtl/gradient_former.sv",
@@ -27,7 +26,6 @@
     "rtl/phase_broadcast.sv",
     "rtl/phase_generator.sv",
     "rtl/phase_registers.sv",
-    "rtl/rail_collector.sv",
     "rtl/rail_sender.sv",
     "rtl/register_bridge.sv",
     "rtl/register_stage.sv",

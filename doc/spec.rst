@@ -79,7 +79,7 @@ Trim registers         ``trim_registers``    the 12 trims, their limits, step an
 ``cfg_`` master        ``cfg_master``        master of the ``cfg_`` bus, trim pushes
 Adapter registers      ``adapter_registers`` adapter settings, freeze flags, correlations
 Stream registers       ``stream_registers``  access to the drop counter
-FIR engine             ``fir_engine``        write buses and word buffers, SRAM banks, schedule, MAC lane, 24 accumulators, rounding
+FIR engine             ``fir_engine``        rail collection, SRAM banks, schedule, MAC lane, 24 accumulators, rounding
 Gain adapter           ``gain_adapter``      tone correlation and trim steps
 Gradient former        ``gradient_former``   adjacent-head differences with saturation
 Stream output          ``stream_output``     frame buffer, valid/ready stream, drop counter
@@ -269,64 +269,7 @@ The 24 rails are field and quadrature of axes 0 to 11. Rail *r* of axis *a*
 window *n*. Each SRAM (sky130_sram_2kbyte_1rw1r_32x512_8, port 0 only) holds
 four rails of 128 samples.
 
-6.2 Write path
---------------
-
-The rail words reach the SRAMs over two write buses, one for each gap of the
-south SRAM row. The west bus carries the words of groups 0 and 1, which
-belong to SRAMs 0 to 2, and the east bus those of groups 2 and 3, which
-belong to SRAMs 3 to 5. Each bus starts at a rail collector
-(``rail_collector``) in the partition band, crosses the south row once, and
-ends at the word buffers (``fir_word_buffer``) of the SRAM columns that it
-serves. A word buffer is a register beside its column that takes the bus
-words addressed to its SRAMs, and the SRAM writes the word from it in the
-next cycle.
-
-All four groups send their six words in the same six cycles, 18 to 23
-cycles after the top's window strobe (cycle *w* + 18 to *w* + 23, where *w*
-is the strobe's cycle). A collector passes the words of its western group
-(0 or 2) to the bus as they arrive and holds those of its eastern group
-(1 or 3) in a six-stage delay line, so that they follow in cycles *w* + 24
-to *w* + 29. Each bus word names one SRAM of the three and its row, and the
-SRAM writes it one cycle later, as the table below gives for word *i* of a
-group.
-
-======= ===================== ================== ===================
-Group   Axes and SRAMs        Bus word           SRAM write
-======= ===================== ================== ===================
-0, 2    3\ *g* to 3\ *g* + 2  *w* + 18 + *i*     *w* + 19 + *i*
-1, 3    3\ *g* to 3\ *g* + 2  *w* + 24 + *i*     *w* + 25 + *i*
-======= ===================== ================== ===================
-
-SRAMs 1 and 4 hold one axis from each group of a pair, and their words
-arrive on one bus in different cycles, so no SRAM is offered two words in
-one cycle. An SRAM is offered at most two words in consecutive cycles (SRAM
-1 in cycles *w* + 24 and *w* + 25, for example). A read takes the SRAM's
-port first, and a word that meets a read waits in a single holding register
-beside the SRAM. When the next word arrives in the following cycle, the held
-word is written and the new one takes its place for one more cycle. Reads of
-one SRAM come six cycles apart, so no word meets two reads and the holding
-register never needs a second place. A last word of SRAM 2 or 5 that meets a
-read lands in cycle *w* + 31, so every write of a window is done by cycle
-*w* + 31, with no cycle to spare.
-
-A pass reads the samples of frame *f* from 32 cycles after the strobe of
-window 16\ *f* + 15. That window's words are written by cycle *w* + 30,
-since no pass is reading then and no word waits, so every sample that a pass
-reads is written before the pass starts. During a pass the writes of window
-16\ *f* + 16 + *k* land on the index of tap *k*, which the pass has read at
-most 56 + 24\ *k* cycles after its start (section 6.3), while the earliest
-such write comes 243 + 256\ *k* cycles after it. A word that waits in a holding register while
-the SRAM is read never meets a read of its own address.
-
-A core reset clears the delay lines, the word buffers and the holding
-registers at once, so the words of a window in progress are dropped. The
-history restarts empty after the reset (section 6.4), so no dropped word is
-ever used. A fabric reset does not reach the write path. A scan shift
-changes every register of the path and can write shifted values into the
-SRAMs, so a core reset must follow a shift before the outputs are used.
-
-6.3 Schedule
+6.2 Schedule
 ------------
 
 A pass computes one frame. It starts 32 cycles after the frame's last window
@@ -337,19 +280,20 @@ floor(*s*/6) of it. Each SRAM is therefore read once in every six cycles, and
 the rail writes (24 in each window, all done within 31 cycles of the top's
 window strobe) use its idle cycles, so the lane never stalls. Sample *j* of a
 rail is read at most 56 + 24\ *j* cycles after the pass starts and is
-overwritten no earlier than 243 + 256\ *j* cycles after the pass starts.
+overwritten no earlier than 225 + 256\ *j* cycles after the pass starts.
 
 Read data is valid after the falling edge. It is captured in 32 registers
 beside each SRAM, then passes a registered 2:1 stage at each SRAM column and
 a registered 3:1 stage at the lane. Column *c* holds SRAMs 2\ *c* (north
-row) and 2\ *c* + 1 (south row), which are read in consecutive cycles.
+row) and 2\ *c* + 1 (south row), which are read in consecutive cycles, so
+that each partition writes only the one or two columns above it.
 
 The 24 results load one per cycle in cycles 3,085 to 3,108 of the next
 frame, and the result valid pulse follows in cycle 3,109 (window 12). The
 loop saturation of each axis over the frame's 16 windows is latched when the
 pass starts and presented with the results.
 
-6.4 Arithmetic
+6.3 Arithmetic
 --------------
 
 The FIR output of rail *q* for frame *f* is

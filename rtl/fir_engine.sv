@@ -47,14 +47,11 @@ module fir_engine (
     logic [31:0]       rounded_value;
     logic              rounded_overflow;
 
+    logic [11:0]       axis_word;
+    logic [3:0]        group_quadrature;
     logic [11:0]       axis_saturated;
-    logic [2:0]        west_bank;
-    logic [1:0]        west_row;
-    logic [31:0]       west_data;
-    logic [2:0]        east_bank;
-    logic [1:0]        east_row;
-    logic [31:0]       east_data;
     logic [5:0]        write_request;
+    logic [5:0]        write_clash;
     logic [5:0][1:0]   write_row;
     logic [5:0][31:0]  write_data;
     logic [5:0]        write_done;
@@ -62,8 +59,25 @@ module fir_engine (
     logic [2:0][31:0]  column_data;
 
     // ------------------------------------------------------------------------
-    // Loop saturation flags
+    // Rail collection
     // ------------------------------------------------------------------------
+
+    // Word i of group g belongs to axis 3g + (i mod 3), rail i / 3
+    always_comb begin
+        for (int group = 0; group < 4; group++) begin
+            axis_word[3*group +: 3] = 3'd0;
+            group_quadrature[group] = 1'b0;
+            if (rail_valid[group]) begin
+                case (rail_index[3*group +: 3])
+                    3'd0, 3'd3 : axis_word[3*group +: 3] = 3'b001;
+                    3'd1, 3'd4 : axis_word[3*group +: 3] = 3'b010;
+                    3'd2, 3'd5 : axis_word[3*group +: 3] = 3'b100;
+                    default    : axis_word[3*group +: 3] = 3'b000;
+                endcase
+                group_quadrature[group] = (rail_index[3*group +: 3] >= 3'd3);
+            end
+        end
+    end
 
     always_comb begin
         for (int group = 0; group < 4; group++) begin
@@ -71,90 +85,19 @@ module fir_engine (
         end
     end
 
-    // ------------------------------------------------------------------------
-    // Write path
-    // ------------------------------------------------------------------------
+    // Bank m holds axes 2m (rows 0 and 1) and 2m + 1 (rows 2 and 3). In each
+    // cycle at most one of the two has a word.
+    for (genvar bank = 0; bank < 6; bank++) begin : g_route
+        localparam int EVEN_GROUP = (2 * bank) / 3;
+        localparam int ODD_GROUP  = (2 * bank + 1) / 3;
 
-    // Groups 0 and 1 write banks 0 to 2 over the west bus, groups 2 and 3
-    // banks 3 to 5 over the east bus. Each bus crosses the south SRAM row
-    // once, and a word buffer at each column takes the words of its banks.
-    rail_collector u_rail_west (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .scan_en    (scan_en),
-        .rail_valid (rail_valid[1:0]),
-        .rail_index (rail_index[5:0]),
-        .rail_data  (rail_data[63:0]),
-        .word_bank  (west_bank),
-        .word_row   (west_row),
-        .word_data  (west_data)
-    );
-
-    rail_collector u_rail_east (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .scan_en    (scan_en),
-        .rail_valid (rail_valid[3:2]),
-        .rail_index (rail_index[11:6]),
-        .rail_data  (rail_data[127:64]),
-        .word_bank  (east_bank),
-        .word_row   (east_row),
-        .word_data  (east_data)
-    );
-
-    fir_word_buffer #(.BANKS(2)) u_word_buffer0 (
-        .clk           (clk),
-        .rst_n         (rst_n),
-        .scan_en       (scan_en),
-        .word_bank     (west_bank[1:0]),
-        .word_row      (west_row),
-        .word_data     (west_data),
-        .write_request (write_request[1:0]),
-        .write_row     (write_row[0]),
-        .write_data    (write_data[0])
-    );
-
-    assign write_row[1]  = write_row[0];
-    assign write_data[1] = write_data[0];
-
-    fir_word_buffer #(.BANKS(1)) u_word_buffer1 (
-        .clk           (clk),
-        .rst_n         (rst_n),
-        .scan_en       (scan_en),
-        .word_bank     (west_bank[2]),
-        .word_row      (west_row),
-        .word_data     (west_data),
-        .write_request (write_request[2]),
-        .write_row     (write_row[2]),
-        .write_data    (write_data[2])
-    );
-
-    fir_word_buffer #(.BANKS(1)) u_word_buffer2 (
-        .clk           (clk),
-        .rst_n         (rst_n),
-        .scan_en       (scan_en),
-        .word_bank     (east_bank[0]),
-        .word_row      (east_row),
-        .word_data     (east_data),
-        .write_request (write_request[3]),
-        .write_row     (write_row[3]),
-        .write_data    (write_data[3])
-    );
-
-    fir_word_buffer #(.BANKS(2)) u_word_buffer3 (
-        .clk           (clk),
-        .rst_n         (rst_n),
-        .scan_en       (scan_en),
-        .word_bank     (east_bank[2:1]),
-        .word_row      (east_row),
-        .word_data     (east_data),
-        .write_request (write_request[5:4]),
-        .write_row     (write_row[4]),
-        .write_data    (write_data[4])
-    );
-
-    assign write_row[5]  = write_row[4];
-    assign write_data[5] = write_data[4];
+        assign write_request[bank] = axis_word[2*bank] || axis_word[2*bank + 1];
+        assign write_clash[bank]   = axis_word[2*bank] && axis_word[2*bank + 1];
+        assign write_row[bank]     = axis_word[2*bank + 1] ? {1'b1, group_quadrature[ODD_GROUP]}
+                                                           : {1'b0, group_quadrature[EVEN_GROUP]};
+        assign write_data[bank]    = axis_word[2*bank + 1] ? rail_data[32*ODD_GROUP +: 32]
+                                                           : rail_data[32*EVEN_GROUP +: 32];
+    end
 
     // ------------------------------------------------------------------------
     // Schedule
@@ -384,6 +327,12 @@ module fir_engine (
     window_writes_in_time : assert property (
         @(posedge clk)
         !rst_n || (window_age != 6'd32) || (window_writes == 5'd24)
+    );
+
+    // Two groups never send to one bank in the same cycle
+    rail_words_apart : assert property (
+        @(posedge clk)
+        !rst_n || !(|write_clash)
     );
 
     // A write during a pass must land on a tap whose reads are all done

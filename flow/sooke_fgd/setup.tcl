@@ -48,10 +48,10 @@ namespace eval flow {
     # set from its wire (run 26). The FIR band grows from its least height
     # until the top cells with scan and taps start at this share of the free
     # area, to the nearest percent. The specification's 45% did not route
-    # (runs 15 to 18, 20 to 27 and 39 to 43), nor did 42.5% (run 44).
+    # (runs 15 to 18 and 20 to 27).
     variable partition_band_um  66.0
     variable fir_band_least_um  60.0
-    variable start_utilization  0.40
+    variable start_utilization  0.33
 
     # SRAM top edges sit this far above a multiple of the step, which routed
     # cleanly to port 1's north-edge pins; other offsets overflowed.
@@ -108,17 +108,19 @@ namespace eval flow {
     variable place_density      0.65
     variable place_seed         1
 
+    # Port 0's pins span this part of the SRAM's width, from its west edge.
+    # Bank regions reach this far into the FIR band, and column regions are
+    # this wide and half as tall.
+    variable sram_port_from_um  80.0
+    variable sram_port_to_um    531.0
+    variable bank_region_um     10.88
+    variable column_region_um   60.0
+    variable lane_region_um     600.0
+
     # Highest cell density in the south SRAM gaps and 30 um of band rows
     # beside their mouths, during global placement
     variable gap_density        0.30
     variable gap_mouth_um       30.0
-
-    # Units of the partition band, the share of its region that a rail
-    # collector or word buffer fills, and the largest net through which a
-    # cell without a unit name takes a unit
-    variable partition_band_units {u_broadcast u_afe_input u_fir.u_rail_west u_fir.u_rail_east}
-    variable collector_density  0.50
-    variable band_net_pins      24
 
     # ------------------------------------------------------------------------
     # Global routing
