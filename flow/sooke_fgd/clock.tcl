@@ -418,16 +418,9 @@ foreach net [$block getNets] {
         lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
     if {$driver eq "" || [$driver findITerm A] eq "NULL" || [llength $sinks] < 2} continue
-
-    # The span counts the sinks alone, since a driver beside its sinks
-    # would make a narrow leaf look wide
-    set xs [lsort -integer [lmap entry $sinks { lindex $entry 1 }]]
-    set ys [lsort -integer [lmap entry $sinks { lindex $entry 2 }]]
-    set span_x [expr {[lindex $xs end] - [lindex $xs 0]}]
-    set span_y [expr {[lindex $ys end] - [lindex $ys 0]}]
-    set axis [expr {$span_x >= $span_y ? 1 : 2}]
-    set span [expr {max($span_x, $span_y)}]
-    if {$span <= $leaf_span_um * $dbu} continue
+    set box [$net getTermBBox]
+    set axis [expr {[$box dx] >= [$box dy] ? 1 : 2}]
+    if {max([$box dx], [$box dy]) <= $leaf_span_um * $dbu} continue
 
     set sinks [lsort -integer -index $axis $sinks]
     set widest 0
@@ -459,7 +452,7 @@ foreach net [$block getNets] {
     $twin setPlacementStatus PLACED
     incr split_leaves
     puts [format "clock: leaf %s spans %.1f um, %d of its %d sinks go to %s" [$net getName] \
-        [expr {$span / double($dbu)}] [llength $far] [llength $sinks] [$twin getName]]
+        [expr {max([$box dx], [$box dy]) / double($dbu)}] [llength $far] [llength $sinks] [$twin getName]]
 }
 puts "clock: $split_leaves leaves split"
 estimate_parasitics -placement
