@@ -537,8 +537,12 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     }
     foreach iterm $sram_inputs {
         set box [$iterm getBBox]
-        set pin_name [string map {[ \\[ ] \\]} [[$iterm getMTerm] getName]]
-        set pin [get_pins -of_objects [sta::db_inst_to_sta [$iterm getInst]] -filter "name == $pin_name"]
+        set full [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        set pin ""
+        foreach candidate [get_pins -of_objects [sta::db_inst_to_sta [$iterm getInst]]] {
+            if {[get_full_name $candidate] eq $full} { set pin $candidate }
+        }
+        if {$pin eq ""} { error "eco: no timing pin $full" }
         insert_buffer -buffer_cell $sram_output_buffer -load_pins [list $pin] -buffer_name eco_sram_input \
             -net_name eco_sram_input -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
         puts "eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] over its antenna ratio takes a buffer"
