@@ -503,7 +503,10 @@ set dbu [$block getDbUnitsPerMicron]
 # An SRAM input that the diodes left over its antenna ratio is fed through
 # a buffer beside the pin, so that the long wire ends at the buffer's gate,
 # which the diodes and the check can see. More diodes at the pin itself did
-# not lower the ratio (two address pins kept six each in release 1.2).
+# not lower the ratio (two address pins kept six each in release 1.2). The
+# buffer is buf_8, whose input gate is three times buf_4's: behind buf_4 a
+# met5 net of run 38 still read 6,675 against 6,112 with ten diodes (run 46).
+set sram_input_buffer sky130_fd_sc_hd__buf_8
 proc flow::sram_input_pins {pins} {
     set block [ord::get_db_block]
     set found {}
@@ -543,7 +546,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
             if {[get_full_name $candidate] eq $full} { set pin $candidate }
         }
         if {$pin eq ""} { error "eco: no timing pin $full" }
-        insert_buffer -buffer_cell $sram_output_buffer -load_pins [list $pin] -buffer_name eco_sram_input \
+        insert_buffer -buffer_cell $sram_input_buffer -load_pins [list $pin] -buffer_name eco_sram_input \
             -net_name eco_sram_input -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
         puts "eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] over its antenna ratio takes a buffer"
     }
