@@ -68,4 +68,12 @@ sooke_fgd_35          6_final        +0.820    0.00     +0.083    0          0  
 sooke_fgd_36          4_cts          +1.431    0.00     +0.059    not run    n/a    n/a
 sooke_fgd_37          sign-off part  +0.433    0.00     +0.084    0          n/a    n/a
 sooke_fgd_38          sign-off       +0.571    0.00     +0.094    0          0      314,001
+sooke_fgd_39          3_place        +1.819    0.00     n/a       5,449      n/a    n/a
+sooke_fgd_40          3_place        not read  n/a      n/a       1,435      n/a    n/a
+sooke_fgd_41          3_place        not read  n/a      n/a       38,681     n/a    n/a
+sooke_fgd_42          5_route        -1.786    -49.83   -0.001    1,423      58,156 n/a
+sooke_fgd_43          3_place        +1.655    0.00     n/a       3,925      n/a    n/a
+sooke_fgd_44          5_route        -5.770    -437.31  +0.047    1,320      5,798  n/a
+sooke_fgd_45          5_eco          -2.795    -282.90  +0.064    112        0      n/a
+sooke_fgd_46          sign-off       +0.571    0.00     +0.094    0          0      314,031
 ===================== ============== ========= ======== ========= ========== ====== ===========
