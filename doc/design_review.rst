@@ -27,7 +27,13 @@ table (the partition band's height, the met4 strap pitch and the start of
 (runs 26 to 31) had no review of their own, and neither had the clock and
 ECO stage changes of release 1.2 (clock gate twins, scan order by clock
 leaf, split leaves, the ECO's drive pass and the SRAM nets without antenna
-loads; runs 32 to 38), which change no function, port or floorplan.
+loads; runs 32 to 38) until the review below.
+A fresh review of the shared rail write path of the fourth attempt at the
+45% start (runs sooke_fgd_39 to 45), since taken back, and of those clock
+and ECO stage changes added R6-1 to R6-4. It worked a window's words, the
+clash of two axes on one SRAM, a word held while a pass reads, resets, scan
+shift and partitions leaving reset apart through that RTL, and read the
+stage scripts against the layout of release 1.2.
 The table gives each case, its severity, the fix now in the specification,
 and the testbench run or flow run that covers it. The run names are those of
 the top-level testbench (tb/README.rst) and of the run records in runs/.
@@ -286,6 +292,59 @@ the top-level testbench (tb/README.rst) and of the run records in runs/.
        and the short gcell edges as well as the wire, and only a change's
        own group is credited to it.
      - runs sooke_fgd_20 to 28
+   * - R6-1
+     - Two SRAM address nets of release 1.2 (``net4024`` into
+       ``u_fir.u_bank0`` ``addr0[5]``, about 700 um on met4 and met5, and
+       ``net7652`` into ``addr0[3]``) end with six diodes each at ratios of
+       4,765 against 3,643 on met4 and 27,901 against 5,069 on met5. A
+       further diode at the same pin does not lower the ratio, the ECO
+       passed with "2 pins over their antenna ratio at the end", and
+       sign-off did not judge them, because the kit's SRAM LEF gives its
+       inputs no gate area and the router's antenna loads, the only gates
+       that it judged there, had been taken off.
+     - serious
+     - Sign-off reads the layout's run-time copy of the SRAM LEF, which
+       gives every input a gate area; its antenna check then fails release
+       1.2 on exactly these two nets. The ECO feeds an SRAM input that the
+       diodes leave over its ratio through a buffer beside the pin, so
+       that the long wire ends at the buffer's gate, and the ECO stage
+       fails if any pin is still over its ratio at its end.
+     - sign-off antenna check on run sooke_fgd_38 (2 nets, fails) and on
+       run sooke_fgd_46, the present ECO on run 38's routed layout
+   * - R6-2
+     - The leaf split measured a leaf's span with its driver, so a leaf
+       whose three sinks span 122 um (``clknet_leaf_3__00684_``, driver
+       100 um west of them) read 217 um and was split, adding a buffer and
+       a second arrival inside one adapter ring group.
+     - moderate
+     - None in the present flow. The span over the sinks alone was used in
+       runs sooke_fgd_44 and 45 and taken back with the write path, because
+       it changes the clock stage and every later stage of the released
+       layout. The extra split costs one buffer, and the gated-tree check
+       passes with it.
+     - open, listed in the integration notes
+   * - R6-3
+     - The flow has no clock-slew check at tt_025C_1v80, and the ECO's
+       drive pass takes up the clock leaf of every resized register, after
+       the ECO's clock balance (a bank 3 capture register was resized in
+       release 1.2). Run 34 passed the flow's own checks and failed
+       sign-off at 154 ps against 150 ps.
+     - moderate
+     - None in the flow: keeping the leaf's wire on a resized register can
+       leave it short of the new pin. Sign-off's clock check judges every
+       clock pin at tt_025C_1v80, and the project's clock report reads the
+       slew at each corner.
+     - sign-off clocks check of run sooke_fgd_46
+   * - R6-4
+     - The specification said that the holding register beside an SRAM is
+       never needed twice in a row, while a word that meets a read at
+       *w* + 22 is written at *w* + 23 as the next word takes its place, and
+       the last word of SRAM 2 or 5 can land at *w* + 31, the bound itself.
+     - minor
+     - The wording was corrected in the attempt's specification, and the
+       write path was taken back with it (run sooke_fgd_45).
+     - assertions ``hold_no_overflow`` and ``window_writes_in_time`` in
+       every bench run of the attempt (run sooke_fgd_40)
 
 2 Cases that held
 =================
@@ -327,3 +386,20 @@ different banks, every top address decoding to exactly one block, the core
 reset of 192 ns against the 72 ns that the fabric needs to see it, a bus hop
 of at most 2,220 um within the 12.0 ns cycle, and the anchors clear of the
 gap mouths.
+
+The review of the write path worked these cases, which held: each group's
+six words in 24 writes a window, all by *w* + 31; SRAMs 1 and 4 written at
+*w* + 21, 24, 25 and 28, never twice in a cycle; a held word against a read
+of its own row (tap *k* is read by *c* = 54 + 24\ *k*, and its index is
+written from *c* = 274 + 256\ *k*); a core reset clearing the path at once,
+with the partitions released at *c* = 2 and taps 0 to 111 of frame 0 fed as
+zero; no path from a fabric reset; a scan shift followed by the required
+core reset; partitions leaving reset a cycle apart, whose words still come
+in step; the last window of a frame written by *c* = 29 against the pass's
+first read at *c* = 31; and each gate twin on the same clock, enable and
+test enable as its gate. The top's scan chains reordered by clock leaf were
+not checked against the placed order: the equivalence check holds
+``scan_en`` at 0, and the scan check takes each chain's length from the
+finished netlist, so a dropped or repeated flop would pass both. That
+weakness is closed: the scan check now requires every scan flop of a
+finished netlist to lie in exactly one of its chains.

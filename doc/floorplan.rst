@@ -132,10 +132,14 @@ The band wire is measured at the placement stage's trial route by
 by unit group, as horizontal wire in the FIR band and the partition band and
 as vertical wire through the south row's gaps and end columns, and counts
 the tracks that the bands hold after the global router's adjustments, less
-the met5 straps. The table below gives it for the release 1.0 RTL and flow
-at a start of 45% (run sooke_fgd_20), with the budget of each group. The
-budgets add up to 920 mm, 66% of the 1,387 mm of tracks, and the script also
-requires every 200 um stretch of a band to use at most 90% of its tracks.
+the met5 straps. It also counts the nets that cross each gap and end column
+of the south row against that column's met2 and met4 tracks less the straps,
+and the nets across the partition band's busiest cut west of x = 1,650 um,
+and it fails where any of these, or any 200 um stretch of a band, is over
+90% of its tracks. The table below gives the band wire for the release 1.0
+RTL and flow at a start of 45% (run sooke_fgd_20), with the budget of each
+group. The script also has a group of 60 mm for the shared rail write path
+of the fourth attempt below, which the present RTL does not have.
 
 =================== ========== ========== ========== ======
 Group               FIR band   Part. band South gaps Budget
@@ -152,7 +156,7 @@ Phase and heads     0.0        35.7       0.0        40
 Tracks              934.7      452.2
 =================== ========== ========== ========== ======
 
-Three attempts aimed at named shares of this table, each judged at the trial
+Four attempts aimed at named shares of this table, each judged at the trial
 route at 45%, and are recorded in runs/. The table below gives their outcome.
 
 ============================= ================= =========== ================ =============
@@ -162,24 +166,60 @@ Release 1.0 at 45%            sooke_fgd_20      1,123 mm    7,141            bas
 SRAM columns by partition     sooke_fgd_21      1,072 mm    2,437            rail data, 160 to 104 mm
 Register bus                  sooke_fgd_23-25   1,005 mm    186 to 4,910     register path, 517 to 433 mm
 Band heights by demand        sooke_fgd_26-27   1,012 mm    120 to 74,874    partition band, 133% to 116%
+Shared rail write path        sooke_fgd_39-44   1,091 mm    129 to 55,932    gap crossing, 190 to 74 nets
 ============================= ================= =========== ================ =============
 
-The anchors of the FIR datapath's registers (run sooke_fgd_22) held the lane
-together but did not shorten the band wire and were dropped. After the three
-attempts the band wire at 45% is about 1,010 mm on 1,391 mm of tracks (73%),
-but two places stay over their tracks in every layout: the vertical crossing
-between the bands through the south row's gaps, where the write data of the
-six SRAMs (about 190 nets) and the register bus meet about 190 tracks a gap,
-and the partition band west of x = 1,650 um, where the register blocks, the
-``cfg_`` buses and FIR band logic that spills into the band meet (116% to
-120% of its tracks at the busiest cut). Between 38% and 45% the short edges
-move by more than an order of magnitude with the placer's arrangement of the
-largest units, and a lower start widens only the FIR band. The trial route
-was free of warnings at 30%, 32% and 33%, left edges over capacity at 34%,
-and none short but a warning at 35% (the RTL of run 29), where detailed
-routing did not close (run sooke_fgd_28), so 33% is the released start. One shared rail write path
-with a word buffer at each SRAM column would take about 100 of the gap
-crossings, and it is the next change to try.
+The fourth attempt replaced the six SRAMs' write data, about 190 nets
+across the south row, by two write buses of 37 nets, one through each gap,
+each fed by a rail collector in the partition band that delayed one group's
+six words by six cycles and ended by a word buffer at each SRAM column. It
+added 15,000 um2 of cells, nearly all the collectors' 432 delay-line flops,
+and it was taken back with its regions once no start above 33.3% closed. The table below gives the nets that cross the
+south row on run sooke_fgd_38's placement (33%), on the release 1.2 RTL at
+45% (run 39) and on the shared write path at 45% with the collectors and word
+buffers placed by region (run 42). The tracks are those after adjustment
+(west end column 67.9, each gap about 138, east end column 70.3, and 216.9 at
+the partition band's cut).
+
+=============================== ============ ============ ============
+Column or cut                   Run 38, 33%  Run 39, 45%  Run 42, 45%
+=============================== ============ ============ ============
+West end column                 57, 84%      97, 143%     83, 122%
+West gap                        186, 135%    127, 92%     191, 139%
+East gap                        91, 66%      117, 85%     109, 79%
+East end column                 12, 17%      67, 95%      42, 60%
+Partition band, busiest cut     181, 83%     296, 136%    260, 120%
+=============================== ============ ============ ============
+
+The write path took the rail data off the crossing, and the trial route's
+short edges at 45% fell from 5,449 (run 39) to 129 (run 42), but the
+register path then filled the west gap: 160 of its 191 nets, because the
+placer put the trim registers in the partition band while the register
+blocks before and after them on the register bus stand in the FIR band, so
+the bus crosses twice. Run 42's detailed routing stood at 58,156 violations
+after five passes, at the top of the west gap and in the north row's west
+gap above it. Regions that held the register blocks, the adapter or the
+whole band to one side (runs 41 and 43) kept every other cell out of their
+boxes and routed far worse, and at 45% the short edges moved by two orders
+of magnitude with the placer's arrangement of the largest units. The trial
+route's short edges did not fall steadily with the start either (1,650 at
+41.3%, 3,432 at 42.5%, run 44). At 40.5% the route stage's detailed routing
+ended clean after a second start, but the ECO stage's 903 rerouted nets left
+1,421 violations, and once they were routed clean the extracted setup at
+ss_100C_1v60 stood at -2.795 ns on 229 endpoints, which repair could not
+mend (run 45). No start above 33.3% closed, and the outline of release 1.1
+stays.
+
+The best layouts at 45% still cross the row with 408 and 425 nets, counted
+once per column (runs 39 and 42), on 414 tracks, against 373 at the 90%
+bar, and more than half of them pass the west gap and the west end column. The row would hold
+it with wider gaps: at 100 um instead of 60 each gap holds about 230 tracks
+instead of 138, which adds 184 tracks for 80 um of die width, or with the
+register blocks from the trims on (trims, adapter registers, stream
+registers) and the ``cfg_`` master moved into the partition band together
+with the adapter, so that the register bus crosses once (77 nets) instead of
+twice, which the placer does not find by itself and which regions did not
+hold (run 41).
 
 3 Keep-outs
 ===========

@@ -251,8 +251,9 @@ first two stand in the sign-off's list of open items.
 ===================================== ==================================================================
 Item                                  State
 ===================================== ==================================================================
-Start utilization of the top          33.3% of the free area against 45%; three attempts at 45% did not route (floorplan, section 2.5)
+Start utilization of the top          33.3% of the free area against 45%; four attempts at 45% did not route or close (floorplan, section 2.5)
 Die area of the top                   4,557,308 um2 against the goal of at most 4,375,100 um2, which follows from the 45% start
-SRAM address pin antennas             address pins of SRAMs over the layout tool's ratio; the macro's LEF gives no gate area and sign-off does not check them
+SRAM address pin antennas             two address nets of release 1.2 over their ratio (``u_fir.u_bank0`` ``addr0[5]`` and ``addr0[3]``), which sign-off now judges; the present ECO mends them (run sooke_fgd_46), which no release carries yet
+Leaf split span                       the clock stage's leaf span counts the leaf's driver, so one leaf of three sinks 122 um apart is split (design review R6-2)
 Gated tree margin                     the first wire of the adapter's ring group 3 gate is at 97% of the gated-tree check's limit
 ===================================== ==================================================================

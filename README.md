@@ -16,43 +16,51 @@ placed four times, and a top, `sooke_fgd`.
 
 ## Status
 
-Release 1.2 is commit 8a30955. The design is **not signed off**. The
-partition `channel_group` gives **SIGNOFF PASS** at its level (run
-channel_group_8, unchanged since release 1.0). The top `sooke_fgd` gives
-**SIGNOFF OPEN** (run sooke_fgd_38): every check passes but the die area
-goal, which follows from the specification's start of the top's logic at
-45% of its free area and stands in `signoff/pending` with its figure. The
-own checks pass (four-state reset, broadcast latency, scan shift, clock
-report, gated clock trees, hold buffers, flat timing) except the top
-floorplan check, which fails on the start of 33.3% alone.
+Release 1.2 is commit 8a30955, and it stays the release. The design is
+**not signed off**. The partition `channel_group` gives **SIGNOFF PASS** at
+its level (run channel_group_8, unchanged since release 1.0). The top
+`sooke_fgd` gave **SIGNOFF OPEN** on release 1.2 (run sooke_fgd_38): every
+check passed but the die area goal, which follows from the specification's
+start of the top's logic at 45% of its free area and stands in
+`signoff/pending` with its figure. The own checks passed (four-state reset,
+broadcast latency, scan shift, clock report, gated clock trees, hold
+buffers, flat timing) except the top floorplan check, which fails on the
+start of 33.3% alone.
 
-Release 1.2 changes only the top's clock stage and ECO stage; the RTL,
-the testbench, the floorplan and the partition are those of release 1.1:
+A fourth attempt at the 45% start (runs sooke_fgd_39 to 45) replaced the
+six SRAMs' write data across the south SRAM row, about 190 nets, by two
+shared write buses of 37 nets. The trial route at 45% fell from 5,449 gcell
+edges short to 129, but the register bus then filled the west gap, detailed
+routing did not converge at 44.8% or 42.5%, and at 40.5% the ECO's rerouted
+nets detoured round the crossing and left setup at -2.795 ns. No start above
+33.3% closed, so the write path was taken back and the RTL is that of
+release 1.2 again (Sooke-FGD top-level floorplan, section 2.5, names the
+arrangements that would hold the crossing). No release 1.3 was made.
 
-- Six clock gates whose registers lay on both sides of the south SRAM row
-  (the adapter's four ring gates and the hold gates of banks 3 and 5) each
-  get a twin for the smaller side, so that no gated tree crosses between
-  the bands. In release 1.1 those trees reached 0.986 ns of clock slew and
-  1.007 ns of skew. A new check (`make check-gated-trees`) holds every
-  gate's tree to one band and every net of it to the wire that its driver
-  carries within the 0.5 ns slew, and it fails release 1.1's layout.
-- Once the trees stand, each top scan chain is walked leaf net by leaf net
-  (about 270 leaf changes a chain instead of 1,000 to 1,280), which took
-  the hold buffers from 3.8% to 1.68% of the cell area, and every leaf
-  wider than 200 um is split.
-- The ECO stage ends with a pass that drives nets still over their slew or
-  capacitance limit from stronger cells in place, and takes the router's
-  antenna loads off nets into the SRAMs.
+A review of that write path and of release 1.2's clock and ECO stage
+changes found that sign-off did not judge the nets into the SRAMs, whose
+LEF gives their inputs no gate area, and that two address nets of release
+1.2 (into `u_fir.u_bank0`, `addr0[5]` and `addr0[3]`) stay over their
+antenna ratio. The top's sign-off now reads the layout's run-time SRAM LEF
+with a gate area, under which release 1.2's layout fails the antenna check
+on exactly those two nets. Since release 1.2 the head also feeds such an
+SRAM input through a buffer beside the pin, fails the ECO stage on any pin
+left over its ratio, repeats detailed routing while violations are left, and
+requires every scan flop in exactly one chain.
+Run sooke_fgd_46 applied the present ECO stage to release 1.2's routed
+layout: both address nets now end at a buffer, sign-off's antenna check
+passes with the SRAM inputs judged, and the top gives **SIGNOFF OPEN** on
+the die area goal alone, with every figure of release 1.2 unchanged
+(runs/sooke_fgd_46.rst). That layout was not built from a clean checkout
+and is not a release.
 
 The die is 2231.00 x 2042.72 um (4,557,308 um2) and the core 2219.96 x
-2034.56 um, as in release 1.1, and the top starts at 33.3% of its free area.
-The crossing between the bands through the south SRAM row's gaps limits
-the start (Sooke-FGD top-level floorplan, section 2.5). The partition's
-abstract is 536.36 x 884.00 um (474,142 um2), with a core of 525.32 x
-873.12 um at 50%. The RTL is frozen at commit 86cb120. A full `make
-signoff` from a clean checkout of commit 8a30955 rebuilt both levels from
-synthesis and ran both sign-offs and the own checks in 45 minutes, and both
-final layouts equal byte for byte those of the development runs.
+2034.56 um, as in releases 1.1 and 1.2, and the top starts at 33.3% of its
+free area. The partition's abstract is 536.36 x 884.00 um (474,142 um2),
+with a core of 525.32 x 873.12 um at 50%. A full `make signoff` from a clean
+checkout of commit 8a30955 rebuilt both levels from synthesis and ran both
+sign-offs and the own checks in 45 minutes, and both final layouts equal
+byte for byte those of the development runs.
 
 The table below gives the targets of the specification against the measured
 results, from the whole sign-off runs channel_group_8 and sooke_fgd_38 and
@@ -72,7 +80,7 @@ lists every run.
 | Die area goal | <= 474,150 / 4,375,100 um2 | 474,142 um2 | 4,557,308 um2 | open |
 | Channels between partitions | <= 25 um | | 24.84 um | met |
 | Router, DRC, LVS | 0 | 0, 0, clean | 0, 0, clean | met |
-| Antenna | 0 | 0 | 0 | met |
+| Antenna | 0 | 0 | 0 at release 1.2's sign-off, which did not judge SRAM inputs; 2 nets with them judged (run 38), 0 after the present ECO (run 46) | open at release 1.2 |
 | Phase broadcast latency | exactly 2 cycles | | 2 cycles, RTL and netlists | met |
 | Nulling loop latency | <= 28 cycles | | 20 cycles (bench) | met |
 | Frame period | <= 4,096 cycles | | 4,096 cycles (bench) | met |
@@ -83,11 +91,13 @@ lists every run.
 | Sign-off verdict | PASS | SIGNOFF PASS | SIGNOFF OPEN (die area goal) | open |
 
 Figures that rest on the SRAMs' typical-only view (paths into and out of the
-macros, their power and drop) are estimates. The layout tool's antenna
-check reads two address pins of SRAMs over their ratio, with a gate area
-that the macro's LEF does not give; sign-off does not check the SRAM inputs
-for that reason. The first wire of one gated tree (the adapter's ring group
-3) is at 97% of the check's limit. The partition's mutant figures count its
+macros, their power and drop) are estimates. Release 1.2's layout has two
+SRAM address nets over their antenna ratio, which its sign-off did not
+judge; the present flow mends them (run sooke_fgd_46), but no release
+carries the mend yet. The first wire of one gated tree (the adapter's ring
+group 3) is at 97% of the check's limit. The clock stage splits a leaf by
+a span that counts its driver, so one leaf of three sinks 122 um apart is
+split (design review R6-2). The partition's mutant figures count its
 own bench, which sign-off does not count at a release, beside the top-level
 testbench.
 
@@ -136,6 +146,6 @@ then:
 | `make pictures` | layout pictures in `doc/images/` |
 
 `.ci/run` installs what the test command needs and runs `make ci`, which
-passed on a fresh clone of commit 8a30955 with an empty HOME in about 24
-minutes on five cores, beside the release's full sign-off run on the same
-machine.
+passed on a fresh clone of commit b8ed0e1 (whose later commits change only
+the top's ECO stage and documents) with an empty HOME in about 30 minutes on
+seven cores, beside other runs on the same machine.
