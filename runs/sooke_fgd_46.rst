@@ -63,8 +63,9 @@ applicable in the run's scratch copy, and it passes in the repository.
 3 Outcome
 =========
 
-The fix stays. Run 46 is not a release: it was not built from a clean
-checkout. The head's earlier stages are those of release 1.2 but for two
-changes that leave run 38's layout as it is (an inverting buffer allowed on
-a scan chain, and detailed routing repeated only while violations are
-left), and no clean build has confirmed that.
+The fix stays. A full ``make signoff`` from a clean checkout of commit
+73973a3 rebuilt this layout byte for byte in 49 minutes, with the
+partition and the top's route stage equal to those of release 1.2, and gave
+SIGNOFF PASS for the partition and SIGNOFF OPEN (30 passed, the lock check
+among them; open: goals) for the top. It is not a release, since no start
+above 33.3% closed (run 45).

@@ -51,8 +51,12 @@ Run sooke_fgd_46 applied the present ECO stage to release 1.2's routed
 layout: both address nets now end at a buffer, sign-off's antenna check
 passes with the SRAM inputs judged, and the top gives **SIGNOFF OPEN** on
 the die area goal alone, with every figure of release 1.2 unchanged
-(runs/sooke_fgd_46.rst). That layout was not built from a clean checkout
-and is not a release.
+(runs/sooke_fgd_46.rst). A full `make signoff` from a clean checkout of
+commit 73973a3 took 49 minutes and rebuilt that layout byte for byte, with
+the partition and the top's route stage equal to release 1.2's: the
+partition gave **SIGNOFF PASS** and the top **SIGNOFF OPEN** on the die area
+goal alone, and the own checks passed but for the top floorplan check's
+start. It is not a release, since no start above 33.3% closed.
 
 The die is 2231.00 x 2042.72 um (4,557,308 um2) and the core 2219.96 x
 2034.56 um, as in releases 1.1 and 1.2, and the top starts at 33.3% of its
@@ -146,6 +150,6 @@ then:
 | `make pictures` | layout pictures in `doc/images/` |
 
 `.ci/run` installs what the test command needs and runs `make ci`, which
-passed on a fresh clone of commit b8ed0e1 (whose later commits change only
-the top's ECO stage and documents) with an empty HOME in about 30 minutes on
-seven cores, beside other runs on the same machine.
+passed on a fresh clone of commit 73973a3 with an empty HOME in about 30
+minutes on seven cores, beside the clean-checkout sign-off run on the same
+machine, against the aim of 20 minutes.
