@@ -470,12 +470,12 @@ CHECK_SIM = --simulate '$(call simulate,{filelist},{top},{seed})'
 .PHONY: checks check-reset-x check-broadcast check-scan check-clock-report \
         check-clock-report-fault check-gated-trees check-gated-trees-fault check-hold-buffers check-hold-buffers-fault \
         check-top-floorplan check-top-floorplan-fault check-flat-timing check-flat-timing-fault \
-        wire-budget
+        check-sram-gate-area check-sram-gate-area-fault wire-budget
 
 # The floorplan check comes last, since it fails on the start utilization
 # and make would skip the checks behind it
 checks: check-reset-x check-broadcast check-scan check-clock-report check-gated-trees check-hold-buffers \
-        check-flat-timing check-top-floorplan
+        check-flat-timing check-sram-gate-area check-top-floorplan
 
 check-reset-x:
 	python3 scripts/check_reset_x.py --out $(CHECKS)/reset_x $(CHECK_SIM)
@@ -588,6 +588,25 @@ check-flat-timing: $(TOP)/6_final.odb $(CG)/6_final.v $(CG_VIEWS)
 	    tail -n 1 $(CHECKS)/flat_timing_$$corner.log; \
 	done; exit $$status
 
+# Gate area on the SRAM's input pin classes from its transistor netlist,
+# against the figure that the run-time LEF gives every input, and the same
+# script on a pin class that the netlist does not have
+SRAM_SPICE     = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/spice/sky130_sram_2kbyte_1rw1r_32x512_8.spice
+SRAM_GATE_AREA = $(shell sed -n 's/.*variable sram_gate_area *\([0-9.]*\).*/\1/p' $(TOP_FLOW)/setup.tcl)
+SRAM_PINS      = addr0 din0 wmask0 csb0 web0 clk0
+
+check-sram-gate-area: scripts/sram_gate_area.py $(TOP_FLOW)/setup.tcl
+	@mkdir -p $(CHECKS)
+	python3 scripts/sram_gate_area.py $(SRAM_SPICE) --cell sky130_sram_2kbyte_1rw1r_32x512_8 \
+	    --lef-area "$(SRAM_GATE_AREA)" --pins $(SRAM_PINS) --out $(CHECKS)/sram_gate_area.txt
+
+check-sram-gate-area-fault: scripts/sram_gate_area.py
+	@mkdir -p $(CHECKS)
+	! python3 scripts/sram_gate_area.py $(SRAM_SPICE) --cell sky130_sram_2kbyte_1rw1r_32x512_8 \
+	    --lef-area "$(SRAM_GATE_AREA)" --pins addr0 addr2 --out $(CHECKS)/sram_gate_area_fault.txt \
+	    2> $(CHECKS)/sram_gate_area_fault.log
+	@grep -m1 "no port" $(CHECKS)/sram_gate_area_fault.log
+
 # Core clock at half its period, where the fast corner passes
 check-flat-timing-fault: $(TOP)/6_final.odb $(CG)/6_final.v $(CG_VIEWS)
 	@mkdir -p $(CHECKS)
@@ -619,8 +638,11 @@ signoff-sooke_fgd: $(TOP)/6_final.gds $(TOP)/1_synth.v
 # Synthesis, floorplan and placement of channel_group. The stages stop on an
 # SDC line that matches nothing, an unconstrained endpoint, an illegal macro
 # or cell and an unconnected supply; the placed netlist must then equal the
-# RTL, and the floorplan check must pass and fail on a wrong setting.
-ci-flow: channel_group-check-floorplan channel_group-check-floorplan-fault channel_group-equiv
+# RTL, and the floorplan check must pass and fail on a wrong setting. The
+# SRAM's gate area is read from its netlist, and must fail on a pin class
+# that the netlist lacks.
+ci-flow: channel_group-check-floorplan channel_group-check-floorplan-fault channel_group-equiv \
+         check-sram-gate-area check-sram-gate-area-fault
 
 # Sign-off's early checks of each level's constraints: the partition on its
 # placed layout with its taps, the top on its synthesized netlist

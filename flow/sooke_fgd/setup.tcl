@@ -18,6 +18,12 @@ namespace eval flow {
     variable sram_kit     $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
     variable sram_corner  TT_1p8V_25C
 
+    # Gate area of every SRAM input in the run-time LEF, in um2. The macro's
+    # transistor netlist gives 0.222 um2 on clk0 and 0.600 um2 on every
+    # other input (make check-sram-gate-area), so this figure is the
+    # stricter one.
+    variable sram_gate_area 0.06
+
     variable partition_master channel_group
     variable partition_views  build/channel_group/views
 
@@ -191,7 +197,7 @@ proc flow::sram_views {} {
     set in [open $sram_kit/lef/$sram_master.lef]
     set text [read $in]
     close $in
-    regsub -all {(DIRECTION INPUT ;)} $text "\\1\n      ANTENNAGATEAREA 0.06 ;" text
+    regsub -all {(DIRECTION INPUT ;)} $text "\\1\n      ANTENNAGATEAREA $flow::sram_gate_area ;" text
     set out [open $lef w]
     puts -nonewline $out $text
     close $out
