@@ -221,6 +221,68 @@ with the adapter, so that the register bus crosses once (77 nets) instead of
 twice, which the placer does not find by itself and which regions did not
 hold (run 41).
 
+Three other arrangements were then studied at a 45% start of the released
+cells, each a different answer to that crossing, first by estimate and then
+by placement and trial route over several placement seeds (``make study``,
+runs sooke_fgd_48 to 51). Each keeps the released RTL. The table below gives
+the estimate of the nets across the south row (for the release's
+arrangement, the count of run 39) against the row's tracks, the measured
+range over the
+seeds (per column, and short gcell edges), the band wire's share of the
+bands' tracks, and the die at which the top's cells would start at exactly
+45%.
+
+======================= ===== =========== ================================ ============= ========= =========== ====================
+Arrangement             Run   Estimate    Nets across (W end, W gap,       Short edges   Band wire Die at 45%  Partition
+                                          E gap, E end), share of tracks                           (um2)
+======================= ===== =========== ================================ ============= ========= =========== ====================
+Release, two rows       48    408 on 414  88-97, 127-175, 110-138, 37-67;  304-5,449     71-73%    4,370,704   unchanged
+                                          up to 143%
+Gaps of 100 um          49    408 on 602  76-93, 134-164, 109-145, 32-57;  4,659-7,367   80-83%    4,371,883   556.14 x 854.08 um,
+                                          up to 137%                                                           hardened again
+Registers in the band   50    305 on 414  95-98, 168-180, 103-121, 64-80;  26,672-34,252 86-88%    4,370,927   unchanged
+                                          up to 144%
+One band, north closed  51    294 on 414  43-52, 81-102, 86-117, 47-59;    0-1           67-74%    4,370,927   unchanged
+                                          up to 85%
+======================= ===== =========== ================================ ============= ========= =========== ====================
+
+Wider gaps hold their nets at 46% to 70%, but the west end column keeps 25
+um and stays over its tracks, and the register path along the partition
+band (184 of 268 nets at its busiest cut) becomes the limit. A region for
+the partition-side register blocks and the adapter keeps the band's other
+cells out of its span and leaves the repair and glue cells outside it, so
+the crossing does not fall and the band's cut reaches 164%.
+
+The one-band arrangement puts every top unit in one band of 153.90 um
+between the partitions and the south SRAM row, with both SRAM rows in R0
+north of it. The south row's port 0 faces the band, and the north row's
+faces a strip of six rows between the rows, which holds that row's three
+banks (write hold, address select and read capture). Only those banks'
+buses (258 nets by estimate) and the stream and reset pins (36) cross the
+south row, and no register or rail bus does. Over six seeds every gap and
+end column stays at or under 85% of its tracks and at most one gcell edge
+is short, and seed 4 meets the study's bar outright, with no congestion
+warning and the worst column at 75%. Variants with an eight-row strip, which
+took 6.9 um from the band, or with the north row's gaps open, which drew
+lane and read-data cells north of the row, did worse. This is the
+arrangement to take forward. Its figures are a die of 2231.00 x 1961.12 um
+(4,375,259 um2, 159 um2 over the goal; 4,370,927 um2 at exactly 45%), the
+partitions, channels and port edges as released, and the core clock pin
+2,970 um from the farthest partition clock pin (2,964 um in the release's
+arrangement at 45%, 3,046 um at 33%).
+
+Its risks are the band's busiest cut, at 99% to 114% of its 475.7 tracks in
+every seed against the project's 90% rule, where the register bus's hops
+overlap at the band's west end because its blocks are not placed in the
+bus's order; the congestion warning in five of the six seeds; and three
+items that the study did not route or time: the clock branch that must
+cross the south row to the north row's SRAM clock pins and strip, the hold
+of the north banks' buses across the row, and the 27.6 fF limit at the
+north row's read data pins, which the strip's capture registers must meet.
+Taken to closure it needs its own floorplan and placement scripts in the
+release flow, a clock plan with a branch through a south gap, and the
+register blocks placed in the bus's order.
+
 3 Keep-outs
 ===========
 

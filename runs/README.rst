@@ -18,6 +18,9 @@ From run sooke_fgd_9 on, the global router takes closer upper tracks as a
 last resort rather than leave an edge short of tracks, so the overflow is
 given as edges short of tracks, with the edges over their adjusted capacity
 in the placement stage's trial route in brackets. Sign-off rows give the sign-off command's figures.
+The floorplan study's rows (sooke_fgd_48 to 51) give one seed of each
+arrangement, seed 1 but for run 51's seed 4, and their records give every
+seed.
 
 ===================== ============== ========= ======== ========= ========== ====== ===========
 Run                   Stage reached  WNS (ns)  TNS (ns) Hold (ns) Overflow   DRC    Area (um2)
@@ -76,4 +79,8 @@ sooke_fgd_43          3_place        +1.655    0.00     n/a       3,925      n/a
 sooke_fgd_44          5_route        -5.770    -437.31  +0.047    1,320      5,798  n/a
 sooke_fgd_45          5_eco          -2.795    -282.90  +0.064    112        0      n/a
 sooke_fgd_46          sign-off       +0.571    0.00     +0.094    0          0      314,031
+sooke_fgd_48          3_place        +1.819    0.00     n/a       5,449      n/a    n/a
+sooke_fgd_49          3_place        +1.698    0.00     n/a       7,367      n/a    n/a
+sooke_fgd_50          3_place        -7.969    -131.94  n/a       31,321     n/a    n/a
+sooke_fgd_51          3_place        +1.743    0.00     n/a       0          n/a    n/a
 ===================== ============== ========= ======== ========= ========== ====== ===========

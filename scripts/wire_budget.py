@@ -243,9 +243,11 @@ def check(arguments):
     part_h = int(round(sizes[PARTITION][1] * units))
     srams = [(x, y, orient) for _, master, x, y, orient in macros if master == SRAM]
     parts = [y for _, master, x, y, orient in macros if master == PARTITION]
-    south = [y for x, y, orient in srams if orient in ("FS", "MX")]
-    north = [y for x, y, orient in srams if orient in ("N", "R0")]
-    if len(srams) != 6 or len(south) != 3 or len(north) != 3 or len(parts) != 4:
+    # The rows are told apart by height, so that both may face one way
+    levels = sorted({y for _, y, _ in srams})
+    south = [y for x, y, orient in srams if y == levels[0]]
+    north = [y for x, y, orient in srams if y == levels[-1]]
+    if len(srams) != 6 or len(levels) != 2 or len(south) != 3 or len(north) != 3 or len(parts) != 4:
         raise InputError(f"expected 6 SRAMs in two rows of 3 and 4 partitions, "
                          f"found {len(south)} + {len(north)} and {len(parts)}")
     south_low, south_high = min(south), max(south) + sram_h
@@ -265,7 +267,7 @@ def check(arguments):
     rows = {"south row": (south_low, south_high), "north row": (north_low, north_high)}
 
     # South row gaps and end columns, the end columns out to the die's edges
-    south_x = sorted(x for x, y, orient in srams if orient in ("FS", "MX"))
+    south_x = sorted(x for x, y, orient in srams if y == levels[0])
     edges = [die[0]] + [edge for x in south_x for edge in (x, x + sram_w)] + [die[2]]
     south_columns = list(zip(SOUTH_COLUMNS, edges[0::2], edges[1::2]))
 

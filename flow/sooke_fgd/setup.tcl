@@ -176,6 +176,20 @@ namespace eval flow {
     variable fir_taps           8
 }
 
+# A floorplan study sets its arrangement's values over these, and keeps its
+# databases in a folder of its own
+if {[info exists ::env(FLOW_STUDY)] && $::env(FLOW_STUDY) ne ""} {
+    source flow/study/$::env(FLOW_STUDY).tcl
+    set study_build build/study/$::env(FLOW_STUDY)
+    if {[info exists ::env(FLOW_STUDY_BUILD)]} { set study_build $::env(FLOW_STUDY_BUILD) }
+    if {[info exists ::env(FLOW_SEED)]} { set flow::place_seed $::env(FLOW_SEED) }
+    set flow::build $study_build/sooke_fgd
+    file mkdir $flow::build $flow::build/reports $flow::build/logs
+    if {[file exists flow/study/$::env(FLOW_STUDY)_partition.tcl]} {
+        set flow::partition_views $study_build/channel_group/views
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Macro views
 # ----------------------------------------------------------------------------
