@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. clock_report.rst : generated clock report, runs sooke_fgd_38 and channel_group_8
+.. clock_report.rst : generated clock report, runs sooke_fgd_47 and channel_group_8
 .. written by scripts/clock_report.tcl and scripts/clock_report_rst.py
 .. through make handoff-clock-report; not edited by hand
 .. ===========================================================================
@@ -13,7 +13,7 @@ Sooke-FGD clock report
 
 The table below gives the arrival of ``core_clk`` at each group of sinks
 of both levels, on the extracted wires of the top's ``6_final`` stage of run
-sooke_fgd_38 and the partition views of run channel_group_8.
+sooke_fgd_47 and the partition views of run channel_group_8.
 Arrivals are late rises with the 5% derate. A partition's flops follow its
 clock pin by the insertion of its timing view, from the earliest flop's arc
 to the latest's, at the slew on the pin. The view's arcs carry no derate.
@@ -29,7 +29,7 @@ Partition flops             4.962 to 5.141 2.758 to 2.869 1.824 to 1.908
 SRAM clock pins             4.902 to 4.981 2.714 to 2.785 1.816 to 1.850
 Top registers               4.767 to 5.187 2.631 to 2.865 1.735 to 1.893
 Latest sink (insertion)     5.187          2.869          1.908
-Skew, both levels           0.421          0.238          0.173
+Skew, both levels           0.420          0.238          0.173
 =========================== ============== ============== ==============
 
 The limits are 6.0 ns of insertion and 0.7 ns of skew at every corner.
@@ -61,7 +61,7 @@ All figures are in ns. The table below gives the clock pin of each SRAM's port 0
 ===================================== ======= ======= =======
 SRAM clock pin                        ss (ns) tt (ns) ff (ns)
 ===================================== ======= ======= =======
-``u_fir.u_bank0.u_sram.u_macro/clk0`` 4.932   2.758   1.836
+``u_fir.u_bank0.u_sram.u_macro/clk0`` 4.932   2.758   1.837
 ``u_fir.u_bank1.u_sram.u_macro/clk0`` 4.934   2.760   1.837
 ``u_fir.u_bank2.u_sram.u_macro/clk0`` 4.933   2.759   1.832
 ``u_fir.u_bank3.u_sram.u_macro/clk0`` 4.981   2.785   1.850

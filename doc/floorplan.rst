@@ -281,7 +281,8 @@ of the north banks' buses across the row, and the 27.6 fF limit at the
 north row's read data pins, which the strip's capture registers must meet.
 Taken to closure it needs its own floorplan and placement scripts in the
 release flow, a clock plan with a branch through a south gap, and the
-register blocks placed in the bus's order.
+register blocks placed in the bus's order. As a change of the plan's
+floorplan it needs the plan's review before it is built.
 
 3 Keep-outs
 ===========

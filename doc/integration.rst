@@ -16,8 +16,8 @@ The block is 2231.00 x 2042.72 um. It routes on met1 to met5 and takes its
 supplies on met5 straps. Its ports, registers and buses are given in
 Sooke-FGD interface, and its function and timing in the specification.
 
-The figures in these notes come from the top of run sooke_fgd_38 and the
-partition of run channel_group_8, the layouts of release 1.2.
+The figures in these notes come from the top of run sooke_fgd_47 and the
+partition of run channel_group_8, the layouts of release 1.3.
 
 2 Views
 =======
@@ -56,7 +56,7 @@ Files lie under ``build/handoff/`` but for the two in ``doc/``. CORNER is
 ss_100C_1v60 (slow), tt_025C_1v80 (typical) or ff_n40C_1v95 (fast), and MODE
 is ``func`` or ``shift``. The clock report and the pin list are committed
 documents that their targets write, and both targets need the runs named,
-for example ``make handoff-clock-report TOP_RUN=sooke_fgd_38
+for example ``make handoff-clock-report TOP_RUN=sooke_fgd_47
 PARTITION_RUN=channel_group_8``.
 
 2.2 Content
@@ -102,7 +102,7 @@ shows a rule stopping on an emptied netlist. The views are rebuilt by
 
 Every layout session logs to ``logs/`` beside its views.
 
-On runs sooke_fgd_38 and channel_group_8 every view was written and passed
+On runs sooke_fgd_47 and channel_group_8 every view was written and passed
 these checks. Read back, the top's views gave the slacks below, in ns,
 with the partition timed by its views.
 
@@ -147,7 +147,7 @@ The block is fed at the ends of its met5 straps on the west and east edges.
 The met5 straps join the top's met4 straps, the partitions' met4 supply pins
 and the SRAMs' met4 rings. The static drop limit of 3% per rail is shared as
 2.0% at the top and 1.0% in each partition. Sign-off read at most 0.03% at
-the top (run sooke_fgd_38) and 0.01% in the partition (run
+the top (run sooke_fgd_47) and 0.01% in the partition (run
 channel_group_8), with 3 mW for each SRAM.
 
 4 Clocks and port timing
@@ -162,7 +162,7 @@ clock's registers, each taken midway between early and late, as the
 specification (section 3) sets and the SDCs and sign-off time it. The clocks
 of the analog front end and the packetizer must therefore reach their own
 registers at the core clock's arrival in the table below, and the fabric's
-at that of ``hclk``, from the clock report of run sooke_fgd_38 (the
+at that of ``hclk``, from the clock report of run sooke_fgd_47 (the
 Sooke-FGD clock report, section 3).
 
 ============ ========= ========= =========
@@ -174,8 +174,8 @@ Clock        ss (ns)   tt (ns)   ff (ns)
 
 The arrivals are counted from the edge at the block's clock pin. The core
 clock's insertion is at most 6.0 ns at every corner, and its skew across
-both levels at most 0.7 ns. Run sooke_fgd_38 gives 5.187, 2.869 and 1.908 ns
-of insertion and 0.421, 0.238 and 0.173 ns of skew at ss, tt and ff.
+both levels at most 0.7 ns. Run sooke_fgd_47 gives 5.187, 2.869 and 1.908 ns
+of insertion and 0.420, 0.238 and 0.173 ns of skew at ss, tt and ff.
 
 5 Timing budgets
 ================
@@ -218,7 +218,50 @@ after ``hresetn`` rises completes. The partitions may leave reset a cycle
 apart, and each takes register accesses from the cycle after its own reset
 ends. ``scan_en`` and ``test_mode`` must be low in function mode.
 
-7 Estimates
+7 SRAM inputs
+=============
+
+The SRAM's LEF gives its pins no gate area, so the layout's run-time copy
+gives every input 0.06 um2, and the router's antenna repair and sign-off's
+antenna check judge every net into an SRAM by it. The macro's transistor
+netlist in the PDK gives more on every input class, so the ratios judged
+are higher than the silicon's and the figure is kept. ``make
+check-sram-gate-area`` reads the netlist, sums width times length of every
+transistor whose gate is on each pin's net through the hierarchy, and fails
+if the run-time figure exceeds the netlist's or a pin class is missing. The
+table below gives its result.
+
+============== ===== ============= ===========================
+Pin class      Pins  Gate (um2)    Input stage in the netlist
+============== ===== ============= ===========================
+``addr0``      9     0.600         address flop, D input
+``din0``       32    0.600         data flop, D input
+``wmask0``     4     0.600         mask flop, D input
+``csb0``       1     0.600         control flop, D input
+``web0``       1     0.600         control flop, D input
+``clk0``       1     0.222         first inverter of the clock driver
+============== ===== ============= ===========================
+
+Two address nets of bank 0 kept their ratio broken after the ECO stage's
+diodes, so the ECO stage feeds each through a sky130_fd_sc_hd__buf_8 placed
+beside the pin, in the FIR band's west end below the macro, and it fails if
+any SRAM input is still over its ratio. The table below gives what the
+buffers add on the extracted wires of run sooke_fgd_47, in ns: the delay of
+the buffer's own stage on the worst setup path at ss and on the shortest
+path at ff, and the slack of those paths.
+
+==================== ================ ======== ======== ============ ============
+SRAM pin             Buffer at (um)   Delay ss Delay ff Setup at ss  Hold at ff
+==================== ================ ======== ======== ============ ============
+bank 0 ``addr0[5]``  (13.8, 1599.4)   0.277    0.093    +7.359       +0.836
+bank 0 ``addr0[3]``  (8.3, 1599.4)    0.274    0.081    +7.404       +0.875
+==================== ================ ======== ======== ============ ============
+
+Both paths start at the FIR schedule's registers. With 7.36 ns of setup
+slack at ss and 0.84 ns of hold slack at ff, the buffers do not bear on the
+block's worst paths (+0.571 ns of setup at ss, +0.094 ns of hold at ff).
+
+8 Estimates
 ===========
 
 The SRAMs have a typical Liberty view only, which serves at every corner
@@ -234,7 +277,7 @@ are therefore estimates:
 The clock arrivals at the SRAMs' clock pins come from the top's own tree and
 wires and are not estimates.
 
-8 Test
+9 Test
 ======
 
 The block has twelve scan chains. Chains 0 to 7 run through the partitions
@@ -242,18 +285,17 @@ The block has twelve scan chains. Chains 0 to 7 run through the partitions
 top's core logic and chain 11 through its fabric logic. Scan shift runs with
 ``scan_en`` and ``test_mode`` high, and no chain mixes clocks.
 
-9 Open items
-============
+10 Open items
+=============
 
-The items below are open on runs sooke_fgd_38 and channel_group_8, and the
+The items below are open on runs sooke_fgd_47 and channel_group_8, and the
 first two stand in the sign-off's list of open items.
 
 ===================================== ==================================================================
 Item                                  State
 ===================================== ==================================================================
-Start utilization of the top          33.3% of the free area against 45%; four attempts at 45% did not route or close (floorplan, section 2.5)
+Start utilization of the top          33.3% of the free area against 45%; four attempts at 45% did not route or close, and a placement study names the arrangement to take forward (floorplan, section 2.5)
 Die area of the top                   4,557,308 um2 against the goal of at most 4,375,100 um2, which follows from the 45% start
-SRAM address pin antennas             two address nets of release 1.2 over their ratio (``u_fir.u_bank0`` ``addr0[5]`` and ``addr0[3]``), which sign-off now judges; the present ECO mends them (run sooke_fgd_46), which no release carries yet
 Leaf split span                       the clock stage's leaf span counts the leaf's driver, so one leaf of three sinks 122 um apart is split (design review R6-2)
 Gated tree margin                     the first wire of the adapter's ring group 3 gate is at 97% of the gated-tree check's limit
 ===================================== ==================================================================

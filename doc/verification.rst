@@ -89,19 +89,20 @@ Equivalence of the placed partition with the RTL    logic                       
 Four-state reset simulation                         no unknown control output     built, passes
 Phase broadcast latency on RTL and netlists         exactly 2 cycles              built, passes
 Scan shift through every chain                      scan stitching and order      built, passes
-Flat timing across both levels, every mode/corner   setup, hold, insertion, skew  built, passes (run 38)
-Clock report: insertion per partition and macro     insertion and skew            built, passes (run 38)
-Gated clock trees by band and wire length           clock slew, skew              built, passes (run 38)
-Hold buffers as a share of cell area                8% limit                      built, passes (run 38)
+Flat timing across both levels, every mode/corner   setup, hold, insertion, skew  built, passes (run 47)
+Clock report: insertion per partition and macro     insertion and skew            built, passes (run 47)
+Gated clock trees by band and wire length           clock slew, skew              built, passes (run 47)
+Hold buffers as a share of cell area                8% limit                      built, passes (run 47)
+SRAM input gate area against the transistor netlist antenna judgement of SRAMs   built, in CI, passes
 Floorplan and scan targets of the top               floorplan, top chains 8-11    built, fails on the 45% start
 =================================================== ============================= ==============================
 
 The clock report times ``core_clk`` to every top register, every SRAM clock
 pin and every partition's flops at each corner in a session of its own, on
 the finished top's extracted wires. A partition's flops follow its pin by
-the two insertion arcs of its timing view. On run sooke_fgd_38 the latest
+the two insertion arcs of its timing view. On run sooke_fgd_47 the latest
 sink is a top register at 5.187 ns at ss_100C_1v60, against the limit of
-6.0 ns, with a skew of 0.421 ns against 0.7 ns, while the typical and fast
+6.0 ns, with a skew of 0.420 ns against 0.7 ns, while the typical and fast
 corners give 2.869 and 1.908 ns with 0.238 and 0.173 ns of skew. On
 run 31 the skew of 1.007 ns failed. The report also gives the port
 budgets' reference, the mean arrival of each clock at its registers, and
@@ -117,6 +118,13 @@ the cells that the hold repair names ``hold``\ *n*, whatever their master, and
 the share counts them against every cell but taps, decaps, diodes and fill.
 The check also lists them by the unit of the registers that they feed and
 by band, and counts every such cell where a stage's log reports fewer.
+
+The SRAM gate-area check sums, for each input pin class of the SRAM, the
+width times length of every transistor whose gate lies on the pin's net in
+the macro's transistor netlist, through the subcircuit hierarchy, and fails
+where the run-time LEF's gate area is larger or a pin class is not found
+(``make check-sram-gate-area-fault`` asks for ``addr2``). Its figures are
+given in the integration notes (section 7).
 
 The gated-tree check reads every clock gate of the top, at the clock stage
 on estimated wires (``GATED_STAGE=4_cts``) or on the finished layout. It

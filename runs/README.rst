@@ -79,6 +79,7 @@ sooke_fgd_43          3_place        +1.655    0.00     n/a       3,925      n/a
 sooke_fgd_44          5_route        -5.770    -437.31  +0.047    1,320      5,798  n/a
 sooke_fgd_45          5_eco          -2.795    -282.90  +0.064    112        0      n/a
 sooke_fgd_46          sign-off       +0.571    0.00     +0.094    0          0      314,031
+sooke_fgd_47          sign-off       +0.571    0.00     +0.094    0          0      314,031
 sooke_fgd_48          3_place        +1.819    0.00     n/a       5,449      n/a    n/a
 sooke_fgd_49          3_place        +1.698    0.00     n/a       7,367      n/a    n/a
 sooke_fgd_50          3_place        -7.969    -131.94  n/a       31,321     n/a    n/a

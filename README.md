@@ -16,75 +16,76 @@ placed four times, and a top, `sooke_fgd`.
 
 ## Status
 
-Release 1.2 is commit 8a30955, and it stays the release. The design is
-**not signed off**. The partition `channel_group` gives **SIGNOFF PASS** at
-its level (run channel_group_8, unchanged since release 1.0). The top
-`sooke_fgd` gave **SIGNOFF OPEN** on release 1.2 (run sooke_fgd_38): every
-check passed but the die area goal, which follows from the specification's
-start of the top's logic at 45% of its free area and stands in
-`signoff/pending` with its figure. The own checks passed (four-state reset,
-broadcast latency, scan shift, clock report, gated clock trees, hold
-buffers, flat timing) except the top floorplan check, which fails on the
-start of 33.3% alone.
+Release 1.3 is commit be0e331. The design is **not signed off**. The
+partition `channel_group` gives **SIGNOFF PASS** at its level, and the top
+`sooke_fgd` gives **SIGNOFF OPEN** on the die area goal alone, which follows
+from the specification's start of the top's logic at 45% of its free area
+and stands in `signoff/pending` with its figure. A full `make signoff` on a
+fresh clone of be0e331 rebuilt both levels from synthesis and ran both
+sign-offs and the own checks in 52 minutes (run sooke_fgd_47). The own
+checks passed (four-state reset, broadcast latency, scan shift, clock
+report, gated clock trees, hold buffers, flat timing, SRAM gate area)
+except the top floorplan check, which fails on the start of 33.3% alone.
 
-A fourth attempt at the 45% start (runs sooke_fgd_39 to 45) replaced the
-six SRAMs' write data across the south SRAM row, about 190 nets, by two
-shared write buses of 37 nets. The trial route at 45% fell from 5,449 gcell
-edges short to 129, but the register bus then filled the west gap, detailed
-routing did not converge at 44.8% or 42.5%, and at 40.5% the ECO's rerouted
-nets detoured round the crossing and left setup at -2.795 ns. No start above
-33.3% closed, so the write path was taken back and the RTL is that of
-release 1.2 again (Sooke-FGD top-level floorplan, section 2.5, names the
-arrangements that would hold the crossing). No release 1.3 was made.
-
-A review of that write path and of release 1.2's clock and ECO stage
-changes found that sign-off did not judge the nets into the SRAMs, whose
-LEF gives their inputs no gate area, and that two address nets of release
-1.2 (into `u_fir.u_bank0`, `addr0[5]` and `addr0[3]`) stay over their
-antenna ratio. The top's sign-off now reads the layout's run-time SRAM LEF
-with a gate area, under which release 1.2's layout fails the antenna check
-on exactly those two nets. Since release 1.2 the head also feeds such an
-SRAM input through a buffer beside the pin, fails the ECO stage on any pin
-left over its ratio, repeats detailed routing while violations are left, and
-requires every scan flop in exactly one chain.
-Run sooke_fgd_46 applied the present ECO stage to release 1.2's routed
-layout: both address nets now end at a buffer, sign-off's antenna check
-passes with the SRAM inputs judged, and the top gives **SIGNOFF OPEN** on
-the die area goal alone, with every figure of release 1.2 unchanged
-(runs/sooke_fgd_46.rst). A full `make signoff` from a clean checkout of
-commit 73973a3 took 49 minutes and rebuilt that layout byte for byte, with
-the partition and the top's route stage equal to release 1.2's: the
-partition gave **SIGNOFF PASS** and the top **SIGNOFF OPEN** on the die area
-goal alone, and the own checks passed but for the top floorplan check's
-start. It is not a release, since no start above 33.3% closed.
+Release 1.3 is release 1.2's layout with two SRAM address nets mended for
+antenna. Release 1.2's sign-off did not judge nets into the SRAMs, whose
+LEF gives their inputs no gate area, and two address nets of bank 0
+(`addr0[5]` and `addr0[3]`) stayed over their ratio. Since then sign-off
+reads the layout's run-time SRAM LEF, which gives every input 0.06 um2, and
+the ECO stage feeds an SRAM input left over its ratio through a buffer
+beside the pin and fails if any pin stays over. The macro's transistor
+netlist gives 0.600 um2 on every port 0 input but `clk0` and 0.222 um2 on
+`clk0`, so the run-time figure is the stricter one and stays (integration
+notes, section 7). Release 1.3 also requires every scan flop in exactly one
+chain, and the route and ECO stages repeat detailed routing while
+violations are left. Every timing, clock, power and drop figure is that
+of release 1.2, and the top's cell area grows by 30 um2 to 314,031 um2.
 
 The die is 2231.00 x 2042.72 um (4,557,308 um2) and the core 2219.96 x
 2034.56 um, as in releases 1.1 and 1.2, and the top starts at 33.3% of its
 free area. The partition's abstract is 536.36 x 884.00 um (474,142 um2),
-with a core of 525.32 x 873.12 um at 50%. A full `make signoff` from a clean
-checkout of commit 8a30955 rebuilt both levels from synthesis and ran both
-sign-offs and the own checks in 45 minutes, and both final layouts equal
-byte for byte those of the development runs.
+with a core of 525.32 x 873.12 um at 50%.
+
+Four attempts inside the released arrangement (two SRAM rows facing the
+FIR band, the partition band below) missed the 45% start at the crossing
+through the south SRAM row. A floorplan study then placed and trial-routed
+four arrangements at 45% over several placement seeds (runs sooke_fgd_48
+to 51, Sooke-FGD top-level floorplan, section 2.5). Wider gaps and a region
+for the partition-side registers did not clear the crossing. One logic band
+between the partitions and both SRAM rows, with the north row's port 0 on
+a strip between the rows, left at most one gcell edge short and every gap
+and end column under 85% of its tracks in six seeds, on a die of 4,375,259
+um2 (4,370,927 um2 at exactly 45%). It is the arrangement to take forward,
+and it is not built in the release flow.
+
+The releases are given below.
+
+| Release | Commit | Top run | Partition | Top |
+|---|---|---|---|---|
+| 1.0 | 65e5ae7 | sooke_fgd_19 | SIGNOFF PASS | SIGNOFF OPEN (die area) |
+| 1.1 | 7034062 | sooke_fgd_31 | SIGNOFF PASS | SIGNOFF OPEN (die area, clock slew) |
+| 1.2 | 8a30955 | sooke_fgd_38 | SIGNOFF PASS | SIGNOFF OPEN (die area); two SRAM antenna nets unjudged |
+| 1.3 | be0e331 | sooke_fgd_47 | SIGNOFF PASS | SIGNOFF OPEN (die area) |
 
 The table below gives the targets of the specification against the measured
-results, from the whole sign-off runs channel_group_8 and sooke_fgd_38 and
-the own checks on those layouts, all built by that run. runs/README.rst
-lists every run.
+results of release 1.3, from the clean-checkout run sooke_fgd_47 (its
+partition is that of run channel_group_8, byte for byte) and the own checks
+on those layouts, all built by that run. runs/README.rst lists every run.
 
 | Target | Limit | Partition | Top and both levels | State |
 |---|---|---|---|---|
 | Setup, all modes, ss_100C_1v60 with 5% OCV | >= 0 ns | +0.347 ns | +0.571 ns top; +0.046 ns flat | met |
 | Hold, ss and ff | >= 0 ns | +0.106 ns | +0.094 ns top; +0.084 ns flat | met |
 | Core clock insertion, flat, ss | <= 6.0 ns | 2.07 to 2.20 ns own tree | 5.187 ns clock report, 5.249 ns flat | met |
-| Core clock skew, both levels | <= 0.7 ns | | 0.421 ns at ss, 0.238 at tt, 0.173 at ff (clock report); 0.482 ns flat at ss | met |
-| Clock slew | <= 0.5 ns | met | met at every corner; 150 ps at tt met at every clock pin | met |
+| Core clock skew, both levels | <= 0.7 ns | | 0.420 ns at ss, 0.238 at tt, 0.173 at ff (clock report); 0.482 ns flat at ss | met |
+| Clock slew | <= 0.5 ns | met | met at every corner; worst 115.6 ps at tt against 150 ps | met |
 | Hold buffers | < 8% of cell area | 0.002% | 1.68% (1,018 cells) | met |
 | Static IR drop per rail | 1.0% / 2.0% | 0.01% | 0.03% | met |
 | Start utilization | 50% / 45% | 50% with scan | 33.3% of free area (230,223 of 690,410 um2) | open |
 | Die area goal | <= 474,150 / 4,375,100 um2 | 474,142 um2 | 4,557,308 um2 | open |
 | Channels between partitions | <= 25 um | | 24.84 um | met |
 | Router, DRC, LVS | 0 | 0, 0, clean | 0, 0, clean | met |
-| Antenna | 0 | 0 | 0 at release 1.2's sign-off, which did not judge SRAM inputs; 2 nets with them judged (run 38), 0 after the present ECO (run 46) | open at release 1.2 |
+| Antenna | 0 | 0 | 0, with the SRAM inputs judged at 0.06 um2 (netlist: 0.222 to 0.600 um2) | met |
 | Phase broadcast latency | exactly 2 cycles | | 2 cycles, RTL and netlists | met |
 | Nulling loop latency | <= 28 cycles | | 20 cycles (bench) | met |
 | Frame period | <= 4,096 cycles | | 4,096 cycles (bench) | met |
@@ -95,11 +96,10 @@ lists every run.
 | Sign-off verdict | PASS | SIGNOFF PASS | SIGNOFF OPEN (die area goal) | open |
 
 Figures that rest on the SRAMs' typical-only view (paths into and out of the
-macros, their power and drop) are estimates. Release 1.2's layout has two
-SRAM address nets over their antenna ratio, which its sign-off did not
-judge; the present flow mends them (run sooke_fgd_46), but no release
-carries the mend yet. The first wire of one gated tree (the adapter's ring
-group 3) is at 97% of the check's limit. The clock stage splits a leaf by
+macros, their power and drop) are estimates. Release 1.2's layout, unlike
+1.3's, has two SRAM address nets over their antenna ratio. The first wire of
+one gated tree (the adapter's ring group 3) is at 97% of the check's limit
+(417.7 of 431.1 um). The clock stage splits a leaf by
 a span that counts its driver, so one leaf of three sinks 122 um apart is
 split (design review R6-2). The partition's mutant figures count its
 own bench, which sign-off does not count at a release, beside the top-level
@@ -108,9 +108,8 @@ testbench.
 The hand-off views of both levels (GDS, LEF, Liberty at three corners, the
 simulation and LVS netlists, SPEF at three corners and the SDC of each mode)
 are built by `make handoff` from the final layouts into `build/handoff/`,
-and the integration notes list them with their sources. Release 1.1 is
-commit 7034062 and release 1.0 commit 65e5ae7, with their figures in
-runs/README.rst.
+and the integration notes list them with their sources. The figures of
+releases 1.0 to 1.2 stand in runs/README.rst under their runs.
 
 ## Repository
 
@@ -144,8 +143,9 @@ then:
 | `make channel_group-views` | partition to its final layout and its views for the top |
 | `make sooke_fgd-finish` | top to its final layout and GDS, through the scripted ECO stage |
 | `make handoff` | every hand-off view of both levels into `build/handoff/`, as the integration notes list them |
-| `make checks` | the own checks: reset in four states, broadcast latency, scan shift, clock report, gated clock trees, hold buffers, top floorplan, flat timing |
+| `make checks` | the own checks: reset in four states, broadcast latency, scan shift, clock report, gated clock trees, hold buffers, flat timing, SRAM gate area, top floorplan |
 | `make wire-budget` | the band wire of the top's trial route by unit group, against its budget and the tracks |
+| `make study STUDY=name SEED=n` | a floorplan arrangement of `flow/study/` through placement and trial route in `build/study/`, from the release's netlists |
 | `make signoff` | every level to its final layout, the sign-off command at each level, then the own checks |
 | `make pictures` | layout pictures in `doc/images/` |
 
