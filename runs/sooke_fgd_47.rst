@@ -80,6 +80,11 @@ floorplan check failed on the start of 33.3% alone::
 
     FAIL start_utilization: 230223 um2 of cells over 690410 um2 of free area, 33.3% (34.0% of 676265 um2 of rows), target 44 to 46%
 
+The study option that came after the release (commit c206e9c) leaves the
+release flow as it was: ``make channel_group-views sooke_fgd-finish`` at
+commit 25a20c1 rebuilt both levels, and their final DEF, netlist, GDS and
+the partition's timing views equal this run's byte for byte.
+
 3 Outcome
 =========
 
