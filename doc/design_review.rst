@@ -34,6 +34,11 @@ and ECO stage changes added R6-1 to R6-4. It worked a window's words, the
 clash of two axes on one SRAM, a word held while a pass reads, resets, scan
 shift and partitions leaving reset apart through that RTL, and read the
 stage scripts against the layout of release 1.2.
+A fresh review of the one-band arrangement that the floorplan study names
+to take forward (runs sooke_fgd_48 to 51), which is not built, worked the
+placed layout of its seed 4, the study's floorplan, grid and placement
+scripts and the release's clock stage and checks against that arrangement,
+without a clock tree, routing or extraction, and added R7-1 to R7-7.
 The table gives each case, its severity, the fix now in the specification,
 and the testbench run or flow run that covers it. The run names are those of
 the top-level testbench (tb/README.rst) and of the run records in runs/.
@@ -346,6 +351,77 @@ the top-level testbench (tb/README.rst) and of the run records in runs/.
      - assertions ``hold_no_overflow`` and ``window_writes_in_time`` in
        every bench run of the attempt (run sooke_fgd_40)
 
+   * - R7-1
+     - In seed 4 the write hold gate of bank 1 (``u_fir.u_bank1.u_hold_gate``)
+       stands in the strip at (40.0, 1506.9) um while its 32 ``hold_data``
+       flops stand in the band, so its gated net must cross at least 437 um
+       of blocked rows, over its driver's limit of 431 um, and seed 2 splits
+       the same gate. The clock stage finds the south row by its mirrored
+       macros, so with both rows in R0 it twins no gate, and the gated-tree
+       and top floorplan checks stop on the missing mirrored row.
+     - moderate
+     - None while the arrangement is a study. Taken forward, the clock stage
+       and both checks find the rows by height, gates are twinned across
+       the south row, and the south row's banks are held in the band.
+     - floorplan document, section 2.5; not built
+   * - R7-2
+     - The band's busiest cut holds 471 to 540 nets on 475.7 tracks in all
+       six seeds (99% to 114%), so the project's band wire rule fails, and
+       the study's trial-route bar leaves that cut out.
+     - moderate
+     - Stated with the arrangement's risks. The cure named there, the
+       register blocks placed in the bus's order, was not tried.
+     - run sooke_fgd_51
+   * - R7-3
+     - The four rows above the north row's east end column hold 170.2 um2,
+       and five of six seeds put 160 to 165 um2 of cells there before the
+       clock stage fixes its 25 um2 pin buffer in the same rows, which pushes
+       stream port buffers 430 um down the blocked column. The release's
+       arrangement at 45% is as full there (162.7 um2).
+     - minor
+     - Taken forward, the pin buffer's place is kept from the floorplan on.
+     - not built
+   * - R7-4
+     - The arrangement's risks named a clock branch through a south gap to
+       the north row, while the trunk from the northeast corner reaches the
+       strip's height before it crosses the south row, so a strip spine off
+       the trunk reaches the north row's clock pins without crossing it and
+       without 437 um of wire that no buffer can stand on.
+     - minor
+     - The floorplan document names the strip spine off the trunk.
+     - floorplan document, section 2.5
+   * - R7-5
+     - The study's figures for the one-band arrangement used another
+       variant's cell area (227,228 um2): the blocked variant starts at
+       44.5% (226,838 um2 on 509,261 um2), and its die at exactly 45% is
+       4,370,056 um2. The clock pin's distances were read from another
+       pin's place; the core clock pin lies 3,005 um from ``u_group0``'s
+       clock pin in both the one-band and the release's arrangement at 45%.
+       With the SRAM edges on their 6.9 um step, the next outline down
+       starts at 46.0%, so no outline of the arrangement gives both a 45%
+       start and the die area goal.
+     - minor
+     - Figures corrected in the floorplan document, the run records and
+       the open items.
+     - runs sooke_fgd_48 to 51
+   * - R7-6
+     - In seed 4 bank 1's ``addr0[5]`` is a 1,622 um net on one
+       clkbuf_16 from (1472.9, 1058.1) um, twice the net that R6-1 had to
+       mend; the other seeds stay at or under 471 um.
+     - minor
+     - Taken forward, the address drivers of each bank are held beside its
+       column.
+     - not built
+
+   * - R7-7
+     - The plan captures SRAM read data beside the ``dout0`` pins, while in
+       seed 4 bank 0's ``dout0[1]`` capture flop stands 337 um from its pin
+       behind a buffer, since the strip's region spans the port's pins but
+       holds no flop at its own pin.
+     - minor
+     - Taken forward, each capture flop is placed at its pin.
+     - not built
+
 2 Cases that held
 =================
 
@@ -403,3 +479,17 @@ not checked against the placed order: the equivalence check holds
 finished netlist, so a dropped or repeated flop would pass both. That
 weakness is closed: the scan check now requires every scan flop of a
 finished netlist to lie in exactly one of its chains.
+
+The review of the one-band arrangement worked these cases on seed 4, which
+held: the outline from the stated heights (a strip of 18.86 um between
+halos and a tie-off strip of 11.8 um, every SRAM top edge on its step), the
+crossing counts, the first wire of each north ``dout0`` pin (at most 94.3
+um, about 22 fF with the pin against 27.6 fF), ``wmask0`` tied and the north
+``addr0`` drivers within 223 um, every port 1 tie cell placed with none in
+a halo, the head registers in their regions, met4 straps every 81.6 um and
+met5 straps over the strip on both nets, and all 223 strip flops on one core
+chain that leaves the strip once. It did not build a clock tree, route,
+extract or time with propagated clocks, so insertion, skew and the setup
+and hold of the north banks' buses across the row rest on the release's
+figures by analogy, and it did not judge IR drop, antennas or the clock
+stage's reordering of the scan chains.

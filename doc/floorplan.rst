@@ -242,7 +242,7 @@ Gaps of 100 um          49    408 on 602  76-93, 134-164, 109-145, 32-57;  4,659
                                           up to 137%                                                           hardened again
 Registers in the band   50    305 on 414  95-98, 168-180, 103-121, 64-80;  26,672-34,252 86-88%    4,370,927   unchanged
                                           up to 144%
-One band, north closed  51    294 on 414  43-52, 81-102, 86-117, 47-59;    0-1           67-74%    4,370,927   unchanged
+One band, north closed  51    294 on 414  43-52, 81-102, 86-117, 47-59;    0-1           67-74%    4,370,056   unchanged
                                           up to 85%
 ======================= ===== =========== ================================ ============= ========= =========== ====================
 
@@ -261,28 +261,41 @@ banks (write hold, address select and read capture). Only those banks'
 buses (258 nets by estimate) and the stream and reset pins (36) cross the
 south row, and no register or rail bus does. Over six seeds every gap and
 end column stays at or under 85% of its tracks and at most one gcell edge
-is short, and seed 4 meets the study's bar outright, with no congestion
-warning and the worst column at 75%. Variants with an eight-row strip, which
+is short, and seed 4 meets the study's bar for the trial route, with no
+congestion warning and the worst column at 75%. Variants with an eight-row strip, which
 took 6.9 um from the band, or with the north row's gaps open, which drew
 lane and read-data cells north of the row, did worse. This is the
 arrangement to take forward. Its figures are a die of 2231.00 x 1961.12 um
-(4,375,259 um2, 159 um2 over the goal; 4,370,927 um2 at exactly 45%), the
+(4,375,259 um2, 159 um2 over the goal; 4,370,056 um2 at exactly 45%), the
 partitions, channels and port edges as released, and the core clock pin
-2,970 um from the farthest partition clock pin (2,964 um in the release's
-arrangement at 45%, 3,046 um at 33%).
+3,005 um from the farthest partition clock pin, as in the release's
+arrangement at 45% (3,086 um at 33%). With the SRAM edges on their 6.9 um
+step the next outline down starts at 46.0%, on a die of about 4,357,000
+um2 with a band of 147.00 um, the band of the eight-row-strip variant, so no
+outline of the arrangement gives both a start of 45% to the nearest percent
+and the die area goal.
 
 Its risks are the band's busiest cut, at 99% to 114% of its 475.7 tracks in
-every seed against the project's 90% rule, where the register bus's hops
-overlap at the band's west end because its blocks are not placed in the
-bus's order; the congestion warning in five of the six seeds; and three
-items that the study did not route or time: the clock branch that must
-cross the south row to the north row's SRAM clock pins and strip, the hold
-of the north banks' buses across the row, and the 27.6 fF limit at the
-north row's read data pins, which the strip's capture registers must meet.
+every seed against the project's 90% rule, which the study's trial-route
+bar leaves out, where the register bus's hops overlap at the band's west
+end because its blocks are not placed in the bus's order, and the
+congestion warning in five of the six seeds. The review of the arrangement
+(design review, R7-1 to R7-7) found that the release's clock stage and its
+gated-tree and top floorplan checks find the south row by its mirrored
+macros and so cannot serve it, that a bank's write hold gate can stand in
+the strip with its registers in the band, that the rows above the north
+row's east end column are as full as in the release's arrangement at 45%,
+that one seed carries a 1,622 um SRAM address net, and that capture flops
+are not held at their pins. The study did not build a clock tree, route or
+time the arrangement, so the hold of the north banks' buses across the row
+and the 27.6 fF limit at the north row's read data pins are not judged.
 Taken to closure it needs its own floorplan and placement scripts in the
-release flow, a clock plan with a branch through a south gap, and the
-register blocks placed in the bus's order. As a change of the plan's
-floorplan it needs the plan's review before it is built.
+release flow, a clock spine for the strip off the trunk (which reaches the
+strip's height before it crosses the south row), the clock stage and the
+checks finding the rows by height, each bank held on its own side of the
+south row with its capture flops at their pins, and the register blocks
+placed in the bus's order. As a change of the plan's floorplan it needs the
+plan's review before it is built.
 
 3 Keep-outs
 ===========

@@ -56,7 +56,7 @@ nets at that cut (x = 1,600.8 um) and 475 mm of wire against its budget of
 band above ``u_group2``. In every seed the router
 warns of congestion and judges that the layout is unlikely to close.
 The band wire takes 79.6% to 82.6% of the bands' tracks. The core clock pin
-lies 2,992 um from the farthest partition clock pin.
+lies 3,033 um from the farthest partition clock pin.
 
 The congestion map of seed 1 is ``runs/images/study_wide_gaps_congestion.png``
 and its placement ``runs/images/study_wide_gaps.png``.

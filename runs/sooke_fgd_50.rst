@@ -60,7 +60,7 @@ buffers and glue that the placer and the repairs put outside the region,
 while the band's other cells were pushed past its edge. The crowded gcells
 lie along the region's edge and in the FIR band above it. In every seed the
 router warns of congestion and judges that the layout is unlikely to
-close. The core clock pin lies 2,985 um from the farthest partition clock
+close. The core clock pin lies 3,005 um from the farthest partition clock
 pin.
 
 The congestion map of seed 1 is

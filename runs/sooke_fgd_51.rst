@@ -37,9 +37,11 @@ three strips).
 Every variant has the same outline: 2231.00 x 1961.12 um (4,375,259 um2,
 159 um2 over the goal of 4,375,100 um2), the partitions' as released, a
 logic band of 153.90 um between its halos (147.00 um with the taller strip)
-and the top's cells starting at 44.6% of 509,261 um2. The die at which they
-would start at exactly 45% is 4,370,927 um2. The core clock pin lies 2,970
-to 2,985 um from the farthest partition clock pin. The variants are given
+and the top's cells starting at 44.5% to 44.6% of 509,261 um2 (226,838 to
+227,228 um2 with scan and taps, by the taps that each variant's blocked rows
+leave). The die at which the blocked variant would start at exactly 45% is
+4,370,056 um2. The core clock pin lies 3,005 um from the farthest partition
+clock pin. The variants are given
 below.
 
 =================== ================================================================
@@ -119,12 +121,14 @@ The placement and congestion map of ``one_band_closed`` seed 4 are
 
 ``one_band_closed`` holds every gap and end column under 85% of its tracks
 in all six seeds and leaves at most one gcell edge short, and seed 4 meets
-the study's bar outright. The eight-row strip took 6.9 um from the band and
+the study's bar for the trial route (no short edge, no congestion warning,
+every gap and end column at most 90%). The eight-row strip took 6.9 um from the band and
 left edges short, and open north gaps drew FIR lane and read-data cells
 north of the row, which crossed it again. The band's busiest cut (99% to
 114% against the project's own 90% rule, on the register path) and the
 congestion warnings of five of the six seeds stay as the risks, together
-with the clock branch that must cross the south row to the north row's
-strip, the hold of the north banks' buses across the row, and the read
-capture's 27.6 fF at the north row's pins, none of which was routed or
-timed here.
+with the hold of the north banks' buses across the row and the read
+capture's 27.6 fF at the north row's pins, neither of which was routed or
+timed here, and the findings of its review (design review, R7-1 to R7-7).
+The study's bar for the trial route leaves out the band's cut, which fails
+the project's own rule in every seed.

@@ -55,7 +55,7 @@ for the partition-side registers did not clear the crossing. One logic band
 between the partitions and both SRAM rows, with the north row's port 0 on
 a strip between the rows, left at most one gcell edge short and every gap
 and end column under 85% of its tracks in six seeds, on a die of 4,375,259
-um2 (4,370,927 um2 at exactly 45%). It is the arrangement to take forward,
+um2 (4,370,056 um2 at exactly 45%). It is the arrangement to take forward,
 and it is not built in the release flow.
 
 The releases are given below.
