@@ -370,8 +370,10 @@ the top-level testbench (tb/README.rst) and of the run records in runs/.
        the study's trial-route bar leaves that cut out.
      - moderate
      - Stated with the arrangement's risks. The cure named there, the
-       register blocks placed in the bus's order, was not tried.
-     - run sooke_fgd_51
+       register blocks held by region in the bus's order, was then tried
+       and moved the cut without lowering it (105% to 110%, 7 to 64 edges
+       short), so the rule stays open.
+     - run sooke_fgd_51 (``one_band_ordered``)
    * - R7-3
      - The four rows above the north row's east end column hold 170.2 um2,
        and five of six seeds put 160 to 165 um2 of cells there before the

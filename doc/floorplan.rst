@@ -277,9 +277,11 @@ and the die area goal.
 
 Its risks are the band's busiest cut, at 99% to 114% of its 475.7 tracks in
 every seed against the project's 90% rule, which the study's trial-route
-bar leaves out, where the register bus's hops overlap at the band's west
-end because its blocks are not placed in the bus's order, and the
-congestion warning in five of the six seeds. The review of the arrangement
+bar leaves out, where about 400 nets of the register path cross, most of
+them between repair and glue cells of the register blocks' cones; holding
+the blocks by region in the bus's order moved that cut without lowering it
+and left 7 to 64 edges short. The congestion warning stands in five of the
+six seeds. The review of the arrangement
 (design review, R7-1 to R7-7) found that the release's clock stage and its
 gated-tree and top floorplan checks find the south row by its mirrored
 macros and so cannot serve it, that a bank's write hold gate can stand in
@@ -293,9 +295,10 @@ Taken to closure it needs its own floorplan and placement scripts in the
 release flow, a clock spine for the strip off the trunk (which reaches the
 strip's height before it crosses the south row), the clock stage and the
 checks finding the rows by height, each bank held on its own side of the
-south row with its capture flops at their pins, and the register blocks
-placed in the bus's order. As a change of the plan's floorplan it needs the
-plan's review before it is built.
+south row with its capture flops at their pins, and a register path that
+crosses the band's cuts with fewer nets, which neither the placer nor
+regions found. As a change of the plan's floorplan it needs the plan's
+review before it is built.
 
 3 Keep-outs
 ===========

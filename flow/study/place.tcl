@@ -107,6 +107,27 @@ if {[info exists flow::register_units]} {
         [lmap unit $flow::register_units { string cat "^" $unit "\\." }]
 }
 
+# Register blocks in the register bus's order along the band's top, each in
+# a box of its cells' area at the given density and at least 60 um wide,
+# centred at its share of the core's width
+if {[info exists flow::ordered_blocks]} {
+    set core [$block getCoreArea]
+    set top [lindex $partition_band 1]
+    foreach {unit share} $flow::ordered_blocks {
+        set area 0.0
+        foreach inst [$block getInsts] {
+            if {[string match "$unit.*" [string map {\\ {}} [$inst getName]]]} {
+                set master [$inst getMaster]
+                set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+            }
+        }
+        set width [expr {max(60.0, $area / $flow::ordered_density / $flow::ordered_height_um)}]
+        set centre [expr {([$core xMin] + $share * [$core dx]) / double($dbu)}]
+        flow::region $unit [list [expr {$centre - $width / 2}] [expr {$top - $flow::ordered_height_um}] \
+            [expr {$centre + $width / 2}] $top] [list "^$unit\\."]
+    }
+}
+
 # Each north-row bank in the strip under its macro's port 0 pins
 if {[info exists flow::strip_banks]} {
     set south_top [expr {$south_y + [[[ord::get_db] findMaster $flow::sram_master] getHeight] / double($dbu)}]
