@@ -150,6 +150,6 @@ then:
 | `make pictures` | layout pictures in `doc/images/` |
 
 `.ci/run` installs what the test command needs and runs `make ci`, which
-passed on a fresh clone of commit 73973a3 with an empty HOME in about 30
-minutes on seven cores, beside the clean-checkout sign-off run on the same
-machine, against the aim of 20 minutes.
+passed on a fresh clone of commit 25a20c1 with an empty HOME in 20 minutes
+on seven cores, beside a layout rebuild on the other eight, against the aim
+of 20 minutes.
