@@ -240,6 +240,8 @@ Release, two rows       48    408 on 414  88-97, 127-175, 110-138, 37-67;  304-5
                                           up to 143%
 Gaps of 100 um          49    408 on 602  76-93, 134-164, 109-145, 32-57;  4,659-7,367   80-83%    4,371,883   556.14 x 854.08 um,
                                           up to 137%                                                           hardened again
+Gaps 100, ends 50 um    49    408 on 723  77-125, 150-196, 94-101, 47-88;  1,393-5,962   81-85%    4,370,542   568.56 x 835.04 um,
+                                          up to 98%, start 41.1%                                               hardened again
 Registers in the band   50    305 on 414  95-98, 168-180, 103-121, 64-80;  26,672-34,252 86-88%    4,370,927   unchanged
                                           up to 144%
 One band, north closed  51    294 on 414  43-52, 81-102, 86-117, 47-59;    0-1           67-74%    4,370,056   unchanged
@@ -248,7 +250,11 @@ One band, north closed  51    294 on 414  43-52, 81-102, 86-117, 47-59;    0-1  
 
 Wider gaps hold their nets at 46% to 70%, but the west end column keeps 25
 um and stays over its tracks, and the register path along the partition
-band (184 of 268 nets at its busiest cut) becomes the limit. A region for
+band (184 of 268 nets at its busiest cut) becomes the limit. With the end
+columns widened to 50 um as well, the columns hold their nets (at most 98%)
+but the partition band's cut stays at 128% to 139%, and the wider core adds
+so much free area that the start stays at 41.1% with the FIR band at its
+least height. A region for
 the partition-side register blocks and the adapter keeps the band's other
 cells out of its span and leaves the repair and glue cells outside it, so
 the crossing does not fall and the band's cut reaches 164%.

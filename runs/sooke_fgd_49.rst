@@ -61,11 +61,35 @@ lies 3,033 um from the farthest partition clock pin.
 The congestion map of seed 1 is ``runs/images/study_wide_gaps_congestion.png``
 and its placement ``runs/images/study_wide_gaps.png``.
 
+Since the west end column stayed over its tracks, ``STUDY=wide_all`` also
+widens both end columns from 25 to 50 um. The core is then 2,349.68 um wide,
+the partition 568.56 x 835.04 um, and the die 2360.72 x 1871.36 um
+(4,417,757 um2). With the FIR band at its least height of 60 um the cells
+already start at 41.1% of 550,763 um2, so the start cannot reach 45%
+without a thinner FIR band, and the die at which it would is 4,370,542 um2.
+The table below gives its three seeds.
+
+=============== ========= ======== =========== ========== ========== ========== ========== ===========
+Seed            Short     Tightest Overflow    West end   West gap   East gap   East end   Band cut
+                edges     gcell    (tracks)    (127.2)    (233.8)    (232.9)    (128.8)    (215.1)
+=============== ========= ======== =========== ========== ========== ========== ========== ===========
+1               5,856     333%     33,161      84, 66%    150, 64%   94, 40%    88, 68%    300, 139%
+2               1,393     230%     31,986      125, 98%   154, 65%   101, 43%   63, 48%    275, 128%
+3               5,962     319%     32,518      77, 60%    196, 83%   101, 43%   47, 36%    291, 135%
+=============== ========= ======== =========== ========== ========== ========== ========== ===========
+
+Every column but one then holds its nets, and the partition band's cut
+(128% to 139%) is left as the limit, with the router warning of congestion
+and judging every seed unlikely to close. The core clock pin lies 3,078 um
+from the farthest partition clock pin.
+
 3 Outcome
 =========
 
 Wider gaps take the crossing off the gaps, but not off the west end column
 or the partition band, whose register path still runs along the band to the
-trims and the ``cfg_`` master. The arrangement does not reach the study's
+trims and the ``cfg_`` master. Wider end columns as well clear the columns
+but not the partition band, and they add so much free area that the start
+stays at 41.1%. The arrangement does not reach the study's
 bar, and it would need a new partition outline, hardened and signed off
 again.
