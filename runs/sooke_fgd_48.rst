@@ -47,7 +47,8 @@ In every seed the router warns of congestion and judges that the layout is
 unlikely to close. The band wire takes 70.7%
 to 73.4% of the bands' tracks. The register path and the rail data cross
 the south row, and the west end column holds 88 to 97 nets on 67.9 tracks
-in every seed. The core clock pin lies 3,005 um (Manhattan) from the
+in every seed. The partitions and the port edges are those of the release.
+The core clock pin lies 3,005 um (Manhattan) from the
 farthest partition clock pin, that of ``u_group0``.
 
 The congestion map of seed 1 is ``runs/images/study_rows_congestion.png``

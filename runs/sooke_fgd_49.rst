@@ -47,6 +47,10 @@ Seed            Short     Tightest Overflow    West end   West gap   East gap   
 3               5,513     298%     29,180      76, 112%   164, 70%   145, 62%   43, 62%    253, 131%
 =============== ========= ======== =========== ========== ========== ========== ========== ===========
 
+Every port keeps its edge. The analog front end's pins follow the wider
+partitions and their channel mouths along the south edge, and the clock,
+reset and stream pins stay at the north edge's east end.
+
 The gaps now hold their nets with room to spare in every seed, but the west
 end column, which keeps its 25 um, stays over its tracks, and the crowded
 gcells moved into the partition band, whose busiest cut holds 246 to 268

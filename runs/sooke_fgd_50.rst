@@ -63,6 +63,9 @@ router warns of congestion and judges that the layout is unlikely to
 close. The core clock pin lies 3,005 um from the farthest partition clock
 pin.
 
+The partitions, their outline and every port's edge and place are those of
+the release.
+
 The congestion map of seed 1 is
 ``runs/images/study_register_band_congestion.png`` and its placement
 ``runs/images/study_register_band.png``.
