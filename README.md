@@ -56,7 +56,10 @@ between the partitions and both SRAM rows, with the north row's port 0 on
 a strip between the rows, left at most one gcell edge short and every gap
 and end column under 85% of its tracks in six seeds, on a die of 4,375,259
 um2 (4,370,056 um2 at exactly 45%). It is the arrangement to take forward,
-and it is not built in the release flow.
+and it is not built in the release flow. Its band's busiest cut stays over
+the project's 90% rule in every seed, and its review (design review, R7-1
+to R7-7) lists what the clock stage, the checks and the placement need
+before it can be built.
 
 The releases are given below.
 
