@@ -2,15 +2,18 @@
 # check_gated_trees.tcl : clock gate trees by band and wire length
 # ============================================================================
 # FLOW_STAGE names the top's database. FLOW_REPORT, if set, receives the
-# table. FLOW_FAULT=limit holds every wire to a twentieth of its limit, so
-# that the check is seen to fail.
+# table. FLOW_FAULT makes the check fail on purpose: limit holds every wire
+# to a twentieth of its limit, and crossing moves one register of a gate
+# across the south SRAM row in the opened layout, which is never saved.
 
 source flow/sooke_fgd/setup.tcl
 set fault [expr {[info exists ::env(FLOW_FAULT)] ? $::env(FLOW_FAULT) : ""}]
+set scale 1.0
 switch -- $fault {
-    ""      { set scale 1.0 }
-    limit   { set scale 0.05 }
-    default { error "unknown fault $fault" }
+    ""       {}
+    limit    { set scale 0.05 }
+    crossing {}
+    default  { error "unknown fault $fault" }
 }
 
 flow::open_top_stage $::env(FLOW_STAGE)
@@ -46,23 +49,83 @@ set wire_ff_per_um 0.215
 # Bands
 # ----------------------------------------------------------------------------
 
-# The south SRAM row parts the FIR band from the partition band, and a pin
-# belongs to the side of the row's middle on which it stands
-set row_bottom Inf
-set row_top   -Inf
+# The south SRAM row parts the band below it from what lies above (with
+# two rows the partition band from the FIR band, with one band the band
+# from the strip), and a pin belongs to the side of the row's middle on
+# which it stands. The rows are told apart by height, since both may face
+# the same way: the south row is the lowest.
+set sram_rows {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $flow::sram_master || [$inst getOrient] ne "MX"} continue
-    set box [$inst getBBox]
-    set row_bottom [expr {min($row_bottom, [$box yMin] / double($dbu))}]
-    set row_top    [expr {max($row_top, [$box yMax] / double($dbu))}]
+    if {[[$inst getMaster] getName] ne $flow::sram_master} continue
+    dict lappend sram_rows [[$inst getBBox] yMin] $inst
 }
-if {$row_bottom == Inf} { error "check_gated_trees: no south SRAM row" }
+if {![dict size $sram_rows]} { error "check_gated_trees: no SRAM row" }
+set south_y [tcl::mathfunc::min {*}[dict keys $sram_rows]]
+set row_bottom [expr {$south_y / double($dbu)}]
+set row_top [expr {[tcl::mathfunc::max {*}[lmap inst [dict get $sram_rows $south_y] { [$inst getBBox] yMax }]] / double($dbu)}]
 set row_middle [expr {($row_bottom + $row_top) / 2}]
+set side_names [expr {$flow::arrangement eq "one_band" ? {band strip} : {partition fir}}]
 
 proc band_of {iterm} {
     set box [$iterm getBBox]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
-    return [expr {$y < $::row_middle ? "partition" : "fir"}]
+    return [lindex $::side_names [expr {$y < $::row_middle ? 0 : 1}]]
+}
+
+# The sinks of a gate's tree, through its buffers, as iterms
+proc tree_sinks {gate} {
+    set sinks {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set next [$inst findITerm X]
+            if {$next ne "NULL" && [$next getNet] ne "NULL" && [[$inst getMaster] getType] ne "BLOCK"} {
+                lappend nets [$next getNet]
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+    return $sinks
+}
+
+# The crossing fault takes the first gate by name whose tree has two or
+# more registers, all on one side, and moves one of them straight across
+# the south row, into the first whole cell row beyond its halo
+set faulted ""
+if {$fault eq "crossing"} {
+    set gates [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} \
+        [lmap inst [$block getInsts] { expr {[$inst findITerm GCLK] ne "NULL" && [[$inst findITerm GCLK] getNet] ne "NULL" ? $inst : [continue]} }]]
+    set rise [[[lindex [$block getRows] 0] getSite] getHeight]
+    set core_bottom [[$block getCoreArea] yMin]
+    set halo [expr {int(round($flow::sram_halo_um * $dbu))}]
+    foreach gate $gates {
+        set registers [lmap iterm [tree_sinks $gate] {
+            expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : [$iterm getInst]}
+        }]
+        set sides [lsort -unique [lmap iterm [tree_sinks $gate] { band_of $iterm }]]
+        if {[llength $registers] < 2 || [llength $sides] != 1} continue
+        set register [lindex $registers 0]
+        set box [$register getBBox]
+        set from [format "(%.2f, %.2f)" [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+        if {$sides eq [lindex $side_names 0]} {
+            set target [expr {int(round($row_top * $dbu)) + $halo}]
+            set target [expr {$core_bottom + (($target - $core_bottom + $rise - 1) / $rise) * $rise}]
+        } else {
+            set target [expr {int(round($row_bottom * $dbu)) - $halo - $rise}]
+            set target [expr {$core_bottom + (($target - $core_bottom) / $rise) * $rise}]
+        }
+        $register setLocation [$box xMin] $target
+        set faulted [$gate getName]
+        puts [format "fault crossing: register %s of gate %s moved from %s to (%.2f, %.2f) um, across the south row" \
+            [$register getName] $faulted $from \
+            [expr {[[$register getBBox] xMin] / double($dbu)}] [expr {[[$register getBBox] yMin] / double($dbu)}]]
+        break
+    }
+    if {$faulted eq ""} { error "check_gated_trees: no gate for the crossing fault" }
 }
 
 # ----------------------------------------------------------------------------
@@ -139,8 +202,8 @@ foreach gate [$block getInsts] {
     set gate_band [band_of [$gate findITerm CLK]]
     set bands [join [lmap {band count} $sink_bands { format "%s %d" $band $count }] ", "]
     lappend rows [list [$gate getName] $gate_band $bands $first $length $limit $driver $crossing]
-    if {[dict size $sink_bands] > 1} { lappend failures "[$gate getName]: registers in two bands ($bands)" }
-    if {$crossing} { lappend failures "[$gate getName]: $crossing nets cross between the bands" }
+    if {[dict size $sink_bands] > 1} { lappend failures "[$gate getName]: registers on both sides of the south SRAM row ($bands)" }
+    if {$crossing} { lappend failures "[$gate getName]: $crossing nets cross the south SRAM row" }
     if {$share > 1.0} {
         lappend failures [format "%s: %s carries %.0f um, limit %.0f um for %s" [$gate getName] $net $length $limit $driver]
     }
@@ -152,7 +215,8 @@ if {![llength $rows]} { error "check_gated_trees: no clock gate" }
 # ----------------------------------------------------------------------------
 
 set wires [expr {$routed ? "routed wire" : "half-perimeter estimate"}]
-set lines [list "Gated clock trees of $flow::block at $::env(FLOW_STAGE) ($wires), south SRAM row middle at [format %.1f $row_middle] um" ""]
+set lines [list [format "Gated clock trees of %s at %s (%s), arrangement %s, south SRAM row (lowest) %.2f to %.2f um, sides %s below and %s above its middle at %.1f um" \
+    $flow::block $::env(FLOW_STAGE) $wires $flow::arrangement $row_bottom $row_top {*}$side_names $row_middle] ""]
 lappend lines [format "%-52s %-9s %-22s %8s %8s %8s %-28s %s" Gate Band Registers "Gate um" "Worst um" "Limit um" "Worst driver" Crossing]
 foreach row [lsort -index 0 $rows] {
     lassign $row name band bands first length limit driver crossing

@@ -1,12 +1,24 @@
 #!/usr/bin/env python3
 # ============================================================================
-# cut_units.py : nets across FIR band cuts, by unit
+# cut_units.py : nets across the logic band's cuts, by unit
 # ============================================================================
-"""Counts the nets whose route guides cross vertical cuts of the FIR band,
-and groups them by the units of the registers that drive and receive them.
+"""Counts the nets whose route guides cross vertical cuts of the logic band
+that holds the FIR engine, and groups them by the units of the registers
+that drive and receive them.
 
     python3 scripts/cut_units.py --def build/sooke_fgd/3_place.def \\
         --guide build/sooke_fgd/reports/3_place.guide --lef A.lef --lef B.lef
+
+The band is found from the placed macros, with the SRAM rows told apart by
+height (the lowest row is the south row). With the south row mirrored, as
+in releases 1.0 to 1.3, it is the FIR band between the two rows. With both
+rows facing the same way, it is the one band between the partitions' top
+and the south row, less the partition and SRAM halos. The LEF files must
+give the sizes of the SRAM and of the partition.
+
+A net crosses a cut where one of its horizontal guides, in a gcell row
+whose middle lies in the band, spans the cut. Cuts are taken on the gcell
+edges, as scripts/wire_budget.py takes them.
 
 A cell keeps the unit of its instance name (u_trim_regs, u_fir.u_lane and so
 on). Combinational cells without a name take the units of the registers,
@@ -21,6 +33,9 @@ import sys
 
 HORIZONTAL = ("met1", "met3", "met5")
 SEQUENTIAL = re.compile(r"__(df|sdf|edf|sedf|dl|sdl)")
+SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
+PARTITION = "channel_group"
+MIRRORED = ("MX", "FS")
 
 
 def read_lef_directions(paths):
@@ -88,6 +103,89 @@ def read_def(path):
     return components, nets, units
 
 
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                elif words[0] == "SIZE" and macro:
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = None
+    return sizes
+
+
+def read_placements(path, masters):
+    """Lower left corner and orientation of each placed instance of the masters."""
+    placed = []
+    section = False
+    with open(path) as text:
+        statement = []
+        for line in text:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "COMPONENTS":
+                section = True
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] == "COMPONENTS":
+                break
+            if not section:
+                continue
+            statement.extend(words)
+            if statement[-1] != ";":
+                continue
+            if len(statement) > 2 and statement[2] in masters:
+                for keyword in ("PLACED", "FIXED"):
+                    if keyword in statement:
+                        at = statement.index(keyword)
+                        placed.append((statement[1], statement[2], int(statement[at + 2]),
+                                       int(statement[at + 3]), statement[at + 5]))
+                        break
+            statement = []
+    return placed
+
+
+def find_band(placed, sizes, units, partition_halo, sram_halo):
+    """Arrangement name and the band's lower and upper edge, from the macros."""
+    if SRAM not in sizes:
+        sys.exit(f"cut_units: the LEF files give no size for {SRAM}")
+    sram_height = int(round(sizes[SRAM][1] * units))
+    srams = [(y, orient) for _, master, _, y, orient in placed if master == SRAM]
+    levels = sorted({y for y, _ in srams})
+    if len(levels) != 2:
+        sys.exit(f"cut_units: expected two SRAM rows, found {len(levels)} heights")
+    south = {orient for y, orient in srams if y == levels[0]}
+    north = {orient for y, orient in srams if y == levels[-1]}
+    if len(south) != 1 or len(north) != 1:
+        sys.exit("cut_units: the SRAMs of a row face different ways")
+    south_mirrored = south.pop() in MIRRORED
+    north_mirrored = north.pop() in MIRRORED
+    if south_mirrored and not north_mirrored:
+        # Release arrangement: the FIR band between the rows
+        return "FIR band between the SRAM rows", levels[0] + sram_height, levels[-1]
+    if south_mirrored or north_mirrored:
+        sys.exit("cut_units: unknown arrangement, the north SRAM row is mirrored")
+    # One band: both rows face the same way, the band lies below the south row
+    if PARTITION not in sizes:
+        sys.exit(f"cut_units: the LEF files give no size for {PARTITION}")
+    partitions = [y for _, master, _, y, _ in placed if master == PARTITION]
+    if not partitions:
+        sys.exit("cut_units: no partition found in the DEF")
+    partition_top = max(partitions) + int(round(sizes[PARTITION][1] * units))
+    low = partition_top + int(round(partition_halo * units))
+    high = levels[0] - int(round(sram_halo * units))
+    if high <= low:
+        sys.exit("cut_units: no room between the partitions and the south SRAM row")
+    return "one band between the partitions and the south SRAM row", low, high
+
+
 def unit_of(name, master):
     if name.startswith("u_fir.u_bank") and "u_sram" in name:
         return "sram"
@@ -117,6 +215,9 @@ def main():
     parser.add_argument("--cuts", type=int, default=3)
     parser.add_argument("--apart", type=float, default=200.0)
     parser.add_argument("--rows", type=int, default=12)
+    parser.add_argument("--gcell", type=float, default=6.9, help="um, the step of the cuts")
+    parser.add_argument("--partition-halo", type=float, default=5.0, help="um, with one band")
+    parser.add_argument("--sram-halo", type=float, default=10.0, help="um, with one band")
     arguments = parser.parse_args()
 
     directions = read_lef_directions(arguments.lef)
@@ -198,24 +299,14 @@ def main():
         fore_memo[net] = frozenset(found)
         return fore_memo[net]
 
-    # Band extent from the SRAM rows, taken from the guides' layers
-    sram_rows = []
-    with open(arguments.def_file) as text:
-        for line in text:
-            if "sky130_sram_2kbyte_1rw1r_32x512_8" in line and "PLACED" in line or "FIXED" in line and "sram" in line:
-                match = re.search(r"\( (-?\d+) (-?\d+) \) (\w+)", line)
-                if match:
-                    sram_rows.append((int(match.group(2)), match.group(3)))
-    south = [y for y, orient in sram_rows if orient in ("MX", "FS")]
-    north = [y for y, orient in sram_rows if orient in ("R0", "N")]
-    if not south or not north:
-        sys.exit("cut_units: SRAM rows not found in the DEF")
-    sram_height = int(416.54 * units)
-    band_low = max(south) + sram_height
-    band_high = min(north)
+    # Band extent from the placed macros
+    sizes = read_lef_sizes(arguments.lef)
+    placed = read_placements(arguments.def_file, (SRAM, PARTITION))
+    arrangement, band_low, band_high = find_band(placed, sizes, units, arguments.partition_halo,
+                                                 arguments.sram_halo)
 
     crossings = collections.defaultdict(set)
-    step = 10 * units
+    step = int(round(arguments.gcell * units))
     with open(arguments.guide) as guides:
         net = None
         for line in guides:
@@ -226,11 +317,12 @@ def main():
             if len(words) != 5 or words[4] not in HORIZONTAL:
                 continue
             x0, y0, x1, y1 = map(int, words[:4])
-            if y1 <= band_low or y0 >= band_high:
+            if not band_low <= (y0 + y1) / 2 < band_high:
                 continue
-            first = (x0 // step + 1) * step
-            for x in range(first, x1, step):
+            for x in range((x0 // step + 1) * step, x1, step):
                 crossings[x].add(net)
+    if not crossings:
+        sys.exit("cut_units: no guide crosses the band")
 
     ranked = sorted(crossings, key=lambda x: -len(crossings[x]))
     chosen = []
@@ -240,13 +332,15 @@ def main():
         if len(chosen) == arguments.cuts:
             break
 
+    print(f"{arrangement}: {band_low / units:.2f} to {band_high / units:.2f} um, "
+          f"cuts every {step / units:.1f} um")
     for x in sorted(chosen):
         counts = collections.Counter()
         for net in crossings[x]:
             source = "+".join(sorted(sources(net))) or "none"
             sink = "+".join(sorted(sinks(net))) or "none"
             counts[(source, sink)] += 1
-        print(f"cut x = {x / units:.0f} um: {len(crossings[x])} nets")
+        print(f"cut x = {x / units:.1f} um: {len(crossings[x])} nets")
         for (source, sink), count in counts.most_common(arguments.rows):
             print(f"  {count:5d}  {source[:48]:48s} -> {sink[:48]}")
     return 0
