@@ -182,7 +182,7 @@ CG_VIEWS = $(CG)/views/channel_group.lef \
            $(foreach corner,$(CG_CORNERS),$(CG)/views/channel_group_$(corner).lib)
 
 .PHONY: sooke_fgd-synth sooke_fgd-floorplan sooke_fgd-pdn sooke_fgd-place \
-        sooke_fgd-clock sooke_fgd-route sooke_fgd-eco sooke_fgd-finish clean-sooke_fgd
+        sooke_fgd-clock sooke_fgd-global sooke_fgd-seed sooke_fgd-route sooke_fgd-eco sooke_fgd-finish clean-sooke_fgd
 
 sooke_fgd-synth:     $(TOP)/1_synth.v
 sooke_fgd-floorplan: $(TOP)/2_floorplan.odb
@@ -236,6 +236,29 @@ $(TOP)/stamps/5_route: $(TOP)/4_cts.odb $(TOP_SETUP) $(TOP_FLOW)/route.tcl $(TOP
 
 $(TOP)/5_route.odb $(TOP)/5_route.def &: $(TOP)/stamps/5_route
 	$(call lay_out,$(TOP_FLOW)/route.tcl,$(TOP)/logs/5_route.log)
+
+# Global route with the clock tree in and no detailed route, to judge a
+# layout before it is routed
+sooke_fgd-global: $(TOP)/4_cts.odb
+	FLOW_GLOBAL_ONLY=1 $(call lay_out,$(TOP_FLOW)/route.tcl,$(TOP)/logs/5_grt.log)
+	@grep "^route:" $(TOP)/logs/5_grt.log
+
+# The top through its trial route on another placement seed, in a folder
+# of its own (make sooke_fgd-seed SEED=2), with the band wire report
+SEED_TOP = build/seeds/seed$(SEED)/sooke_fgd
+
+sooke_fgd-seed: $(TOP)/1_synth.v $(CG_VIEWS)
+	@test -n "$(SEED)" || { echo "sooke_fgd-seed: name a seed, SEED=n"; exit 1; }
+	rm -rf $(SEED_TOP) && mkdir -p $(SEED_TOP)/logs
+	cp $(TOP)/1_synth.v $(SEED_TOP)/1_synth.v
+	$(foreach stage,floorplan pdn place,FLOW_SEED=$(SEED) $(call lay_out,$(TOP_FLOW)/$(stage).tcl,$(SEED_TOP)/logs/$(stage).log) &&) true
+	@grep -h "GRT-9012\|^route:" $(SEED_TOP)/logs/place.log
+	python3 scripts/wire_budget.py --def $(SEED_TOP)/3_place.def --guide $(SEED_TOP)/reports/3_place.guide \
+	    --lef $(KIT_CELL_LEF) --lef $(SEED_TOP)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+	    --lef $(CG)/views/channel_group.lef --adjustment "$(TOP_ADJUSTMENT)" \
+	    --partition-halo "$(TOP_PARTITION_HALO)" --sram-halo "$(TOP_SRAM_HALO)" \
+	    > $(SEED_TOP)/wire_budget.txt || true
+	@grep "^PASS\|^FAIL" $(SEED_TOP)/wire_budget.txt
 
 # Scripted changes on the routed database
 $(TOP)/stamps/5_eco: $(TOP)/5_route.odb $(TOP_SETUP) $(TOP_FLOW)/eco.tcl $(TOP_SDC) FORCE
@@ -509,9 +532,9 @@ check-clock-report-fault: $(TOP)/6_final.odb $(CG_VIEWS)
 	    $(call lay_out,scripts/clock_report.tcl,$(CHECKS)/clock_report_fault.log)
 	@grep -m1 "FAIL skew" $(CHECKS)/clock_report_fault.log
 
-# Clock gate trees of the top: registers in one band, no net across the
-# bands and no wire beyond its driver's slew limit. GATED_STAGE=4_cts
-# judges the clock stage on estimated wires.
+# Clock gate trees of the top: registers on one side of the south SRAM row
+# (the lowest), no net across it and no wire beyond its driver's slew
+# limit. GATED_STAGE=4_cts judges the clock stage on estimated wires.
 GATED_STAGE ?= 6_final
 
 check-gated-trees: $(TOP)/$(GATED_STAGE).odb
@@ -520,11 +543,29 @@ check-gated-trees: $(TOP)/$(GATED_STAGE).odb
 	    $(call lay_out,scripts/check_gated_trees.tcl,$(CHECKS)/gated_trees_$(GATED_STAGE).log)
 	@tail -n 1 $(CHECKS)/gated_trees_$(GATED_STAGE).rpt
 
+# Each fault must fail on the clock stage's layout: limit on a twentieth of
+# every wire's limit, crossing on a register moved across the south row in
+# memory, whose gate must then fail both side rules where the layout's own
+# run did not
 check-gated-trees-fault: $(TOP)/4_cts.odb
 	@mkdir -p $(CHECKS)
+	@( FLOW_STAGE=4_cts $(call lay_out,scripts/check_gated_trees.tcl,$(CHECKS)/gated_trees_fault_base.log) ) > /dev/null; \
+	    grep -q "gated trees: .* gates" $(CHECKS)/gated_trees_fault_base.log \
+	    || { tail -n 5 $(CHECKS)/gated_trees_fault_base.log; exit 1; }
 	! FLOW_STAGE=4_cts FLOW_FAULT=limit \
 	    $(call lay_out,scripts/check_gated_trees.tcl,$(CHECKS)/gated_trees_fault.log)
-	@grep -m1 "FAIL" $(CHECKS)/gated_trees_fault.log
+	@grep -m1 "FAIL .*carries" $(CHECKS)/gated_trees_fault.log
+	! FLOW_STAGE=4_cts FLOW_FAULT=crossing \
+	    $(call lay_out,scripts/check_gated_trees.tcl,$(CHECKS)/gated_trees_fault_crossing.log)
+	@log=$(CHECKS)/gated_trees_fault_crossing.log; \
+	    gate=$$(sed -n 's/^fault crossing: register .* of gate \(.*\) moved from .*/\1/p' $$log); \
+	    test -n "$$gate" || { echo "crossing: no register moved"; exit 1; }; \
+	    grep -m1 "^fault crossing:" $$log; \
+	    for rule in "registers on both sides of the south SRAM row" "nets cross the south SRAM row"; do \
+	        line=$$(grep -F "FAIL $$gate: " $$log | grep -m1 -F "$$rule") || { echo "crossing: $$gate does not fail: $$rule"; exit 1; }; \
+	        ! grep -qF "FAIL $$gate: " $(CHECKS)/gated_trees_fault_base.log || { echo "crossing: $$gate fails without the fault"; exit 1; }; \
+	        echo "$$line"; \
+	    done
 
 # Hold buffers against standard-cell area, at the top and the partition
 check-hold-buffers: $(TOP)/6_final.odb $(CG)/6_final.odb
@@ -542,15 +583,18 @@ check-hold-buffers-fault: $(TOP)/4_cts.odb
 	    $(call lay_out,scripts/hold_buffers.tcl,$(CHECKS)/hold_buffers_fault.log)
 	@grep -m1 "FAIL" $(CHECKS)/hold_buffers_fault.log
 
-# Top floorplan targets: utilization at the floorplan, scan once placed
+# Top floorplan targets: utilization at the floorplan; scan, the SRAM
+# rows' channels and the banks' sides once placed; the rows, the strip and
+# the die area at both. Both stages run before the verdict, and each
+# stage's failures are shown.
 check-top-floorplan: $(TOP)/2_floorplan.odb $(TOP)/3_place.odb
 	@mkdir -p $(CHECKS)
-	FLOW_STAGE=2_floorplan \
-	    $(call lay_out,scripts/check_top_floorplan.tcl,$(CHECKS)/top_floorplan_2_floorplan.log)
-	@tail -n 1 $(CHECKS)/top_floorplan_2_floorplan.log
-	FLOW_STAGE=3_place \
-	    $(call lay_out,scripts/check_top_floorplan.tcl,$(CHECKS)/top_floorplan_3_place.log)
-	@tail -n 1 $(CHECKS)/top_floorplan_3_place.log
+	@status=0; for stage in 2_floorplan 3_place; do \
+	    ( FLOW_STAGE=$$stage \
+	      $(call lay_out,scripts/check_top_floorplan.tcl,$(CHECKS)/top_floorplan_$$stage.log) ) > /dev/null || status=1; \
+	    grep "^FAIL" $(CHECKS)/top_floorplan_$$stage.log; \
+	    tail -n 1 $(CHECKS)/top_floorplan_$$stage.log; \
+	done; exit $$status
 
 # Band wire of the placement stage's trial route by unit group, against the
 # budget in the floorplan document
@@ -616,11 +660,38 @@ study: flow/study/floorplan.tcl flow/study/place.tcl $(TOP_FLOW)/pdn.tcl
 	    PICTURE_WIDTH=480 PICTURE_LEFS="$(STUDY_TOP)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(STUDY_CG_LEF)" \
 	    openroad -threads $(THREADS) -no_splash -exit flow/lib/picture.tcl > $(STUDY_TOP)/logs/picture.log 2>&1
 
-check-top-floorplan-fault: $(TOP)/3_place.odb
+# Each fault (fault:stage:rule) must fail its rule with a line that the
+# layout's own run at that stage does not print: channel on a wrong target,
+# the others on the layout changed in memory (scripts/check_top_floorplan.tcl)
+TOP_ARRANGEMENT = $(shell sed -n 's/^ *variable arrangement *\([a-z_]*\).*/\1/p' $(TOP_FLOW)/setup.tcl)
+TOP_FLOORPLAN_FAULTS = channel:3_place:partition_channels orientation:3_place:sram_orientation \
+    bank_swap:3_place:sram_rows gap_cell:3_place:sram_channels column_cell:3_place:sram_channels \
+    tie_cell:3_place:tie_strip cell_growth:2_floorplan:start_utilization die_area:2_floorplan:die_area \
+    $(if $(filter one_band,$(TOP_ARRANGEMENT)),strip_height:3_place:strip_height \
+        strip_cell:3_place:north_bank_cells band_cell:3_place:south_bank_cells)
+
+check-top-floorplan-fault: $(TOP)/2_floorplan.odb $(TOP)/3_place.odb
 	@mkdir -p $(CHECKS)
-	! FLOW_STAGE=3_place FLOW_FAULT=channel \
-	    $(call lay_out,scripts/check_top_floorplan.tcl,$(CHECKS)/top_floorplan_fault.log)
-	@grep -m1 "FAIL" $(CHECKS)/top_floorplan_fault.log
+	@for stage in 2_floorplan 3_place; do \
+	    ( FLOW_STAGE=$$stage \
+	      $(call lay_out,scripts/check_top_floorplan.tcl,$(CHECKS)/top_floorplan_fault_base_$$stage.log) ) > /dev/null; \
+	    grep -q "^check_top_floorplan: $$stage, .* passed" $(CHECKS)/top_floorplan_fault_base_$$stage.log \
+	    || { tail -n 5 $(CHECKS)/top_floorplan_fault_base_$$stage.log; exit 1; }; \
+	done
+	@status=0; for entry in $(TOP_FLOORPLAN_FAULTS); do \
+	    fault=$${entry%%:*}; rest=$${entry#*:}; stage=$${rest%%:*}; rule=$${rest#*:}; \
+	    log=$(CHECKS)/top_floorplan_fault_$$fault.log; \
+	    if ( FLOW_STAGE=$$stage FLOW_FAULT=$$fault \
+	         $(call lay_out,scripts/check_top_floorplan.tcl,$$log) ) > /dev/null; then \
+	        echo "fault $$fault: the check passed"; status=1; \
+	    elif ! line=$$(grep -m1 "^FAIL $$rule:" $$log); then \
+	        echo "fault $$fault: no FAIL $$rule"; tail -n 3 $$log; status=1; \
+	    elif grep -qxF "$$line" $(CHECKS)/top_floorplan_fault_base_$$stage.log; then \
+	        echo "fault $$fault: FAIL $$rule as without the fault"; status=1; \
+	    else \
+	        echo "fault $$fault ($$stage): $$line"; \
+	    fi; \
+	done; exit $$status
 
 # Flat timing of both levels on extracted wires at the two sign-off
 # corners, each corner in a session of its own and all run before the

@@ -52,19 +52,29 @@ foreach inst [$block getInsts] {
 set column_x [expr {($sram_east + $flow::sram_halo_um + $core_right) / 2}]
 set band_y   [expr {($partition_top + $flow::partition_halo_um + $sram_south - $flow::sram_halo_um) / 2}]
 
-# FIR band between the two SRAM rows
-set fir_bottom -Inf
-set fir_top    Inf
+# The SRAM rows, told apart by height: the south row's top edge and the
+# north row's bottom edge bound the FIR band, or with one band the strip
+set sram_height [expr {[[$db findMaster $flow::sram_master] getHeight] / double($dbu)}]
+set fir_bottom [expr {$sram_south + $sram_height}]
+set fir_top    -Inf
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $flow::sram_master} continue
-    set box [$inst getBBox]
-    if {[$inst getOrient] eq "MX"} {
-        set fir_bottom [expr {max($fir_bottom, [$box yMax] / double($dbu))}]
-    } else {
-        set fir_top [expr {min($fir_top, [$box yMin] / double($dbu))}]
-    }
+    set fir_top [expr {max($fir_top, [[$inst getBBox] yMin] / double($dbu))}]
 }
 set fir_y [expr {($fir_bottom + $fir_top) / 2}]
+
+# With one band, the H-tree runs where the partition band's middle would
+# be and the spine of the top's leaf taps where the FIR band's middle would
+# be, both inside the one band, and the strip between the rows gets a spine
+# of its own.
+if {$flow::arrangement eq "one_band"} {
+    set band_bottom [expr {$partition_top + $flow::partition_halo_um}]
+    set band_height [expr {$sram_south - $flow::sram_halo_um - $band_bottom}]
+    set strip_y [expr {$fir_y}]
+    set band_y  [expr {$band_bottom + $flow::partition_band_um / 2}]
+    set fir_y   [expr {$band_bottom + $flow::partition_band_um + ($band_height - $flow::partition_band_um) / 2}]
+    puts [format "clock: band %.2f um from y = %.1f um, strip spine at y = %.1f um" $band_height $band_bottom $strip_y]
+}
 
 # The H-tree's centre is the mean of the four pins, so that its arms match
 set centre_x [expr {([lindex $partition_pins 0 0] + [lindex $partition_pins 1 0] \
@@ -89,10 +99,11 @@ puts [format "clock: column at x = %.1f um, bands at y = %.1f and %.1f um, H-tre
 # trees' arrivals spread, and the shift paths between them took 1,052 hold
 # buffers instead of 731 (run 32).
 set row_middle [expr {($fir_bottom + $sram_south) / 2}]
+set band_names [expr {$flow::arrangement eq "one_band" ? {band strip} : {partition fir}}]
 proc flow::band_of {iterm} {
     set box [$iterm getBBox]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
-    return [expr {$y < $::row_middle ? "partition" : "fir"}]
+    return [lindex $::band_names [expr {$y < $::row_middle ? 0 : 1}]]
 }
 
 set gates {}
@@ -251,8 +262,18 @@ foreach row [$block getRows] {
 }
 set pin_net [[$pin_buffer findITerm X] getNet]
 
-set fir_net [flow::clock_line clock_trunk [list $pin_x $core_top $column_x $fir_y] $pin_net]
-set band_net [flow::clock_line clock_column [list $column_x $fir_y $column_x $band_y] $fir_net]
+# With one band, the trunk's first buffer stands at the strip's height in
+# the east column, and its net runs on down the column to the band. The
+# strip's spine and the band's spine take that net where it passes them,
+# so that the partitions' path has no more stages than with two rows.
+if {$flow::arrangement eq "one_band"} {
+    set strip_net [flow::clock_line clock_trunk [list $pin_x $core_top $column_x $strip_y] $pin_net]
+    set fir_net $strip_net
+    set band_net [flow::clock_line clock_column [list $column_x $strip_y $column_x $band_y] $strip_net]
+} else {
+    set fir_net [flow::clock_line clock_trunk [list $pin_x $core_top $column_x $fir_y] $pin_net]
+    set band_net [flow::clock_line clock_column [list $column_x $fir_y $column_x $band_y] $fir_net]
+}
 
 # ----------------------------------------------------------------------------
 # H-tree of the partition band, spine of the FIR band
@@ -322,6 +343,43 @@ for {set index 0} {$index < $flow::fir_taps} {incr index} {
     lappend fir_taps [list $x $fir_y $tap fir]
 }
 lappend taps {*}[lreverse $fir_taps]
+
+# The strip's spine runs west from the east column at the strip's height,
+# with a buffer every trunk step and a tap under the middle of each north
+# bank's port 0 pins, which drives that bank's edge logic and its macro's
+# clock pin. These taps come before the partitions' H-tree, and the
+# balance below delays them to the top leaves' target.
+if {$flow::arrangement eq "one_band"} {
+    set strip_xs {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $flow::sram_master} continue
+        if {abs([[$inst getBBox] yMin] / double($dbu) - $fir_top) > 0.01} continue
+        lappend strip_xs [expr {[[$inst getBBox] xMin] / double($dbu) + ($flow::sram_port_from_um + $flow::sram_port_to_um) / 2}]
+    }
+    set strip_xs [lsort -real -decreasing $strip_xs]
+    set strip_end [lindex $strip_xs end]
+    set stages [expr {max(1, int(ceil(($column_x - $strip_end) / $flow::trunk_step_um)))}]
+    set root [flow::clock_buffer clock_strip_root [expr {$column_x - 10.0}] $strip_y $strip_net]
+    set spine [[$root findITerm X] getNet]
+    set spine_nets [list [list $column_x $spine]]
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        set x [expr {$column_x - ($column_x - $strip_end) * $stage / $stages}]
+        set inst [flow::clock_buffer clock_strip_spine_$stage $x $strip_y $spine]
+        set spine [[$inst findITerm X] getNet]
+        lappend spine_nets [list $x $spine]
+    }
+    set index 0
+    foreach x $strip_xs {
+        set net [lindex $spine_nets 0 1]
+        foreach entry [lrange $spine_nets 0 end-1] next [lrange $spine_nets 1 end] {
+            if {$x <= [lindex $entry 0] && $x >= [lindex $next 0]} { set net [lindex $entry 1] }
+        }
+        if {$x <= $strip_end} { set net $spine }
+        set tap [flow::clock_line clock_strip_tap$index [list $x $strip_y $x [expr {$strip_y + 2.72}]] $net]
+        lappend taps [list $x $strip_y $tap strip]
+        incr index
+    }
+}
 
 # Every top register, clock gate and SRAM goes to the tap nearest its
 # clock pin. An SRAM's centre lies 208 um inside the macro and would have

@@ -194,7 +194,7 @@ lassign [flow::clock_arrivals] top_mean group_mean
 set taps {}
 set tap_of {}
 foreach inst [$block getInsts] {
-    if {![regexp {^clock_(fir|band)_tap[0-9]+_0$} [$inst getName]]} continue
+    if {![regexp {^clock_(fir|band|strip)_tap[0-9]+_0$} [$inst getName]]} continue
     lappend taps $inst
     foreach name [flow::clocked_below [[$inst findITerm X] getNet]] {
         dict set tap_of [string map {\\ {}} $name] [$inst getName]

@@ -4,6 +4,8 @@
 
 source flow/sooke_fgd/setup.tcl
 
+puts "floorplan: arrangement $flow::arrangement"
+
 flow::open_top_netlist $flow::build/1_synth.v
 flow::read_constraints
 
@@ -97,6 +99,10 @@ proc flow::sram_column_x {column} {
     return [expr {$sram_left + $column * $sram_width + [tcl::mathop::+ 0.0 {*}[lrange $sram_gaps 0 [expr {$column - 1}]]]}]
 }
 
+# A core wider than the partition row keeps the row in its middle, on the
+# met4 track step
+set partition_left [expr {$core_left + [flow::down [expr {($core_width - $partition_row) / 2}] $track_step]}]
+
 set partition_y   [flow::up [expr {$core_bottom + $flow::port_strip_um + $flow::partition_halo_um}] $row_height]
 set partition_top [expr {$partition_y + $partition_height}]
 
@@ -112,12 +118,19 @@ proc flow::sram_top {floor} {
 }
 
 # Stack above the partitions for a pair of band heights: south SRAM row,
-# FIR band, north SRAM row and tie-off strip
+# FIR band, north SRAM row and tie-off strip. With one band, both bands lie
+# below the south row, and the rows stand a strip apart.
 proc flow::stack {partition_band fir_band} {
     global partition_top sram_height core_bottom row_height
-    set south_top [flow::sram_top [expr {$partition_top + $flow::partition_halo_um + $partition_band \
-        + $flow::sram_halo_um + $sram_height}]]
-    set north_top [flow::sram_top [expr {$south_top + 2 * $flow::sram_halo_um + $fir_band + $sram_height}]]
+    if {$flow::arrangement eq "one_band"} {
+        set south_top [flow::sram_top [expr {$partition_top + $flow::partition_halo_um + $partition_band \
+            + $fir_band + $flow::sram_halo_um + $sram_height}]]
+        set north_top [flow::sram_top [expr {$south_top + 2 * $flow::sram_halo_um + $flow::strip_um + $sram_height}]]
+    } else {
+        set south_top [flow::sram_top [expr {$partition_top + $flow::partition_halo_um + $partition_band \
+            + $flow::sram_halo_um + $sram_height}]]
+        set north_top [flow::sram_top [expr {$south_top + 2 * $flow::sram_halo_um + $fir_band + $sram_height}]]
+    }
     set core_top  [expr {$core_bottom + [flow::up [expr {$north_top + $flow::tie_strip_um - $core_bottom}] $row_height]}]
     return [list [expr {$south_top - $sram_height}] [expr {$north_top - $sram_height}] $core_top]
 }
@@ -132,12 +145,12 @@ proc flow::box {x0 y0 x1 y1} {
 # channels and the row of partitions up to the halo's top, and each SRAM with
 # its halo
 proc flow::keep_outs {south_y north_y} {
-    global core_left core_right partition_pitch partition_width partition_y partition_top channel
+    global partition_left partition_pitch partition_width partition_y partition_top channel
     global sram_width sram_height
     set halo $flow::partition_halo_um
     set boxes {}
     for {set index 0} {$index < 4} {incr index} {
-        set x [expr {$core_left + $index * $partition_pitch}]
+        set x [expr {$partition_left + $index * $partition_pitch}]
         lappend boxes [flow::box [expr {$x - $halo}] [expr {$partition_y - $halo}] \
             [expr {$x + $partition_width + $halo}] [expr {$partition_top + $halo}]]
         if {$index < 3} {
@@ -221,7 +234,8 @@ proc flow::free_area {keep_outs core_top} {
 # gaps and end columns, from its south halo to its north one, and the north
 # row's end columns. With sram_channels_only they keep no cells and no taps.
 # The north row's gaps lead only to the tie-off strip, so they keep their
-# cells, which reach the FIR band on their own vertical tracks.
+# cells, which reach the FIR band on their own vertical tracks. With one
+# band they face no logic band, and the whole north row may be blocked.
 proc flow::channel_boxes {south_y north_y} {
     global core_bottom core_left core_right row_height sram_height sram_left sram_row
     set y0 [expr {$core_bottom + [flow::down [expr {$south_y - $flow::sram_halo_um - $core_bottom}] $row_height]}]
@@ -229,8 +243,12 @@ proc flow::channel_boxes {south_y north_y} {
     set boxes [list [flow::box $core_left $y0 $core_right $y1]]
     set y0 [expr {$core_bottom + [flow::down [expr {$north_y - $flow::sram_halo_um - $core_bottom}] $row_height]}]
     set y1 [expr {$core_bottom + [flow::up [expr {$north_y + $sram_height - $core_bottom}] $row_height]}]
-    lappend boxes [flow::box $core_left $y0 $sram_left $y1]
-    lappend boxes [flow::box [expr {$sram_left + $sram_row}] $y0 $core_right $y1]
+    if {$flow::arrangement eq "one_band" && !$flow::north_gaps_open} {
+        lappend boxes [flow::box $core_left $y0 $core_right $y1]
+    } else {
+        lappend boxes [flow::box $core_left $y0 $sram_left $y1]
+        lappend boxes [flow::box [expr {$sram_left + $sram_row}] $y0 $core_right $y1]
+    }
     return $boxes
 }
 
@@ -275,9 +293,10 @@ set_routing_layers -signal [join $flow::signal_layers -]
 
 puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, channels %.2f um, SRAM gaps %s um" \
     $die_right $die_top $core_width $core_height $channel [join $sram_gaps " and "]]
-puts [format "floorplan: partition band %.2f um, FIR band %.2f um between halos" \
+puts [format "floorplan: partition band %.2f um, FIR band %.2f um between halos, partition row from x = %.2f um" \
     [expr {$south_y - $flow::sram_halo_um - $partition_top - $flow::partition_halo_um}] \
-    [expr {$north_y - $south_top - 2 * $flow::sram_halo_um}]]
+    [expr {$north_y - $south_top - 2 * $flow::sram_halo_um}] $partition_left]
+puts [format "floorplan: die area %.0f um2" [expr {$die_right * $die_top}]]
 
 # ----------------------------------------------------------------------------
 # Partitions
@@ -286,7 +305,7 @@ puts [format "floorplan: partition band %.2f um, FIR band %.2f um between halos"
 # West to east along the south edge, u_group0 at the west end
 set index 0
 foreach name $partitions {
-    set x [expr {$core_left + $index * $partition_pitch}]
+    set x [expr {$partition_left + $index * $partition_pitch}]
     place_macro -macro_name $name -location [list $x $partition_y] -orientation R0 -exact
     incr index
 }
@@ -297,14 +316,16 @@ foreach name $partitions {
 
 # Column c holds banks 2c (north row) and 2c + 1 (south row), so that each
 # partition's rail words go to the columns nearest it. The south row is
-# mirrored so that port 0 of every SRAM faces the FIR band.
+# mirrored so that port 0 of every SRAM faces the FIR band. With one band,
+# both rows face south, the north row's port 0 onto the strip.
+set south_orient [expr {$flow::arrangement eq "one_band" ? "R0" : "MX"}]
 dict for {bank name} $banks {
     set column [expr {$bank / 2}]
     set x [flow::sram_column_x $column]
     if {$bank % 2 == 0} {
         place_macro -macro_name $name -location [list $x $north_y] -orientation R0 -exact
     } else {
-        place_macro -macro_name $name -location [list $x $south_y] -orientation MX -exact
+        place_macro -macro_name $name -location [list $x $south_y] -orientation $south_orient -exact
     }
 }
 
@@ -351,7 +372,7 @@ flow::cut_rows_around [flow::keep_outs $south_y $north_y] [expr {int(round($flow
 # The channels also get hard blockages, so that repair buffers stay out of
 # them too.
 for {set index 0} {$index < 3} {incr index} {
-    set x0 [expr {$core_left + $index * $partition_pitch + $partition_width}]
+    set x0 [expr {$partition_left + $index * $partition_pitch + $partition_width}]
     create_blockage -region [list $x0 $partition_y [expr {$x0 + $channel}] $partition_top]
 }
 
@@ -481,7 +502,7 @@ dict lappend mouth_ports $flow::middle_channel afe_modulator_strobe afe_refcoil_
 
 set pin_step [expr {4 * 0.46}]
 dict for {channel_index names} $mouth_ports {
-    set centre [expr {$core_left + $channel_index * $partition_pitch + $partition_width + $channel / 2}]
+    set centre [expr {$partition_left + $channel_index * $partition_pitch + $partition_width + $channel / 2}]
     set first [expr {$centre - ([llength $names] - 1) * $pin_step / 2}]
     set index 0
     foreach name [lsort -command flow::by_bit $names] {
@@ -513,15 +534,22 @@ set_io_pin_constraint -pin_names $stream_ports -region [format "top:%.2f-%.2f" $
 
 # AHB pins face the FIR band's west end, and the test pins face the
 # partition band, where the partition chains start and end.
-set fir_centre [expr {($south_top + $north_y) / 2}]
+# With one band, the test pins take its lowest 36 um and the AHB pins the
+# span above them.
 set ahb_ports [lmap port [get_ports {h*}] { get_name $port }]
 set ahb_span [expr {[llength $ahb_ports] * 2 * 0.68}]
+set band_low  [expr {$partition_top + $flow::partition_halo_um}]
+set test_high [expr {$south_y - $flow::sram_halo_um}]
+set fir_centre [expr {($south_top + $north_y) / 2}]
+if {$flow::arrangement eq "one_band"} {
+    set test_high [expr {$band_low + 36.0}]
+    set fir_centre [expr {$test_high + 2.0 + $ahb_span / 2}]
+}
 set_io_pin_constraint -pin_names $ahb_ports -region [format "left:%.2f-%.2f" \
     [expr {$fir_centre - $ahb_span / 2}] [expr {$fir_centre + $ahb_span / 2}]]
 
 set test_ports [lmap port [get_ports {scan_* test_mode}] { get_name $port }]
-set_io_pin_constraint -pin_names $test_ports -region [format "left:%.2f-%.2f" \
-    [expr {$partition_top + $flow::partition_halo_um}] [expr {$south_y - $flow::sram_halo_um}]]
+set_io_pin_constraint -pin_names $test_ports -region [format "left:%.2f-%.2f" $band_low $test_high]
 
 place_pins -hor_layers $flow::pin_layer_ew -ver_layers $flow::pin_layer_ns
 

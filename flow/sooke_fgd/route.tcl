@@ -97,6 +97,15 @@ filler_placement [lreverse $flow::fillers]
 global_connect
 flow::check_legal
 
+# FLOW_GLOBAL_ONLY=1 stops here, so that a layout is judged at global
+# route with its clock tree in before the detailed route is run
+flow::save_stage 5_grt
+if {[info exists ::env(FLOW_GLOBAL_ONLY)] && $::env(FLOW_GLOBAL_ONLY) eq "1"} {
+    write_guides $flow::build/reports/5_grt.guide
+    flow::report_cut_demand $flow::build/reports/5_grt.guide
+    exit 0
+}
+
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------

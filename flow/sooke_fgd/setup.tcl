@@ -31,8 +31,18 @@ namespace eval flow {
     # Floorplan
     # ------------------------------------------------------------------------
 
-    # Margins of whole rows and sites keep the die on the site grid
+    # Arrangement of the bands and SRAM rows, from south to north
+    #   one_band  partitions, one logic band, south SRAM row, strip, north
+    #             SRAM row, both rows in R0 (release 2.0)
+    #   rows      partitions, partition band, south SRAM row in MX, FIR band,
+    #             north SRAM row (releases 1.0 to 1.3)
+    variable arrangement        one_band
+
+    # Margins of whole rows and sites keep the die on the site grid. With
+    # one band the east margin is a site narrower, which brings the die
+    # within its area goal without touching the rows.
     variable core_space         {5.44 2.72 5.52 5.52}
+    if {$arrangement eq "one_band"} { set core_space {5.44 2.72 5.52 5.06} }
     variable signal_layers      {met1 met5}
     variable tap_distance       14
     variable min_row_um         14.0
@@ -58,6 +68,20 @@ namespace eval flow {
     variable partition_band_um  66.0
     variable fir_band_least_um  60.0
     variable start_utilization  0.33
+
+    # With one band, the partition and FIR band heights add up to the one
+    # band, which grows until the start reaches 45% to the nearest percent
+    # (153.90 um between halos). The strip between the SRAM rows holds six
+    # cell rows for the north banks' write hold, address select and read
+    # capture under their port 0 pins, and the north row's gaps and end
+    # columns keep no cells.
+    variable strip_um           16.32
+    variable strip_banks        {0 2 4}
+    variable north_gaps_open    1
+    if {$arrangement eq "one_band"} {
+        set start_utilization 0.45
+        set north_gaps_open   0
+    }
 
     # SRAM top edges sit this far above a multiple of the step, which routed
     # cleanly to port 1's north-edge pins; other offsets overflowed.
@@ -123,6 +147,23 @@ namespace eval flow {
     variable column_region_um   60.0
     variable lane_region_um     600.0
 
+    # With one band, the width of the fence at its west end that holds the
+    # AHB slave and bridge, and the trims' bit slices: their width, the
+    # density of their boxes, and the first slice's west edge, where the
+    # placer put the trims when free (run sooke_fgd_52). A slice spans two
+    # tap steps, so that each of its rows keeps a whole piece between taps
+    # for a scan flop.
+    variable ahb_fence_um       56.5
+    variable trim_slice_um      28.0
+    variable trim_slice_density 0.60
+    variable trim_slices_from_um 565.0
+
+    # With one band, nets of at least this many loads get a spine with a
+    # leaf buffer for each slice of the core's width
+    variable spine_loads        1000
+    variable spine_slice_um     150.0
+    variable spine_buffer       sky130_fd_sc_hd__buf_8
+
     # Highest cell density in the south SRAM gaps and 30 um of band rows
     # beside their mouths, during global placement
     variable gap_density        0.30
@@ -174,6 +215,14 @@ namespace eval flow {
     # plan's skew share of the top leaves and SRAM taps
     variable tap_window         0.15
     variable fir_taps           8
+}
+
+# Another placement seed keeps its databases in a folder of its own, so
+# that a layout is judged on more than one seed
+if {[info exists ::env(FLOW_SEED)] && ![info exists ::env(FLOW_STUDY)]} {
+    set flow::place_seed $::env(FLOW_SEED)
+    set flow::build build/seeds/seed$::env(FLOW_SEED)/sooke_fgd
+    file mkdir $flow::build $flow::build/reports $flow::build/logs
 }
 
 # A floorplan study sets its arrangement's values over these, and keeps its
@@ -276,22 +325,30 @@ proc flow::open_top_stage {stage} {
 # Routing demand across the FIR band
 # ----------------------------------------------------------------------------
 
-# Nets whose guides cross a vertical cut through the FIR band, by layer, at
-# the busiest of the cuts taken every 10 um, against the tracks that cross
-# the band with its SRAM halos
+# Nets whose guides cross a vertical cut through the logic band that holds
+# the FIR engine, by layer, at the busiest of the cuts taken every 10 um,
+# against the tracks that cross the band. With one band that is the band
+# between the partitions and the south SRAM row, otherwise the FIR band
+# between the rows with its SRAM halos. The rows are told apart by height.
 proc flow::report_cut_demand {guide_file} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set south_top -Inf
-    set north_y Inf
+    set rows {}
+    set partition_top -Inf
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $flow::sram_master} continue
         set box [$inst getBBox]
-        if {[$inst getOrient] eq "MX"} {
-            set south_top [expr {max($south_top, [$box yMax])}]
-        } else {
-            set north_y [expr {min($north_y, [$box yMin])}]
+        if {[[$inst getMaster] getName] eq $flow::partition_master} {
+            set partition_top [expr {max($partition_top, [$box yMax])}]
         }
+        if {[[$inst getMaster] getName] ne $flow::sram_master} continue
+        lappend rows [$box yMin] [$box yMax]
+    }
+    set south_y [tcl::mathfunc::min {*}$rows]
+    set north_y [tcl::mathfunc::max {*}[lmap {low high} $rows { set low }]]
+    set south_top [tcl::mathfunc::min {*}[lmap {low high} $rows { expr {$low == $south_y ? $high : [continue]} }]]
+    if {$flow::arrangement eq "one_band"} {
+        set north_y [expr {$south_y - int($flow::sram_halo_um * $dbu)}]
+        set south_top [expr {$partition_top + int($flow::partition_halo_um * $dbu)}]
     }
     set core [$block getCoreArea]
     set step [expr {10 * $dbu}]
@@ -326,7 +383,7 @@ proc flow::report_cut_demand {guide_file} {
         if {$total > $busiest} { set busiest $total; set busiest_x $x }
     }
     set span [expr {($north_y - $south_top) / double($dbu)}]
-    puts [format "route: FIR band cut at x = %.0f um, span %.2f um, %d nets" [expr {$busiest_x / double($dbu)}] $span $busiest]
+    puts [format "route: band cut at x = %.0f um, span %.2f um, %d nets" [expr {$busiest_x / double($dbu)}] $span $busiest]
     set tech [[ord::get_db] getTech]
     foreach layer $layers {
         set pitch [expr {[[$tech findLayer $layer] getPitch] / double($dbu)}]
