@@ -495,6 +495,32 @@ if {$placed} {
                 [format "%d of %d cells of banks %s in the %s (y = %.2f to %.2f um)%s" \
                     [expr {$total - [llength $away]}] $total [join $banks_of {, }] $side [um $low] [um $high] $outside]
         }
+
+        # The rows above the north row's east end column are the only rows
+        # by the clock pin, and must keep room for its buffer
+        set corner [list [expr {[[[lindex $north_row end] getBBox] xMax] + $sram_halo}] $north_top [$core xMax] [$core yMax]]
+        set corner_rows 0
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            set x0 [expr {max([$box xMin], [lindex $corner 0])}]
+            set x1 [expr {min([$box xMax], [lindex $corner 2])}]
+            if {[$box yMin] >= [lindex $corner 1] && [$box yMax] <= [lindex $corner 3] && $x1 > $x0} {
+                incr corner_rows [expr {($x1 - $x0) * [$box dy]}]
+            }
+        }
+        set corner_cells 0
+        foreach cell $cells {
+            if {[overlaps $cell $corner] && [[$cell getMaster] getName] ne $flow::tap_master
+                && ![string match clock_* [$cell getName]]} {
+                set box [$cell getBBox]
+                incr corner_cells [expr {[$box dx] * [$box dy]}]
+            }
+        }
+        set pin_buffer [[ord::get_db] findMaster $flow::trunk_buffer]
+        set needed [expr {[$pin_buffer getWidth] * [$pin_buffer getHeight]}]
+        verdict corner_rows [expr {$corner_rows - $corner_cells >= 2 * $needed}] \
+            [format "rows above the north row's east end column hold %.1f um2, cells %.1f um2, the clock pin buffer needs %.1f um2 (twice kept free)" \
+                [expr {$corner_rows / double($dbu) / $dbu}] [expr {$corner_cells / double($dbu) / $dbu}] [expr {$needed / double($dbu) / $dbu}]]
     }
 }
 

@@ -641,22 +641,26 @@ buffer_ports
 # With one band, the four rows above the north row's east end column are
 # the only rows by the stream's pins, and they held 160 to 165 um2 of the
 # stream's port buffers before the clock pin buffer came (design review
-# DR-13). Those buffers stand at the strip's east end instead, and their
-# wires up the blocked column to the pins are timed with the stream.
+# DR-13). The output buffers stand at the strip's east end instead, in a
+# cell strong enough for the 450 um up the blocked column to the pins,
+# since with the port buffers' own cell repair put 28 buffers back in the
+# corner rows (run sooke_fgd_52).
 if {$flow::arrangement eq "one_band"} {
     set east_end [expr {[[lindex [flow::sram_row $north_y] end 1] xMax] + int($flow::sram_halo_um * $dbu)}]
     set strip_y [expr {int(($south_top + $flow::sram_halo_um) * $dbu)}]
+    set stream_master [[ord::get_db] findMaster $flow::stream_port_buffer]
     set moved 0
-    foreach port [get_ports {core_rst_n pkt_*}] {
+    foreach port [get_ports -filter "direction == output" {pkt_*}] {
         set net [[$block findBTerm [get_name $port]] getNet]
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             if {[[$inst getMaster] isBlock]} continue
+            $inst swapMaster $stream_master
             $inst setLocation $east_end $strip_y
             incr moved
         }
     }
-    puts "place: $moved stream port buffers at the strip's east end"
+    puts "place: $moved stream output buffers at the strip's east end"
 }
 
 # With one band, a net of thousands of loads (the scan enable, the core

@@ -164,6 +164,9 @@ namespace eval flow {
     variable spine_slice_um     150.0
     variable spine_buffer       sky130_fd_sc_hd__buf_8
 
+    # With one band, the stream's output buffers at the strip's east end
+    variable stream_port_buffer sky130_fd_sc_hd__buf_6
+
     # Highest cell density in the south SRAM gaps and 30 um of band rows
     # beside their mouths, during global placement
     variable gap_density        0.30
