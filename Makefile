@@ -493,7 +493,7 @@ CHECK_SIM = --simulate '$(call simulate,{filelist},{top},{seed})'
 .PHONY: checks check-reset-x check-broadcast check-scan check-clock-report \
         check-clock-report-fault check-gated-trees check-gated-trees-fault check-hold-buffers check-hold-buffers-fault \
         check-top-floorplan check-top-floorplan-fault check-flat-timing check-flat-timing-fault \
-        check-sram-gate-area check-sram-gate-area-fault wire-budget study
+        check-sram-gate-area check-sram-gate-area-fault wire-budget
 
 # The floorplan check comes last, since it fails on the start utilization
 # and make would skip the checks behind it
@@ -610,55 +610,6 @@ wire-budget: $(TOP)/3_place.def scripts/wire_budget.py scripts/cut_units.py
 	    --partition-halo "$(TOP_PARTITION_HALO)" --sram-halo "$(TOP_SRAM_HALO)" \
 	    > $(CHECKS)/wire_budget.txt || { cat $(CHECKS)/wire_budget.txt; exit 1; }
 	@cat $(CHECKS)/wire_budget.txt
-
-# Floorplan studies: an arrangement of flow/study taken through placement
-# and the trial route in a folder of its own, from the release's netlist and
-# partition views, with its band wire, a placement picture and a congestion
-# map (make study STUDY=wide_gaps THREADS=4, and SEED=n for another
-# placement seed). A broken band wire rule is a result of the study, and an
-# unreadable input stops it. An arrangement that reshapes the partition
-# (flow/study/NAME_partition.tcl) first takes it to its clock tree and
-# writes its views from there.
-SEED       ?= 1
-STUDY_NAME  = $(STUDY)$(if $(filter-out 1,$(SEED)),_seed$(SEED))
-STUDY_BUILD = build/study/$(STUDY_NAME)
-STUDY_TOP   = $(STUDY_BUILD)/sooke_fgd
-STUDY_CG    = $(STUDY_BUILD)/channel_group
-STUDY_RUN   = FLOW_STUDY=$(STUDY) FLOW_STUDY_BUILD=$(STUDY_BUILD) FLOW_SEED=$(SEED)
-STUDY_RESHAPE = $(wildcard flow/study/$(STUDY)_partition.tcl)
-STUDY_CG_LEF  = $(if $(STUDY_RESHAPE),$(STUDY_CG),$(CG))/views/channel_group.lef
-
-# The release's netlists and views are read as they stand, so that a study
-# never rebuilds them.
-STUDY_INPUTS = $(TOP)/1_synth.v $(CG)/1_synth.v $(CG_VIEWS)
-
-study: flow/study/floorplan.tcl flow/study/place.tcl $(TOP_FLOW)/pdn.tcl
-	@test -n "$(STUDY)" -a -f flow/study/$(STUDY).tcl || { echo "study: name an arrangement, STUDY=..."; exit 1; }
-	@for file in $(STUDY_INPUTS); do test -s $$file || { echo "study: no $$file, build the release first"; exit 1; }; done
-	rm -rf $(STUDY_BUILD) && mkdir -p $(STUDY_TOP)/logs $(STUDY_CG)/logs
-	cp $(TOP)/1_synth.v $(STUDY_TOP)/1_synth.v
-	$(if $(STUDY_RESHAPE),cp $(CG)/1_synth.v $(STUDY_CG)/1_synth.v \
-	    $(foreach stage,floorplan place clock,&& $(STUDY_RUN) $(call lay_out,$(CG_FLOW)/$(stage).tcl,$(STUDY_CG)/logs/$(stage).log)) \
-	    && $(STUDY_RUN) FLOW_BLOCK=channel_group FLOW_STAGE=4_cts FLOW_VIEW=lef $(call lay_out,flow/lib/views.tcl,$(STUDY_CG)/logs/views_lef.log) \
-	    $(foreach corner,$(CG_CORNERS),&& $(STUDY_RUN) FLOW_BLOCK=channel_group FLOW_STAGE=4_cts FLOW_VIEW=lib FLOW_CORNERS=$(corner) \
-	        $(call lay_out,flow/lib/views.tcl,$(STUDY_CG)/logs/views_$(corner).log)),true)
-	$(STUDY_RUN) $(call lay_out,flow/study/floorplan.tcl,$(STUDY_TOP)/logs/2_floorplan.log)
-	$(STUDY_RUN) $(call lay_out,$(TOP_FLOW)/pdn.tcl,$(STUDY_TOP)/logs/2_pdn.log)
-	$(STUDY_RUN) $(call lay_out,flow/study/place.tcl,$(STUDY_TOP)/logs/3_place.log)
-	@grep "^floorplan:" $(STUDY_TOP)/logs/2_floorplan.log | tail -n 6
-	@sed -n '/Final congestion report/,/Global routing runtime/p' $(STUDY_TOP)/logs/3_place.log
-	@status=0; python3 scripts/wire_budget.py --def $(STUDY_TOP)/3_place.def --guide $(STUDY_TOP)/reports/3_place.guide \
-	    --lef $(KIT_CELL_LEF) --lef $(STUDY_TOP)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
-	    --lef $(STUDY_CG_LEF) --adjustment "$(TOP_ADJUSTMENT)" \
-	    --partition-halo "$(TOP_PARTITION_HALO)" --sram-halo "$(TOP_SRAM_HALO)" \
-	    > $(STUDY_BUILD)/wire_budget.txt || status=$$?; \
-	    cat $(STUDY_BUILD)/wire_budget.txt; test $$status -le 1
-	python3 scripts/congestion_map.py --def $(STUDY_TOP)/3_place.def --report $(STUDY_TOP)/reports/3_place.congestion.rpt \
-	    --lef $(STUDY_TOP)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef --lef $(STUDY_CG_LEF) \
-	    --out runs/images/study_$(STUDY_NAME)_congestion.png
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(STUDY_TOP)/3_place.def PICTURE_OUT=runs/images/study_$(STUDY_NAME).png \
-	    PICTURE_WIDTH=480 PICTURE_LEFS="$(STUDY_TOP)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(STUDY_CG_LEF)" \
-	    openroad -threads $(THREADS) -no_splash -exit flow/lib/picture.tcl > $(STUDY_TOP)/logs/picture.log 2>&1
 
 # Each fault (fault:stage:rule) must fail its rule with a line that the
 # layout's own run at that stage does not print: channel on a wrong target,

@@ -20,7 +20,8 @@ given as edges short of tracks, with the edges over their adjusted capacity
 in the placement stage's trial route in brackets. Sign-off rows give the sign-off command's figures.
 The floorplan study's rows (sooke_fgd_48 to 51) give one seed of each
 arrangement, seed 1 but for run 51's seed 4, and their records give every
-seed.
+seed. Run sooke_fgd_52 stopped at the route stage's global route, before
+detailed routing.
 
 ===================== ============== ========= ======== ========= ========== ====== ===========
 Run                   Stage reached  WNS (ns)  TNS (ns) Hold (ns) Overflow   DRC    Area (um2)
@@ -84,4 +85,5 @@ sooke_fgd_48          3_place        +1.819    0.00     n/a       5,449      n/a
 sooke_fgd_49          3_place        +1.698    0.00     n/a       7,367      n/a    n/a
 sooke_fgd_50          3_place        -7.969    -131.94  n/a       31,321     n/a    n/a
 sooke_fgd_51          3_place        +1.743    0.00     n/a       0          n/a    n/a
+sooke_fgd_52          global route   -1.403    -20.19   -0.153    165 (0)    n/a    n/a
 ===================== ============== ========= ======== ========= ========== ====== ===========

@@ -117,11 +117,3 @@ namespace eval flow {
     lappend fillers sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 \
         sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_12
 }
-
-# A floorplan study may reshape the partition, in a folder of its own
-if {[info exists ::env(FLOW_STUDY)] && [file exists flow/study/$::env(FLOW_STUDY)_partition.tcl]} {
-    source flow/study/$::env(FLOW_STUDY)_partition.tcl
-    set flow::build build/study/$::env(FLOW_STUDY)/channel_group
-    if {[info exists ::env(FLOW_STUDY_BUILD)]} { set flow::build $::env(FLOW_STUDY_BUILD)/channel_group }
-    file mkdir $flow::build $flow::build/reports $flow::build/logs
-}

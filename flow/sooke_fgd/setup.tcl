@@ -32,11 +32,12 @@ namespace eval flow {
     # ------------------------------------------------------------------------
 
     # Arrangement of the bands and SRAM rows, from south to north
-    #   one_band  partitions, one logic band, south SRAM row, strip, north
-    #             SRAM row, both rows in R0 (release 2.0)
     #   rows      partitions, partition band, south SRAM row in MX, FIR band,
     #             north SRAM row (releases 1.0 to 1.3)
-    variable arrangement        one_band
+    #   one_band  partitions, one logic band, south SRAM row, strip, north
+    #             SRAM row, both rows in R0 (run sooke_fgd_52, which left
+    #             the global route short of tracks and is not released)
+    variable arrangement        rows
 
     # Margins of whole rows and sites keep the die on the site grid. With
     # one band the east margin is a site narrower, which brings the die
@@ -222,24 +223,10 @@ namespace eval flow {
 
 # Another placement seed keeps its databases in a folder of its own, so
 # that a layout is judged on more than one seed
-if {[info exists ::env(FLOW_SEED)] && ![info exists ::env(FLOW_STUDY)]} {
+if {[info exists ::env(FLOW_SEED)]} {
     set flow::place_seed $::env(FLOW_SEED)
     set flow::build build/seeds/seed$::env(FLOW_SEED)/sooke_fgd
     file mkdir $flow::build $flow::build/reports $flow::build/logs
-}
-
-# A floorplan study sets its arrangement's values over these, and keeps its
-# databases in a folder of its own
-if {[info exists ::env(FLOW_STUDY)] && $::env(FLOW_STUDY) ne ""} {
-    source flow/study/$::env(FLOW_STUDY).tcl
-    set study_build build/study/$::env(FLOW_STUDY)
-    if {[info exists ::env(FLOW_STUDY_BUILD)]} { set study_build $::env(FLOW_STUDY_BUILD) }
-    if {[info exists ::env(FLOW_SEED)]} { set flow::place_seed $::env(FLOW_SEED) }
-    set flow::build $study_build/sooke_fgd
-    file mkdir $flow::build $flow::build/reports $flow::build/logs
-    if {[file exists flow/study/$::env(FLOW_STUDY)_partition.tcl]} {
-        set flow::partition_views $study_build/channel_group/views
-    }
 }
 
 # ----------------------------------------------------------------------------
