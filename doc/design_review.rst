@@ -34,11 +34,14 @@ and ECO stage changes added R6-1 to R6-4. It worked a window's words, the
 clash of two axes on one SRAM, a word held while a pass reads, resets, scan
 shift and partitions leaving reset apart through that RTL, and read the
 stage scripts against the layout of release 1.2.
-A fresh review of the one-band arrangement that the floorplan study names
-to take forward (runs sooke_fgd_48 to 51), which is not built, worked the
-placed layout of its seed 4, the study's floorplan, grid and placement
-scripts and the release's clock stage and checks against that arrangement,
-without a clock tree, routing or extraction, and added R7-1 to R7-7.
+A fresh review of the one-band arrangement that the floorplan study named
+to take forward (runs sooke_fgd_48 to 51) worked the placed layout of its
+seed 4, the study's floorplan, grid and placement scripts and the release's
+clock stage and checks against that arrangement, without a clock tree,
+routing or extraction, and added R7-1 to R7-7. The plan's review of the
+arrangement as the release 2.0 floorplan added DR-11 to DR-13. The
+arrangement was built in the release flow and not taken forward (run
+sooke_fgd_52).
 The table gives each case, its severity, the fix now in the specification,
 and the testbench run or flow run that covers it. The run names are those of
 the top-level testbench (tb/README.rst) and of the run records in runs/.
@@ -360,20 +363,24 @@ the top-level testbench (tb/README.rst) and of the run records in runs/.
        macros, so with both rows in R0 it twins no gate, and the gated-tree
        and top floorplan checks stop on the missing mirrored row.
      - moderate
-     - None while the arrangement is a study. Taken forward, the clock stage
-       and both checks find the rows by height, gates are twinned across
-       the south row, and the south row's banks are held in the band.
-     - floorplan document, section 2.5; not built
+     - The clock stage and both checks find the rows by height, gates are
+       twinned across the south row, each bank is held under its macro's
+       port 0 pins, and the checks fail on a layout changed to break each
+       rule.
+     - run sooke_fgd_52 (90 gates, no twin needed, gated-tree check
+       passing on its first clock tree); ``make check-top-floorplan-fault``
+       and ``check-gated-trees-fault``
    * - R7-2
      - The band's busiest cut holds 471 to 540 nets on 475.7 tracks in all
        six seeds (99% to 114%), so the project's band wire rule fails, and
        the study's trial-route bar leaves that cut out.
      - moderate
-     - Stated with the arrangement's risks. The cure named there, the
-       register blocks held by region in the bus's order, was then tried
-       and moved the cut without lowering it (105% to 110%, 7 to 64 edges
-       short), so the rule stays open.
-     - run sooke_fgd_51 (``one_band_ordered``)
+     - Holding the register blocks in the bus's order moved the cut
+       without lowering it. In the release flow the trims in bit slices,
+       spines for the scan enable and the reset and the AHB slave beside
+       its pins took the cut from 520 to 476 nets, which stays over the
+       rule, and the arrangement was not taken forward.
+     - runs sooke_fgd_51 (``one_band_ordered``) and sooke_fgd_52
    * - R7-3
      - The four rows above the north row's east end column hold 170.2 um2,
        and five of six seeds put 160 to 165 um2 of cells there before the
@@ -381,8 +388,10 @@ the top-level testbench (tb/README.rst) and of the run records in runs/.
        stream port buffers 430 um down the blocked column. The release's
        arrangement at 45% is as full there (162.7 um2).
      - minor
-     - Taken forward, the pin buffer's place is kept from the floorplan on.
-     - not built
+     - The stream's output buffers stand at the strip's east end in buf_6,
+       and the top floorplan check fails where the corner rows keep less
+       than twice the pin buffer's area free.
+     - run sooke_fgd_52 (``corner_rows`` passing); not released
    * - R7-4
      - The arrangement's risks named a clock branch through a south gap to
        the north row, while the trunk from the northeast corner reaches the
@@ -390,8 +399,9 @@ the top-level testbench (tb/README.rst) and of the run records in runs/.
        the trunk reaches the north row's clock pins without crossing it and
        without 437 um of wire that no buffer can stand on.
      - minor
-     - The floorplan document names the strip spine off the trunk.
-     - floorplan document, section 2.5
+     - The trunk's first buffer stands at the strip's height, and the
+       strip's spine taps its net there, with a tap under each north bank.
+     - run sooke_fgd_52 (clock stage); not released
    * - R7-5
      - The study's figures for the one-band arrangement used another
        variant's cell area (227,228 um2): the blocked variant starts at
@@ -411,9 +421,10 @@ the top-level testbench (tb/README.rst) and of the run records in runs/.
        clkbuf_16 from (1472.9, 1058.1) um, twice the net that R6-1 had to
        mend; the other seeds stay at or under 471 um.
      - minor
-     - Taken forward, the address drivers of each bank are held beside its
-       column.
-     - not built
+     - Each bank's cells, its address select among them, are held by
+       region under its own macro's port 0 pins.
+     - run sooke_fgd_52 (``south_bank_cells`` and ``north_bank_cells``
+       passing); not released
 
    * - R7-7
      - The plan captures SRAM read data beside the ``dout0`` pins, while in
@@ -421,8 +432,42 @@ the top-level testbench (tb/README.rst) and of the run records in runs/.
        behind a buffer, since the strip's region spans the port's pins but
        holds no flop at its own pin.
      - minor
-     - Taken forward, each capture flop is placed at its pin.
-     - not built
+     - Each capture flop is placed at its dout0 pin after global placement,
+       and the buffers that the placer put before it are removed.
+     - run sooke_fgd_52 (192 flops at their pins); not released
+
+   * - DR-11
+     - The first one-band outline inside the goal on the SRAM rows' 6.9 um
+       step has a band of 147.00 um, whose cut holds 452.1 tracks instead of
+       475.7, and every seed measured at that height left 13 to 7,696
+       gcell edges short.
+     - serious
+     - The band keeps 153.90 um and starts at 44.5%, and one site less of
+       east margin brings the die within the goal (2230.54 x 1961.12 um,
+       4,374,357 um2).
+     - run sooke_fgd_52 (top floorplan check's start and die area passing
+       on that outline); not released
+   * - DR-12
+     - The cure that the plan named for the band's cut, the register blocks
+       held in the bus's order, was already measured to fail, and the clock
+       trunk and H-tree arms take met5 tracks at the same cuts.
+     - serious
+     - The cut's nets were read by unit and cause and removed at the cause
+       where a measure did so; the cut stayed at 99% to 104% in three seeds
+       and the global route with the clock tree left 165 edges short, since
+       the band's rows are 78.5% full after placement at a 45% start, so
+       the arrangement is not taken forward.
+     - run sooke_fgd_52
+   * - DR-13
+     - The four rows above the north row's east end column hold 170.2 um2,
+       and the study placed 160 to 165 um2 of stream port buffers there
+       before the clock pin buffer.
+     - moderate
+     - The stream's output buffers stand at the strip's east end in a cell
+       that drives the 450 um to the pins without repair (150.1 um2 of
+       repair buffers had filled the corner with the ports' own cell).
+     - run sooke_fgd_52 (``corner_rows`` passing); the ``pkt_*`` port
+       slacks were not read, since the layout was not routed
 
 2 Cases that held
 =================

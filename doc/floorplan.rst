@@ -223,8 +223,8 @@ hold (run 41).
 
 Three other arrangements were then studied at a 45% start of the released
 cells, each a different answer to that crossing, first by estimate and then
-by placement and trial route over several placement seeds (``make study``,
-runs sooke_fgd_48 to 51). Each keeps the released RTL. The table below gives
+by placement and trial route over several placement seeds (runs
+sooke_fgd_48 to 51, whose scripts stand at commit 4ad452c). Each keeps the released RTL. The table below gives
 the estimate of the nets across the south row (for the release's
 arrangement, the count of run 39) against the row's tracks, the measured
 range over the
@@ -294,17 +294,32 @@ macros and so cannot serve it, that a bank's write hold gate can stand in
 the strip with its registers in the band, that the rows above the north
 row's east end column are as full as in the release's arrangement at 45%,
 that one seed carries a 1,622 um SRAM address net, and that capture flops
-are not held at their pins. The study did not build a clock tree, route or
-time the arrangement, so the hold of the north banks' buses across the row
-and the 27.6 fF limit at the north row's read data pins are not judged.
-Taken to closure it needs its own floorplan and placement scripts in the
-release flow, a clock spine for the strip off the trunk (which reaches the
-strip's height before it crosses the south row), the clock stage and the
-checks finding the rows by height, each bank held on its own side of the
-south row with its capture flops at their pins, and a register path that
-crosses the band's cuts with fewer nets, which neither the placer nor
-regions found. As a change of the plan's floorplan it needs the plan's
-review before it is built.
+are not held at their pins.
+
+The arrangement was then built in the release flow (``flow::arrangement
+one_band``, run sooke_fgd_52) on a die of 2230.54 x 1961.12 um (4,374,357
+um2, within the goal, one site less of east margin), with the band of
+153.90 um and a start of 44.54%. The flow gained what the review asked: the
+rows found by height in the clock stage and the checks, each bank's cells
+under its own macro's port 0 pins, each read capture flop at its pin, a
+clock spine for the strip off the trunk, and the stream's output buffers at
+the strip's east end, so that the corner rows keep room for the clock pin
+buffer. Placement measures aimed at the band's cut, each from its cut
+report: the trims in bit slices, spines for the scan enable and the core
+reset, the AHB slave and the bridge beside their pins, and the gap mouths'
+low density held to the band's top rows. They took the cut from 520 to 476
+nets and left no gcell edge short at the trial route in three seeds, but
+the cut stayed at 99% to 104% and every seed warned of congestion. With the
+clock tree in, the global route left 6 edges short, and after repair on the
+global routes 165, with setup at -1.403 ns.
+
+The cause is the band's density. About 131,000 um2 of the free area lies in
+the blocked channels beside both SRAM rows, the port strip and the strip,
+none of which takes band logic, so a 45% start of the free area puts the
+band's rows at 78.5% after placement, 84.2% after the clock tree and 90.8%
+after repair. A band that held the same cells at 65% would be about 186 um
+high, on a die of about 4,445,500 um2 at a start near 39%. The arrangement
+is therefore not taken forward, and the outline of release 1.1 stays.
 
 3 Keep-outs
 ===========

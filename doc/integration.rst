@@ -294,7 +294,7 @@ first two stand in the sign-off's list of open items.
 ===================================== ==================================================================
 Item                                  State
 ===================================== ==================================================================
-Start utilization of the top          33.3% of the free area against 45%; four attempts at 45% did not route or close, and a placement study names the arrangement to take forward (floorplan, section 2.5)
+Start utilization of the top          33.3% of the free area against 45%; four attempts at 45% did not route or close, and the one-band arrangement at 44.5% left its global route short of tracks (run sooke_fgd_52, floorplan, section 2.5)
 Die area of the top                   4,557,308 um2 against the goal of at most 4,375,100 um2, which follows from the 45% start
 Leaf split span                       the clock stage's leaf span counts the leaf's driver, so one leaf of three sinks 122 um apart is split (design review R6-2)
 Gated tree margin                     the first wire of the adapter's ring group 3 gate is at 97% of the gated-tree check's limit

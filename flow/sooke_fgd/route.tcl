@@ -98,9 +98,11 @@ global_connect
 flow::check_legal
 
 # FLOW_GLOBAL_ONLY=1 stops here, so that a layout is judged at global
-# route with its clock tree in before the detailed route is run
-flow::save_stage 5_grt
+# route with its clock tree in before the detailed route is run. The
+# database is written only then: written on every run, it left the routed
+# database 3.8 MB larger than release 1.3's for the same DEF.
 if {[info exists ::env(FLOW_GLOBAL_ONLY)] && $::env(FLOW_GLOBAL_ONLY) eq "1"} {
+    flow::save_stage 5_grt
     write_guides $flow::build/reports/5_grt.guide
     flow::report_cut_demand $flow::build/reports/5_grt.guide
     exit 0

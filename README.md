@@ -48,18 +48,21 @@ with a core of 525.32 x 873.12 um at 50%.
 
 Four attempts inside the released arrangement (two SRAM rows facing the
 FIR band, the partition band below) missed the 45% start at the crossing
-through the south SRAM row. A floorplan study then placed and trial-routed
-four arrangements at 45% over several placement seeds (runs sooke_fgd_48
-to 51, Sooke-FGD top-level floorplan, section 2.5). Wider gaps and a region
-for the partition-side registers did not clear the crossing. One logic band
-between the partitions and both SRAM rows, with the north row's port 0 on
-a strip between the rows, left at most one gcell edge short and every gap
-and end column under 85% of its tracks in six seeds, on a die of 4,375,259
-um2 (4,370,056 um2 at exactly 45%). It is the arrangement to take forward,
-and it is not built in the release flow. Its band's busiest cut stays over
-the project's 90% rule in every seed, and its review (design review, R7-1
-to R7-7) lists what the clock stage, the checks and the placement need
-before it can be built.
+through the south SRAM row, and a floorplan study then placed four other
+arrangements at 45% (runs sooke_fgd_48 to 51). Its best, one logic band
+between the partitions and both SRAM rows, was built in the release flow as
+a candidate for release 2.0 (run sooke_fgd_52, `flow::arrangement one_band`
+in the top's setup) on a die of 2230.54 x 1961.12 um (4,374,357 um2, within
+the goal) at a start of 44.5%. It was not taken forward: after placement
+measures that each removed a named share of the band's busiest cut (520 to
+476 nets on 475.7 tracks, no gcell edge short at the trial route in three
+seeds), the global route with the clock tree left 165 gcell edges short and
+setup at -1.403 ns, because a 45% start of the free area puts the band's
+rows at 78.5% after placement and 90.8% after repair (Sooke-FGD top-level
+floorplan, section 2.5). Detailed routing, extraction and sign-off of that
+arrangement were not run. The setup selects release 1.3's arrangement
+(`rows`), and a rebuild of the top from the flow at commit f2e11b2 matched
+release 1.3's floorplan, grid, placement and clock tree byte for byte.
 
 The releases are given below.
 
@@ -148,7 +151,8 @@ then:
 | `make handoff` | every hand-off view of both levels into `build/handoff/`, as the integration notes list them |
 | `make checks` | the own checks: reset in four states, broadcast latency, scan shift, clock report, gated clock trees, hold buffers, flat timing, SRAM gate area, top floorplan |
 | `make wire-budget` | the band wire of the top's trial route by unit group, against its budget and the tracks |
-| `make study STUDY=name SEED=n` | a floorplan arrangement of `flow/study/` through placement and trial route in `build/study/`, from the release's netlists |
+| `make sooke_fgd-global` | the top's route stage through global routing only, to judge a layout before detailed routing |
+| `make sooke_fgd-seed SEED=n` | the top through its trial route on another placement seed, in `build/seeds/` |
 | `make signoff` | every level to its final layout, the sign-off command at each level, then the own checks |
 | `make pictures` | layout pictures in `doc/images/` |
 
