@@ -86,4 +86,5 @@ sooke_fgd_49          3_place        +1.698    0.00     n/a       7,367      n/a
 sooke_fgd_50          3_place        -7.969    -131.94  n/a       31,321     n/a    n/a
 sooke_fgd_51          3_place        +1.743    0.00     n/a       0          n/a    n/a
 sooke_fgd_52          global route   -1.403    -20.19   -0.153    165 (0)    n/a    n/a
+sooke_fgd_53          sign-off       +0.571    0.00     +0.094    0          0      314,031
 ===================== ============== ========= ======== ========= ========== ====== ===========

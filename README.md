@@ -25,7 +25,8 @@ fresh clone of be0e331 rebuilt both levels from synthesis and ran both
 sign-offs and the own checks in 52 minutes (run sooke_fgd_47). The own
 checks passed (four-state reset, broadcast latency, scan shift, clock
 report, gated clock trees, hold buffers, flat timing, SRAM gate area)
-except the top floorplan check, which fails on the start of 33.3% alone.
+except the top floorplan check, which fails on the start of 33.3% and,
+since run sooke_fgd_53, on the die area goal as well.
 
 Release 1.3 is release 1.2's layout with two SRAM address nets mended for
 antenna. Release 1.2's sign-off did not judge nets into the SRAMs, whose
@@ -61,8 +62,11 @@ setup at -1.403 ns, because a 45% start of the free area puts the band's
 rows at 78.5% after placement and 90.8% after repair (Sooke-FGD top-level
 floorplan, section 2.5). Detailed routing, extraction and sign-off of that
 arrangement were not run. The setup selects release 1.3's arrangement
-(`rows`), and a rebuild of the top from the flow at commit f2e11b2 matched
-release 1.3's floorplan, grid, placement and clock tree byte for byte.
+(`rows`), and `make signoff` on a fresh clone of commit 9e67c67 (run
+sooke_fgd_53, 58 minutes) rebuilt both levels with synthesis, final DEF,
+netlist and GDS byte for byte those of release 1.3, and gave the same
+verdicts and own checks. Release 1.3 stays the release and is built both
+by main's flow and from a checkout of be0e331.
 
 The releases are given below.
 
@@ -157,6 +161,6 @@ then:
 | `make pictures` | layout pictures in `doc/images/` |
 
 `.ci/run` installs what the test command needs and runs `make ci`, which
-passed on a fresh clone of commit 25a20c1 with an empty HOME in 20 minutes
-on seven cores, beside a layout rebuild on the other eight, against the aim
-of 20 minutes.
+passed on a fresh clone of commit 9e67c67 with an empty HOME in 23.5
+minutes on seven cores, beside a full `make signoff` on the other eight,
+against the aim of 20 minutes.
