@@ -252,7 +252,7 @@ sooke_fgd-seed: $(TOP)/1_synth.v $(CG_VIEWS)
 	rm -rf $(SEED_TOP) && mkdir -p $(SEED_TOP)/logs
 	cp $(TOP)/1_synth.v $(SEED_TOP)/1_synth.v
 	$(foreach stage,floorplan pdn place,FLOW_SEED=$(SEED) $(call lay_out,$(TOP_FLOW)/$(stage).tcl,$(SEED_TOP)/logs/$(stage).log) &&) true
-	@grep -h "GRT-9012\|^route:" $(SEED_TOP)/logs/place.log
+	@grep -h "^route:" $(SEED_TOP)/logs/place.log
 	python3 scripts/wire_budget.py --def $(SEED_TOP)/3_place.def --guide $(SEED_TOP)/reports/3_place.guide \
 	    --lef $(KIT_CELL_LEF) --lef $(SEED_TOP)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
 	    --lef $(CG)/views/channel_group.lef --adjustment "$(TOP_ADJUSTMENT)" \
