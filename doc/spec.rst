@@ -288,6 +288,14 @@ a registered 3:1 stage at the lane. Column *c* holds SRAMs 2\ *c* (north
 row) and 2\ *c* + 1 (south row), which are read in consecutive cycles, so
 that each partition writes only the one or two columns above it.
 
+Each SRAM's clock runs only in the cycles that access it. A latch-based
+clock gate in front of ``clk0``, enabled by the bank's own select, passes the
+edge of each read and write cycle, 576 of the 4,096 cycles of a frame (512
+reads and 64 writes). The macro's view draws its clock energy on every edge
+whatever ``csb0`` holds, so the gate removes about 86% of the macros' own
+power. Nothing changes at the macro's pins in an access cycle, and an edge
+that selects nothing does nothing in the macro.
+
 The 24 results load one per cycle in cycles 3,085 to 3,108 of the next
 frame, and the result valid pulse follows in cycle 3,109 (window 12). The
 loop saturation of each axis over the frame's 16 windows is latched when the
@@ -306,6 +314,15 @@ windows before the last reset, and *h* is the symmetric coefficient table
 engine counts the windows ended since reset, up to 128, and feeds 0 for
 older taps. An output whose rounded value lies outside the 32-bit range sets
 that rail's rounding flag for the frame.
+
+The lane keeps the 24 partial sums in 24 slots, one per rail of the rotation.
+Each lane cycle reads the slot written 24 lane cycles earlier and writes it
+back, and only that slot is clocked, through a clock gate of its own. The
+slot to be read is loaded into a register one lane cycle ahead, so the adder
+starts from a register, as it did from the last stage of the shift ring of
+releases 1.0 to 1.3, which clocked and moved all 24 sums in every lane
+cycle. The slot pointers are cleared by ``core_rst_n``. The results are the
+same in every cycle.
 
 7 Gain adapter
 ==============

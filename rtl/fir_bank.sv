@@ -30,6 +30,7 @@ module fir_bank (
     logic [8:0]  sram_address;
     logic [31:0] sram_write_data;
     logic [31:0] sram_read_data;
+    logic        sram_clk;
     logic        capture_clk;
 
     // ------------------------------------------------------------------------
@@ -79,8 +80,18 @@ module fir_bank (
         end
     end
 
+    // The macro draws its clock energy on every edge, selected or not, and
+    // is accessed in 576 of the 4,096 cycles of a frame. Its clock runs
+    // only in the cycles that select it.
+    clock_gate u_sram_gate (
+        .clk       (clk),
+        .enable    (sram_select),
+        .scan_en   (scan_en),
+        .gated_clk (sram_clk)
+    );
+
     fir_sram u_sram (
-        .clk        (clk),
+        .clk        (sram_clk),
         .select     (sram_select),
         .write      (write_done),
         .address    (sram_address),

@@ -259,6 +259,7 @@ module fir_engine (
 
     fir_mac_lane u_lane (
         .clk              (clk),
+        .rst_n            (rst_n),
         .scan_en          (scan_en),
         .lane_enable      (lane_enable),
         .lane_select      (lane_select),

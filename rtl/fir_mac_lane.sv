@@ -6,6 +6,7 @@ module fir_mac_lane
     import fir_coefficients_pkg::*;
 (
     input  logic        clk,
+    input  logic        rst_n,
     input  logic        scan_en,
 
     input  logic        lane_enable,
@@ -66,7 +67,6 @@ module fir_mac_lane
     localparam int SUM_BITS         = sum_width();
     localparam int PRODUCT_BITS     = 16 + COEFFICIENT_BITS;
     localparam int ACCUMULATORS     = 24;
-    localparam int RING_GROUP       = 4;
 
     localparam logic signed [SUM_BITS-1:0] ROUNDING = SUM_BITS'(1 << 14);
 
@@ -77,8 +77,12 @@ module fir_mac_lane
     logic signed [PRODUCT_BITS-1:0]               product_high;
     logic signed [SUM_BITS-1:0]                   sum_start;
     logic signed [SUM_BITS-1:0]                   sum_next;
-    logic        [ACCUMULATORS-1:0][SUM_BITS-1:0] ring;
-    logic        [ACCUMULATORS-1:0][SUM_BITS-1:0] ring_shift;
+    logic        [4:0]                            write_slot;
+    logic        [4:0]                            read_slot;
+    logic        [ACCUMULATORS-1:0][SUM_BITS-1:0] slot_sum;
+    logic        [SUM_BITS-1:0]                   slot_read;
+    logic        [SUM_BITS-1:0]                   oldest_sum;
+    logic        [SUM_BITS-1:0]                   newest_sum;
     logic signed [SUM_BITS-1:0]                   sum_total;
     logic        [SUM_BITS-47:0]                  sum_top;
 
@@ -116,36 +120,59 @@ module fir_mac_lane
     end
 
     // ------------------------------------------------------------------------
-    // Accumulator ring
+    // Accumulator slots
     // ------------------------------------------------------------------------
 
-    // Each rail's sum returns to the adder every 24 cycles. The first tap
-    // starts from the rounding constant in place of the old sum.
-    assign sum_start = sum_first ? ROUNDING : signed'(ring[ACCUMULATORS-1]);
+    // Each rail's sum returns to the adder every 24 lane cycles. The sums
+    // stay in place in 24 slots, and only the slot of the current rail is
+    // clocked, where a shift ring clocked and moved all 24 in every lane
+    // cycle. The oldest sum is read one lane cycle ahead, so the adder
+    // starts from a register as before. The first tap starts from the
+    // rounding constant in place of the old sum.
+    always_ff @(posedge lane_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_slot <= 5'd0;
+            read_slot  <= 5'd1;
+        end else begin
+            write_slot <= read_slot;
+            read_slot  <= (read_slot == 5'(ACCUMULATORS - 1)) ? 5'd0 : read_slot + 5'd1;
+        end
+    end
+
+    assign sum_start = sum_first ? ROUNDING : signed'(oldest_sum);
     assign sum_next  = sum_start
                      + (SUM_BITS'(product_high) <<< 16)
                      + SUM_BITS'(product_low);
 
-    assign ring_shift = {ring[ACCUMULATORS-2:0], sum_next};
+    for (genvar slot = 0; slot < ACCUMULATORS; slot++) begin : g_slot
+        logic slot_clk;
 
-    // Each group of four neighbouring entries has a clock gate of its own,
-    // so that no gated tree spans the whole ring.
-    for (genvar group = 0; group < ACCUMULATORS / RING_GROUP; group++) begin : g_ring
-        logic                                group_clk;
-        logic [RING_GROUP-1:0][SUM_BITS-1:0] entries;
-
-        clock_gate u_ring_gate (
+        clock_gate u_slot_gate (
             .clk       (clk),
-            .enable    (lane_enable),
+            .enable    (lane_enable && (write_slot == 5'(slot))),
             .scan_en   (scan_en),
-            .gated_clk (group_clk)
+            .gated_clk (slot_clk)
         );
 
-        always_ff @(posedge group_clk) begin
-            entries <= ring_shift[RING_GROUP*group +: RING_GROUP];
+        always_ff @(posedge slot_clk) begin
+            slot_sum[slot] <= sum_next;
         end
+    end
 
-        assign ring[RING_GROUP*group +: RING_GROUP] = entries;
+    always_comb begin
+        slot_read = '0;
+        for (int slot = 0; slot < ACCUMULATORS; slot++) begin
+            if (read_slot == 5'(slot)) begin
+                slot_read = slot_sum[slot];
+            end
+        end
+    end
+
+    // The slot read ahead is written 23 lane cycles earlier, never in the
+    // same cycle, so the register takes its settled value.
+    always_ff @(posedge lane_clk) begin
+        oldest_sum <= slot_read;
+        newest_sum <= sum_next;
     end
 
     // ------------------------------------------------------------------------
@@ -154,7 +181,7 @@ module fir_mac_lane
 
     // The sum already holds the rounding constant, so bits 46:15 are the
     // result when every bit above 46 matches bit 46.
-    assign sum_total        = signed'(ring[0]);
+    assign sum_total        = signed'(newest_sum);
     assign sum_top          = sum_total[SUM_BITS-1:46];
     assign rounded_overflow = !((&sum_top) || !(|sum_top));
     assign rounded_value    = rounded_overflow ? {sum_total[SUM_BITS-1], {31{!sum_total[SUM_BITS-1]}}}
