@@ -176,10 +176,11 @@ puts [format "clock: %d clock gates, %d twins, %d gates at their registers' mean
 # ----------------------------------------------------------------------------
 
 # A buffer at a place, fixed once legal and left alone by repair
-proc flow::clock_buffer {name x y input_net} {
+proc flow::clock_buffer {name x y input_net {cell ""}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set master [[ord::get_db] findMaster $flow::trunk_buffer]
+    if {$cell eq ""} { set cell $flow::trunk_buffer }
+    set master [[ord::get_db] findMaster $cell]
     set inst [odb::dbInst_create $block $master $name]
     set output_net [odb::dbNet_create $block ${name}_out]
     $output_net setSigType CLOCK
@@ -525,8 +526,8 @@ estimate_parasitics -placement
 # a FIR tap comes later than that, the partition band's arms take the
 # buffers instead. Each buffer adds to the insertion, so none is added
 # inside the window.
-proc flow::delay_stage {name iterms x y} {
-    set inst [flow::clock_buffer $name $x $y [[lindex $iterms 0] getNet]]
+proc flow::delay_stage {name iterms x y {cell ""}} {
+    set inst [flow::clock_buffer $name $x $y [[lindex $iterms 0] getNet] $cell]
     set output [[$inst findITerm X] getNet]
     foreach iterm $iterms {
         set load [$iterm getInst]
@@ -604,7 +605,7 @@ for {set tap 0} {$tap < [llength $taps]} {incr tap} {
         set before [dict get $means $tap]
         if {$group_mean - $before < max($flow::tap_window, $stage_delay)} break
         set_dont_touch [flow::delay_stage clock_tap${tap}_delay_$step [list [$tap_buffer findITerm A]] \
-            $tap_x [expr {$tap_y - 5.44}]]
+            $tap_x [expr {$tap_y - 5.44}] $flow::delay_buffer]
         estimate_parasitics -placement
         set stage_delay [expr {[dict get [flow::tap_means $tap_of] $tap] - $before}]
         incr added
@@ -701,7 +702,11 @@ proc flow::walk_by_leaf {flops} {
 }
 
 # Flops of a chain from scan_in to scan_out, traced back from scan_out
-# through buffers, with the pin or port that reads the last flop
+# through buffers, with the pin or port that reads the last flop. Placement
+# can share the buffers behind the last flop between scan_out and that
+# flop's own loads (run 54), so the reader is the deepest buffer input whose
+# path to the port has no other load and no inversion. Reconnected any
+# deeper, the new last flop also drove the old one's logic.
 proc flow::trace_chain {port} {
     set block [ord::get_db_block]
     set output [$block findBTerm "scan_out\[$port\]"]
@@ -710,6 +715,7 @@ proc flow::trace_chain {port} {
     set tail ""
     set flops {}
     set inverted 0
+    set exclusive 1
     while {1} {
         set driver ""
         foreach iterm [$net getITerms] {
@@ -737,7 +743,12 @@ proc flow::trace_chain {port} {
         }
         set input [$inst findITerm A]
         if {$input eq "NULL"} { error "clock: chain $port passes [$inst getName] with no input A" }
-        set reader [list pin $input]
+        set loads [llength [$net getBTerms]]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { incr loads }
+        }
+        if {$loads > 1} { set exclusive 0 }
+        if {$exclusive && !$inverted && ![llength $flops]} { set reader [list pin $input] }
         set net [$input getNet]
     }
     return [list [lreverse $flops] $tail]
@@ -778,8 +789,10 @@ for {set port $flow::core_chain_first} {$port <= $flow::fabric_chain} {incr port
         set previous [flow::output_net $inst Q]
     }
     lassign $tail kind reader
+    set old_tail [$reader getNet]
     $reader disconnect
     $reader connect $previous
+    flow::remove_dead_drivers $old_tail
     foreach net [lsort -unique $links] {
         if {$net ne $head} { flow::remove_dead_drivers $net }
     }

@@ -271,7 +271,11 @@ while 1 {
     set start [expr {($cells + $tap_share * $tapped) / $free}]
     puts [format "floorplan: FIR band %.2f um, rows %.0f um2, free area %.0f um2, start %.1f%%" \
         $fir_band $rows $free [expr {100 * $start}]]
-    if {round(100 * $start) <= round(100 * $flow::start_utilization)} break
+    if {$flow::fir_band_um ne ""} {
+        if {$fir_band >= $flow::fir_band_um - 0.01} break
+    } elseif {round(100 * $start) <= round(100 * $flow::start_utilization)} {
+        break
+    }
     set fir_band [expr {$fir_band + $row_height}]
 }
 set south_top [expr {$south_y + $sram_height}]

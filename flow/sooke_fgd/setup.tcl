@@ -70,6 +70,11 @@ namespace eval flow {
     variable fir_band_least_um  60.0
     variable start_utilization  0.33
 
+    # Release 1.4 keeps the outline of release 1.3, whose FIR band stopped
+    # growing at this height. Its clock gates and accumulator slots add top
+    # cells, which would otherwise grow the band by five rows.
+    variable fir_band_um        179.68
+
     # With one band, the partition and FIR band heights add up to the one
     # band, which grows until the start reaches 45% to the nearest percent
     # (153.90 um between halos). The strip between the SRAM rows holds six
@@ -82,6 +87,7 @@ namespace eval flow {
     if {$arrangement eq "one_band"} {
         set start_utilization 0.45
         set north_gaps_open   0
+        set fir_band_um       ""
     }
 
     # SRAM top edges sit this far above a multiple of the step, which routed
@@ -210,8 +216,12 @@ namespace eval flow {
     variable trunk_step_um      900.0
     variable trunk_column_inset 25.0
     variable trunk_band_offset  40.0
-    variable tree_root          sky130_fd_sc_hd__clkbuf_16
-    variable tree_buffers       {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+    # The top's leaf trees and tap delay stages are waited on by the
+    # partitions' longer path, so they take the smaller cells. With the
+    # strongest cell in the list, the leaf trees and taps drew 4.9 mW.
+    variable tree_root          sky130_fd_sc_hd__clkbuf_8
+    variable tree_buffers       {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+    variable delay_buffer       sky130_fd_sc_hd__clkbuf_4
     variable tree_max_skew      0.15
     variable hold_margin        0.05
 
