@@ -470,6 +470,22 @@ handoff-pins: $(TOP)/6_final.def scripts/pin_table.py
 	@$(call name_runs,TOP_RUN)
 	python3 scripts/pin_table.py --def $< --top sooke_fgd --run $(TOP_RUN) --out doc/pins.rst
 
+# Workload power of both levels by class and unit, from the last sign-off
+# run of each level
+POWER_LIBS = $(KIT_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib \
+             $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+
+power-breakdown: build/signoff/sooke_fgd/report.json build/signoff/channel_group/report.json scripts/power_breakdown.py
+	@$(call name_runs,TOP_RUN POWER_DOC)
+	python3 scripts/power_breakdown.py \
+	    --level sooke_fgd --power build/signoff/sooke_fgd/power \
+	    --activity build/signoff/sooke_fgd/activity/activity.tcl --netlist $(TOP)/6_final.v \
+	    --level channel_group --power build/signoff/channel_group/power \
+	    --activity build/signoff/channel_group/activity/activity.tcl --netlist $(CG)/6_final.v \
+	    --liberty $(POWER_LIBS) \
+	    --top-expect-mw $$(python3 -c "import json; print(json.load(open('build/signoff/sooke_fgd/report.json'))['figures']['power_mw'])") \
+	    --run $(TOP_RUN) --rst $(POWER_DOC) --json build/power_breakdown.json
+
 # Flat timing at the sign-off corners, with the slack through each
 # partition port group
 handoff-port-slack: $(TOP)/6_final.odb $(CG)/6_final.v $(CG_VIEWS) scripts/flat_timing.tcl
@@ -490,6 +506,7 @@ handoff-port-slack: $(TOP)/6_final.odb $(CG)/6_final.v $(CG_VIEWS) scripts/flat_
 CHECKS    = build/checks
 CHECK_SIM = --simulate '$(call simulate,{filelist},{top},{seed})'
 
+.PHONY: power-breakdown
 .PHONY: checks check-reset-x check-broadcast check-scan check-clock-report \
         check-clock-report-fault check-gated-trees check-gated-trees-fault check-hold-buffers check-hold-buffers-fault \
         check-top-floorplan check-top-floorplan-fault check-flat-timing check-flat-timing-fault \
