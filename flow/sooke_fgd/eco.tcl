@@ -456,8 +456,11 @@ set left $pins
 # pins 143 um apart at 0.77 ns, and scan links at 0.53 ns. Such a net's
 # driver takes the strongest cell of its kind up to four times its drive,
 # in its place, so that no net is split, and only the resized cells' nets
-# are routed again. SRAM inputs are left out, since the run-time view holds
-# them to a lower limit than sign-off does.
+# are routed again. A driver that is already the strongest cell has its net
+# routed again alone: five nets across the west SRAM gap, where the router
+# had run them 1.8 to 2.8 mm round the full gap, took the gap on that route
+# (run sooke_fgd_54). SRAM inputs are left out, since the run-time view
+# holds them to a lower limit than sign-off does.
 proc flow::stronger {master} {
     if {![regexp {^(.*)_([0-9]+)$} $master -> base drive]} { return "" }
     set best ""
@@ -521,6 +524,14 @@ proc flow::sram_input_pins {pins} {
 }
 set sram_inputs [flow::sram_input_pins $left]
 
+# A clock gate drives its tree's first buffer over the wire between its
+# place and its registers' middle, and sign-off read one such wire at
+# 0.525 ns at ss_100C_1v60 against 0.5 ns where the flow's extraction had
+# it below the limit (run sooke_fgd_54). Clock paths are held to a margin
+# below the limit in the drive passes, and a gate over it, already the
+# strongest gate cell, drives its tree through a buffer beside it.
+set_max_transition $flow::eco_clock_slew_ns -clock_path [all_clocks]
+
 for {set pass 1} {$pass <= 2} {incr pass} {
     flow::extract_routed 5_eco_drive
     lassign [flow::slew_drivers] drivers outputs
@@ -551,11 +562,23 @@ for {set pass 1} {$pass <= 2} {incr pass} {
         puts "eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] over its antenna ratio takes a buffer"
     }
     set sram_inputs {}
+    set detoured {}
     foreach inst $drivers {
         set master [[$inst getMaster] getName]
         set stronger [flow::stronger $master]
+        set output [$inst findITerm GCLK]
+        if {$stronger eq "" && $output ne "NULL"} {
+            lassign [$inst getLocation] x y
+            insert_buffer -buffer_cell $flow::trunk_buffer -net [sta::db_net_to_sta [$output getNet]] \
+                -buffer_name eco_gate_buffer -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+            puts "eco: clock gate [$inst getName] drives its tree through a buffer"
+            continue
+        }
         if {$stronger eq ""} {
-            puts "eco: no stronger cell than $master for [$inst getName]"
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend detoured [$iterm getNet] }
+            }
+            puts "eco: no stronger cell than $master for [$inst getName], its net is routed again"
             continue
         }
         set dont_touch [$inst isDoNotTouch]
@@ -566,6 +589,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     }
     flow::place_changed $before
     set touched [flow::changed_nets $before]
+    foreach net $detoured { dict set touched [$net getName] $net }
     dict for {name net} $touched {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
