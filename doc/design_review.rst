@@ -41,7 +41,9 @@ clock stage and checks against that arrangement, without a clock tree,
 routing or extraction, and added R7-1 to R7-7. The plan's review of the
 arrangement as the release 2.0 floorplan added DR-11 to DR-13. The
 arrangement was built in the release flow and not taken forward (run
-sooke_fgd_52).
+sooke_fgd_52). The plan's review of release 1.4's workload power (plan
+section 9.1) against release 1.3's files and the sign-off command's power
+rules added DR-14 to DR-19.
 The table gives each case, its severity, the fix now in the specification,
 and the testbench run or flow run that covers it. The run names are those of
 the top-level testbench (tb/README.rst) and of the run records in runs/.
@@ -468,6 +470,60 @@ the top-level testbench (tb/README.rst) and of the run records in runs/.
        repair buffers had filled the corner with the ports' own cell).
      - run sooke_fgd_52 (``corner_rows`` passing); the ``pkt_*`` port
        slacks were not read, since the layout was not routed
+   * - DR-14
+     - Sign-off adds 3.0 mW to each SRAM's own Liberty power, whose
+       ``clk0`` draws 13.81 pJ on each edge whatever ``csb0`` and ``web0``
+       hold, so the six macros drew 13.8 mW more from a clock that ran in
+       every cycle, against 576 accesses a bank in 4,096 cycles.
+     - serious
+     - A latch-based gate on each bank's ``clk0``, opened by the bank's
+       select, as a sink of its tap, and the target set against the
+       corrected breakdown (at most 65.03 mW).
+     - breakdown of run sooke_fgd_53 (power breakdown document); sign-off
+       power, the macros' setup and hold and flat timing of run
+       sooke_fgd_54
+   * - DR-15
+     - The figure recorded for release 1.3 is 81.2992 mW, and a bar between
+       the exact fifth and the rounded figure would pass a layout less than
+       20% below it.
+     - moderate
+     - The bar is the recorded figure less 20%, rounded down (65.03 mW), a
+       goal of the top's sign-off configuration.
+     - sign-off ``goals`` (``power_mw``) of the release run
+   * - DR-16
+     - A placed layout has no trunk, tree, gate fan-out or hold buffer, so a
+       clock or buffer cut judged there shows only as added cells.
+     - moderate
+     - Logic cuts may be judged on a placed layout, clock and buffer cuts
+       only by sign-off's power on a routed and extracted one.
+     - runs sooke_fgd_54 (each cut's ``power_mw``) and channel_group_9
+   * - DR-17
+     - The partition's flat setup margin of +0.046 ns lies on its CIC
+       integrator paths, and moving a gated tree's split point had cost it
+       0.21 ns before.
+     - moderate
+     - Setup at ss at both levels and flat guards every cut, and no new
+       partition gate goes on the integrator fan-in without flat timing.
+     - flat timing and both levels' slack in run sooke_fgd_54; the
+       partition is unchanged
+   * - DR-18
+     - The partition's core is sized in whole rows of 1,429 um2, and release
+       1.3's scan cells stand 194 um2 below a 322nd row, which would put the
+       die at 475,601 um2 against its goal of 474,150 um2.
+     - moderate
+     - No partition cut may add scan cell area into a 322nd row, and the
+       top follows a shorter outline if a row drops.
+     - partition floorplan check and ``die_area_um2`` of the partition's
+       sign-off; the partition is unchanged
+   * - DR-19
+     - The FIR lane's operands are held behind its own gates while it does
+       not accumulate, so an idle-datapath cut lowers nothing.
+     - moderate
+     - That cut is dropped. The lane's breakdown line (5.60 mW) is held by
+       its shift ring of 24 sums, which clocked and moved 1,152 flops in
+       every lane cycle, and the sums move to slots clocked one at a time.
+     - breakdown of runs sooke_fgd_53 and 54, the locked testbench,
+       mutants, coverage and equivalence on the new RTL
 
 2 Cases that held
 =================
@@ -540,3 +596,11 @@ extract or time with propagated clocks, so insertion, skew and the setup
 and hold of the north banks' buses across the row rest on the release's
 figures by analogy, and it did not judge IR drop, antennas or the clock
 stage's reordering of the scan chains.
+
+The review of the workload power section worked these cases, which held:
+the release figure's arithmetic, each partition copy counted at its own
+run's figure, clock slew with smaller trunk buffers (115.6 ps at tt against
+150 ps), room in the insertion (5.249 ns flat against 6.0 ns), gates open in
+shift with ``scan_en`` as test enable, IR drop and the hold-buffer share,
+which can only fall, the workload and its plusargs unchanged, and the phase
+broadcast's two cycles with gates that follow its strobes.
