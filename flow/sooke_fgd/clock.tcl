@@ -145,35 +145,9 @@ foreach gate $gates {
     }
 }
 
-# A gate in the other band than all its registers moves to their mean too.
-# Left where placement put them, bank 5's SRAM gate drove its macro's clk0
-# and a rail gate of the FIR results its registers across the south row
-# (run sooke_fgd_54). Moving every gate farther than 200 um from its
-# registers moved 35 of them, up to 1,084 um, and the routed register read
-# path from the trims to the bridge then missed setup by 0.397 ns.
-set far {}
-foreach gate $gates {
-    if {$gate in $split} continue
-    set gate_band [flow::band_of [$gate findITerm GCLK]]
-    set sink_bands {}
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set box [$iterm getBBox]
-        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-        incr count
-        dict set sink_bands [flow::band_of $iterm] 1
-    }
-    if {!$count} continue
-    if {[dict size $sink_bands] == 1 && [dict keys $sink_bands] ne [list $gate_band]} { lappend far $gate }
-}
-
 set moved 0
 set longest 0
-foreach gate [concat [lsort -unique $split] $twins $far] {
+foreach gate [concat [lsort -unique $split] $twins] {
     set sum_x 0.0
     set sum_y 0.0
     set count 0
@@ -830,10 +804,6 @@ for {set port $flow::core_chain_first} {$port <= $flow::fabric_chain} {incr port
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-
-# The gates keep the strong cell, which repair had taken back to the weak
-# one on three SRAM gates (run sooke_fgd_54)
-foreach gate [concat $gates $twins] { $gate setDoNotTouch 1 }
 
 repair_timing -setup
 repair_timing -hold -hold_margin $flow::hold_margin

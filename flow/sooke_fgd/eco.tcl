@@ -536,18 +536,6 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     flow::extract_routed 5_eco_drive
     lassign [flow::slew_drivers] drivers outputs
     puts "eco: [llength $drivers] drivers and [llength $outputs] SRAM outputs over their limits before drive pass $pass"
-
-    # A gate whose tree starts farther away than the reach below also
-    # drives it through a buffer, since the gated-tree check holds the
-    # gate's own wire to 431 um and a rail gate of the FIR results had 454
-    if {$pass == 1} {
-        foreach inst [$block getInsts] {
-            set output [$inst findITerm GCLK]
-            if {$output eq "NULL" || [$output getNet] eq "NULL" || $inst in $drivers} continue
-            set box [[$output getNet] getTermBBox]
-            if {([$box dx] + [$box dy]) / double($dbu) > $flow::eco_gate_wire_um} { lappend drivers $inst }
-        }
-    }
     if {![llength $drivers] && ![llength $outputs] && ![llength $sram_inputs]} break
 
     flow::remove_fill
@@ -581,11 +569,8 @@ for {set pass 1} {$pass <= 2} {incr pass} {
         set output [$inst findITerm GCLK]
         if {$stronger eq "" && $output ne "NULL"} {
             lassign [$inst getLocation] x y
-            set dont_touch [$inst isDoNotTouch]
-            $inst setDoNotTouch 0
             insert_buffer -buffer_cell $flow::trunk_buffer -net [sta::db_net_to_sta [$output getNet]] \
                 -buffer_name eco_gate_buffer -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-            $inst setDoNotTouch $dont_touch
             puts "eco: clock gate [$inst getName] drives its tree through a buffer"
             continue
         }
