@@ -21,7 +21,9 @@ in the placement stage's trial route in brackets. Sign-off rows give the sign-of
 The floorplan study's rows (sooke_fgd_48 to 51) give one seed of each
 arrangement, seed 1 but for run 51's seed 4, and their records give every
 seed. Run sooke_fgd_52 stopped at the route stage's global route, before
-detailed routing.
+detailed routing. Run sooke_fgd_54's row gives its layout F, judged by
+sign-off's timing and electrical checks alone (a whole sign-off ran on its
+layout D), and run channel_group_9's row its variant B at the route stage.
 
 ===================== ============== ========= ======== ========= ========== ====== ===========
 Run                   Stage reached  WNS (ns)  TNS (ns) Hold (ns) Overflow   DRC    Area (um2)
@@ -87,4 +89,6 @@ sooke_fgd_50          3_place        -7.969    -131.94  n/a       31,321     n/a
 sooke_fgd_51          3_place        +1.743    0.00     n/a       0          n/a    n/a
 sooke_fgd_52          global route   -1.403    -20.19   -0.153    165 (0)    n/a    n/a
 sooke_fgd_53          sign-off       +0.571    0.00     +0.094    0          0      314,031
+channel_group_9       5_route        +0.163    0.00     +0.226    0          0      n/a
+sooke_fgd_54          sign-off       +0.579    0.00     +0.086    0          0      330,159
 ===================== ============== ========= ======== ========= ========== ====== ===========

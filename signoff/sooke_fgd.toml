@@ -103,3 +103,9 @@ plusargs = [
 what   = "unread_input"
 names  = ["htrans[0]"]
 reason = "htrans[0] tells SEQ from NONSEQ and BUSY from IDLE; the slave answers every transfer alike and treats BUSY as IDLE, so only htrans[1] is read"
+
+# Release 1.4's workload power: release 1.3's recorded 81.2992 mW less 20%,
+# rounded down
+[[goal]]
+figure = "power_mw"
+max    = 65.03

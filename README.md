@@ -16,7 +16,14 @@ placed four times, and a top, `sooke_fgd`.
 
 ## Status
 
-Release 1.3 is commit be0e331. The design is **not signed off**. The
+Release 1.3 is commit be0e331 and stays the release. The design is **not
+signed off**. Main holds the attempt at release 1.4, which cuts the
+workload power to 62.37 mW (81.30 mW in release 1.3, target at most 65.03
+mW) and closes sign-off's timing and electrical checks on its layout, but
+fails the own gated-tree check on seven findings, so it is not released
+(run sooke_fgd_54, described below the release 1.3 text). The rest of this
+section and the table of targets give release 1.3 unless a row says
+otherwise. The
 partition `channel_group` gives **SIGNOFF PASS** at its level, and the top
 `sooke_fgd` gives **SIGNOFF OPEN** on the die area goal alone, which follows
 from the specification's start of the top's logic at 45% of its free area
@@ -68,6 +75,39 @@ netlist and GDS byte for byte those of release 1.3, and gave the same
 verdicts and own checks. Release 1.3 stays the release and is built both
 by main's flow and from a checkout of be0e331.
 
+Release 1.4 is a derivative of release 1.3 with the same outline, ports
+and behaviour at the ports, for less workload power (Sooke-FGD workload
+power breakdown, runs sooke_fgd_53 and 54). A latch-based clock gate on each
+SRAM's `clk0` opens only in the bank's 576 access cycles of a frame, the FIR
+lane keeps its 24 sums in slots clocked one at a time in place of a shift
+ring that clocked and moved 1,152 flops in every lane cycle, and the top's
+leaf trees and tap delay stages take `clkbuf_4` and `clkbuf_8`. The partition
+is release 1.3's; smaller tree cells there added 0.25 to 0.39 ns of
+insertion and no saving (run channel_group_9). The power by level and class
+is given below, from sign-off's power on the routed and extracted layouts
+(runs sooke_fgd_53 and 54, func, tt_025C_1v80, workload case).
+
+| Share | Release 1.3 (mW) | Main, run 54 (mW) |
+|---|---|---|
+| SRAMs, 3 mW each added by sign-off | 18.00 | 18.00 |
+| SRAM macros' own power | 13.93 | 1.75 |
+| Top clock network | 10.17 | 6.17 |
+| Top register clock pins and data | 7.80 | 4.56 |
+| Top logic, hold, repair and antenna buffers | 2.96 | 3.44 |
+| Four partitions (7.11 mW each) | 28.45 | 28.45 |
+| Total (`power_mw`) | 81.30 | 62.37 |
+
+On main's layout, setup is +0.579 ns at ss and hold +0.086 ns at ff, flat
+setup +0.046 ns and hold +0.094 ns, insertion 5.381, 2.954 and 1.941 ns and
+skew 0.407, 0.233 and 0.152 ns at ss, tt and ff, the worst clock slew 134.9
+ps at tt, hold buffers 0.66% of the top's cell area and the drop 0.02% per
+rail, with no router, DRC, LVS or antenna fault. The gated-tree check fails
+because repair took three SRAM gates back to the weak gate cell, two gates
+stand across the south SRAM row from their trees, and two gates drive their
+first wire past the check's limit; moving those gates broke the ECO's
+routing. No clean-checkout `make signoff` of main was run, and its hand-off
+views were not rebuilt.
+
 The releases are given below.
 
 | Release | Commit | Top run | Partition | Top |
@@ -76,6 +116,7 @@ The releases are given below.
 | 1.1 | 7034062 | sooke_fgd_31 | SIGNOFF PASS | SIGNOFF OPEN (die area, clock slew) |
 | 1.2 | 8a30955 | sooke_fgd_38 | SIGNOFF PASS | SIGNOFF OPEN (die area); two SRAM antenna nets unjudged |
 | 1.3 | be0e331 | sooke_fgd_47 | SIGNOFF PASS | SIGNOFF OPEN (die area) |
+| 1.4 (not released) | main | sooke_fgd_54 | release 1.3's | timing and electrical pass; gated-tree check fails |
 
 The table below gives the targets of the specification against the measured
 results of release 1.3, from the clean-checkout run sooke_fgd_47 (its
@@ -100,7 +141,7 @@ on those layouts, all built by that run. runs/README.rst lists every run.
 | Nulling loop latency | <= 28 cycles | | 20 cycles (bench) | met |
 | Frame period | <= 4,096 cycles | | 4,096 cycles (bench) | met |
 | Cells | 17,000 / 14,000 planned | 17,546 | 13,446 | |
-| Power, workload | | 7.11 mW | 81.3 mW with four partitions and 3 mW per SRAM | estimate |
+| Power, workload | <= 65.03 mW (release 1.4) | 7.11 mW | 81.3 mW with four partitions and 3 mW per SRAM; 62.37 mW on main (run 54) | estimate; not met by the release |
 | Mutants caught | the bars of sign-off | 30 of 30, control 19 of 20 | 30 of 30, control 20 of 20 | met |
 | Coverage, lines and branches | >= 90% | 100%, 100% | 100%, 100% | met |
 | Sign-off verdict | PASS | SIGNOFF PASS | SIGNOFF OPEN (die area goal) | open |
@@ -133,7 +174,7 @@ releases 1.0 to 1.2 stand in runs/README.rst under their runs.
 | `flow/` | Tcl flow library and the stages of each level |
 | `tools/` | the make include and scripts that name the tools, with their versions |
 | `signoff/` | sign-off configurations, the specification's limits, open items |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and the power breakdown |
 | `doc/` | specification, interface, floorplan, budgets, review, integration, and the generated clock report and pin list |
 | `runs/` | table and records of the implementation runs |
 
@@ -159,6 +200,7 @@ then:
 | `make sooke_fgd-seed SEED=n` | the top through its trial route on another placement seed, in `build/seeds/` |
 | `make signoff` | every level to its final layout, the sign-off command at each level, then the own checks |
 | `make pictures` | layout pictures in `doc/images/` |
+| `make power-breakdown TOP_RUN=... POWER_DOC=...` | the workload power of both levels by class and unit, from the last sign-off run |
 
 `.ci/run` installs what the test command needs and runs `make ci`, which
 passed on a fresh clone of commit 9e67c67 with an empty HOME in 23.5
