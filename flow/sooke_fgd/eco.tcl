@@ -46,8 +46,7 @@ proc flow::place_changed {before} {
     set block [ord::get_db_block]
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-            && [lindex [dict get $before $name] 1] eq [$inst getLocation]} {
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
             $inst setPlacementStatus LOCKED
         }
     }
@@ -533,89 +532,11 @@ set sram_inputs [flow::sram_input_pins $left]
 # strongest gate cell, drives its tree through a buffer beside it.
 set_max_transition $flow::eco_clock_slew_ns -clock_path [all_clocks]
 
-# Clock gates that the gated-tree check failed on run sooke_fgd_54: three
-# SRAM gates that repair took back to sdlclkp_1, two gates that stood in
-# the partition band with their trees' registers in the FIR band, and two
-# gates whose first wire ran past the check's limit. A weak gate takes the
-# strong cell again. A gate across the south row from all its registers,
-# and its tree's buffers on its own side, move to their loads on the
-# registers' side, and the gate takes its clock from the nearest leaf of a
-# tap there, so that only its enable and test enable cross the row. A gate
-# whose net spans more than the reach below drives it through a buffer.
-set sram_south Inf
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $flow::sram_master} continue
-    set sram_south [expr {min($sram_south, [[$inst getBBox] yMin])}]
-}
-set row_middle [expr {$sram_south + [[[ord::get_db] findMaster $flow::sram_master] getHeight] / 2}]
-
-proc flow::loads_middle {net} {
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set box [$iterm getBBox]
-        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-        incr count
-    }
-    if {!$count} { return {} }
-    return [list [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]]
-}
-
-set leaves {}
-foreach inst [$block getInsts] {
-    if {[string match clkbuf_leaf_*_clock_*_tap*_out [$inst getName]]} { lappend leaves $inst }
-}
-set weak_gates {}
-set far_gates {}
-set long_gates {}
-foreach inst [$block getInsts] {
-    set output [$inst findITerm GCLK]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-    if {[[$inst getMaster] getName] ne $flow::strong_gate_cell} { lappend weak_gates $inst }
-    set box [[$output getNet] getTermBBox]
-    if {([$box dx] + [$box dy]) / double($dbu) > $flow::eco_gate_wire_um} { lappend long_gates $inst }
-
-    set gate_low [expr {[lindex [$inst getLocation] 1] < $row_middle}]
-    set sides {}
-    foreach name [flow::clocked_below [$output getNet]] {
-        set register [$block findInst $name]
-        if {$register eq "NULL"} continue
-        set clock_pin ""
-        foreach iterm [$register getITerms] {
-            if {[[$iterm getMTerm] getName] in {CLK clk0}} { set clock_pin $iterm }
-        }
-        if {$clock_pin eq ""} continue
-        set pin_box [$clock_pin getBBox]
-        dict set sides [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 < $row_middle}] 1
-    }
-    if {[dict keys $sides] ne [list [expr {!$gate_low}]]} continue
-
-    # Tree buffers on the gate's side, nearest the gate first
-    set tree {}
-    set nets [list [$output getNet]]
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set cell [$iterm getInst]
-            if {![regexp {__(clkbuf|buf)_\d+$} [[$cell getMaster] getName]]} continue
-            if {([lindex [$cell getLocation] 1] < $row_middle) == $gate_low} { lappend tree $cell }
-            lappend nets [[$cell findITerm X] getNet]
-        }
-    }
-    lappend far_gates [list $inst $tree]
-}
-puts "eco: [llength $weak_gates] weak clock gates, [llength $far_gates] across the south row, [llength $long_gates] with a long first wire"
-
 for {set pass 1} {$pass <= 2} {incr pass} {
     flow::extract_routed 5_eco_drive
     lassign [flow::slew_drivers] drivers outputs
     puts "eco: [llength $drivers] drivers and [llength $outputs] SRAM outputs over their limits before drive pass $pass"
-    set gate_work [expr {$pass == 1 ? [llength $weak_gates] + [llength $far_gates] + [llength $long_gates] : [llength $far_gates]}]
-    if {![llength $drivers] && ![llength $outputs] && ![llength $sram_inputs] && !$gate_work} break
+    if {![llength $drivers] && ![llength $outputs] && ![llength $sram_inputs]} break
 
     flow::remove_fill
     set before [flow::cell_states]
@@ -642,66 +563,6 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     }
     set sram_inputs {}
     set detoured {}
-
-    # A gate clocked from another leaf is timed again on the routed wires,
-    # and its registers' hold is repaired (run sooke_fgd_54: -0.107 ns at
-    # ff_n40C_1v95 into the moved rail gate's registers)
-    if {$pass == 2 && [llength $far_gates]} {
-        repair_timing -hold -hold_margin $flow::eco_hold_margin
-    }
-    if {$pass == 1} {
-        foreach inst $weak_gates {
-            set dont_touch [$inst isDoNotTouch]
-            $inst setDoNotTouch 0
-            replace_cell [$inst getName] $flow::strong_gate_cell
-            $inst setDoNotTouch $dont_touch
-            puts "eco: clock gate [$inst getName] takes $flow::strong_gate_cell again"
-        }
-        foreach entry $far_gates {
-            lassign $entry inst tree
-            foreach cell [lreverse $tree] {
-                set output_net [[$cell findITerm X] getNet]
-                lassign [flow::loads_middle $output_net] x y
-                set dont_touch [$cell isDoNotTouch]
-                $cell setDoNotTouch 0
-                $cell setLocation $x $y
-                $cell setPlacementStatus PLACED
-                $cell setDoNotTouch $dont_touch
-                lappend detoured $output_net [[$cell findITerm A] getNet]
-                puts "eco: tree buffer [$cell getName] of [$inst getName] moves to its loads"
-            }
-            set gated_net [[$inst findITerm GCLK] getNet]
-            lassign [flow::loads_middle $gated_net] x y
-            set best ""
-            set best_distance Inf
-            foreach leaf $leaves {
-                lassign [$leaf getLocation] leaf_x leaf_y
-                if {($leaf_y < $row_middle) != ($y < $row_middle)} continue
-                set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-                if {$distance < $best_distance} {
-                    set best $leaf
-                    set best_distance $distance
-                }
-            }
-            if {$best eq ""} { error "eco: no tap leaf beside the loads of [$inst getName]" }
-            set clock [$inst findITerm CLK]
-            set leaf_net [[$best findITerm X] getNet]
-            lappend detoured [$clock getNet] $leaf_net $gated_net
-            foreach pin {GATE SCE} { lappend detoured [[$inst findITerm $pin] getNet] }
-            set dont_touch [$inst isDoNotTouch]
-            $inst setDoNotTouch 0
-            $clock disconnect
-            $clock connect $leaf_net
-            $inst setLocation $x $y
-            $inst setPlacementStatus PLACED
-            $inst setDoNotTouch $dont_touch
-            puts [format "eco: clock gate %s moves to its loads across the row, clocked by %s %.0f um away" \
-                [$inst getName] [$best getName] [expr {$best_distance / double($dbu)}]]
-        }
-        foreach inst $long_gates {
-            if {$inst ni $drivers} { lappend drivers $inst }
-        }
-    }
     foreach inst $drivers {
         set master [[$inst getMaster] getName]
         set stronger [flow::stronger $master]

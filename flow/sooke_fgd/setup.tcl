@@ -189,7 +189,6 @@ namespace eval flow {
     # took 989 buffers for 9 endpoints
     variable eco_hold_margin    0.0
     variable eco_clock_slew_ns  0.45
-    variable eco_gate_wire_um   400.0
     variable route_slew_margin  20
     # Reroutes after the ECO's diodes lengthened SRAM address nets past the
     # SDC's slew limit of 0.5 ns (run 19), and a margin of 50% on every net
