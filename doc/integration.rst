@@ -298,4 +298,5 @@ Start utilization of the top          33.3% of the free area against 45%; four a
 Die area of the top                   4,557,308 um2 against the goal of at most 4,375,100 um2, which follows from the 45% start
 Leaf split span                       the clock stage's leaf span counts the leaf's driver, so one leaf of three sinks 122 um apart is split (design review R6-2)
 Gated tree margin                     the first wire of the adapter's ring group 3 gate is at 97% of the gated-tree check's limit
+Workload power                        81.30 mW for release 1.3 (the partition 7.11 mW, the top's own cells 34.86 mW, the SRAMs 18.0 mW as the specification counts them); the release 1.4 layout on main draws 62.37 mW, with its SRAM clocks gated and the FIR lane's sums in slots, but fails the gated-tree check, so it is not released (run sooke_fgd_54)
 ===================================== ==================================================================

@@ -98,6 +98,16 @@ G. Moving the two gates that stood across the south row from their trees,
    5's SRAM gate in the ECO left one short on the tap leaf that it joined.
    All taken back.
 
+H. On layout F's routed database, the ECO gave three weak gates the strong
+   cell again, moved bank 5's SRAM gate and the rail 23 gate with its tree
+   root to their registers' side, clocked them from the nearest tap leaf
+   there, buffered three gates whose net spanned over 400 um and repaired
+   hold (86 buffers). The gated-tree check passed (119 gates, no finding)
+   and setup was +0.567 ns and hold +0.083 ns in sign-off, but the moved
+   gate's scan enable pin read 1.238 ns at ss in shift mode (23 pins over
+   0.5 ns), and the clock report read 6.814 ns of insertion and 1.856 ns of
+   skew at ss. Taken back.
+
 4 Result
 ========
 
@@ -142,7 +152,8 @@ Repair took three SRAM gates back to ``sdlclkp_1``, whose drive the check
 does not hold, bank 5's SRAM gate and rail 23's gate of the FIR results stand
 in the partition band with their trees in the FIR band, and two gates drive
 their first wire past the check's limit. The attempts on them (layout G)
-broke routing, so release 1.4 is not released and release 1.3 stays the
-release. No clean-checkout ``make signoff`` was run on this flow, and the
+broke routing, and the ECO fix (layout H) broke the scan enable's slew and
+the clock's insertion and skew, so release 1.4 is not released and release
+1.3 stays the release. No clean-checkout ``make signoff`` was run on this flow, and the
 hand-off views were not rebuilt. The partition was not changed (run
 channel_group_9).

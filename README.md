@@ -104,8 +104,9 @@ ps at tt, hold buffers 0.66% of the top's cell area and the drop 0.02% per
 rail, with no router, DRC, LVS or antenna fault. The gated-tree check fails
 because repair took three SRAM gates back to the weak gate cell, two gates
 stand across the south SRAM row from their trees, and two gates drive their
-first wire past the check's limit; moving those gates broke the ECO's
-routing. No clean-checkout `make signoff` of main was run, and its hand-off
+first wire past the check's limit. Moving those gates at the clock stage
+broke the ECO's routing, and moving them on the routed database broke the
+scan enable's slew and the clock's insertion (6.814 ns) and skew at ss. No clean-checkout `make signoff` of main was run, and its hand-off
 views were not rebuilt.
 
 The releases are given below.
