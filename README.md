@@ -176,7 +176,7 @@ releases 1.0 to 1.2 stand in runs/README.rst under their runs.
 | `tools/` | the make include and scripts that name the tools, with their versions |
 | `signoff/` | sign-off configurations, the specification's limits, open items |
 | `scripts/` | the project's own checks and the power breakdown |
-| `doc/` | specification, interface, floorplan, budgets, review, integration, and the generated clock report and pin list |
+| `doc/` | specification, interface, floorplan, budgets, review, integration, and the generated clock report, pin list and power breakdowns |
 | `runs/` | table and records of the implementation runs |
 
 ## Use
@@ -204,6 +204,6 @@ then:
 | `make power-breakdown TOP_RUN=... POWER_DOC=...` | the workload power of both levels by class and unit, from the last sign-off run |
 
 `.ci/run` installs what the test command needs and runs `make ci`, which
-passed on a fresh clone of commit 9e67c67 with an empty HOME in 23.5
-minutes on seven cores, beside a full `make signoff` on the other eight,
-against the aim of 20 minutes.
+passed on a fresh clone of commit de83232 with an empty HOME in 26.2
+minutes on seven cores, beside a layout run on the other eight, against the
+aim of 20 minutes.
