@@ -80,22 +80,24 @@ mutants, not with the bench check.
 The checks below are the project's own. Each is run by make and is seen to
 fail once on a bad input. The table gives the state of each.
 
-=================================================== ============================= ==============================
-Check                                               Covers                        State
-=================================================== ============================= ==============================
-Model self-test and vector regeneration             model, tests/cases            built, in CI
-Floorplan and scan targets of the placed partition  DR-1, DR-10                   built, in CI
-Equivalence of the placed partition with the RTL    logic                         built, in CI
-Four-state reset simulation                         no unknown control output     built, passes
-Phase broadcast latency on RTL and netlists         exactly 2 cycles              built, passes
-Scan shift through every chain                      scan stitching and order      built, passes
-Flat timing across both levels, every mode/corner   setup, hold, insertion, skew  built, passes (run 47)
-Clock report: insertion per partition and macro     insertion and skew            built, passes (run 47)
-Gated clock trees by band and wire length           clock slew, skew              built, passes (run 47)
-Hold buffers as a share of cell area                8% limit                      built, passes (run 47)
-SRAM input gate area against the transistor netlist antenna judgement of SRAMs   built, in CI, passes
-Floorplan and scan targets of the top               floorplan, top chains 8-11    built, fails on the 45% start
-=================================================== ============================= ==============================
+======================================================= ============================== ==============================
+Check                                                   Covers                         State
+======================================================= ============================== ==============================
+Model self-test and vector regeneration                 model, tests/cases             built, in CI
+Floorplan and scan targets of the placed partition      DR-1, DR-10                    built, in CI
+Equivalence of the placed partition with the RTL        logic                          built, in CI
+SRAM input gate area against the transistor netlist     antenna judgement of SRAMs     built, in CI, passes
+SRAM clock gating: edges per access and in shift        DR-14, SRAM-gate mutants       built, in CI, passes
+Four-state reset simulation                             no unknown control output      built, passes
+Phase broadcast latency on RTL and netlists             exactly 2 cycles               built, passes
+Scan shift through every chain                          scan stitching and order       built, passes
+Flat timing across both levels, every mode and corner   setup, hold, insertion, skew   built, passes (run 55)
+Clock report: insertion per partition and macro         insertion and skew             built, passes (run 55)
+Gated-tree check's loads against the generator          DR-21                          built, passes
+Gated clock trees by band and wire length               clock slew, DR-20 to DR-22     built, passes (run 55)
+Hold buffers as a share of cell area                    8% limit                       built, passes (run 55)
+Floorplan and scan targets of the top                   floorplan, top chains 8-11     built, fails on the 45% start
+======================================================= ============================== ==============================
 
 The clock report times ``core_clk`` to every top register, every SRAM clock
 pin and every partition's flops at each corner in a session of its own, on
@@ -233,3 +235,55 @@ only a RAM's idle pins, unused reads, the order of words or scan mode) and
 drawn others in their place. Mutants 28 and 31 of the earlier draw were not
 drawn again, and what is said of them below still holds, since the
 partition and its reset are unchanged.
+
+5 SRAM clock gating
+===================
+
+Each FIR history bank clocks its SRAM through ``u_sram_gate``, a
+latch-based gate whose GATE is the bank's ``sram_select`` and whose SCE is
+``scan_en``. An edge on an unselected macro changes no port, so the
+testbench cannot judge the gate, and the sign-off mutant check sets a gate
+held open aside as a change of idle pins. ``make check-sram-clock`` counts
+the rising edges at every macro's ``clk0`` pin in two benches (Sooke-FGD
+SRAM clock gate benches, section 2). Under the testbench's workload run, a
+cycle that selects a bank must carry one edge and any other cycle none, and
+every full frame from frame 8 on, once the history holds 128 windows, must
+carry 576 edges. In shift mode (``scan_en`` and ``test_mode`` high) every
+bank must take an edge in each of 64 cycles.
+
+The top's mutant draws of run sooke_fgd_54 held no SRAM-gate mutant. The
+two that the check set aside there were mutant 20, the enable of the
+partition rail sender's gate held at 1, and mutant 22, a broadcast
+register's phase never reset. Mutants M1 and M2 below are written for the
+SRAM gates in the form of mutant 20.
+
+The check passes on the RTL in 5 to 7 s, with no mismatch in the 100,745
+cycles of the workload run and 64 edges in 64 shift cycles at every bank.
+The table below gives the edges of each frame, which are the same at all
+six banks.
+
+========= =============== =============== ======
+Frame     Edges           Reads           Writes
+========= =============== =============== ======
+0         60              0               60
+1 to 7    64 + 64\ *f*    64\ *f*         64
+8 to 23   576             512             64
+========= =============== =============== ======
+
+The reads grow by 64 a frame while the history fills. Frame 0 takes the
+words of 15 windows, because a window's rail words arrive in the window
+after it.
+
+``make check-sram-clock-mutants`` applies each mutant to a copy of the RTL
+and passes only if the named bench prints a fail line. It caught both, as
+the table below gives, in about 22 s with the check on the RTL first. The
+testbench itself passes the workload run on both copies.
+
+====== ============================ ========= ===================================================
+Mutant Change                       Bench     First failure
+====== ============================ ========= ===================================================
+M1     GATE of ``u_sram_gate`` at 1 workload  first checked cycle, in the core reset, an edge
+                                              with the select low at every bank, 88,794 such
+                                              cycles and 4,096 edges in every frame
+M2     SCE of ``u_sram_gate`` at 0  shift     no edge in any of the 64 shift cycles at any bank
+====== ============================ ========= ===================================================

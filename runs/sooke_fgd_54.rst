@@ -35,8 +35,12 @@ in every bit period, and the alignment history.
   channel_group_9). The partition of release 1.4 is release 1.3's.
 
 The RTL changes pass the locked testbench, mutants (30 of 30, control 20 of
-20, two SRAM-gate mutants set aside as idle pin changes) and coverage (1,149
-of 1,149 lines, 491 of 491 branches). The slots' read mux and clock gates
+20, with mutants 20 and 22 set aside as idle-pin and reset changes) and
+coverage (1,149 of 1,149 lines, 491 of 491 branches). An earlier version of
+this record called the two set-aside mutants SRAM-gate mutants. They are
+the partition rail sender's gate enable held at 1 and a broadcast
+register's phase never reset, and the draw held no SRAM-gate mutant
+(run sooke_fgd_55). The slots' read mux and clock gates
 add 10,500 um2 of top cells, which grew the FIR band by five rows (die
 4,587,650 um2), so the band now stops at release 1.3's height.
 
