@@ -62,6 +62,7 @@ foreach inst [$block getInsts] {
     set fir_top [expr {max($fir_top, [[$inst getBBox] yMin] / double($dbu))}]
 }
 set fir_y [expr {($fir_bottom + $fir_top) / 2}]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
 
 # With one band, the H-tree runs where the partition band's middle would
 # be and the spine of the top's leaf taps where the FIR band's middle would
@@ -94,16 +95,63 @@ puts [format "clock: column at x = %.1f um, bands at y = %.1f and %.1f um, H-tre
 # (run 31). Such a gate gets a twin with the same inputs for the registers
 # on its other side, and both then stand at the mean of their registers, so
 # that each tree starts among them and is reached from the nearest tap.
-# Other gates stay where placement put them: moved to their registers'
-# mean, the lane's six ring gates left the spot that they shared, their
-# trees' arrivals spread, and the shift paths between them took 1,052 hold
-# buffers instead of 731 (run 32).
+# Gates move only where a rule below names them. Moving every gate over
+# 200 um from its registers to their mean (35 gates) left the register
+# read path from the trims to the bridge at -0.397 ns after the ECO
+# (run 54, layout G).
 set row_middle [expr {($fir_bottom + $sram_south) / 2}]
 set band_names [expr {$flow::arrangement eq "one_band" ? {band strip} : {partition fir}}]
 proc flow::band_of {iterm} {
     set box [$iterm getBBox]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
     return [lindex $::band_names [expr {$y < $::row_middle ? 0 : 1}]]
+}
+
+# The SRAM clock pin that a gate drives, if any
+proc flow::sram_clocked {gate} {
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq $flow::sram_master} { return $iterm }
+    }
+    return ""
+}
+
+# A moved gate takes its scan enable from the nearest scan flop's, since
+# the spine leaf that placement gave it stays behind. Left on it, a gate
+# moved 400 um read 1.238 ns of slew at its scan enable pin in shift mode
+# (run 54, layout H).
+set moved_gates {}
+proc flow::move_gate {gate x y} {
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    set best Inf
+    set nearest ""
+    foreach inst $::scan_flops {
+        lassign [$inst getLocation] flop_x flop_y
+        set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $inst
+        }
+    }
+    set enable [$gate findITerm SCE]
+    $enable disconnect
+    $enable connect [[$nearest findITerm SCE] getNet]
+    lappend ::moved_gates $gate
+}
+set scan_flops {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCE] ne "NULL" && [$inst findITerm SCD] ne "NULL" && [[$inst findITerm SCE] getNet] ne "NULL"} {
+        lappend scan_flops $inst
+    }
+}
+
+# Setup slack at each moved gate's enable, ideal clocks
+proc flow::report_gate_enables {} {
+    foreach gate $::moved_gates {
+        set pin [get_pins [string map {\\ \\\\} [$gate getName]]/GATE]
+        set slack [get_property $pin slack_max]
+        puts [format "clock: %s enable slack %s ns" [$gate getName] $slack]
+    }
 }
 
 set gates {}
@@ -145,9 +193,27 @@ foreach gate $gates {
     }
 }
 
+# A gate whose registers all lie across the south row from it goes to
+# their side, at their mean. Global placement leaves a gate beside its
+# enable logic, since its own clock net weighs little against a few short
+# enable wires, and so put bank 5's SRAM gate and the rail 23 results gate
+# in the partition band below trees in the FIR band (run 54).
+set across {}
+foreach gate $gates {
+    if {$gate in $split || [flow::sram_clocked $gate] ne ""} continue
+    set sides {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} { dict set sides [flow::band_of $iterm] 1 }
+    }
+    if {[dict size $sides] == 1 && [dict keys $sides] ne [flow::band_of [$gate findITerm CLK]]} {
+        lappend across $gate
+        puts "clock: [$gate getName] stands across the south row from its registers"
+    }
+}
+
 set moved 0
 set longest 0
-foreach gate [concat [lsort -unique $split] $twins] {
+foreach gate [concat [lsort -unique $split] $twins $across] {
     set sum_x 0.0
     set sum_y 0.0
     set count 0
@@ -164,12 +230,47 @@ foreach gate [concat [lsort -unique $split] $twins] {
         lassign [$gate getLocation] old_x old_y
         set longest [expr {max($longest, (abs($x - $old_x) + abs($y - $old_y)) / double($dbu))}]
     }
-    $gate setLocation $x $y
-    $gate setPlacementStatus PLACED
+    if {$gate in $across} {
+        flow::move_gate $gate $x $y
+    } else {
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+    }
     incr moved
 }
 puts [format "clock: %d clock gates, %d twins, %d gates at their registers' mean, moved up to %.1f um" \
     [llength $gates] [llength $twins] $moved $longest]
+
+# Each SRAM gate stands beside its macro's clk0 pin, in the FIR band that
+# the pin faces, so that it joins that band's nearest tap as the macro's
+# balancing stage. Left beside its enable logic, bank 5's gate drove
+# 486 um to its pin across the south row (run 54).
+set sram_gates 0
+foreach gate $gates {
+    set pin [flow::sram_clocked $gate]
+    if {$pin eq ""} continue
+    set macro [[$pin getInst] getBBox]
+    set pin_box [$pin getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set halo [expr {int(($flow::sram_halo_um + 2 * $row_height) * $dbu)}]
+    if {abs([$macro yMin] / double($dbu) - $sram_south) < 0.01} {
+        set y [expr {[$macro yMax] + $halo}]
+    } else {
+        set y [expr {[$macro yMin] - $halo - [[$gate getMaster] getHeight]}]
+    }
+    lassign [$gate getLocation] old_x old_y
+    flow::move_gate $gate $x $y
+    puts [format "clock: %s beside its clk0 pin at (%.1f, %.1f) um, moved %.1f um" [$gate getName] \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}]]
+    incr sram_gates
+}
+puts "clock: $sram_gates SRAM gates beside their clk0 pins"
+
+# The moved gates' enable and scan enable wires are repaired and timed
+# before any tree is built
+estimate_parasitics -placement
+repair_design
+flow::report_gate_enables
 
 # ----------------------------------------------------------------------------
 # Placed buffers
@@ -222,7 +323,6 @@ foreach iterm $sinks { $iterm disconnect }
 # A buffer right at the pin, so that the port drives no trunk wire. Driven
 # across the first 530 um by the port's own cell, the first stage took
 # 0.89 ns at ss_100C_1v60.
-set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
 # It is fixed on the row and site grid before legalization, so that the
 # stream ports' buffers in the corner make room for it rather than push it
 # 430 um down the column.
@@ -453,6 +553,123 @@ set fabric_net [[[$block findBTerm hclk] getNet] getName]
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [concat $gated_nets [list $fabric_net]] \
     -root_buf $flow::tree_root -buf_list $flow::tree_buffers -max_skew $flow::tree_max_skew
+
+# ----------------------------------------------------------------------------
+# Gates' first wires and cells
+# ----------------------------------------------------------------------------
+
+# The tree builder roots a gate's tree among its registers, and the gate
+# drives that root over the wire between. Where the wire, taken at the
+# routed-wire margin over its half-perimeter, would exceed what the
+# strongest gate cell carries within 0.5 ns at ss_100C_1v60 and 150 ps at
+# tt_025C_1v80, the gate goes beside its tree's root and joins the nearest
+# tap there. Two such wires
+# failed the gated-tree check when routed, and 17 gates drove theirs at
+# 0.15 to 0.25 ns at tt_025C_1v80 (run 54, layout F).
+proc flow::pin_load_ff_of {master name} {
+    set pin [lindex [get_lib_pins -quiet */$master/$name] 0]
+    if {$pin eq ""} { error "clock: no library pin $master/$name" }
+    return [expr {[get_property $pin capacitance] * 1000.0}]
+}
+
+proc flow::pin_load_ff {iterm} {
+    return [flow::pin_load_ff_of [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]]
+}
+
+proc flow::first_wire {gate} {
+    set net [[$gate findITerm GCLK] getNet]
+    set load 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { set load [expr {$load + [flow::pin_load_ff $iterm]}] }
+    }
+    set box [$net getTermBBox]
+    set wire [expr {$flow::routed_wire_margin * ([$box dx] + [$box dy]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    return [list $load $wire [expr {$load + $wire * $flow::wire_ff_per_um}]]
+}
+
+proc flow::nearest_tap {x y} {
+    set best Inf
+    foreach tap $::taps {
+        lassign $tap tap_x tap_y net
+        set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+        if {$distance < $best} {
+            set best $distance
+            set chosen $net
+        }
+    }
+    return $chosen
+}
+
+estimate_parasitics -placement
+set strongest [lindex $flow::gate_cells end]
+set strongest_load [tcl::mathfunc::min {*}[dict values [dict get $flow::gate_slew_load $strongest]]]
+set first_moves 0
+foreach gate [concat $gates $twins] {
+    lassign [flow::first_wire $gate] pins wire load
+    set limit [expr {($strongest_load - $pins) / $flow::wire_ff_per_um}]
+    if {$wire <= $limit} continue
+
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set box [$iterm getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr count
+    }
+    set x [expr {int($sum_x / $count)}]
+    set y [expr {int($sum_y / $count)}]
+    flow::move_gate $gate $x $y
+    set clock [$gate findITerm CLK]
+    $clock disconnect
+    $clock connect [flow::nearest_tap [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    puts [format "clock: %s drove %.1f um to its tree against %.1f um, now beside its root" \
+        [$gate getName] $wire $limit]
+    incr first_moves
+}
+puts "clock: $first_moves gates beside their trees' roots"
+if {$first_moves} {
+    estimate_parasitics -placement
+    repair_design
+    flow::report_gate_enables
+}
+
+# Each gate takes the weakest gate cell that drives its first wire, at the
+# routed-wire margin, within both the clock slew limit at ss_100C_1v60 and
+# sign-off's 150 ps at tt_025C_1v80. A buffer that it drives counts at
+# buf_16's input, since the repairs that follow size the trees' buffers up
+# to it (13.6 fF against clkbuf_8's 3.9 fF): counted as built, the gates
+# read up to 0.220 ns at tt once routed, and held at clkbuf_8, the roots
+# broke their own nets' limits. The gate is then held, so that no repair
+# takes it weaker; the ECO may still strengthen or buffer it.
+set largest_buffer_ff [flow::pin_load_ff_of $flow::largest_buffer A]
+estimate_parasitics -placement
+set chosen {}
+foreach gate [concat $gates $twins] {
+    lassign [flow::first_wire $gate] pins wire load
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isOutputSignal] && [regexp {__(clk)?buf_\d+$} [[[$iterm getInst] getMaster] getName]]} {
+            set load [expr {$load + $largest_buffer_ff - [flow::pin_load_ff $iterm]}]
+        }
+    }
+    set cell $strongest
+    foreach candidate $flow::gate_cells {
+        if {$load <= [dict get $flow::gate_slew_load $candidate ss] && $load <= [dict get $flow::gate_slew_load $candidate tt]} {
+            set cell $candidate
+            break
+        }
+    }
+    if {[[$gate getMaster] getName] ne $cell} {
+        $gate setDoNotTouch 0
+        replace_cell [$gate getName] $cell
+    }
+    $gate setDoNotTouch 1
+    dict incr chosen $cell
+}
+puts "clock: gate cells $chosen"
+
 clock_tree_synthesis -clk_nets [lmap tap $taps { [lindex $tap 2] getName }] \
     -root_buf $flow::tree_root -buf_list $flow::tree_buffers -max_skew $flow::tree_max_skew
 

@@ -524,6 +524,16 @@ proc flow::sram_input_pins {pins} {
 }
 set sram_inputs [flow::sram_input_pins $left]
 
+# Any other load that the diodes left over its ratio takes the strongest
+# cell of its kind, whose larger gate lowers the ratio. A 1.1 mm net into a
+# buf_4, which the router's own repair could not mend, stayed at 6,710
+# against 5,582 on met5 after six diodes (run sooke_fgd_55).
+set antenna_loads {}
+foreach pin $left {
+    set inst [$block findInst [lindex $pin 0]]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] ne $flow::sram_master} { lappend antenna_loads $inst }
+}
+
 # A clock gate drives its tree's first buffer over the wire between its
 # place and its registers' middle, and sign-off read one such wire at
 # 0.525 ns at ss_100C_1v60 against 0.5 ns where the flow's extraction had
@@ -536,7 +546,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     flow::extract_routed 5_eco_drive
     lassign [flow::slew_drivers] drivers outputs
     puts "eco: [llength $drivers] drivers and [llength $outputs] SRAM outputs over their limits before drive pass $pass"
-    if {![llength $drivers] && ![llength $outputs] && ![llength $sram_inputs]} break
+    if {![llength $drivers] && ![llength $outputs] && ![llength $sram_inputs] && ![llength $antenna_loads]} break
 
     flow::remove_fill
     set before [flow::cell_states]
@@ -562,6 +572,17 @@ for {set pass 1} {$pass <= 2} {incr pass} {
         puts "eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] over its antenna ratio takes a buffer"
     }
     set sram_inputs {}
+    foreach inst $antenna_loads {
+        set master [[$inst getMaster] getName]
+        set stronger [flow::stronger $master]
+        if {$stronger eq ""} { error "eco: no larger cell than $master for [$inst getName], over its antenna ratio" }
+        set dont_touch [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        replace_cell [$inst getName] $stronger
+        $inst setDoNotTouch $dont_touch
+        puts "eco: [$inst getName] over its antenna ratio, $master now $stronger"
+    }
+    set antenna_loads {}
     set detoured {}
     foreach inst $drivers {
         set master [[$inst getMaster] getName]

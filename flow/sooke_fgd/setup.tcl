@@ -226,6 +226,22 @@ namespace eval flow {
     variable tree_max_skew      0.15
     variable hold_margin        0.05
 
+    # Gate cells, weakest first, with the load (fF) at which each reaches
+    # 0.5 ns at ss_100C_1v60 from 0.22 ns and 150 ps at tt_025C_1v80 from
+    # 0.10 ns (scripts/clock_slew_loads.py). A gate's first wire is taken at
+    # the routed-wire margin over its half-perimeter, the most that layout
+    # F of run 54 routed, at met3's 0.215 fF/um. The repairs size the
+    # trees' buffers up to the largest buffer.
+    variable gate_cells         {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+    variable gate_slew_load {
+        sky130_fd_sc_hd__sdlclkp_1 {ss  31.9 tt 14.1}
+        sky130_fd_sc_hd__sdlclkp_2 {ss  61.4 tt 27.1}
+        sky130_fd_sc_hd__sdlclkp_4 {ss 106.5 tt 46.8}
+    }
+    variable routed_wire_margin 1.4
+    variable wire_ff_per_um     0.215
+    variable largest_buffer     sky130_fd_sc_hd__buf_16
+
     # Top taps may differ from the partitions' flop mean by this much, the
     # plan's skew share of the top leaves and SRAM taps
     variable tap_window         0.15
