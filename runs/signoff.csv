@@ -15,16 +15,16 @@ channel_group,timed_endpoints,21403
 channel_group,wire_length_um,705296
 sooke_fgd,bench_frame_cycles,4096
 sooke_fgd,bench_loop_latency_cycles,20
-sooke_fgd,cell_area_um2,330159
+sooke_fgd,cell_area_um2,327822
 sooke_fgd,core_area_um2,4.51664e+06
 sooke_fgd,die_area_um2,4.55731e+06
 sooke_fgd,excepted_endpoints,354
 sooke_fgd,exceptions,16
-sooke_fgd,hold_slack_ns,0.08606
+sooke_fgd,hold_slack_ns,0.092979
 sooke_fgd,max_delays_ns,36
 sooke_fgd,period_ns,12
-sooke_fgd,power_mw,62.3667
-sooke_fgd,setup_slack_ns,0.579435
+sooke_fgd,power_mw,62.5861
+sooke_fgd,setup_slack_ns,1.66478
 sooke_fgd,synth_cells,14663
 sooke_fgd,timed_endpoints,27604
-sooke_fgd,wire_length_um,1.79993e+06
+sooke_fgd,wire_length_um,1.7793e+06
