@@ -508,14 +508,15 @@ CHECK_SIM = --simulate '$(call simulate,{filelist},{top},{seed})'
 
 .PHONY: power-breakdown
 .PHONY: checks check-reset-x check-broadcast check-scan check-clock-report \
-        check-clock-report-fault check-gated-trees check-gated-trees-fault check-hold-buffers check-hold-buffers-fault \
+        check-clock-report-fault check-clock-slews check-clock-slews-fault check-gated-trees check-gated-trees-fault check-hold-buffers check-hold-buffers-fault \
         check-top-floorplan check-top-floorplan-fault check-flat-timing check-flat-timing-fault \
         check-sram-gate-area check-sram-gate-area-fault check-sram-clock check-sram-clock-mutants wire-budget clock-slew-loads
 
 # The floorplan check comes last, since it fails on the start utilization
 # and make would skip the checks behind it
-checks: check-reset-x check-broadcast check-scan check-clock-report clock-slew-loads check-gated-trees \
-        check-hold-buffers check-flat-timing check-sram-gate-area check-sram-clock check-top-floorplan
+checks: check-reset-x check-broadcast check-scan check-clock-report check-clock-slews clock-slew-loads \
+        check-gated-trees check-hold-buffers check-flat-timing check-sram-gate-area check-sram-clock \
+        check-top-floorplan
 
 check-reset-x:
 	python3 scripts/check_reset_x.py --out $(CHECKS)/reset_x $(CHECK_SIM)
@@ -558,6 +559,24 @@ check-clock-report-fault: $(TOP)/6_final.odb $(CG_VIEWS)
 	! FLOW_BLOCK=sooke_fgd FLOW_STAGE=6_final FLOW_CORNERS=tt_025C_1v80 FLOW_FAULT=skew \
 	    $(call lay_out,scripts/clock_report.tcl,$(CHECKS)/clock_report_fault.log)
 	@grep -m1 "FAIL skew" $(CHECKS)/clock_report_fault.log
+
+# Slew at every pin of both clocks' trees on the finished top's extracted
+# wires at each corner: 0.5 ns everywhere, and at tt 150 ps at the
+# registers' clock pins and the gates' outputs, every corner run before
+# the verdict
+check-clock-slews: $(TOP)/6_final.odb
+	@mkdir -p $(CHECKS)
+	@status=0; for corner in $(CG_CORNERS); do \
+	    ( FLOW_STAGE=6_final FLOW_CORNERS=$$corner FLOW_REPORT=$(CHECKS)/clock_slews_$$corner.rpt \
+	      $(call lay_out,scripts/clock_slews.tcl,$(CHECKS)/clock_slews_$$corner.log) ) || status=1; \
+	    tail -n 1 $(CHECKS)/clock_slews_$$corner.log; \
+	done; exit $$status
+
+check-clock-slews-fault: $(TOP)/6_final.odb
+	@mkdir -p $(CHECKS)
+	! FLOW_STAGE=6_final FLOW_CORNERS=tt_025C_1v80 FLOW_FAULT=limit \
+	    $(call lay_out,scripts/clock_slews.tcl,$(CHECKS)/clock_slews_fault.log)
+	@grep -m1 "^FAIL" $(CHECKS)/clock_slews_fault.log
 
 # Clock gate trees of the top: registers on one side of the south SRAM row
 # (the lowest), no net across it and no wire beyond its driver's slew

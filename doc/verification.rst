@@ -93,6 +93,7 @@ Phase broadcast latency on RTL and netlists             exactly 2 cycles        
 Scan shift through every chain                          scan stitching and order       built, passes
 Flat timing across both levels, every mode and corner   setup, hold, insertion, skew   built, passes (run 55)
 Clock report: insertion per partition and macro         insertion and skew             built, passes (run 55)
+Slew at every pin of both clock trees, every corner     clock slew, DR-21              built, passes (run 55)
 Gated-tree check's loads against the generator          DR-21                          built, passes
 Gated clock trees by band and wire length               clock slew, DR-20 to DR-22     built, passes (run 55)
 Hold buffers as a share of cell area                    8% limit                       built, passes (run 55)
@@ -102,11 +103,23 @@ Floorplan and scan targets of the top                   floorplan, top chains 8-
 The clock report times ``core_clk`` to every top register, every SRAM clock
 pin and every partition's flops at each corner in a session of its own, on
 the finished top's extracted wires. A partition's flops follow its pin by
-the two insertion arcs of its timing view. On run sooke_fgd_47 the latest
-sink is a top register at 5.187 ns at ss_100C_1v60, against the limit of
-6.0 ns, with a skew of 0.420 ns against 0.7 ns, while the typical and fast
-corners give 2.869 and 1.908 ns with 0.238 and 0.173 ns of skew. On
-run 31 the skew of 1.007 ns failed. The report also gives the port
+the two insertion arcs of its timing view. On run sooke_fgd_55 the latest
+sink is a top register at 5.295 ns at ss_100C_1v60, against the limit of
+6.0 ns, with a skew of 0.364 ns against 0.7 ns, while the typical and fast
+corners give 2.879 and 1.908 ns with 0.196 and 0.146 ns of skew. On
+run 31 the skew of 1.007 ns failed.
+
+The clock slew check (``make check-clock-slews``) walks both clocks' trees
+from their ports through buffers and gates to the registers, SRAM clock
+pins and partition clock pins, and reads the slew at every pin on the
+finished top's extracted wires, one corner a session. It fails on any pin
+over 0.5 ns, and at tt_025C_1v80 on a register's clock pin or a gate's
+output over 150 ps, and lists every gate's output. On run sooke_fgd_55 it
+reads 8,878 pins, the worst 0.452 ns at ss (the inputs of the leaf buffers
+of the FIR lane's slot 5 gate) and 0.289 ns at tt, with the gates' outputs
+at most 0.222 ns at ss and 0.126 ns at tt and the sinks at most 0.110 ns at
+tt. With every limit held to a tenth (``FLOW_FAULT=limit``,
+``make check-clock-slews-fault``) it fails on 8,073 pins. The report also gives the port
 budgets' reference, the mean arrival of each clock at its registers, and
 writes its tables into
 Sooke-FGD clock report. Flat timing links both levels from their netlists, reads each
