@@ -43,7 +43,8 @@ arrangement as the release 2.0 floorplan added DR-11 to DR-13. The
 arrangement was built in the release flow and not taken forward (run
 sooke_fgd_52). The plan's review of release 1.4's workload power (plan
 section 9.1) against release 1.3's files and the sign-off command's power
-rules added DR-14 to DR-19.
+rules added DR-14 to DR-19, and its review of the gated trees (plan
+section 9.2) against run sooke_fgd_54 added DR-20 to DR-22.
 The table gives each case, its severity, the fix now in the specification,
 and the testbench run or flow run that covers it. The run names are those of
 the top-level testbench (tb/README.rst) and of the run records in runs/.
@@ -524,6 +525,41 @@ the top-level testbench (tb/README.rst) and of the run records in runs/.
        every lane cycle, and the sums move to slots clocked one at a time.
      - breakdown of runs sooke_fgd_53 and 54, the locked testbench,
        mutants, coverage and equivalence on the new RTL
+   * - DR-20
+     - Moving every gate to its registers' mean repeats the setup loss of
+       layout G of run sooke_fgd_54 (35 gates moved, the register read path
+       from the trims to the bridge at -0.397 ns after the ECO), which a
+       verdict at global route would not show.
+     - serious
+     - Only the gates that a rule names move: across the south row, a
+       first wire over the strong cell's limit less a routed-wire margin,
+       and the SRAM gates to their ``clk0`` pins. Setup is judged by
+       sign-off after the ECO, with that path named.
+     - run sooke_fgd_55 (layouts A to D and the release run): 27 gates
+       beside their roots, 6 SRAM gates and 1 across the row moved, the
+       trims-to-bridge path at +2.369 ns in sign-off after the ECO
+   * - DR-21
+     - A gate cell fixed at the clock stage could not meet its routed slew,
+       since sign-off read a gate at 0.525 ns where the flow's extraction
+       had it under 0.5 ns, and 150 ps at tt binds harder than 0.5 ns at ss.
+     - serious
+     - Each gate takes the weakest cell that its first wire allows at both
+       corners, with a routed-wire margin and its buffer loads at the
+       largest buffer's input, and is held against repair, while the ECO
+       may still strengthen or buffer it within its 0.45 ns margin.
+     - run sooke_fgd_55: every gate's output at tt listed (at most 0.126
+       ns on layout D, against 0.220 ns on layout A, whose cells counted
+       the buffers as built), sign-off's clock slew and electrical checks
+   * - DR-22
+     - At global route the check reads half-perimeters, and the router has
+       laid a net several times its span, so a gate that meets its limit
+       there can fail routed.
+     - serious
+     - The clock stage sizes each first wire at 1.4 times its half-perimeter,
+       the most seen over a gate's first wire on layout F of run 54, and
+       the check's verdict is taken from the routed layout after the ECO.
+     - ``make check-gated-trees`` on the clock stage and on the final
+       layout of run sooke_fgd_55, both with 119 gates and no finding
 
 2 Cases that held
 =================
@@ -604,3 +640,12 @@ run's figure, clock slew with smaller trunk buffers (115.6 ps at tt against
 shift with ``scan_en`` as test enable, IR drop and the hold-buffer share,
 which can only fall, the workload and its plusargs unchanged, and the phase
 broadcast's two cycles with gates that follow its strobes.
+
+The review of the gated trees worked these cases, which held: each of the
+seven findings of run sooke_fgd_54 against its fix, moved gates joining the
+nearest tap before the taps' trees are built (so that layout H's insertion
+and skew do not recur), the scan enable of a moved gate, the hold-buffer
+share, the power room for a few clones, clones equivalent as the twins are,
+gates open through reset by their enables, the partition and its flat
+margin unchanged, and the gated ``clk0`` test's 576 edges per frame (512
+reads, 64 writes).

@@ -16,8 +16,8 @@ The block is 2231.00 x 2042.72 um. It routes on met1 to met5 and takes its
 supplies on met5 straps. Its ports, registers and buses are given in
 Sooke-FGD interface, and its function and timing in the specification.
 
-The figures in these notes come from the top of run sooke_fgd_47 and the
-partition of run channel_group_8, the layouts of release 1.3.
+The figures in these notes come from the top of run sooke_fgd_55 and the
+partition of run channel_group_8, the layouts of release 1.4.
 
 2 Views
 =======
@@ -102,21 +102,21 @@ shows a rule stopping on an emptied netlist. The views are rebuilt by
 
 Every layout session logs to ``logs/`` beside its views.
 
-On runs sooke_fgd_47 and channel_group_8 every view was written and passed
+On runs sooke_fgd_55 and channel_group_8 every view was written and passed
 these checks. Read back, the top's views gave the slacks below, in ns,
 with the partition timed by its views.
 
 ============== ======= ======== ========
 Corner         Mode    Setup    Hold
 ============== ======= ======== ========
-ss_100C_1v60   func    +0.431   +0.464
-ss_100C_1v60   shift   +8.491   +0.464
-ff_n40C_1v95   func    +4.319   +0.084
-ff_n40C_1v95   shift   +10.709  +0.084
+ss_100C_1v60   func    +1.365   +0.442
+ss_100C_1v60   shift   +7.529   +0.442
+ff_n40C_1v95   func    +4.488   +0.099
+ff_n40C_1v95   shift   +10.376  +0.099
 ============== ======= ======== ========
 
 Sign-off, which extracts the wires afresh with its own rules, gave the same
-layout +0.571 ns of setup slack at ss and +0.094 ns of hold at ff, and the
+layout +1.665 ns of setup slack at ss and +0.093 ns of hold at ff, and the
 cause of the difference was not traced. The views were not tested further. No LVS was run on the LVS
 netlists, no simulation on the simulation netlists, and the top's timing
 views were read but not used to time a chip.
@@ -146,8 +146,8 @@ Net     Layer  Straps Width (um) Centres, y (um)       Pitch (um)
 The block is fed at the ends of its met5 straps on the west and east edges.
 The met5 straps join the top's met4 straps, the partitions' met4 supply pins
 and the SRAMs' met4 rings. The static drop limit of 3% per rail is shared as
-2.0% at the top and 1.0% in each partition. Sign-off read at most 0.03% at
-the top (run sooke_fgd_47) and 0.01% in the partition (run
+2.0% at the top and 1.0% in each partition. Sign-off read at most 0.02% at
+the top (run sooke_fgd_55) and 0.01% in the partition (run
 channel_group_8), with 3 mW for each SRAM.
 
 4 Clocks and port timing
@@ -162,20 +162,20 @@ clock's registers, each taken midway between early and late, as the
 specification (section 3) sets and the SDCs and sign-off time it. The clocks
 of the analog front end and the packetizer must therefore reach their own
 registers at the core clock's arrival in the table below, and the fabric's
-at that of ``hclk``, from the clock report of run sooke_fgd_47 (the
+at that of ``hclk``, from the clock report of run sooke_fgd_55 (the
 Sooke-FGD clock report, section 3).
 
 ============ ========= ========= =========
 Clock        ss (ns)   tt (ns)   ff (ns)
 ============ ========= ========= =========
-``core_clk`` 4.759     2.636     1.749
-``hclk``     0.656     0.373     0.256
+``core_clk`` 4.865     2.659     1.750
+``hclk``     0.683     0.380     0.256
 ============ ========= ========= =========
 
 The arrivals are counted from the edge at the block's clock pin. The core
 clock's insertion is at most 6.0 ns at every corner, and its skew across
-both levels at most 0.7 ns. Run sooke_fgd_47 gives 5.187, 2.869 and 1.908 ns
-of insertion and 0.420, 0.238 and 0.173 ns of skew at ss, tt and ff.
+both levels at most 0.7 ns. Run sooke_fgd_55 gives 5.295, 2.879 and 1.908 ns
+of insertion and 0.364, 0.196 and 0.146 ns of skew at ss, tt and ff.
 
 5 Timing budgets
 ================
@@ -242,26 +242,64 @@ Pin class      Pins  Gate (um2)    Input stage in the netlist
 ``clk0``       1     0.222         first inverter of the clock driver
 ============== ===== ============= ===========================
 
-Two address nets of bank 0 kept their ratio broken after the ECO stage's
-diodes, so the ECO stage feeds each through a sky130_fd_sc_hd__buf_8 placed
-beside the pin, in the FIR band's west end below the macro, and it fails if
-any SRAM input is still over its ratio. The table below gives what the
-buffers add on the extracted wires of run sooke_fgd_47, in ns: the delay of
-the buffer's own stage on the worst setup path at ss and on the shortest
-path at ff, and the slack of those paths.
+The ECO stage feeds an SRAM input that its diodes leave over its ratio
+through a sky130_fd_sc_hd__buf_8 beside the pin, and it fails if any SRAM
+input is still over. In release 1.3 two address nets of bank 0 took such a
+buffer. In release 1.4 the diodes cleared every SRAM input, and no buffer
+stands.
 
-==================== ================ ======== ======== ============ ============
-SRAM pin             Buffer at (um)   Delay ss Delay ff Setup at ss  Hold at ff
-==================== ================ ======== ======== ============ ============
-bank 0 ``addr0[5]``  (13.8, 1599.4)   0.277    0.093    +7.359       +0.836
-bank 0 ``addr0[3]``  (8.3, 1599.4)    0.274    0.081    +7.404       +0.875
-==================== ================ ======== ======== ============ ============
+7.1 SRAM clock gates
+--------------------
 
-Both paths start at the FIR schedule's registers. With 7.36 ns of setup
-slack at ss and 0.84 ns of hold slack at ff, the buffers do not bear on the
-block's worst paths (+0.571 ns of setup at ss, +0.094 ns of hold at ff).
+Each SRAM's ``clk0`` is driven by a latch-based clock gate
+(sky130_fd_sc_hd__sdlclkp, ``u_fir.u_bank``\ *m*\ ``.u_sram_gate.u_cell``),
+which stands in the FIR band beside the pin. The gate opens in the cycles in
+which the bank is read or written, 576 of the 4,096 cycles of a frame in the
+workload, and in every cycle while ``scan_en`` is high. The macro therefore
+sees a clock edge only with ``csb0`` low, and its inputs change in the
+cycles between. The table below gives the timing at the macro's pins and at
+the gates' enables from the top's sign-off of run sooke_fgd_55, in ns. The
+paths into and out of the macros are estimates (section 9).
 
-8 Estimates
+=================================== =============== ===============
+Figure                              ss_100C_1v60    ff_n40C_1v95
+=================================== =============== ===============
+``clk0`` arrival, six banks         4.938 to 5.070  1.763 to 1.811
+Setup at ``csb0`` and ``web0``      +3.278          
+Hold at ``din0``                                    +0.297
+Read capture from ``dout0``, setup  +3.674          +4.677
+Gate enable, setup                  +2.664          +8.642
+Gate enable, hold                   +2.340          +0.731
+=================================== =============== ===============
+
+The gates' enables are the banks' select, made from the read schedule and
+the rail writes, and the latch in the gate holds it through the high phase
+of the clock.
+
+8 Power
+=======
+
+The block's workload power is sign-off's ``power_mw`` in ``func`` at
+tt_025C_1v80, on the final netlists with extracted parasitics, over the
+workload case of the testbench, with each partition copy at its own run's
+figure and each SRAM at 3 mW added to its own Liberty power (Sooke-FGD
+workload power breakdown). The table below gives it by level for release
+1.4, beside release 1.3.
+
+==================================== ============= =============
+Share                                Release 1.3   Release 1.4
+==================================== ============= =============
+``channel_group``, each copy (mW)    7.11          7.11
+Top's own cells (mW)                 20.93         14.39
+SRAM macros' own power, six (mW)     13.93         1.75
+SRAMs at 3 mW each (mW)              18.00         18.00
+Block total (mW)                     81.30         62.59
+==================================== ============= =============
+
+The SRAMs' share rests on their typical view and the figure of 3 mW, and the
+block total is an estimate for that reason.
+
+9 Estimates
 ===========
 
 The SRAMs have a typical Liberty view only, which serves at every corner
@@ -272,31 +310,31 @@ are therefore estimates:
   top's sign-off and in flat timing,
 * the top's timing views at ss_100C_1v60 and ff_n40C_1v95 wherever a path
   passes an SRAM,
-* the power of 3 mW for each SRAM and the drop that follows from it.
+* the power of 3 mW for each SRAM, the SRAMs' own power from their typical
+  view and the drop that follows from them.
 
 The clock arrivals at the SRAMs' clock pins come from the top's own tree and
 wires and are not estimates.
 
-9 Test
-======
+10 Test
+=======
 
 The block has twelve scan chains. Chains 0 to 7 run through the partitions
 (partition *g* on chains 2\ *g* and 2\ *g* + 1), chains 8 to 10 through the
 top's core logic and chain 11 through its fabric logic. Scan shift runs with
 ``scan_en`` and ``test_mode`` high, and no chain mixes clocks.
 
-10 Open items
+11 Open items
 =============
 
-The items below are open on runs sooke_fgd_47 and channel_group_8, and the
+The items below are open on runs sooke_fgd_55 and channel_group_8, and the
 first two stand in the sign-off's list of open items.
 
 ===================================== ==================================================================
 Item                                  State
 ===================================== ==================================================================
-Start utilization of the top          33.3% of the free area against 45%; four attempts at 45% did not route or close, and the one-band arrangement at 44.5% left its global route short of tracks (run sooke_fgd_52, floorplan, section 2.5)
+Start utilization of the top          34.8% of the free area against 45%; four attempts at 45% did not route or close, and the one-band arrangement at 44.5% left its global route short of tracks (run sooke_fgd_52, floorplan, section 2.5)
 Die area of the top                   4,557,308 um2 against the goal of at most 4,375,100 um2, which follows from the 45% start
 Leaf split span                       the clock stage's leaf span counts the leaf's driver, so one leaf of three sinks 122 um apart is split (design review R6-2)
-Gated tree margin                     the first wire of the adapter's ring group 3 gate is at 97% of the gated-tree check's limit
-Workload power                        81.30 mW for release 1.3 (the partition 7.11 mW, the top's own cells 34.86 mW, the SRAMs 18.0 mW as the specification counts them); the release 1.4 layout on main draws 62.37 mW, with its SRAM clocks gated and the FIR lane's sums in slots, but fails the gated-tree check, so it is not released (run sooke_fgd_54)
+Gated tree margin                     the nearest net of a gated tree, below the FIR lane's slot 5 gate, carries 837.9 um against its limit of 908.0 um (92%), and its leaf buffers read 0.452 ns at ss against 0.5 ns
 ===================================== ==================================================================

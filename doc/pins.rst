@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. pins.rst : generated pin list of sooke_fgd, run sooke_fgd_47
+.. pins.rst : generated pin list of sooke_fgd, run sooke_fgd_55
 .. written by scripts/pin_table.py from the final DEF through make
 .. handoff-pins; not edited by hand
 .. ===========================================================================
@@ -13,7 +13,7 @@ Sooke-FGD pins
 
 The block ``sooke_fgd`` is 2231.00 x 2042.72 um, with its origin at the
 south-west corner. The tables below give its signal pins by edge, as the
-final DEF of run sooke_fgd_47 places them. Each row is a group of pins
+final DEF of run sooke_fgd_55 places them. Each row is a group of pins
 of one bus that stand together, and positions are the pin centres along the
 edge in um, x on the north and south edges and y on the east and west
 edges, from the lowest to the highest. The exact shapes are those of the
@@ -28,10 +28,10 @@ The north edge holds the pins below.
 Pins               Dir Bits Layer Position (um)      Least pitch (um) Bit order
 ================== === ==== ===== ================== ================ =========
 ``core_rst_n``     in  1    met2  2182.47
-``pkt_data[31:0]`` out 32   met2  2183.39 to 2214.67 0.92             mixed
-``pkt_last``       out 1    met2  2211.91
-``pkt_ready``      in  1    met2  2212.83
-``pkt_valid``      out 1    met2  2213.75
+``pkt_data[31:0]`` out 32   met2  2183.39 to 2211.91 0.92             mixed
+``pkt_last``       out 1    met2  2212.83
+``pkt_ready``      in  1    met2  2213.75
+``pkt_valid``      out 1    met2  2214.67
 ``core_clk``       in  1    met2  2223.41
 ================== === ==== ===== ================== ================ =========
 
@@ -62,29 +62,28 @@ Pins                      Dir Bits Layer Position (um)      Least pitch (um) Bit
 
 The west edge holds the pins below.
 
-================================ === ==== ===== ================== ================ =========
-Pins                             Dir Bits Layer Position (um)      Least pitch (um) Bit order
-================================ === ==== ===== ================== ================ =========
-``scan_in[11:0]``                in  12   met3  911.54 to 941.46   1.36             mixed
-``scan_out[7:0]``                out 8    met3  922.42 to 931.94   1.36             rising
-``scan_en``                      in  1    met3  974.10
-``test_mode``                    in  1    met3  975.46
-``scan_out[11:8]``               out 4    met3  976.82 to 980.90   1.36             mixed
-``hrdata[31:0]``                 out 32   met3  1451.46 to 1534.42 1.36             mixed
-``hwdata``, 12 bits from 0 to 19 in  12   met3  1470.50 to 1509.94 1.36             mixed
-``haddr[11:0]``                  in  12   met3  1482.74 to 1526.26 1.36             mixed
-``hready``                       in  1    met3  1512.66
-``hresp``                        out 1    met3  1515.38
-``hreadyout``                    out 1    met3  1518.10
-``hsel``                         in  1    met3  1519.46
-``htrans[1]``                    in  1    met3  1520.82
-``hclk``                         in  1    met3  1523.54
-``hresetn``                      in  1    met3  1535.78
-``hsize[2:0]``                   in  3    met3  1537.14 to 1539.86 1.36             rising
-``hwdata``, 20 bits from 2 to 31 in  20   met3  1541.22 to 1567.06 1.36             mixed
-``hwrite``                       in  1    met3  1568.42
-``htrans[0]``                    in  1    met3  1569.78
-================================ === ==== ===== ================== ================ =========
+================== === ==== ===== ================== ================ =========
+Pins               Dir Bits Layer Position (um)      Least pitch (um) Bit order
+================== === ==== ===== ================== ================ =========
+``scan_in[11:0]``  in  12   met3  911.54 to 941.46   1.36             mixed
+``scan_out[7:0]``  out 8    met3  922.42 to 931.94   1.36             rising
+``test_mode``      in  1    met3  933.30
+``scan_en``        in  1    met3  975.46
+``scan_out[11:8]`` out 4    met3  976.82 to 980.90   1.36             mixed
+``hrdata[31:0]``   out 32   met3  1451.46 to 1537.14 1.36             mixed
+``haddr[11:0]``    in  12   met3  1469.14 to 1519.46 1.36             mixed
+``hwdata[31:0]``   in  32   met3  1486.82 to 1567.06 1.36             mixed
+``hreadyout``      out 1    met3  1496.34
+``hresp``          out 1    met3  1505.86
+``hready``         in  1    met3  1511.30
+``hsel``           in  1    met3  1512.66
+``htrans[1]``      in  1    met3  1514.02
+``hsize[2:0]``     in  3    met3  1522.18 to 1539.86 1.36             rising
+``hclk``           in  1    met3  1527.62
+``hresetn``        in  1    met3  1538.50
+``hwrite``         in  1    met3  1568.42
+``htrans[0]``      in  1    met3  1569.78
+================== === ==== ===== ================== ================ =========
 
 2 Supply pins
 =============

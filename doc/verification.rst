@@ -247,7 +247,9 @@ were drawn afresh. On run sooke_fgd_31 the check caught 30 of 30 and 20 of
 only a RAM's idle pins, unused reads, the order of words or scan mode) and
 drawn others in their place. Mutants 28 and 31 of the earlier draw were not
 drawn again, and what is said of them below still holds, since the
-partition and its reset are unchanged.
+partition and its reset are unchanged. On the RTL of release 1.4 (runs
+sooke_fgd_54 and 55) the top's check caught 30 of 30 and 20 of 20, with
+mutants 20 and 22 set aside by the same rule and redrawn.
 
 5 SRAM clock gating
 ===================

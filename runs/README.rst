@@ -24,6 +24,8 @@ seed. Run sooke_fgd_52 stopped at the route stage's global route, before
 detailed routing. Run sooke_fgd_54's row gives its layout F, judged by
 sign-off's timing and electrical checks alone (a whole sign-off ran on its
 layout D), and run channel_group_9's row its variant B at the route stage.
+Run sooke_fgd_55's row gives its release run from a clean checkout, whose
+layout is its layout D.
 
 ===================== ============== ========= ======== ========= ========== ====== ===========
 Run                   Stage reached  WNS (ns)  TNS (ns) Hold (ns) Overflow   DRC    Area (um2)
@@ -91,4 +93,5 @@ sooke_fgd_52          global route   -1.403    -20.19   -0.153    165 (0)    n/a
 sooke_fgd_53          sign-off       +0.571    0.00     +0.094    0          0      314,031
 channel_group_9       5_route        +0.163    0.00     +0.226    0          0      n/a
 sooke_fgd_54          sign-off       +0.579    0.00     +0.086    0          0      330,159
+sooke_fgd_55          sign-off       +1.665    0.00     +0.093    0          0      327,822
 ===================== ============== ========= ======== ========= ========== ====== ===========
