@@ -58,7 +58,7 @@ stands is layout G's -0.397 ns on the trims-to-bridge read path (DR-20).
 
 The clock stage now places the gates that the rules name before any tree
 is built, and chooses each gate's cell once the gated trees stand (Sooke-FGD
-top-level floorplan, section 5):
+top-level floorplan, section 9):
 
 * A gate whose registers all lie across the south row from it goes to their
   mean, and each SRAM gate to the FIR band beside its ``clk0`` pin, where it
@@ -75,7 +75,7 @@ top-level floorplan, section 5):
 
 The gated-tree check gained a load for every gate cell of the library and a
 ``weak`` fault mode, and ``make clock-slew-loads`` holds its table to the
-generator (Sooke-FGD top-level floorplan, section 5). The ECO keeps its
+generator (Sooke-FGD top-level floorplan, section 9). The ECO keeps its
 0.45 ns clock-path margin and its strengthen-or-buffer step for gates, and
 moves no gate. No gate step of run 54 was taken out, since the ECO buffered
 no gate on layout D and the step costs nothing where no gate is over.
@@ -100,8 +100,9 @@ B. The buffer loads counted at ``buf_16`` in the move rule too: 35 gates
    +0.091 ns at the route stage. The ECO stopped on two pins over their
    antenna ratio. Taken back.
 C. Layout A with the roots held at the tree builder's ``clkbuf_8``: the roots
-   broke their own nets' limits (the check failed 30 gates, such as the
-   adapter's correlation 0 root, 637 um against 596 um) and setup was
+   broke their own nets' limits at the clock stage (the adapter's
+   correlation gates among them, correlation 0's root net 637 um against
+   596 um) and setup was
    -0.403 ns at global route on the register read path from
    ``u_frame_regs`` to the bridge. Taken back.
 D. Layout A's moves, with the cells chosen on buffer loads counted at
@@ -134,11 +135,12 @@ Power, workload, top with partitions (mW)     62.37              62.59
 =============
 
 Release 1.4 is commit 3a5bf65. One ``make signoff`` on a fresh clone of it,
-with an empty build folder, 8 threads and ``../shared`` beside it, rebuilt
+with an empty build folder and 8 threads, rebuilt
 both levels from synthesis, ran both sign-offs and the own checks in
 60 minutes, beside ``make ci`` on a second fresh clone on the other seven
-cores, which passed in 27.4 minutes. A first such run on commit 14678a3, before the clock slew check was
-added, gave the same layouts and verdicts in 51 minutes. The final DEF and
+cores, which passed in 27.4 minutes. A first such run on commit 14678a3,
+before the clock slew check was added, gave the same layouts and verdicts
+in 51 minutes. The final DEF and
 GDS of the top are byte for byte those of layout D, and the partition's GDS
 that of run channel_group_8 (release 1.3).
 

@@ -40,7 +40,7 @@ goes to their side, each SRAM gate stands beside its `clk0` pin, and a gate
 whose first wire the strong gate cell cannot drive within 150 ps at tt goes
 beside its tree's root. Each gate then takes the weakest cell that its
 first wire allows and is held there against repair (run sooke_fgd_55,
-Sooke-FGD top-level floorplan, section 5). The partition is release 1.3's
+Sooke-FGD top-level floorplan, section 9). The partition is release 1.3's
 byte for byte; smaller tree cells there added 0.25 to 0.39 ns of insertion
 and no saving (run channel_group_9).
 
