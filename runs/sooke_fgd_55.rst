@@ -190,6 +190,10 @@ router, DRC or antenna fault and a clean LVS at both levels, mutants 30 of
 both levels. The top's cells take 327,822 um2 and start at 34.8% of the
 free area; the partition's take 244,027 um2 at 50%.
 
+The gated-tree check's table and the clock slew check's report at tt, with
+every gate's output pin, stand beside this record as written by the checks
+(``sooke_fgd_55.gated_trees.txt`` and ``sooke_fgd_55.clock_slews_tt.txt``).
+
 ``make handoff`` then wrote every view of both levels from the release
 run's build, and the read-back of the top's views at ss and ff gave +1.365
 and +4.488 ns of setup and +0.442 and +0.099 ns of hold in ``func``. The
