@@ -179,9 +179,14 @@ x     Name              Access Reset  Fields
 ===== ================= ====== ====== ==============================================================
 
 ``CLAMP`` is set when the integrator was at a clamp limit after the last
-update. The top writes ``TRIM_COPY`` over the ``cfg_`` bus; the partition
-accepts that write from ``cfg_``, and AHB writes to it end in ERROR at the
-top. A ``cfg_`` write to ``DAC_CODE``, ``INTEGRATOR``, ``FIELD`` or an address
+update. An update loads ``CLAMP`` first and ``SAT`` 3 cycles later, and each
+sticky bit is set a cycle after its own bit, so a read in those cycles can
+show part of the update.
+
+The top writes ``TRIM_COPY`` over the ``cfg_`` bus; the partition accepts
+that write from ``cfg_``, and AHB writes to it end in ERROR at the top. An
+AHB access to a group address that the table does not list ends in ERROR.
+A ``cfg_`` write to ``DAC_CODE``, ``INTEGRATOR``, ``FIELD`` or an address
 that the table does not list changes no register, and a read of an unlisted
 address returns 0.
 

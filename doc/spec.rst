@@ -141,9 +141,12 @@ insertion budget is derived from the port budgets.
 
 The excitation phase is a 16-bit accumulator that starts at 0 after reset and
 adds ``EXC_STEP`` in every cycle. Its reset step of 64 gives the period of
-1,024 cycles. Each bit of ``afe_excitation`` is the accumulator's top bit,
-registered, while its head's bit of ``EXC_ENABLE`` is set, and 0 otherwise.
-A write of ``EXC_STEP`` or ``REF_OFFSET`` takes effect from the next window.
+1,024 cycles. In cycle *c*, each bit of ``afe_excitation`` carries the top
+bit of the accumulator's value in *c* while its head's bit of ``EXC_ENABLE``
+is set, and is 0 otherwise. A write of ``EXC_STEP`` or ``REF_OFFSET`` takes
+effect from the next window. The new offset applies in that window's first
+cycle, whose accumulator value is still the old window's last value plus the
+old step, and the new step is added from the edge that ends that cycle.
 
 The 2f reference phase is (2 x excitation phase + ``REF_OFFSET``) mod 2^16.
 Its top 8 bits, *p*, are broadcast. The in-phase reference of a bit period is
@@ -172,8 +175,10 @@ frame in progress count 0.
 while ``CONTROL.TONE_EN`` is set, and low otherwise. It changes only at the
 first cycle of a frame, so it follows ``TONE_EN`` from the first frame that
 starts after the write. The delayed tone of frame *f* is +1 when the count
-of frame *f* - ``TONE_DELAY`` would be below floor(*P*/2) and -1 otherwise;
-it is computed from the counter and is defined for every frame.
+of frame *f* - ``TONE_DELAY`` would be below floor(*P*/2) and -1 otherwise.
+It is taken when frame *f*'s result arrives, as (count - 1 - ``TONE_DELAY``)
+mod *P* with the count of that moment, and is defined for every frame. A
+write of ``TONE_PERIOD`` or ``TONE_DELAY`` reaches it within 20 cycles.
 
 5 Channel group datapath
 ========================
@@ -191,7 +196,8 @@ the next window. The demodulator maps the aligned bit to
 each an 8-bit signed value.
 
 ``ALIGN_DELAY`` is copied into the active delay at each window end, so a new
-value applies from the next window. Bits from before reset read as 0.
+value applies from the next window. Bits from before reset read as 0, and
+the first bit that counts is the pin's value in *c* = 0.
 
 5.2 CIC decimator
 -----------------
@@ -244,9 +250,12 @@ in axis order in consecutive cycles.
 A positive code drives the feedback coil against a positive field, so the
 loop nulls when the code tracks the field. The saturation of an update is
 held in ``STATUS.SAT`` until the next update, and latched in the sticky
-``STATUS.SAT_STICKY`` until it is written with 1. Conditional integration and
-the clamp together keep the integrator from winding up or wrapping behind a
-saturated code, so the code recovers as soon as the error changes sign.
+``STATUS.SAT_STICKY`` until it is written with 1. The clamp keeps *v* from
+wrapping, and conditional integration stops it from growing behind a
+saturated code. The update that first saturates keeps its whole increment,
+however, so *v* can end far beyond the point at which the code saturates.
+Small errors of the other sign then leave the code saturated until they have
+taken *v* back.
 
 5.4 Rail sender
 ---------------
@@ -254,8 +263,8 @@ saturated code, so the code recovers as soon as the error changes sign.
 After each window's loop update the rail sender sends six 32-bit words on the
 ``rail_`` bus in consecutive cycles, in the order field of axis 0, 1, 2, then
 quadrature of axis 0, 1, 2. The quadrature rail is the CIC Q output. The
-first word leaves at most 16 cycles after the window strobe reaches the
-partition.
+first word is at the ``rail_`` port at most 17 cycles after the cycle in
+which the window strobe is at the partition's port.
 
 6 FIR engine
 ============
@@ -298,8 +307,9 @@ that selects nothing does nothing in the macro.
 
 The 24 results load one per cycle in cycles 3,085 to 3,108 of the next
 frame, and the result valid pulse follows in cycle 3,109 (window 12). The
-loop saturation of each axis over the frame's 16 windows is latched when the
-pass starts and presented with the results.
+loop saturation of each axis over the updates of frame *f*'s 16 windows is
+collected at *c* = 511 of the next frame, once the rail words of window
+16\ *f* + 16 have brought the last of them, and presented with the results.
 
 6.3 Arithmetic
 --------------
@@ -330,7 +340,9 @@ same in every cycle.
 The adapter equalizes the heads' response to the common reference-coil tone.
 For each axis *a* it sums *C* = sum of *Y*\ :sub:`a`\ [*f*] times the delayed
 tone of frame *f* over a window of ``ADAPT_PERIODS`` x ``TONE_PERIOD``
-frames, summed modulo 2^40 and then saturated to 32 bits. At the end of the
+frames, summed modulo 2^40 and then saturated to 32 bits. A window ends with
+the first result at which its frame count reaches ``ADAPT_PERIODS`` x
+``TONE_PERIOD`` as they stand then. At the end of the
 window the axis is frozen when any frame of the window carried its axis flag
 (section 8) or when \|\ *C*\ \| < ``ADAPT_FLOOR``. Otherwise, with *E* =
 *C* - ``ADAPT_TARGET``, the adapter requests a trim step up when *E* >
@@ -342,17 +354,20 @@ The field rail is taken before the trim, so a larger trim lowers the
 response. The trim therefore rises when the response is above target. The
 trim register block registers the adapter's request and, in the next cycle,
 applies a step of ``ADAPT_STEP`` and the clamp to [``TRIM_MIN``,
-``TRIM_MAX``], and sets the axis's clamp flag when the clamp acts.
+``TRIM_MAX``] (``TRIM_MAX`` when ``TRIM_MIN`` is above it), and sets the
+axis's clamp flag when the clamp acts.
 
-After any change of its trim, by the adapter or by AHB, an axis discards the
-next ``ADAPT_SETTLE`` frame results that it receives and opens a new window
-with the result after them. After a core reset the results of frames 0 to 7
-are not used and the next ``ADAPT_SETTLE`` are discarded, so the first window
-sees only samples taken after reset. The results of frame *f* arrive during
-frame *f* + 1, and a step taken then reaches the loop from the update of
-window 16(*f* + 1) + 12. The adapter never holds a copy of
-a trim. An AHB write and a step that reach the trim register block in the
-same cycle leave the AHB value, and the step is dropped.
+After every AHB write of its trim and every step applied to it, even one that
+leaves the value as it was, an axis discards the next ``ADAPT_SETTLE`` frame
+results that it receives and opens a new window with the result after them.
+After a core reset the results of frames 0 to 7 are not used and the next
+``ADAPT_SETTLE`` are discarded, so the first window sees only samples taken
+after reset. In both cases the discarded results are counted against
+``ADAPT_SETTLE`` as it stands at each result. The results of frame *f* arrive
+during frame *f* + 1, and a step taken then reaches the loop from the update
+of window 16(*f* + 1) + 12. The adapter never holds a copy of a trim. An AHB
+write and a step that reach the trim register block in the same cycle leave
+the AHB value, and the step is dropped.
 
 8 Gradients and stream
 ======================
@@ -379,11 +394,12 @@ after reset. A word transfers in a cycle
 with ``pkt_valid`` and ``pkt_ready`` high, and once ``pkt_valid`` is high the
 word holds until it transfers.
 
-The stream holds one frame. A frame that completes while the previous one is
-waiting or being sent (before its last word is taken) is dropped whole and counted in ``DROP_COUNT``; the frame in
-progress continues. While ``CONTROL.STREAM_EN`` is clear, completed frames
-are neither sent nor counted. A core reset abandons a frame in progress
-without ``pkt_last``.
+The stream holds one frame. A frame is dropped whole and counted in
+``DROP_COUNT`` when the last word of the previous frame has not transferred by
+cycle 3,110 of the frame in which the new results complete (the cycle after
+their valid pulse), and the frame in progress continues. While
+``CONTROL.STREAM_EN`` is clear, completed frames are neither sent nor counted.
+A core reset abandons a frame in progress without ``pkt_last``.
 
 9 Register access
 =================
@@ -441,19 +457,20 @@ Reset           Minimum length                 Effect when asserted alone
 ``hresetn``     16 ``hclk`` cycles (384 ns)     AHB slave idle, request low; the core completes an access it has already seen
 =============== ============================== ==========================================================
 
-The core half withholds the acknowledge of an access whose request fell
-while it was on the register bus, and it takes the next request as a new
-access. An access that a fabric reset cuts therefore completes in the core
-domain without a reply, and a transfer that starts after the reset never
-takes its read data, however long the access waits for the ``cfg_`` bus. The
-fabric reset must only last until the core has seen the request low (3 core
-cycles) and, where the acknowledge was already high, until it has fallen and
-its fall has been synchronized back (3 core cycles and 2 ``hclk`` cycles),
-about 120 ns in all, which the minimum length covers. The core reset
-must last until the fabric has seen it (3 ``hclk`` cycles) and has withdrawn
-its request. A transfer that starts within 4 ``hclk`` cycles after
-``core_rst_n`` rises may end in ERROR or complete, and one that starts later
-completes. A transfer in the first cycle after ``hresetn`` rises completes.
+The core half withholds the acknowledge of an access whose request fell while
+it was on the register bus, and it takes the next request as a new access once
+that access has completed in the core. An access that a fabric reset cuts
+therefore completes in the core domain without a reply, and a transfer that
+starts after the reset never takes its read data, however long the access
+waits for the ``cfg_`` bus. The fabric reset must only last until the core has
+seen the request low (3 core cycles) and, where the acknowledge was already
+high, until it has fallen and its fall has been synchronized back (3 core
+cycles and 2 ``hclk`` cycles), about 120 ns in all, which the minimum length
+covers. The core reset must last until the fabric has seen it (3 ``hclk``
+cycles) and has withdrawn its request. A transfer that starts within 4
+``hclk`` cycles after ``core_rst_n`` rises may end in ERROR or complete, and
+one that starts later completes. A transfer in the first cycle after
+``hresetn`` rises completes.
 
 9.4 Partition register bus
 --------------------------
