@@ -46,6 +46,10 @@ reference = gatesyn ref --top $(1) --lib $(KIT_SLOW_LIB) --threads $(THREADS) \
 
 LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null | head -1)
 
+# The functional ECO's detailed route cures antennas with metal bridges
+# alone, since the default cure may add a load cell beyond the change list
+ECO_ROUTE_OPTIONS = -bridge_antennas
+
 # $(call lay_out,SCRIPT,LOG)
 lay_out = FLOW_THREADS=$(THREADS) laypnr -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 \
     || { tail -n 20 $(2); exit 1; }
