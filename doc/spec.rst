@@ -340,7 +340,7 @@ same in every cycle.
 The adapter equalizes the heads' response to the common reference-coil tone.
 For each axis *a* it sums *C* = sum of *Y*\ :sub:`a`\ [*f*] times the delayed
 tone of frame *f* over a window of ``ADAPT_PERIODS`` x ``TONE_PERIOD``
-frames, summed modulo 2^40 and then saturated to 32 bits. A window ends with
+frames, summed and then saturated to 32 bits. A window ends with
 the first result at which its frame count reaches ``ADAPT_PERIODS`` x
 ``TONE_PERIOD`` as they stand then. At the end of the
 window the axis is frozen when any frame of the window carried its axis flag

@@ -476,7 +476,7 @@ class GainAdapter:
                 state.total = 0
                 state.saturated = False
 
-            state.total = wrap(state.total + tone * fields[axis], 40)
+            state.total += tone * fields[axis]
             state.count += 1
             state.saturated |= bool((axis_flags >> axis) & 1)
             if state.count < length:
