@@ -8,7 +8,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-.PHONY: all ci ci-flow ci-early ci-model ci-bench ci-mutants ci-coverage pictures \
+.PHONY: all ci ci-flow ci-early ci-model ci-limits ci-bench ci-mutants ci-coverage pictures \
         handoff clean-channel_group FORCE
 
 all: channel_group-views
@@ -16,7 +16,7 @@ all: channel_group-views
 # The test command: model, bench, mutants and coverage at both levels, then
 # the partition's flow through global placement and the early sign-off
 # checks
-CI_STEPS = ci-model ci-bench ci-mutants ci-coverage ci-flow ci-early
+CI_STEPS = ci-model ci-limits ci-bench ci-mutants ci-coverage ci-flow ci-early
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -287,6 +287,79 @@ clean-sooke_fgd:
 	rm -rf $(TOP)
 
 # ----------------------------------------------------------------------------
+# sooke_fgd functional ECO, release 1.4.1
+# ----------------------------------------------------------------------------
+
+# The release's RTL and flow stay as they are. The patch goes to a copy of
+# the RTL, which the release's synthesis script synthesizes, the change list
+# is held to the release's final netlist and the patched one, and the ECO
+# runs on the final database as a stage of its own.
+ECO         = build/sooke_fgd_eco
+ECO_PATCH   = eco/adapter_limits.patch
+ECO_CHANGES = eco/adapter_limits.changes
+ECO_SCRIPT  = eco/adapter_limits.tcl
+ECO_RTL     = $(patsubst rtl/%,$(ECO)/rtl/%,$(TOP_RTL))
+ECO_STAGE   = 7_eco
+ECO_DESIGN  = designs/sooke_fgd_eco.json
+
+# The top's hand-off views, pictures and own checks are those of the ECO
+FINAL_STAGE ?= $(ECO_STAGE)
+ECO_CHECK   = python3 scripts/eco_changes.py --frozen $(TOP)/6_final.v --patched $(ECO)/1_synth.v \
+              --changes $(ECO_CHANGES) --liberty $(KIT_SLOW_LIB)
+
+.PHONY: eco-rtl eco-synth eco-changes eco-changes-fault sooke_fgd-functional-eco clean-eco
+
+eco-rtl:                  $(ECO_RTL)
+eco-synth:                $(ECO)/1_synth.v
+eco-changes:              $(ECO)/changes.log
+sooke_fgd-functional-eco: $(TOP)/$(ECO_STAGE).gds
+
+$(ECO)/stamps/rtl: $(TOP_RTL) $(ECO_PATCH) FORCE
+	$(call stamp,)
+
+$(ECO_RTL) &: $(ECO)/stamps/rtl
+	rm -rf $(ECO)/rtl && mkdir -p $(ECO)/rtl
+	cp $(TOP_RTL) $(ECO)/rtl/
+	patch -p1 -d $(ECO) --no-backup-if-mismatch --quiet < $(ECO_PATCH)
+
+$(ECO)/stamps/1_synth: $(ECO_RTL) tools/synth.tcl tools/tools.mk constraints/sooke_fgd_func.sdc FORCE
+	$(call stamp,$(SYNTH_VERSION) $(SYNTH_EFFORT))
+
+$(ECO)/1_synth.v: $(ECO)/stamps/1_synth
+	@mkdir -p $(ECO)/logs
+	rm -rf $(ECO)/stages
+	$(call synthesize,sooke_fgd,$(ECO_RTL),constraints/sooke_fgd_func.sdc,$(ECO),$(SRAM_LIB),channel_group)
+
+# Every register, gate enable, macro input and port of the release's final
+# netlist must differ from the patched netlist before the change list and
+# equal it after, on random states; with one cell left out it must fail
+$(ECO)/changes.log: $(TOP)/6_final.v $(ECO)/1_synth.v $(ECO_CHANGES) scripts/eco_changes.py
+	$(ECO_CHECK) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	@tail -n 1 $@
+
+eco-changes-fault: $(TOP)/6_final.v $(ECO)/1_synth.v
+	! $(ECO_CHECK) --drop eco_floor_sign --seeds 1 > $(ECO)/changes_fault.log
+	@grep -m1 "FAIL .* differs after the change list" $(ECO)/changes_fault.log
+
+# The ECO stage on release 1.4's final database
+$(TOP)/stamps/$(ECO_STAGE): $(TOP)/6_final.odb $(ECO)/changes.log $(TOP_SETUP) $(ECO_SCRIPT) $(ECO_CHANGES) $(TOP_SDC) FORCE
+	$(call stamp,$(LAYOUT_VERSION) $(ECO_ROUTE_OPTIONS))
+
+$(TOP)/$(ECO_STAGE).odb $(TOP)/$(ECO_STAGE).def $(TOP)/$(ECO_STAGE).v &: $(TOP)/stamps/$(ECO_STAGE)
+	FLOW_ROUTE_OPTIONS="$(ECO_ROUTE_OPTIONS)" $(call lay_out,$(ECO_SCRIPT),$(TOP)/logs/$(ECO_STAGE).log)
+	@grep "^eco:" $(TOP)/logs/$(ECO_STAGE).log | grep -v "rerouted beside"
+
+$(TOP)/$(ECO_STAGE).gds: $(TOP)/$(ECO_STAGE).def $(CG)/6_final.gds flow/lib/gds.py
+	klayout -zz -r flow/lib/gds.py -rd top=sooke_fgd -rd routed=$< -rd out=$@ \
+	    -rd lefs="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(abspath $(TOP)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(CG)/views/channel_group.lef)" \
+	    -rd lyt=$(CG_LAYERS) -rd cells="$(CG_CELL_GDS) $(SRAM_GDS) $(CG)/6_final.gds" \
+	    > $(TOP)/logs/$(ECO_STAGE)_gds.log 2>&1 || { tail -n 20 $(TOP)/logs/$(ECO_STAGE)_gds.log; exit 1; }
+
+clean-eco:
+	rm -rf $(ECO) $(TOP)/$(ECO_STAGE).* $(TOP)/stamps/$(ECO_STAGE)
+
+# ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
 
@@ -297,7 +370,7 @@ doc/images/channel_group.png: $(CG)/6_final.def flow/lib/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_WIDTH=800 \
 	    openroad -threads $(THREADS) -no_splash -exit flow/lib/picture.tcl > $(CG)/logs/picture.log 2>&1
 
-doc/images/sooke_fgd.png: $(TOP)/6_final.def $(CG_VIEWS) flow/lib/picture.tcl
+doc/images/sooke_fgd.png: $(TOP)/$(FINAL_STAGE).def $(CG_VIEWS) flow/lib/picture.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_WIDTH=800 \
 	    PICTURE_LEFS="$(TOP)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(CG)/views/channel_group.lef" \
@@ -389,39 +462,39 @@ $(CG_HANDOFF)/channel_group_func.sdc $(CG_HANDOFF)/channel_group_shift.sdc &: \
 	@$(call view_written,$(CG_HANDOFF)/channel_group_shift.sdc,$(CG_HANDOFF)/logs/sdc.log)
 
 # Top: GDS merged with the partitions and SRAMs, and its wires by corner
-$(TOP_HANDOFF)/sooke_fgd.gds: $(TOP)/6_final.gds
+$(TOP_HANDOFF)/sooke_fgd.gds: $(TOP)/$(FINAL_STAGE).gds
 	$(call copy_view,$<)
 
-$(TOP_HANDOFF)/sooke_fgd_%.spef: $(TOP)/6_final.odb
-	$(call copy_view,$(TOP)/6_final.$*.spef)
+$(TOP_HANDOFF)/sooke_fgd_%.spef: $(TOP)/$(FINAL_STAGE).odb
+	$(call copy_view,$(TOP)/$(FINAL_STAGE).$*.spef)
 
 # Top: abstract, timing view a corner, netlists and SDCs, each session with
 # the partition's and SRAMs' views loaded
-$(TOP_HANDOFF)/sooke_fgd.lef: $(TOP)/6_final.odb $(CG_VIEWS) $(TOP_SETUP) $(HANDOFF_TCL)
+$(TOP_HANDOFF)/sooke_fgd.lef: $(TOP)/$(FINAL_STAGE).odb $(CG_VIEWS) $(TOP_SETUP) $(HANDOFF_TCL)
 	@mkdir -p $(TOP_HANDOFF)/logs
-	FLOW_BLOCK=sooke_fgd FLOW_VIEW=lef FLOW_OUT=$(TOP_HANDOFF) \
+	FLOW_BLOCK=sooke_fgd FLOW_STAGE=$(FINAL_STAGE) FLOW_VIEW=lef FLOW_OUT=$(TOP_HANDOFF) \
 	    $(call lay_out,$(HANDOFF_TCL),$(TOP_HANDOFF)/logs/lef.log)
 	@$(call view_written,$@,$(TOP_HANDOFF)/logs/lef.log)
 
-$(TOP_HANDOFF)/sooke_fgd_%.lib: $(TOP)/6_final.odb $(CG_VIEWS) $(TOP_SETUP) $(TOP_SDC) $(HANDOFF_TCL)
+$(TOP_HANDOFF)/sooke_fgd_%.lib: $(TOP)/$(FINAL_STAGE).odb $(CG_VIEWS) $(TOP_SETUP) $(TOP_SDC) $(HANDOFF_TCL)
 	$(final_views)
 	@mkdir -p $(TOP_HANDOFF)/logs
-	FLOW_BLOCK=sooke_fgd FLOW_VIEW=lib FLOW_CORNERS=$* FLOW_OUT=$(TOP_HANDOFF) \
+	FLOW_BLOCK=sooke_fgd FLOW_STAGE=$(FINAL_STAGE) FLOW_VIEW=lib FLOW_CORNERS=$* FLOW_OUT=$(TOP_HANDOFF) \
 	    $(call lay_out,$(HANDOFF_TCL),$(TOP_HANDOFF)/logs/lib_$*.log)
 	@$(call view_written,$@,$(TOP_HANDOFF)/logs/lib_$*.log)
 
-$(TOP_HANDOFF)/sooke_fgd.v $(TOP_HANDOFF)/sooke_fgd.lvs.v &: $(TOP)/6_final.odb $(CG_VIEWS) $(TOP_SETUP) $(HANDOFF_TCL)
+$(TOP_HANDOFF)/sooke_fgd.v $(TOP_HANDOFF)/sooke_fgd.lvs.v &: $(TOP)/$(FINAL_STAGE).odb $(CG_VIEWS) $(TOP_SETUP) $(HANDOFF_TCL)
 	@mkdir -p $(TOP_HANDOFF)/logs
-	FLOW_BLOCK=sooke_fgd FLOW_VIEW=verilog FLOW_OUT=$(TOP_HANDOFF) \
+	FLOW_BLOCK=sooke_fgd FLOW_STAGE=$(FINAL_STAGE) FLOW_VIEW=verilog FLOW_OUT=$(TOP_HANDOFF) \
 	    $(call lay_out,$(HANDOFF_TCL),$(TOP_HANDOFF)/logs/verilog.log)
 	@$(call view_written,$(TOP_HANDOFF)/sooke_fgd.v,$(TOP_HANDOFF)/logs/verilog.log)
 	@$(call view_written,$(TOP_HANDOFF)/sooke_fgd.lvs.v,$(TOP_HANDOFF)/logs/verilog.log)
 
 $(TOP_HANDOFF)/sooke_fgd_func.sdc $(TOP_HANDOFF)/sooke_fgd_shift.sdc &: \
-        $(TOP)/6_final.odb $(CG_VIEWS) $(TOP_SETUP) $(TOP_SDC) $(HANDOFF_TCL)
+        $(TOP)/$(FINAL_STAGE).odb $(CG_VIEWS) $(TOP_SETUP) $(TOP_SDC) $(HANDOFF_TCL)
 	$(final_views)
 	@mkdir -p $(TOP_HANDOFF)/logs
-	FLOW_BLOCK=sooke_fgd FLOW_VIEW=sdc FLOW_CORNERS="$(CG_CORNERS)" FLOW_OUT=$(TOP_HANDOFF) \
+	FLOW_BLOCK=sooke_fgd FLOW_STAGE=$(FINAL_STAGE) FLOW_VIEW=sdc FLOW_CORNERS="$(CG_CORNERS)" FLOW_OUT=$(TOP_HANDOFF) \
 	    $(call lay_out,$(HANDOFF_TCL),$(TOP_HANDOFF)/logs/sdc.log)
 	@$(call view_written,$(TOP_HANDOFF)/sooke_fgd_func.sdc,$(TOP_HANDOFF)/logs/sdc.log)
 	@$(call view_written,$(TOP_HANDOFF)/sooke_fgd_shift.sdc,$(TOP_HANDOFF)/logs/sdc.log)
@@ -452,11 +525,11 @@ handoff-readback: $(TOP_HANDOFF_VIEWS) $(CG_HANDOFF_VIEWS) scripts/read_handoff.
 name_runs = $(foreach name,$(1),test -n "$($(name))" || { echo "$@: name the run, $(name)=..."; exit 1; };) true
 
 # Clock report of the finished top at every corner
-handoff-clock-report: $(TOP)/6_final.odb $(CG_VIEWS) scripts/clock_report.tcl scripts/clock_report_rst.py
+handoff-clock-report: $(TOP)/$(FINAL_STAGE).odb $(CG_VIEWS) scripts/clock_report.tcl scripts/clock_report_rst.py
 	@$(call name_runs,TOP_RUN PARTITION_RUN)
 	@mkdir -p $(HANDOFF)/clock
 	@for corner in $(CG_CORNERS); do \
-	    FLOW_BLOCK=sooke_fgd FLOW_STAGE=6_final FLOW_CORNERS=$$corner \
+	    FLOW_BLOCK=sooke_fgd FLOW_STAGE=$(FINAL_STAGE) FLOW_CORNERS=$$corner \
 	    FLOW_REPORT=$(HANDOFF)/clock/clock_report_$$corner.rpt \
 	    FLOW_TABLE=$(HANDOFF)/clock/clock_report_$$corner.tsv \
 	    $(call lay_out,scripts/clock_report.tcl,$(HANDOFF)/clock/clock_report_$$corner.log); \
@@ -466,7 +539,7 @@ handoff-clock-report: $(TOP)/6_final.odb $(CG_VIEWS) scripts/clock_report.tcl sc
 	    --out doc/clock_report.rst $(foreach corner,$(CG_CORNERS),$(HANDOFF)/clock/clock_report_$(corner).tsv)
 
 # Pins of the finished top by edge
-handoff-pins: $(TOP)/6_final.def scripts/pin_table.py
+handoff-pins: $(TOP)/$(FINAL_STAGE).def scripts/pin_table.py
 	@$(call name_runs,TOP_RUN)
 	python3 scripts/pin_table.py --def $< --top sooke_fgd --run $(TOP_RUN) --out doc/pins.rst
 
@@ -479,7 +552,7 @@ power-breakdown: build/signoff/sooke_fgd/report.json build/signoff/channel_group
 	@$(call name_runs,TOP_RUN POWER_DOC)
 	python3 scripts/power_breakdown.py \
 	    --level sooke_fgd --power build/signoff/sooke_fgd/power \
-	    --activity build/signoff/sooke_fgd/activity/activity.tcl --netlist $(TOP)/6_final.v \
+	    --activity build/signoff/sooke_fgd/activity/activity.tcl --netlist $(TOP)/$(FINAL_STAGE).v \
 	    --level channel_group --power build/signoff/channel_group/power \
 	    --activity build/signoff/channel_group/activity/activity.tcl --netlist $(CG)/6_final.v \
 	    --liberty $(POWER_LIBS) \
@@ -488,10 +561,10 @@ power-breakdown: build/signoff/sooke_fgd/report.json build/signoff/channel_group
 
 # Flat timing at the sign-off corners, with the slack through each
 # partition port group
-handoff-port-slack: $(TOP)/6_final.odb $(CG)/6_final.v $(CG_VIEWS) scripts/flat_timing.tcl
+handoff-port-slack: $(TOP)/$(FINAL_STAGE).odb $(CG)/6_final.v $(CG_VIEWS) scripts/flat_timing.tcl
 	@mkdir -p $(HANDOFF)/timing
 	@for corner in $(FLAT_CORNERS); do \
-	    FLOW_BLOCK=sooke_fgd FLOW_STAGE=6_final FLOW_CORNERS=$$corner \
+	    FLOW_BLOCK=sooke_fgd FLOW_STAGE=$(FINAL_STAGE) FLOW_CORNERS=$$corner \
 	    FLOW_REPORT=$(HANDOFF)/timing/flat_timing_$$corner.rpt \
 	    $(call lay_out,scripts/flat_timing.tcl,$(HANDOFF)/timing/flat_timing_$$corner.log); \
 	    sed -n '/port groups/,/^$$/p' $(HANDOFF)/timing/flat_timing_$$corner.rpt; \
@@ -510,53 +583,77 @@ CHECK_SIM = --simulate '$(call simulate,{filelist},{top},{seed})'
 .PHONY: checks check-reset-x check-broadcast check-scan check-clock-report \
         check-clock-report-fault check-clock-slews check-clock-slews-fault check-gated-trees check-gated-trees-fault check-hold-buffers check-hold-buffers-fault \
         check-top-floorplan check-top-floorplan-fault check-flat-timing check-flat-timing-fault \
-        check-sram-gate-area check-sram-gate-area-fault check-sram-clock check-sram-clock-mutants wire-budget clock-slew-loads
+        check-sram-gate-area check-sram-gate-area-fault check-sram-clock check-sram-clock-mutants wire-budget clock-slew-loads \
+        limit-cases check-adapter-limits check-adapter-limits-release check-adapter-limits-netlists
 
 # The floorplan check comes last, since it fails on the start utilization
 # and make would skip the checks behind it
 checks: check-reset-x check-broadcast check-scan check-clock-report check-clock-slews clock-slew-loads \
         check-gated-trees check-hold-buffers check-flat-timing check-sram-gate-area check-sram-clock \
-        check-top-floorplan
+        eco-changes eco-changes-fault limit-cases check-adapter-limits check-adapter-limits-release \
+        check-adapter-limits-netlists check-top-floorplan
 
-check-reset-x:
-	python3 scripts/check_reset_x.py --out $(CHECKS)/reset_x $(CHECK_SIM)
+check-reset-x: $(ECO_RTL)
+	python3 scripts/check_reset_x.py --design $(ECO_DESIGN) --out $(CHECKS)/reset_x $(CHECK_SIM)
 
-check-broadcast: $(TOP)/1_synth.v $(CG)/1_synth.v
-	python3 scripts/check_broadcast.py --out $(CHECKS)/broadcast $(CHECK_SIM)
-	python3 scripts/check_broadcast.py --netlist $(TOP)/1_synth.v $(CG)/1_synth.v \
+check-broadcast: $(ECO_RTL) $(ECO)/1_synth.v $(CG)/1_synth.v
+	python3 scripts/check_broadcast.py --design $(ECO_DESIGN) --out $(CHECKS)/broadcast $(CHECK_SIM)
+	python3 scripts/check_broadcast.py --netlist $(ECO)/1_synth.v $(CG)/1_synth.v \
 	    --out $(CHECKS)/broadcast_gates $(CHECK_SIM)
 
 # Gated SRAM clock edges in the workload run and in shift mode, and the
 # same check on copies of the RTL with the SRAM gate's GATE tied high or its
 # SCE tied low, each of which must fail
-check-sram-clock:
-	python3 scripts/check_sram_clock.py --out $(CHECKS)/sram_clock $(CHECK_SIM)
+check-sram-clock: $(ECO_RTL)
+	python3 scripts/check_sram_clock.py --design $(ECO_DESIGN) --out $(CHECKS)/sram_clock $(CHECK_SIM)
 
 check-sram-clock-mutants: check-sram-clock
 	python3 scripts/check_sram_clock.py --mutants tests/sram_clock/mutants.toml \
 	    --out $(CHECKS)/sram_clock/mutants $(CHECK_SIM)
 
+# The adapter's register limits: each case passes on the patched RTL and
+# the ECO's netlist, and fails on the release's RTL and final netlist
+LIMITS = $(CHECKS)/adapter_limits
+
+check-adapter-limits: $(ECO_RTL)
+	python3 scripts/check_adapter_limits.py --design $(ECO_DESIGN) --out $(LIMITS)/rtl $(CHECK_SIM)
+
+check-adapter-limits-release:
+	python3 scripts/check_adapter_limits.py --expect-fail --out $(LIMITS)/release $(CHECK_SIM)
+
+check-adapter-limits-netlists: $(TOP)/6_final.v $(TOP)/$(ECO_STAGE).v $(CG)/6_final.v
+	python3 scripts/check_adapter_limits.py --netlist $(TOP)/6_final.v $(CG)/6_final.v \
+	    --expect-fail --out $(LIMITS)/release_netlist $(CHECK_SIM)
+	python3 scripts/check_adapter_limits.py --netlist $(TOP)/$(ECO_STAGE).v $(CG)/6_final.v \
+	    --out $(LIMITS)/eco_netlist $(CHECK_SIM)
+
+# The limit cases must equal a fresh generation by the model
+limit-cases:
+	rm -rf build/limit_cases && python3 model/make_limit_cases.py --out build/limit_cases > build/limit_cases.log
+	diff <(ls build/limit_cases) <(cd tests/cases && ls -d limit_*)
+	for case in $$(ls build/limit_cases); do diff -r build/limit_cases/$$case tests/cases/$$case || exit 1; done
+
 # The top's chains are ordered again at the clock stage, so the finished
 # netlists are shifted
-check-scan: $(TOP)/6_final.v $(CG)/6_final.v
+check-scan: $(TOP)/$(FINAL_STAGE).v $(CG)/6_final.v
 	python3 scripts/check_scan.py --netlist $(CG)/6_final.v --out $(CHECKS)/scan_channel_group $(CHECK_SIM)
-	python3 scripts/check_scan.py --netlist $(TOP)/6_final.v --partition $(CG)/6_final.v \
+	python3 scripts/check_scan.py --netlist $(TOP)/$(FINAL_STAGE).v --partition $(CG)/6_final.v \
 	    --out $(CHECKS)/scan_sooke_fgd $(CHECK_SIM)
 
 # Clock insertion and skew of the finished top on its extracted wires at
 # each corner, every corner run before the verdict
-check-clock-report: $(TOP)/6_final.odb $(CG_VIEWS)
+check-clock-report: $(TOP)/$(FINAL_STAGE).odb $(CG_VIEWS)
 	@mkdir -p $(CHECKS)
 	@status=0; for corner in $(CG_CORNERS); do \
-	    ( FLOW_BLOCK=sooke_fgd FLOW_STAGE=6_final FLOW_CORNERS=$$corner \
+	    ( FLOW_BLOCK=sooke_fgd FLOW_STAGE=$(FINAL_STAGE) FLOW_CORNERS=$$corner \
 	      FLOW_REPORT=$(CHECKS)/clock_report_$$corner.rpt \
 	      $(call lay_out,scripts/clock_report.tcl,$(CHECKS)/clock_report_$$corner.log) ) || status=1; \
 	    tail -n 3 $(CHECKS)/clock_report_$$corner.log; \
 	done; exit $$status
 
-check-clock-report-fault: $(TOP)/6_final.odb $(CG_VIEWS)
+check-clock-report-fault: $(TOP)/$(FINAL_STAGE).odb $(CG_VIEWS)
 	@mkdir -p $(CHECKS)
-	! FLOW_BLOCK=sooke_fgd FLOW_STAGE=6_final FLOW_CORNERS=tt_025C_1v80 FLOW_FAULT=skew \
+	! FLOW_BLOCK=sooke_fgd FLOW_STAGE=$(FINAL_STAGE) FLOW_CORNERS=tt_025C_1v80 FLOW_FAULT=skew \
 	    $(call lay_out,scripts/clock_report.tcl,$(CHECKS)/clock_report_fault.log)
 	@grep -m1 "FAIL skew" $(CHECKS)/clock_report_fault.log
 
@@ -564,24 +661,24 @@ check-clock-report-fault: $(TOP)/6_final.odb $(CG_VIEWS)
 # wires at each corner: 0.5 ns everywhere, and at tt 150 ps at the
 # registers' clock pins and the gates' outputs, every corner run before
 # the verdict
-check-clock-slews: $(TOP)/6_final.odb
+check-clock-slews: $(TOP)/$(FINAL_STAGE).odb
 	@mkdir -p $(CHECKS)
 	@status=0; for corner in $(CG_CORNERS); do \
-	    ( FLOW_STAGE=6_final FLOW_CORNERS=$$corner FLOW_REPORT=$(CHECKS)/clock_slews_$$corner.rpt \
+	    ( FLOW_STAGE=$(FINAL_STAGE) FLOW_CORNERS=$$corner FLOW_REPORT=$(CHECKS)/clock_slews_$$corner.rpt \
 	      $(call lay_out,scripts/clock_slews.tcl,$(CHECKS)/clock_slews_$$corner.log) ) || status=1; \
 	    tail -n 1 $(CHECKS)/clock_slews_$$corner.log; \
 	done; exit $$status
 
-check-clock-slews-fault: $(TOP)/6_final.odb
+check-clock-slews-fault: $(TOP)/$(FINAL_STAGE).odb
 	@mkdir -p $(CHECKS)
-	! FLOW_STAGE=6_final FLOW_CORNERS=tt_025C_1v80 FLOW_FAULT=limit \
+	! FLOW_STAGE=$(FINAL_STAGE) FLOW_CORNERS=tt_025C_1v80 FLOW_FAULT=limit \
 	    $(call lay_out,scripts/clock_slews.tcl,$(CHECKS)/clock_slews_fault.log)
 	@grep -m1 "^FAIL" $(CHECKS)/clock_slews_fault.log
 
 # Clock gate trees of the top: registers on one side of the south SRAM row
 # (the lowest), no net across it and no wire beyond its driver's slew
 # limit. GATED_STAGE=4_cts judges the clock stage on estimated wires.
-GATED_STAGE ?= 6_final
+GATED_STAGE ?= $(FINAL_STAGE)
 
 check-gated-trees: $(TOP)/$(GATED_STAGE).odb
 	@mkdir -p $(CHECKS)
@@ -634,9 +731,9 @@ clock-slew-loads:
 	@echo "clock-slew-loads: the check's $$(grep -c '^    sky130' $(CHECKS)/clock_slew_loads_ss.tcl) rows match"
 
 # Hold buffers against standard-cell area, at the top and the partition
-check-hold-buffers: $(TOP)/6_final.odb $(CG)/6_final.odb
+check-hold-buffers: $(TOP)/$(FINAL_STAGE).odb $(CG)/6_final.odb
 	@mkdir -p $(CHECKS)
-	FLOW_BLOCK=sooke_fgd FLOW_STAGE=6_final \
+	FLOW_BLOCK=sooke_fgd FLOW_STAGE=$(FINAL_STAGE) \
 	    $(call lay_out,scripts/hold_buffers.tcl,$(CHECKS)/hold_buffers_sooke_fgd.log)
 	@grep -m1 "PASS" $(CHECKS)/hold_buffers_sooke_fgd.log
 	FLOW_BLOCK=channel_group FLOW_STAGE=6_final \
@@ -714,9 +811,9 @@ check-top-floorplan-fault: $(TOP)/2_floorplan.odb $(TOP)/3_place.odb
 # corners, each corner in a session of its own and all run before the
 # verdict
 FLAT_CORNERS = ss_100C_1v60 ff_n40C_1v95
-FLAT_STAGE  ?= 6_final
+FLAT_STAGE  ?= $(FINAL_STAGE)
 
-check-flat-timing: $(TOP)/6_final.odb $(CG)/6_final.v $(CG_VIEWS)
+check-flat-timing: $(TOP)/$(FINAL_STAGE).odb $(CG)/6_final.v $(CG_VIEWS)
 	@mkdir -p $(CHECKS)
 	@status=0; for corner in $(FLAT_CORNERS); do \
 	    ( FLOW_BLOCK=sooke_fgd FLOW_STAGE=$(FLAT_STAGE) FLOW_CORNERS=$$corner \
@@ -745,7 +842,7 @@ check-sram-gate-area-fault: scripts/sram_gate_area.py
 	@grep -m1 "no port" $(CHECKS)/sram_gate_area_fault.log
 
 # Core clock at half its period, where the fast corner passes
-check-flat-timing-fault: $(TOP)/6_final.odb $(CG)/6_final.v $(CG_VIEWS)
+check-flat-timing-fault: $(TOP)/$(FINAL_STAGE).odb $(CG)/6_final.v $(CG_VIEWS)
 	@mkdir -p $(CHECKS)
 	! FLOW_BLOCK=sooke_fgd FLOW_STAGE=$(FLAT_STAGE) FLOW_CORNERS=ff_n40C_1v95 FLOW_FAULT=period \
 	    $(call lay_out,scripts/flat_timing.tcl,$(CHECKS)/flat_timing_fault.log)
@@ -758,15 +855,18 @@ check-flat-timing-fault: $(TOP)/6_final.odb $(CG)/6_final.v $(CG_VIEWS)
 # Every level from its sources to its final layout, the sign-off command at
 # each level, then the own checks. The top has no route and finish stages
 # yet, so its part stops at the missing final layout.
-.PHONY: signoff signoff-channel_group signoff-sooke_fgd
+.PHONY: signoff signoff-channel_group signoff-sooke_fgd signoff-sooke_fgd_eco
 
-signoff: signoff-channel_group signoff-sooke_fgd checks
+signoff: signoff-channel_group signoff-sooke_fgd signoff-sooke_fgd_eco checks
 
 signoff-channel_group: $(CG)/6_final.gds $(CG)/1_synth.v
 	signoff run signoff/channel_group.toml -j $(THREADS)
 
 signoff-sooke_fgd: $(TOP)/6_final.gds $(TOP)/1_synth.v
 	signoff run signoff/sooke_fgd.toml -j $(THREADS) --out build/signoff/sooke_fgd
+
+signoff-sooke_fgd_eco: $(TOP)/$(ECO_STAGE).gds $(ECO)/1_synth.v $(ECO)/changes.log
+	signoff run signoff/sooke_fgd_eco.toml -j $(THREADS) --out build/signoff/sooke_fgd_eco
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -783,9 +883,10 @@ ci-flow: channel_group-check-floorplan channel_group-check-floorplan-fault chann
 
 # Sign-off's early checks of each level's constraints: the partition on its
 # placed layout with its taps, the top on its synthesized netlist
-ci-early: $(CG)/3_place.def $(TOP)/1_synth.v
+ci-early: $(CG)/3_place.def $(TOP)/1_synth.v $(ECO)/1_synth.v
 	signoff run signoff/channel_group.toml --early $(CG)/3_place.def
 	signoff run signoff/sooke_fgd.toml --early $(TOP)/1_synth.v
+	signoff run signoff/sooke_fgd_eco.toml --early $(ECO)/1_synth.v
 
 # The model's self-test, which must also fail on a perturbed value, and the
 # committed vectors, which must equal a fresh generation
@@ -793,20 +894,31 @@ ci-model:
 	python3 model/check_model.py
 	! python3 model/check_model.py --self-test-bad > build/model_bad.log 2>&1
 	rm -rf build/cases && python3 model/make_cases.py --out build/cases > build/cases.log
-	diff -r -x README.rst tests/cases build/cases
+	diff -r -x README.rst -x 'limit_*' tests/cases build/cases
+	$(MAKE) --no-print-directory limit-cases
+
+# The adapter's limit cases on the release's RTL, where they must fail, and
+# on the patched RTL of the functional ECO
+ci-limits: check-adapter-limits-release check-adapter-limits
 
 # Testbench and mutants at both levels
 ci-bench:
 	signoff run signoff/channel_group.toml --only lock,design,bench --out build/signoff/channel_group.bench
 	signoff run signoff/sooke_fgd.toml --only lock,design,bench --out build/signoff/sooke_fgd.bench
+	$(MAKE) --no-print-directory eco-rtl
+	signoff run signoff/sooke_fgd_eco.toml --only lock,design,bench --out build/signoff/sooke_fgd_eco.bench
 
 ci-mutants:
 	signoff run signoff/channel_group.toml --only mutants --out build/signoff/channel_group.mutants
 	signoff run signoff/sooke_fgd.toml --only mutants --out build/signoff/sooke_fgd.mutants
+	$(MAKE) --no-print-directory eco-rtl
+	signoff run signoff/sooke_fgd_eco.toml --only mutants --out build/signoff/sooke_fgd_eco.mutants
 
 # Line and branch coverage of the testbench at both levels, from RTL freeze on
 ci-coverage:
 	signoff run signoff/channel_group.toml --only coverage --out build/signoff/channel_group.coverage
 	signoff run signoff/sooke_fgd.toml --only coverage --out build/signoff/sooke_fgd.coverage
+	$(MAKE) --no-print-directory eco-rtl
+	signoff run signoff/sooke_fgd_eco.toml --only coverage --out build/signoff/sooke_fgd_eco.coverage
 
 FORCE:

@@ -29,6 +29,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__,
                                      formatter_class=argparse.RawDescriptionHelpFormatter)
     simulation.add_arguments(parser, "build/checks/broadcast")
+    parser.add_argument("--design", default="design.json", help="design file whose RTL is simulated")
     parser.add_argument("--netlist", nargs=2, metavar=("TOP", "PARTITION"),
                         help="synthesized top with black-box partitions, and the partition")
     parser.add_argument("--bad", action="store_true", help="expect a latency of 3 cycles")
@@ -39,7 +40,7 @@ def main():
             design = list(args.netlist)
             defines = ["+define+NETLIST_PROBES"]
         else:
-            design = simulation.design_files()
+            design = simulation.design_files(args.design)
             defines = []
         sources = [simulation.SRAM_MODEL] + design + ["tb/broadcast_tb.sv"]
         simulation.need(sources)

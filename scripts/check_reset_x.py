@@ -24,11 +24,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__,
                                      formatter_class=argparse.RawDescriptionHelpFormatter)
     simulation.add_arguments(parser, "build/checks/reset_x")
+    parser.add_argument("--design", default="design.json", help="design file whose RTL is simulated")
     parser.add_argument("--bad", action="store_true", help="hold core_rst_n high throughout")
     args = parser.parse_args()
 
     try:
-        sources = [simulation.SRAM_MODEL] + simulation.design_files() + ["tb/reset_x_tb.sv"]
+        sources = [simulation.SRAM_MODEL] + simulation.design_files(args.design) + ["tb/reset_x_tb.sv"]
         simulation.need(sources)
         entries = simulation.CELL_DEFINES + simulation.cell_models(args.pdk_root) + sources
     except FileNotFoundError as error:

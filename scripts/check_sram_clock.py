@@ -140,13 +140,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__,
                                      formatter_class=argparse.RawDescriptionHelpFormatter)
     simulation.add_arguments(parser, "build/checks/sram_clock")
+    parser.add_argument("--design", default="design.json", help="design file whose RTL is simulated")
     parser.add_argument("--mutants", help="mutant file; each mutant must fail its bench")
     args = parser.parse_args()
 
     try:
         if args.mutants:
             return check_mutants(args)
-        return judge_benches(run_benches(args, simulation.design_files(), args.out))
+        return judge_benches(run_benches(args, simulation.design_files(args.design), args.out))
     except (FileNotFoundError, ValueError, KeyError, tomllib.TOMLDecodeError) as error:
         print(f"check_sram_clock: FAIL, {error}")
         return 1

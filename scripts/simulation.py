@@ -29,8 +29,8 @@ def cell_models(pdk_root):
     return models
 
 
-def design_files():
-    with open(os.path.join(ROOT, "design.json")) as handle:
+def design_files(path="design.json"):
+    with open(os.path.join(ROOT, path)) as handle:
         return json.load(handle)["files"]
 
 

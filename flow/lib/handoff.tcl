@@ -7,6 +7,7 @@ source flow/$::env(FLOW_BLOCK)/setup.tcl
 set view   $::env(FLOW_VIEW)
 set folder $::env(FLOW_OUT)
 set stage  6_final
+if {[info exists ::env(FLOW_STAGE)]} { set stage $::env(FLOW_STAGE) }
 set block  $flow::block
 set top    [expr {[info commands flow::open_top_stage] ne ""}]
 file mkdir $folder
