@@ -28,3 +28,18 @@ sooke_fgd,setup_slack_ns,1.66478
 sooke_fgd,synth_cells,14663
 sooke_fgd,timed_endpoints,27604
 sooke_fgd,wire_length_um,1.7793e+06
+sooke_fgd_eco,bench_frame_cycles,4096
+sooke_fgd_eco,bench_loop_latency_cycles,20
+sooke_fgd_eco,cell_area_um2,328231
+sooke_fgd_eco,core_area_um2,4.51664e+06
+sooke_fgd_eco,die_area_um2,4.55731e+06
+sooke_fgd_eco,excepted_endpoints,354
+sooke_fgd_eco,exceptions,16
+sooke_fgd_eco,hold_slack_ns,0.092979
+sooke_fgd_eco,max_delays_ns,36
+sooke_fgd_eco,period_ns,12
+sooke_fgd_eco,power_mw,62.5893
+sooke_fgd_eco,setup_slack_ns,0.249285
+sooke_fgd_eco,synth_cells,14554
+sooke_fgd_eco,timed_endpoints,27604
+sooke_fgd_eco,wire_length_um,1.78324e+06
