@@ -44,7 +44,14 @@ arrangement was built in the release flow and not taken forward (run
 sooke_fgd_52). The plan's review of release 1.4's workload power (plan
 section 9.1) against release 1.3's files and the sign-off command's power
 rules added DR-14 to DR-19, and its review of the gated trees (plan
-section 9.2) against run sooke_fgd_54 added DR-20 to DR-22.
+section 9.2) against run sooke_fgd_54 added DR-20 to DR-22. A functional
+review of release 1.4's RTL against the specification and the model added
+R8-1 to R8-3, and a search of every RTL file for the same two forms (a
+limit test on part of a sum whose carry can be set, and a signed sum kept
+too narrow) added R8-4. Sign-off's mutant check on the patched RTL, whose
+run with no mutant failed the testbench's resets run, added R8-5. The
+plan's review of the functional ECO of release 1.4.1 (plan section 11)
+added DR-23 to DR-25.
 The table gives each case, its severity, the fix now in the specification,
 and the testbench run or flow run that covers it. The run names are those of
 the top-level testbench (tb/README.rst) and of the run records in runs/.
@@ -560,6 +567,91 @@ the top-level testbench (tb/README.rst) and of the run records in runs/.
        the check's verdict is taken from the routed layout after the ECO.
      - ``make check-gated-trees`` on the clock stage and on the final
        layout of run sooke_fgd_55, both with 119 gates and no finding
+   * - R8-1
+     - Trim 0xFFFF written over AHB, ``ADAPT_STEP`` 4, a step up and the
+       reset ``TRIM_MAX`` of 0x5000 store 0x0003, and ``ADAPT_STEP`` 0xFFF
+       from 0xFFF0 with ``TRIM_MAX`` 0xFFFF stores 0x0FEF, where the
+       specification gives ``TRIM_MAX``; the ceiling test read only bits
+       15:0 of the step sum.
+     - serious
+     - The ceiling test also takes bit 16 of the sum, in the functional
+       ECO of release 1.4.1 (one cell).
+     - ``make check-adapter-limits`` (cases ``limit_trim_ceiling`` and
+       ``limit_trim_wrap``), failing on release 1.4's RTL and netlist and
+       passing on the patched RTL and the ECO's netlist (run sooke_fgd_56)
+   * - R8-2
+     - ``ADAPT_FLOOR`` 0xFFFF_FFFF and a correlation of +5e7: *C* +
+       ``ADAPT_FLOOR`` wraps negative in 33 signed bits, so the axis is not
+       frozen and steps.
+     - moderate
+     - The negative side of the floor test also passes for every *C* of 0
+       or more, in the same ECO (one cell).
+     - ``make check-adapter-limits`` (case ``limit_floor``), as for R8-1
+   * - R8-3
+     - A field beyond the feedback range at a trim of 0x4000 or less clips
+       *u* at full scale while the code stays within its rail, so no
+       saturation flag is raised, the adapter is not frozen and the
+       integrator winds up to its clamp.
+     - serious
+     - Open. The clip of *u* must also saturate the update, which changes
+       the specification, the model and the locked scenarios and adds 2 to
+       4 flops inside the partition, so it waits for a base-layer release.
+     - nothing yet
+   * - R8-4
+     - ``ADAPT_PERIODS`` 4 and ``TONE_PERIOD`` 64 written in every frame,
+       so that the tone is -1 in every frame, with the field held at
+       -2^31: the window's sum of 256 terms of +2^31 reaches 2^39, one past
+       the 40-bit sum, wraps to -2^39, reads 0x8000_0000 and steps the trim
+       down where the model, summing exactly, steps it up.
+     - moderate
+     - A sum of two terms of 0 or more that reaches the sign bit saturates,
+       in the same ECO (46 cells: one for each of the sum's 40 bits and six
+       that form the overflow and carry it across the south SRAM row), and
+       the specification's sum is exact.
+     - ``make check-adapter-limits`` (case ``limit_correlation``, on RTL
+       and both netlists; too long for the sign-off bench)
+   * - R8-5
+     - The testbench's resets run from a random start, with the reset held
+       from time zero: the FIR lane's clock gate stays closed during reset,
+       so in a two-state simulator its slot counters keep their start values
+       (write slot 20 and read slot 26 in one start), every rail's sum goes
+       to the wrong slot and frame 0 reads 0x8766_B93D where 0x0003_8275 is
+       due. It failed 2 of 100 random starts on release 1.4's RTL. In silicon
+       the asynchronous reset clears the counters without a clock edge.
+     - moderate
+     - The lane's gate opens during reset, as every other gate in front of
+       registers with a reset does, in the same ECO (one cell).
+     - the resets run on 100 random starts (0 of 100 fail on the patched
+       RTL), sign-off's mutant check on the ECO's configuration
+   * - DR-23
+     - The cases as scenarios of the locked bench would never run, since
+       its scenario player reads only the locked scenarios and it already
+       has the twelve runs that sign-off allows.
+     - serious
+     - The cases are a project test of their own, which must fail on the
+       release's RTL and netlist and pass on the patched RTL and the ECO's
+       netlist, in CI on both RTLs. The three short cases also stand as an
+       extra bench of the ECO's sign-off configuration.
+     - ``make ci-limits`` and ``make check-adapter-limits-netlists``
+   * - DR-24
+     - *C* = 0 with ``ADAPT_FLOOR`` 0: a 34-bit sum loads 0 into the
+       negative side's register where the gate form loads 1, so a patch in
+       one form and an ECO in the other fail equivalence.
+     - serious
+     - The patch is written in the form that the ECO builds, and so is the
+       correlation's saturation (a sum of two terms of 0 or more that sets
+       the sign bit).
+     - sign-off's equivalence on the ECO's configuration
+   * - DR-25
+     - A new configuration includes the locked limits of its own name, and
+       the top's die area row covers only the top's name, so the ECO's
+       configuration would fail the lock check and give SIGNOFF FAIL on the
+       die area.
+     - serious
+     - The limits are locked as ``sooke_fgd_eco.limits.toml``; the ECO's
+       configuration has its own design file, output folder, rows in
+       ``runs/signoff.csv`` and die area row in ``signoff/pending``.
+     - ``signoff lock`` and the ECO's sign-off run
 
 2 Cases that held
 =================
@@ -649,3 +741,18 @@ share, the power room for a few clones, clones equivalent as the twins are,
 gates open through reset by their enables, the partition and its flat
 margin unchanged, and the gated ``clk0`` test's 576 edges per frame (512
 reads, 64 writes).
+
+The functional review of release 1.4's RTL read these and held: the AHB
+slave and its ERROR cases, the handshake and both resets, the address
+decode, the ``cfg_`` master's quiet window, the loop's widths and clamps,
+the CIC, alignment, phase and tone, the FIR's zero fill, slots, rounding
+and saturation, the gradients, the stream's drop and hold rules and every
+counter's wrap. The search for the two forms found every other sum either
+tested over all its bits or bounded within its width by the legal register
+values. The review of the functional ECO worked these cases, which held:
+both first faults' arithmetic against the RTL lines and the model, crossed
+limits and steps down from above ``TRIM_MAX``, the changes off the clock and
+off scan, shift mode and reset unaffected, the worst setup path against the
+added cells, hold on the floor test's short path, die, utilization and
+power, fill excepted from the kept placement, and release 1.4 rebuilt byte
+for byte.

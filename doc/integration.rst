@@ -16,8 +16,13 @@ The block is 2231.00 x 2042.72 um. It routes on met1 to met5 and takes its
 supplies on met5 straps. Its ports, registers and buses are given in
 Sooke-FGD interface, and its function and timing in the specification.
 
-The figures in these notes come from the top of run sooke_fgd_55 and the
-partition of run channel_group_8, the layouts of release 1.4.
+The figures in these notes come from the top of run sooke_fgd_56 and the
+partition of run channel_group_8, the layouts of release 1.4.1. The top is
+release 1.4's layout (run sooke_fgd_55) with a functional ECO of 49 cells
+on fill sites (stage ``7_eco``), which mends four faults of the adapter and
+the FIR lane (Sooke-FGD design review, R8-1, R8-2, R8-4 and R8-5). No cell
+of release 1.4 was moved, resized or removed, and its clock tree, pins and
+outline stand.
 
 2 Views
 =======
@@ -52,7 +57,9 @@ Port group slack     timing/flat_timing_CORNER.rpt                    ``handoff-
 Read-back            readback/read_handoff_CORNER.log                 ``handoff-readback``      the top's views read and timed at ss and ff
 ==================== ================================================ ========================= ==========================================================
 
-Files lie under ``build/handoff/`` but for the two in ``doc/``. CORNER is
+The top's views come from its ECO stage (``7_eco``), the stage that the
+make variable ``FINAL_STAGE`` names. Files lie under ``build/handoff/`` but
+for the two in ``doc/``. CORNER is
 ss_100C_1v60 (slow), tt_025C_1v80 (typical) or ff_n40C_1v95 (fast), and MODE
 is ``func`` or ``shift``. The clock report and the pin list are committed
 documents that their targets write, and both targets need the runs named,
@@ -284,7 +291,8 @@ tt_025C_1v80, on the final netlists with extracted parasitics, over the
 workload case of the testbench, with each partition copy at its own run's
 figure and each SRAM at 3 mW added to its own Liberty power (Sooke-FGD
 workload power breakdown). The table below gives it by level for release
-1.4, beside release 1.3.
+1.4, beside release 1.3. The ECO of release 1.4.1 gives a block total of
+62.59 mW (run sooke_fgd_56).
 
 ==================================== ============= =============
 Share                                Release 1.3   Release 1.4
@@ -327,7 +335,7 @@ top's core logic and chain 11 through its fabric logic. Scan shift runs with
 11 Open items
 =============
 
-The items below are open on runs sooke_fgd_55 and channel_group_8, and the
+The items below are open on runs sooke_fgd_56 and channel_group_8, and the
 first two stand in the sign-off's list of open items.
 
 ===================================== ==================================================================
@@ -337,4 +345,6 @@ Start utilization of the top          34.8% of the free area against 45%; four a
 Die area of the top                   4,557,308 um2 against the goal of at most 4,375,100 um2, which follows from the 45% start
 Leaf split span                       the clock stage's leaf span counts the leaf's driver, so one leaf of three sinks 122 um apart is split (design review R6-2)
 Gated tree margin                     the nearest net of a gated tree, below the FIR lane's slot 5 gate, carries 837.9 um against its limit of 908.0 um (92%), and its leaf buffers read 0.452 ns at ss against 0.5 ns
+Railed loop at a low trim             a field beyond the feedback range at a trim of 0x4000 or less clips the PI output while the code stays within its rail, so no saturation flag is raised and the integrator winds up to its clamp (design review R8-3); the mend changes the specification and the partition
+Setup margin after the ECO            +0.249 ns at ss, on the correlation sum's overflow into ring slot 11 across the south SRAM row, against +1.665 ns in release 1.4
 ===================================== ==================================================================

@@ -98,6 +98,10 @@ Gated-tree check's loads against the generator          DR-21                   
 Gated clock trees by band and wire length               clock slew, DR-20 to DR-22     built, passes (run 55)
 Hold buffers as a share of cell area                    8% limit                       built, passes (run 55)
 Floorplan and scan targets of the top                   floorplan, top chains 8-11     built, fails on the 45% start
+Adapter limit cases, release and patched RTL            R8-1, R8-2, R8-4, DR-23        built, in CI, passes
+Adapter limit cases, release and ECO netlists           R8-1, R8-2, R8-4               built, passes (run 56)
+Limit cases against a fresh generation by the model     tests/cases/limit_*            built, in CI, passes
+ECO change list against release and patched netlists      functional ECO                 built, passes (run 56)
 ======================================================= ============================== ==============================
 
 The clock report times ``core_clk`` to every top register, every SRAM clock
@@ -302,3 +306,50 @@ M1     GATE of ``u_sram_gate`` at 1 workload  first checked cycle, in the core r
                                               cycles and 4,096 edges in every frame
 M2     SCE of ``u_sram_gate`` at 0  shift     no edge in any of the 64 shift cycles at any bank
 ====== ============================ ========= ===================================================
+
+6 Adapter limits and the functional ECO
+=======================================
+
+Release 1.4.1 mends three faults of the top's adapter at its register
+limits (design review, R8-1, R8-2 and R8-4) by a functional ECO on release
+1.4's routed top. The project's test of them (Sooke-FGD adapter limit
+cases) replays four cases that the model generates, reads the registers
+over AHB and compares them with the model. The table below gives the case
+of each fault and what the release's RTL returns.
+
+====================== ====================================== ========================= ==========================
+Case                   Setting                                Model and patched RTL     Release 1.4
+====================== ====================================== ========================= ==========================
+``limit_trim_ceiling`` ``ADAPT_STEP`` 0xFFF, ``TRIM[1]``      ``TRIM[1]`` 0xFFFF,       0x0FEF
+                       0xFFF0, ``TRIM_MAX`` 0xFFFF            clamp flag set
+``limit_trim_wrap``    ``TRIM[10]`` 0xFFFF, reset limits,     ``TRIM[10]`` 0x5000       0x0003
+                       ``ADAPT_STEP`` 4
+``limit_floor``        ``ADAPT_FLOOR`` 0xFFFF_FFFF            ``FREEZE_STATUS`` 0xFFF,  0x555, odd trims stepped
+                                                              no step                   to 0x4400
+``limit_correlation``  window of 256 frames, tone -1 in       ``CORRELATION[4]``        0x8000_0000, trim stepped
+                       every frame, field -2^31               0x7FFF_FFFF, trim 0x4004  to 0x3FFC
+====================== ====================================== ========================= ==========================
+
+``make check-adapter-limits`` runs every case on the patched RTL, where
+each must pass, and ``make check-adapter-limits-release`` on release 1.4's
+RTL, where each must fail on its read-backs and on nothing else (a crash, a
+time-out or a missing file fails the check). Both run in CI. ``make
+check-adapter-limits-netlists`` runs the same on release 1.4's final
+netlist and on the ECO's. The three short cases also stand as an extra
+bench of the ECO's sign-off configuration, which runs them on the patched
+RTL and the ECO's netlists, with coverage and mutants. The correlation case
+takes 265 frames (about 20 s in the simulator on RTL), beyond the sign-off
+bench's 40 s for all runs together, so it runs only among the own checks.
+``make limit-cases`` compares the committed cases with a fresh generation.
+
+The ECO's change list (``eco/adapter_limits.changes``) names each new cell
+and the nets that it joins in release 1.4's final netlist.
+``scripts/eco_changes.py`` applies it to that netlist and compares every
+register's next state, clock gate enable, macro input and output port with
+the patched RTL's synthesized netlist on random register and port values,
+whose words are drawn uniform, mostly ones or mostly zeros so that sums
+reach their carries. It must find the two netlists apart before the list
+and equal after it. With one cell left out (``make eco-changes-fault``) it
+fails. The random comparison is no proof: sign-off's equivalence proves the
+ECO's netlist against the patched netlist, and its RTL check the ECO's
+netlist against the patched RTL.

@@ -25,7 +25,9 @@ detailed routing. Run sooke_fgd_54's row gives its layout F, judged by
 sign-off's timing and electrical checks alone (a whole sign-off ran on its
 layout D), and run channel_group_9's row its variant B at the route stage.
 Run sooke_fgd_55's row gives its release run from a clean checkout, whose
-layout is its layout D.
+layout is its layout D. Run sooke_fgd_56 is the functional ECO of release
+1.4.1 on run 55's final top (stage ``7_eco``), signed off by the ECO's own
+configuration; its overflow column is that of the ECO's incremental route.
 
 ===================== ============== ========= ======== ========= ========== ====== ===========
 Run                   Stage reached  WNS (ns)  TNS (ns) Hold (ns) Overflow   DRC    Area (um2)
@@ -94,4 +96,5 @@ sooke_fgd_53          sign-off       +0.571    0.00     +0.094    0          0  
 channel_group_9       5_route        +0.163    0.00     +0.226    0          0      n/a
 sooke_fgd_54          sign-off       +0.579    0.00     +0.086    0          0      330,159
 sooke_fgd_55          sign-off       +1.665    0.00     +0.093    0          0      327,822
+sooke_fgd_56          sign-off       +0.249    0.00     +0.093    0          0      328,231
 ===================== ============== ========= ======== ========= ========== ====== ===========

@@ -16,16 +16,29 @@ placed four times, and a top, `sooke_fgd`.
 
 ## Status
 
-Release 1.4 is commit 3a5bf65, and the design is **not signed off**. The
-partition `channel_group` gives **SIGNOFF PASS** at its level, and the top
-`sooke_fgd` gives **SIGNOFF OPEN** on the die area goal alone, which follows
-from the specification's start of the top's logic at 45% of its free area
-and stands in `signoff/pending` with its figure. One `make signoff` on a
-fresh clone of 3a5bf65 rebuilt both levels from synthesis, ran both
-sign-offs and the own checks in 60 minutes (run sooke_fgd_55), and every
-own check passed but the top floorplan check, which fails on the start of
-34.8% and on the die area. The figures below come from that run, unless a
-row names another.
+Release 1.4.1 is commit 3677722, and the design is **not signed off**. It is
+release 1.4 (commit 3a5bf65) with a functional ECO on its routed top that
+mends four faults of the RTL: a trim step up past 0xFFFF that wrapped the
+trim, an adaptation floor above 2^31 that froze no axis with a positive
+correlation, a window sum of 2^39 that wrapped negative, and the FIR lane's
+clock gate held closed during reset, which left its slot counters unreset
+in two-state simulation (design review, R8-1, R8-2, R8-4 and R8-5). The
+ECO (`eco/`) patches a copy of the RTL and adds 49 cells on fill sites of
+release 1.4's final layout, with no cell moved, resized or removed and the
+clock tree, pins and outline kept (run sooke_fgd_56). The partition
+`channel_group` gives **SIGNOFF PASS** at its level, and the ECO's
+configuration `sooke_fgd_eco` gives **SIGNOFF OPEN** on the die area goal
+alone, which follows from the specification's start of the top's logic at
+45% of its free area and stands in `signoff/pending` with its figure, as it
+does for release 1.4's configuration `sooke_fgd`. The review's fault R8-3,
+a railed loop at a trim of 1.0 or less that raises no flag, stays open: its
+mend changes the specified behaviour and the partition.
+
+The figures below come from run sooke_fgd_56 on commit 3677722 and the own
+checks on its layout, unless a row names another run. `make signoff`
+rebuilds release 1.4 from synthesis, then the ECO, and runs sign-off on the
+partition, on release 1.4's top and on the ECO, and the own checks on the
+ECO's layout; the hand-off views come from the ECO's layout.
 
 Release 1.4 is a derivative of release 1.3 with the same outline, ports,
 partition and behaviour at the ports, for less workload power (Sooke-FGD
@@ -35,14 +48,8 @@ its 24 sums in slots clocked one at a time in place of a shift ring that
 clocked and moved 1,152 flops in every lane cycle, and the top's leaf trees
 and tap delay stages take `clkbuf_4` and `clkbuf_8` (run sooke_fgd_54). The
 clock stage places the gates that the gated-tree rules name before it
-builds their trees: a gate across the south SRAM row from its registers
-goes to their side, each SRAM gate stands beside its `clk0` pin, and a gate
-whose first wire the strong gate cell cannot drive within 150 ps at tt goes
-beside its tree's root. Each gate then takes the weakest cell that its
-first wire allows and is held there against repair (run sooke_fgd_55,
-Sooke-FGD top-level floorplan, section 9). The partition is release 1.3's
-byte for byte; smaller tree cells there added 0.25 to 0.39 ns of insertion
-and no saving (run channel_group_9).
+builds their trees (run sooke_fgd_55, Sooke-FGD top-level floorplan,
+section 9). The partition is release 1.3's byte for byte.
 
 The power by level and class is given below, from sign-off's power on the
 routed and extracted layouts (func, tt_025C_1v80, workload case).
@@ -57,6 +64,8 @@ routed and extracted layouts (func, tt_025C_1v80, workload case).
 | Four partitions (7.11 mW each) | 28.45 | 28.45 |
 | Total (`power_mw`), target at most 65.03 | 81.30 | 62.59 |
 
+The ECO of release 1.4.1 leaves the total at 62.59 mW (run sooke_fgd_56).
+
 The releases are given below.
 
 | Release | Commit | Top run | Partition | Top |
@@ -68,19 +77,20 @@ The releases are given below.
 | one band (not released) | 9e67c67 | sooke_fgd_52 | release 1.3's | global route 165 gcell edges short, setup -1.403 ns |
 | 1.4 attempt (not released) | de83232 | sooke_fgd_54 | release 1.3's | timing and electrical pass, 62.37 mW; gated-tree check fails on 7 findings |
 | 1.4 | 3a5bf65 | sooke_fgd_55 | SIGNOFF PASS | SIGNOFF OPEN (die area) |
+| 1.4.1 (functional ECO) | 3677722 | sooke_fgd_56 | SIGNOFF PASS | SIGNOFF OPEN (die area) |
 
 The table below gives the targets of the specification against the
-measured results of release 1.4, from run sooke_fgd_55 and the own checks
-on its layouts (the partition is that of run channel_group_8, byte for
+measured results of release 1.4.1, from run sooke_fgd_56 and the own checks
+on its layout (the partition is that of run channel_group_8, byte for
 byte). runs/README.rst lists every run.
 
 | Target | Limit | Partition | Top and both levels | State |
 |---|---|---|---|---|
-| Setup, all modes, ss_100C_1v60 with 5% OCV | >= 0 ns | +0.347 ns | +1.665 ns top; +0.046 ns flat | met |
+| Setup, all modes, ss_100C_1v60 with 5% OCV | >= 0 ns | +0.347 ns | +0.249 ns top; +0.046 ns flat | met |
 | Hold, ss and ff | >= 0 ns | +0.106 ns | +0.093 ns top; +0.098 ns flat | met |
-| Core clock insertion, flat, ss | <= 6.0 ns | 2.07 to 2.20 ns own tree | 5.295 ns clock report and flat | met |
-| Core clock skew, both levels | <= 0.7 ns | | 0.364 ns at ss, 0.196 at tt, 0.146 at ff (clock report); 0.364 ns flat at ss | met |
-| Clock slew | <= 0.5 ns; 150 ps at tt | met | worst 0.452 ns at ss; registers 106.4 ps and gate outputs 126 ps at tt | met |
+| Core clock insertion, flat, ss | <= 6.0 ns | 2.07 to 2.20 ns own tree | 5.297 ns clock report and flat | met |
+| Core clock skew, both levels | <= 0.7 ns | | 0.362 ns at ss, 0.198 at tt, 0.147 at ff (clock report); 0.362 ns flat at ss | met |
+| Clock slew | <= 0.5 ns; 150 ps at tt | met | worst 0.452 ns at ss; registers 106.4 ps and gate outputs 127 ps at tt | met |
 | Hold buffers | < 8% of cell area | 0.002% | 1.00% | met |
 | Static IR drop per rail | 1.0% / 2.0% | 0.01% | 0.02% | met |
 | Start utilization | 50% / 45% | 50% with scan | 34.8% of free area (240,238 of 690,410 um2) | open |
@@ -91,11 +101,12 @@ byte). runs/README.rst lists every run.
 | Phase broadcast latency | exactly 2 cycles | | 2 cycles, RTL and netlists | met |
 | Nulling loop latency | <= 28 cycles | | 20 cycles (bench) | met |
 | Frame period | <= 4,096 cycles | | 4,096 cycles (bench) | met |
-| Cells | 17,000 / 14,000 planned | 17,546 | 14,663 | |
+| Cells | 17,000 / 14,000 planned | 17,546 | 14,663 in release 1.4's synthesis, and the ECO's 49 | |
 | Power, workload | <= 65.03 mW | 7.11 mW | 62.59 mW with four partitions and 3 mW per SRAM | met (estimate) |
 | Gated clock trees | no finding | | 119 gates, no finding; nearest net at 92% of its limit | met |
 | Mutants caught | the bars of sign-off | 30 of 30, control 19 of 20 | 30 of 30, control 20 of 20; both SRAM-gate mutants caught by the project's gated `clk0` test | met |
-| Coverage, lines and branches | >= 90% | 100%, 100% | 100%, 100% | met |
+| Coverage, lines and branches | >= 90% | 100%, 100% | 100%, 99.8% (the correlation sum's saturation is reached only by the project's own case) | met |
+| Adapter at its register limits | the specification | | 4 cases fail on release 1.4's RTL and netlist and pass on the ECO's | met |
 | Sign-off verdict | PASS | SIGNOFF PASS | SIGNOFF OPEN (die area goal) | open |
 
 Figures that rest on the SRAMs' typical-only view (paths into and out of the
@@ -132,7 +143,10 @@ and the integration notes list them with their sources.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | top-level testbench, written from the specification |
 | `model/` | bit-exact reference model, its plant, the vector generator |
-| `tests/cases/` | scenario vectors written by the model |
+| `tests/cases/` | scenario vectors and adapter limit cases written by the model |
+| `tests/` | the project's own benches (gated SRAM clocks, adapter limits) |
+| `eco/` | release 1.4.1's functional ECO: the RTL patch, the change list and the layout script |
+| `designs/` | design files of the partition and of the ECO's patched RTL |
 | `constraints/` | SDC of each level by mode (`func`, `shift`) |
 | `flow/` | Tcl flow library and the stages of each level |
 | `tools/` | the make include and scripts that name the tools, with their versions |
@@ -153,15 +167,16 @@ then:
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model, testbench, mutants and coverage at both levels, the partition's flow through placement with its checks and equivalence, the early sign-off checks |
+| `make ci` | the test command: model, the adapter limit cases on both RTLs, testbench, mutants and coverage at both levels and on the ECO's RTL, the partition's flow through placement with its checks and equivalence, the early sign-off checks |
 | `make channel_group-views` | partition to its final layout and its views for the top |
-| `make sooke_fgd-finish` | top to its final layout and GDS, through the scripted ECO stage |
+| `make sooke_fgd-finish` | top to release 1.4's final layout and GDS, through the scripted closure ECO stage |
+| `make sooke_fgd-functional-eco` | release 1.4.1: the patched RTL's synthesis, the change list's check and the functional ECO on the final top (stage `7_eco`) and its GDS |
 | `make handoff` | every hand-off view of both levels into `build/handoff/`, as the integration notes list them |
-| `make checks` | the own checks: reset in four states, broadcast latency, scan shift, clock report, clock slews, the gated-tree check's loads, gated clock trees, hold buffers, flat timing, SRAM gate area, gated SRAM clocks, top floorplan |
+| `make checks` | the own checks on the ECO's layout and RTL: reset in four states, broadcast latency, scan shift, clock report, clock slews, the gated-tree check's loads, gated clock trees, hold buffers, flat timing, SRAM gate area, gated SRAM clocks, the ECO's change list, the adapter limit cases on both RTLs and both netlists, top floorplan |
 | `make wire-budget` | the band wire of the top's trial route by unit group, against its budget and the tracks |
 | `make sooke_fgd-global` | the top's route stage through global routing only, to judge a layout before detailed routing |
 | `make sooke_fgd-seed SEED=n` | the top through its trial route on another placement seed, in `build/seeds/` |
-| `make signoff` | every level to its final layout, the sign-off command at each level, then the own checks |
+| `make signoff` | every level to its final layout and the functional ECO, the sign-off command on the partition, release 1.4's top and the ECO, then the own checks |
 | `make pictures` | layout pictures in `doc/images/` |
 | `make power-breakdown TOP_RUN=... POWER_DOC=...` | the workload power of both levels by class and unit, from the last sign-off run |
 
