@@ -109,21 +109,21 @@ shows a rule stopping on an emptied netlist. The views are rebuilt by
 
 Every layout session logs to ``logs/`` beside its views.
 
-On runs sooke_fgd_55 and channel_group_8 every view was written and passed
+On runs sooke_fgd_56 and channel_group_8 every view was written and passed
 these checks. Read back, the top's views gave the slacks below, in ns,
 with the partition timed by its views.
 
 ============== ======= ======== ========
 Corner         Mode    Setup    Hold
 ============== ======= ======== ========
-ss_100C_1v60   func    +1.365   +0.442
-ss_100C_1v60   shift   +7.529   +0.442
-ff_n40C_1v95   func    +4.488   +0.099
+ss_100C_1v60   func    +0.253   +0.442
+ss_100C_1v60   shift   +7.527   +0.442
+ff_n40C_1v95   func    +4.487   +0.099
 ff_n40C_1v95   shift   +10.376  +0.099
 ============== ======= ======== ========
 
 Sign-off, which extracts the wires afresh with its own rules, gave the same
-layout +1.665 ns of setup slack at ss and +0.093 ns of hold at ff, and the
+layout +0.249 ns of setup slack at ss and +0.093 ns of hold at ff, and the
 cause of the difference was not traced. The views were not tested further. No LVS was run on the LVS
 netlists, no simulation on the simulation netlists, and the top's timing
 views were read but not used to time a chip.

@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. pins.rst : generated pin list of sooke_fgd, run sooke_fgd_55
+.. pins.rst : generated pin list of sooke_fgd, run sooke_fgd_56
 .. written by scripts/pin_table.py from the final DEF through make
 .. handoff-pins; not edited by hand
 .. ===========================================================================
@@ -13,7 +13,7 @@ Sooke-FGD pins
 
 The block ``sooke_fgd`` is 2231.00 x 2042.72 um, with its origin at the
 south-west corner. The tables below give its signal pins by edge, as the
-final DEF of run sooke_fgd_55 places them. Each row is a group of pins
+final DEF of run sooke_fgd_56 places them. Each row is a group of pins
 of one bus that stand together, and positions are the pin centres along the
 edge in um, x on the north and south edges and y on the east and west
 edges, from the lowest to the highest. The exact shapes are those of the
