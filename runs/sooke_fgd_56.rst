@@ -40,11 +40,12 @@ counters have an asynchronous reset that acts without a clock edge in
 silicon. It was found when sign-off's mutant check, which reads the RTL
 through its own front end and so draws other random start values, failed
 its run with no mutant on (run ``resets`` from seed 11, frame 0 word 1
-0x8000_0000 where 0x0003_8275 is due). A probe of the lane in the
-testbench's own build on a failing start showed write slot 20 and read slot
-26 as the first pass began, so every rail's sum went to the wrong slot.
-Release 1.4's RTL failed 2 of 100 random starts of that run, and the
-patched RTL none.
+0x8000_0000 where 0x0003_8275 is due). A probe of the lane, in a build of
+the testbench under a wrapper that prints the lane's state, showed write
+slot 20 and read slot 26 as the first pass began on a failing start, so
+every rail's sum went to the wrong slot. Release 1.4's RTL failed 2 of 100
+random starts of that run in that build (and 2 of 80 in the testbench's
+own build), and the patched RTL none of 100.
 
 2 Fixes
 =======
@@ -128,8 +129,13 @@ outline, clock tree and placement).
 4 Release run
 =============
 
-On the layout above, sign-off of the ECO's configuration gave SIGNOFF OPEN
-on the die area goal alone (30 passed). The report's lines of its goals
+One ``make signoff`` on a fresh clone of commit 3677722 rebuilt release
+1.4's layouts, byte for byte those built on the same machine from commit
+d837f74 before any change of this release, then the ECO, in 40 minutes. Its ECO layout equals the one
+above, sign-off gave the partition SIGNOFF PASS, release 1.4's top and the
+ECO's configuration SIGNOFF OPEN on the die area goal alone (31 passed for
+the ECO), and every own check passed but the top floorplan check, on the
+start utilization and the die area. The report's lines of its goals
 are given below.
 
 .. code-block:: text

@@ -38,7 +38,10 @@ The figures below come from run sooke_fgd_56 on commit 3677722 and the own
 checks on its layout, unless a row names another run. `make signoff`
 rebuilds release 1.4 from synthesis, then the ECO, and runs sign-off on the
 partition, on release 1.4's top and on the ECO, and the own checks on the
-ECO's layout; the hand-off views come from the ECO's layout.
+ECO's layout; the hand-off views come from the ECO's layout. One `make
+signoff` on a fresh clone of 3677722 did so in 40 minutes, with layouts
+byte for byte those of the run, and every own check passed but the top
+floorplan check, which fails on the start of 34.8% and on the die area.
 
 Release 1.4 is a derivative of release 1.3 with the same outline, ports,
 partition and behaviour at the ports, for less workload power (Sooke-FGD
@@ -181,6 +184,6 @@ then:
 | `make power-breakdown TOP_RUN=... POWER_DOC=...` | the workload power of both levels by class and unit, from the last sign-off run |
 
 `.ci/run` installs what the test command needs and runs `make ci`, which
-passed on a fresh clone of commit 3a5bf65 with an empty HOME in 27.4
+passed on a fresh clone of commit 3677722 with an empty HOME in 21.0
 minutes on seven cores, beside the release run on the other eight, against
 the aim of 20 minutes.
