@@ -69,7 +69,6 @@ global_route -start_incremental
 set touched {}
 set new_cells {}
 set output_pins {}
-set sources {}
 set anchors {}
 foreach fields $cells {
     set name    [lindex $fields 0]
@@ -77,7 +76,6 @@ foreach fields $cells {
     lassign [split [lindex $fields 2] =] output_pin output_name
     set inputs  [lrange $fields 3 end-2]
     set source  [lindex $fields end-1]
-    dict set sources $name $source
     dict set anchors $name [lindex $fields end]
     if {$master eq "NULL"} { error "eco: no master [lindex $fields 1]" }
     if {[$block findInst $name] ne "NULL"} { error "eco: cell $name exists already" }
